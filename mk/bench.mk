@@ -3,7 +3,7 @@ BENCH_PERIOD ?= 1.111
 BENCH_THREADS ?= 4
 VERILATOR ?= verilator
 
-BENCH_RTL ?= $(wildcard macros/*.sv) $(wildcard rtl/*.sv)
+BENCH_RTL ?= $(wildcard macros/*.sv) $(wildcard rtl/*.sv) $(wildcard tests/unit/infra/cells/*.sv)
 BENCH_SOURCES := model/bago_rte_model.sv tb/bago_rte_tb.sv
 BENCH_INCLUDES := $(wildcard tb/*.svh)
 BENCH_BINARY := $(BENCH_DIR)/obj/Vbago_rte_tb

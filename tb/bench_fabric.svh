@@ -359,7 +359,7 @@
   function automatic void responder_acknowledge(bit [6:0] number, bit [23:0] psn, bit [7:0] syndrome);
     bit error;
     error = (syndrome == SYNDROME_ACK) && responder_ack_drop_percent > 0 && random.chance(responder_ack_drop_percent);
-    responder_queue(acknowledge_bytes(model.qp[number].dest_qp, psn, syndrome), error, -1);
+    responder_queue(acknowledge_bytes({17'h0, number}, psn, syndrome), error, -1);
     if (syndrome != SYNDROME_ACK)
       responder_naks++;
   endfunction

@@ -1,6 +1,6 @@
 // Bago-RTE PCIe-to-RDMA tunnel engine, one fabric port.
 module bago_rte #(
-  parameter int WINDOWS = 8
+  parameter int WINDOWS = 4
 ) (
   input  logic         core_clk,
   input  logic         mac_clk,

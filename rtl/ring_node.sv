@@ -32,6 +32,7 @@ module ring_node (
 
   // FRAME STATE
   logic        data_word;      // the next valid word is the data word of a frame
+  logic        frame_live;     // a header was seen since the reset
   logic        frame_ours;
   logic        frame_write;
   logic [15:0] frame_addr;
@@ -127,19 +128,24 @@ module ring_node (
 
   // FRAMES
   // The header leaves with the answer, the data word follows it one cycle later.
+  // The word counter keeps counting in reset and is cleared by an idle cycle,
+  // so a frame whose header came in reset is dropped whole at the release
+  // instead of its data word being taken for a header.
   always_ff @(posedge clk) begin
     if (rst) begin
-      data_word <= 1'b0;
+      data_word <= in_valid && !data_word;
+      frame_live <= 1'b0;
       frame_ours <= 1'b0;
       frame_scratch_write <= 1'b0;
       frame_core_start <= 1'b0;
       ring_out_valid <= 1'b0;
     end else begin
-      ring_out_valid <= in_valid;
+      ring_out_valid <= in_valid && (frame_live || !data_word);
       if (in_valid) begin
         data_word <= !data_word;
       end
       if (header_valid) begin
+        frame_live <= 1'b1;
         frame_ours <= header_ours;
         frame_scratch_write <= header_ours && header_write && header_addr == 16'h0001;
         frame_core_start <= header_ours && header_core_start;

@@ -7,6 +7,7 @@
   bit [23:0]    fabric_resend_wanted[128][$];
   bit           fabric_allow_timeouts;
   bit           fabric_loose;             // any copy of a stored packet may be resent
+  bit           responder_gap_allowed[128]; // a lossy packet of the QP was skipped
   int           fabric_timeouts;
   int           fabric_resent_packets;
   int           fabric_new_packets;
@@ -84,8 +85,11 @@
 
     foreach (fabric_new[position]) begin
       if (fabric_new[position].bytes == bytes && fabric_new[position].crc == crc) begin
-        for (int skipped = 0; skipped <= position; skipped++)
+        for (int skipped = 0; skipped <= position; skipped++) begin
+          if (skipped < position)
+            responder_gap_allowed[fabric_new[0].local_qp] = 1;
           void'(fabric_new.pop_front());
+        end
         fabric_new_packets++;
         return 1;
       end
@@ -120,7 +124,10 @@
       return 0;
     end
 
+    // Loose mode does not check where a resend starts, so any resent copy
+    // answers the resends the model asked for on this QP.
     if (fabric_loose) begin
+      fabric_resend_wanted[number].delete();
       fabric_resent_packets++;
       return 1;
     end
@@ -395,6 +402,7 @@
         return;
       end
       responder_nak_sent[number] = 0;
+      responder_gap_allowed[number] = 0;
       if (action == ACTION_FATAL_NAK) begin
         responder_action.delete(key);
         responder_acknowledge(number, psn, 8'h62);
@@ -461,7 +469,7 @@
       return;
     end
 
-    if (responder_strict)
+    if (responder_strict && !responder_gap_allowed[number])
       fail($sformatf("responder: QP %0d PSN %h arrived while %h was expected", number, psn,
                      responder_expected[number]));
     if (!responder_nak_sent[number]) begin
@@ -508,6 +516,7 @@
   function automatic void responder_configure(bit [6:0] number, bit [23:0] psn, bit [23:0] destination);
     responder_expected[number] = psn;
     responder_nak_sent[number] = 0;
+    responder_gap_allowed[number] = 0;
     responder_writes_unacked[number] = 0;
     responder_reads_open[number] = 0;
     fabric_local_qp[destination] = number;

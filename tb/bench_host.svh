@@ -348,7 +348,7 @@
     end
     host_tag_busy[tag] = 1;
     host_reads_open++;
-    host_send(make_read(address, length, four_dw, requester_id, 8'(tag)));
+    host_send(make_read(address, length, four_dw || address[63:32] != 0, requester_id, 8'(tag)));
   endtask
 
   task automatic host_read_raw(bit four_dw, bit [63:0] dword_address, int length_dw, bit [3:0] first_be,
@@ -364,11 +364,12 @@
     host_send(make_raw(0, four_dw, dword_address, length_dw, first_be, last_be, requester_id, 8'(tag), random));
   endtask
 
+  // An address at or above 4 GB needs the 4 DW header, as on a real link.
   function automatic void host_write(bit [63:0] address, int length, bit four_dw = 0);
     byte_list data;
     for (int index = 0; index < length; index++)
       data.push_back(8'(random.word()));
-    host_send(make_write(address, data, four_dw, 16'h0100, 8'(random.word())));
+    host_send(make_write(address, data, four_dw || address[63:32] != 0, 16'h0100, 8'(random.word())));
   endfunction
 
   function automatic void host_write_raw(bit four_dw, bit [63:0] dword_address, int length_dw, bit [3:0] first_be,

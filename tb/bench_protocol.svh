@@ -254,6 +254,10 @@
     responder_silent[41] = 0;
     responder_acknowledge(40, responder_expected[40], SYNDROME_NAK_SEQ);
     responder_acknowledge(41, responder_expected[41], SYNDROME_NAK_SEQ);
+
+    // The timeout takes longer than wait_quiet allows, so wait for it first.
+    for (int waited = 0; waited < 3 * 900 && fabric_timeouts == 0; waited++)
+      @(negedge core_clk);
     wait_quiet();
     if (fabric_timeouts != 1)
       fail($sformatf("%0d timeout resends, expected 1 for the dropped NAK", fabric_timeouts));

@@ -326,6 +326,10 @@
         #(ring_period_ns / 4.0);
       ring_in_valid <= 0;
       ring_rst_n = 0;
+
+      // Give a clear that was sent before the reset time to finish, so that
+      // only a clear repeated after the reset can land among the writes.
+      wait_core(64);
       for (int index = 0; index < 5; index++)
         host_write(lane_base(0) + 64'(64 * index), 4);
       wait_quiet();

@@ -467,7 +467,8 @@ The timeout watches the oldest stored packet. When it has not been freed for
 the number of core cycles in 0x1000, while packets are stored and no resend
 is running or waiting, the QP of that packet gets a resend from its last
 acked PSN + 1. This counts as a retry like any other resend request. The
-timer then starts again.
+timer then starts again from zero, and it also restarts from zero when a
+resend ends.
 
 A stored packet is freed when the last acked PSN of its QP is at or after
 the last PSN of the packet, or when its QP is not active. Packets are freed
@@ -593,8 +594,11 @@ Ring
 ====
 
 A frame is two consecutive words with ring_in_valid high, a header and then
-a data word. Idle cycles may separate frames. A word counter, cleared by the
-ring reset, tells the header from the data.
+a data word. Idle cycles may separate frames. A word counter tells the
+header from the data. It follows ring_in during a ring reset too and is
+cleared by an idle cycle, so framing is kept across the reset. A frame whose
+header arrives while the ring reset is asserted is dropped whole, and its
+data word is not passed on.
 
 .. list-table::
    :header-rows: 1

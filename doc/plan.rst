@@ -919,3 +919,33 @@ then set within 4 to 16 to come nearest 50,000. If the design is still above
 that, the planned size is corrected to the measured count. Nothing is padded
 and no function is cut. SLVT is at most 32% of cells, and LVT is the main
 flavour.
+
+The first syntheses (records r01 and r02 under runs/) counted:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 16 30
+
+   * - WINDOWS
+     - cells
+     - buffers and ties
+     - other cells
+     - flops
+   * - 8
+     - 123,633
+     - 11,110
+     - 112,523
+     - 27,608
+   * - 4
+     - 118,184
+     - 10,714
+     - 107,470
+     - 26,605
+
+WINDOWS is therefore 4, and the planned size is corrected to about 107,000
+cells. The estimate above missed mostly flops: every unit boundary is
+registered on both sides with a two-entry skid buffer (about 300 flops each),
+and the context pipes, the ORT search and the completion queue keep several
+beat-wide or entry-wide stages more than the recount assumed. The locked
+planned size is 100,000 cells, and the synthesized netlist may hold 1.5
+times that.

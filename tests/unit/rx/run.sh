@@ -1,5 +1,4 @@
 #!/bin/sh
-# Builds and runs the RX unit tests with Verilator, or only the named runs.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build="$root/build/rx/unit"

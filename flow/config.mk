@@ -1,0 +1,50 @@
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = bago_rte
+export DESIGN_NICKNAME = bago_rte
+
+export VERILOG_FILES ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
+export SDC_FILE = $(FLOW_ROOT)/constraints/func.sdc
+
+# MACROS
+MACRO_NAMES = fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# LIBRARIES
+# LVT comes first, so flops and clock buffers are LVT. SLVT is for repair.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export LAYER_PARASITICS_FILE = $(FLOW_ROOT)/flow/parasitics.tcl
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(FLOW_ROOT)/flow/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# FLOORPLAN
+export CORE_UTILIZATION ?= 52
+export CORE_ASPECT_RATIO = 0.25
+export CORE_MARGIN = 2.16
+export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/macros.tcl
+export MACRO_PLACE_HALO = 1.5 1.5
+export MACRO_ROWS_HALO_X = 1.5
+export MACRO_ROWS_HALO_Y = 1.5
+export TAPCELL_TCL = $(FLOW_ROOT)/flow/taps.tcl
+export PDN_TCL = $(FLOW_ROOT)/flow/pdn.tcl
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/supply_check.tcl
+export PLACE_DENSITY = 0.60
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,39 @@
+FLOW_WORK := $(ROOT)/build/flow
+FLOW_VARIANT ?= base
+FLOW_THREADS ?= 8
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/bago_rte/$(FLOW_VARIANT)
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on make's command
+# line. DFFHQx4 has no scan twin. SDFH is allowed, so that timing repair can
+# size the scan flops.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: synth floorplan place early check-floorplan place-timing
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --early $(FLOW_RESULTS)/3_place.odb --out $(BUILD)/signoff/early
+
+check-floorplan: place
+	CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb CHECK_PLACED_ODB=$(FLOW_RESULTS)/3_place.odb \
+	CHECK_SETTINGS=$(ROOT)/flow/config.mk \
+	openroad -no_splash -exit $(ROOT)/scripts/check_floorplan.tcl
+
+place-timing: place
+	for mode in func shift; do \
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/place_timing.tcl RUN_LOG_NAME_STEM=place_timing_$$mode \
+	    TIMING_MODE=$$mode CONSTRAINTS_DIR=$(ROOT)/constraints || exit 1; \
+	done

@@ -157,6 +157,35 @@
     for (int index = 0; index < 20; index++)
       host_write(lane_base(3) + 64'(index * 32), 32);
     wait_quiet();
+
+    // ORT wrap behind a held READ
+    // QP 45 streams one-beat responses past the ORT end while QP 44 holds the tail. The head moves
+    // by 65 entries a round, so that in one of the two rounds the held entry lies above 47 and the
+    // stream fills entries 32 to 47 below the tail.
+    configure_qp(44, 24'h44_0000);
+    configure_qp(45, 24'h45_0000);
+    ring_sync();
+    remap_lane(0, 44);
+    remap_lane(1, 45);
+    for (int round = 0; round < 2; round++) begin
+      int waited;
+      responder_action[responder_key(44, model.qp[44].next_psn)] = ACTION_HOLD_RESPONSE;
+      host_read(lane_base(0) + 64'h0006_0000, 4);
+      for (int index = 0; index < 120; index++)
+        host_read(lane_base(1) + 64'h0006_0000 + 64'(8 * index), 4);
+      waited = 0;
+      while (host_reads_open > 1 && waited < 20000) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (host_reads_open != 1)
+        fail($sformatf("%0d READs open behind the held one, expected none", host_reads_open - 1));
+      responder_release();
+      wait_quiet();
+      for (int index = 0; index < 72; index++)
+        host_read(lane_base(1) + 64'h0007_0000 + 64'(8 * index), 4);
+      wait_quiet();
+    end
     check_everything();
   endtask
 
@@ -350,6 +379,7 @@
   // QP ERROR: SILENT RESPONDER, FATAL NAK, DISABLE
   task automatic test_qp_error();
     bit [23:0] first;
+    int        aborts;
     read_record silent_read;
     find_windows();
     setup_lanes(60, 24'h7FFFFE);
@@ -413,6 +443,21 @@
     host_read(lane_base(2) + 64'h1000, 100);
     host_write(lane_base(2) + 64'h1000, 100);
     wait_quiet();
+
+    // QP 125 keeps its held READ while the failures above stay flagged.
+    aborts = host_aborts_seen;
+    configure_qp(125, 24'h12_3456);
+    remap_lane(3, 125);
+    first = model.qp[125].next_psn;
+    responder_action[responder_key(125, first)] = ACTION_HOLD_RESPONSE;
+    host_read(lane_base(3) + 64'h2000, 200);
+    wait_sent();
+    wait_core(100);
+    responder_release();
+    wait_quiet();
+    ring_expect(16'h5000 + 16'd125, 32'h1);
+    if (host_aborts_seen != aborts)
+      fail($sformatf("%0d CA completions on QP 125, expected none", host_aborts_seen - aborts));
     check_everything();
   endtask
 

@@ -165,6 +165,13 @@
     note($sformatf("TX: %0d beats in %0d core cycles", host_measured_beats, host_last_cycle - host_first_cycle + 1));
     wait_quiet();
 
+    // Window 1 offsets above 64 kB
+    for (int index = 1; index < 16; index += 3) begin
+      host_write(64'h0000_0010_0000_0000 + (64'(index) << 16) + 64'h40, 32);
+      host_read(64'h0000_0010_0000_0000 + (64'(index) << 16) + 64'h800, 64);
+    end
+    wait_quiet();
+
     // RX: 512-byte READs, two responses each, held in the RX FIFO
     cpl_hold = 1;
     for (int index = 0; index < 15; index++)
@@ -186,6 +193,14 @@
     figure = cpl_measured_beats * 1000 / (cpl_last_cycle - cpl_first_cycle + 1);
     $display("FIGURE rx_beats_per_kcycle %0d", figure);
     note($sformatf("RX: %0d beats in %0d core cycles", cpl_measured_beats, cpl_last_cycle - cpl_first_cycle + 1));
+
+    // One-response READs queued in the tracker behind a held pcie_tx
+    cpl_hold = 1;
+    for (int index = 0; index < 40; index++)
+      host_read(64'h0000_0000_8006_0000 + 64'(16 * index), 4 + 4 * (index % 3));
+    wait_core(3000);
+    cpl_hold = 0;
+    wait_quiet();
     check_everything();
   endtask
 

@@ -749,15 +749,16 @@ Core configuration (0x1000)
    * - 0x1005
      - RO
      -
-     - [6:0] TX FIFO words, [22:16] RX FIFO words, as seen from core_clk
+     - [6:0] TX FIFO words as seen from core_clk, [22:16] read 0
 
-The FIFO levels of 0x1005 are exact only while the FIFOs are idle, and read
-0 when they are empty.
+The TX FIFO level of 0x1005 is exact only while the FIFO is idle, and reads
+0 when it is empty. The RX FIFO passes only whole-packet counts to the core
+side, so it has no word level there, and bits [22:16] read 0.
 
 Windows (0x2000 + 16w)
 ----------------------
 
-Window w, for w below WINDOWS (planned 8), has these registers at offset n.
+Window w, for w below WINDOWS (4 in this build), has these registers at offset n.
 
 .. list-table::
    :header-rows: 1

@@ -307,7 +307,7 @@ Transmit path
    first enabled byte. An MWr with non-contiguous enables cannot become one
    RDMA WRITE and is dropped. An MRd that cannot be served gets a Cpl with
    UR or CA from the parser.
-2. ``window_table`` holds WINDOWS entries (planned 8, accepted 4 to 16), each
+2. ``window_table`` holds WINDOWS entries (4 in this build, accepted 4 to 16), each
    with its own compare and its own 64-bit translation adder, all in
    parallel. The selected result is ready one stage after the match. This is
    the unit that scales with WINDOWS, and throughput does not depend on it.

@@ -32,10 +32,22 @@ After detailed placement (func constraints, slow corner, ideal clocks)::
      - 503.14 x 126.09 um (first cut 445 x 111)
    * - setup WNS, core_clk, func, SS
      - -12.87 ps (1.2% of the period)
+   * - setup WNS, shift, SS
+     - +246.5 ps
    * - utilization after placement
      - 52%
 
 The replay columns stand at the west end with their pins facing east, the
 context macros of the send pipe near the middle of the south edge, ORT and
 ctx1 in the shared zone and the FIFOs under the north edge (runs/place_base.png).
-Shift mode, hold and the clock tree were not looked at in this run.
+With the sign-off constraints of each mode read on the placed database
+(scripts/place_timing.tcl, slow corner, placement parasitics)::
+
+   mode func  setup WNS -12.9 ps  TNS -12.9 ps  hold WNS 11.0 ps
+     core_clk WNS   -12.9 ps  TNS     -12.9 ps  failing endpoints      1
+     mac_clk  WNS   140.3 ps  TNS       0.0 ps  failing endpoints      0
+     ring_clk WNS  2037.2 ps  TNS       0.0 ps  failing endpoints      0
+   mode shift  setup WNS 246.5 ps  TNS 0.0 ps  hold WNS 11.0 ps
+
+Both modes are within 5% of their periods at placement. Hold was read with
+ideal clocks only, and no clock tree was built in this run.

@@ -4,7 +4,7 @@ SHELL := /bin/bash
 ROOT := $(abspath .)
 BUILD := build
 SIGNOFF_CONFIG := signoff/bago_rte.toml
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: all ci signoff-ci lint help
 all: place

@@ -16,7 +16,9 @@ Not signed off. The RTL, testbench, constraints and flow through placement are i
 |---|---|---|---|
 | TX beats per 1000 core cycles (workload run) | 1000 | 1000 | bench `test=workload` |
 | RX beats per 1000 core cycles (workload run) | 1000 | 992 (open, see below) | bench `test=workload` |
-| bench runs passing | 12 of 12 | 12 of 12 | `signoff run --only bench`, commit 7c84981 |
+| bench runs passing | 12 of 12 | 12 of 12 | `signoff run --only bench`, commit 5c0ffee |
+| line and branch coverage | 90% each | 98.7% lines, 98.4% branches | `signoff run --only coverage`, commit 5c0ffee |
+| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | `signoff run --only mutants`, commit 5c0ffee |
 | cells after synthesis, buffers and ties aside | 150,000 (1.5 x the planned 100,000) | 107,470 | runs/r02_synth_windows4.rst, commit e9a4e4b |
 | setup at SS with OCV, func, after placement | WNS >= 0 | -12.87 ps on an earlier RTL, not yet on a commit | runs/r03_place_trial.rst |
 | setup at SS, shift, after placement | WNS >= 0 | +246.5 ps on an earlier RTL, not yet on a commit | runs/r03_place_trial.rst |
@@ -37,7 +39,7 @@ These were found by unit benches, mutation runs or reading, and are not yet fixe
 - Reading tx_merge for mutant 99 suggests that a new packet already waiting can leave between the last two one-beat packets of a resend when the resend's busy flag drops early. This was not confirmed by simulation.
 - The TX FIFO keeps 16 CRC entries, so a burst of one-beat packets fills it after about 200 beats, well before the 64 data words.
 - A send-side register access waits behind a READ held at its read limit; past 256 core cycles the ring gets ERROR, but the access is still executed later.
-- Mutants 21, 27 and 109 of the first draw change only buffer depth or release timing, which the specification does not fix, and survive; mutant 99 is the case above.
+- Mutants 21, 27 and 109 change only buffer depth or release timing, which the specification does not fix, and survive; mutant 99 is the case above. Mutant 9 (bit 2 of window 1's log2 size stuck at 0) survives in signoff's run although the workload run's 1 MB window failed with it in a hand-made copy; the difference is not understood yet.
 - The 13-bit ack compare (review case DR18) has no directed case yet.
 
 ## Build and test

@@ -9,8 +9,8 @@ set_clock_uncertainty -setup 150 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
-# Functional mode: every clock mux passes its functional clock and the reset
-# synchronizers are in the path.
+# Every clock mux passes its functional clock, and the reset synchronizers
+# are in the path.
 set_case_analysis 0 [get_ports test_mode]
 
 # Sign-off holds scan_en at 0. The flow leaves it free so that the scan shift

@@ -5,8 +5,8 @@ set_clock_uncertainty -setup 150 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
 # MODE
-# Shift mode: every clock mux passes scan_clk, the reset synchronizers are
-# bypassed and every scan flop takes its scan input.
+# Every clock mux passes scan_clk, the reset synchronizers are bypassed and
+# every scan flop takes its scan input.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 

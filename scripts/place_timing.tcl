@@ -40,8 +40,17 @@ foreach clock [all_clocks] {
 # FAILING PATHS BY UNIT
 set groups {}
 foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  # A register's path also lists its clock network, so the start is the
+  # launching clock pin where there is one
   set pins [[$end path] pins]
-  set key "[unit_of [lindex $pins end]] -> [unit_of [$end pin]]"
+  set start [lindex $pins end]
+  foreach pin $pins {
+    if {[get_property $pin is_register_clock]} {
+      set start $pin
+      break
+    }
+  }
+  set key "[unit_of $start] -> [unit_of [$end pin]]"
   set slack [sta::time_sta_ui [$end slack]]
   if {![dict exists $groups $key]} {
     dict set groups $key [list 0 0.0 {}]
@@ -49,7 +58,7 @@ foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoin
   lassign [dict get $groups $key] count worst example
   if {$slack < $worst} {
     set worst $slack
-    set example "[get_full_name [lindex $pins end]] -> [get_full_name [$end pin]]"
+    set example "[get_full_name $start] -> [get_full_name [$end pin]]"
   }
   dict set groups $key [list [incr count] $worst $example]
 }

@@ -16,9 +16,9 @@ Not signed off. The RTL, testbench, constraints and flow through placement are i
 |---|---|---|---|
 | TX beats per 1000 core cycles (workload run) | 1000 | 1000 | bench `test=workload` |
 | RX beats per 1000 core cycles (workload run) | 1000 | 992 (open, see below) | bench `test=workload` |
-| bench runs passing | 12 of 12 | 12 of 12 | `signoff run --only bench`, commit 5c0ffee |
-| line and branch coverage | 90% each | 98.7% lines, 98.4% branches | `signoff run --only coverage`, commit 5c0ffee |
-| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | `signoff run --only mutants`, commit 5c0ffee |
+| bench runs passing | 12 of 12 | 12 of 12 | `signoff run --only bench`, commit 1780756 |
+| line and branch coverage | 90% each | 98.7% lines, 98.4% branches | `signoff run --only coverage`, commit 1780756 |
+| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | `signoff run --only mutants`, commit 1780756 |
 | cells after synthesis, buffers and ties aside | 150,000 (1.5 x the planned 100,000) | 107,470 | runs/r02_synth_windows4.rst, commit e9a4e4b |
 | setup at SS with OCV, func, after placement | WNS >= 0 | -12.87 ps on an earlier RTL, not yet on a commit | runs/r03_place_trial.rst |
 | setup at SS, shift, after placement | WNS >= 0 | +246.5 ps on an earlier RTL, not yet on a commit | runs/r03_place_trial.rst |

@@ -462,6 +462,10 @@ A resend of QP q from PSN p works as follows:
   are dropped as duplicates
 
 A READ that was partly answered before p is therefore sent again whole.
+Its completions can then carry data from both sides of a later MWr to the
+same remote bytes, answered partly before and partly after the resend. PCIe
+allows such a torn read across completions, so the host must not rely on a
+multi-completion read being atomic.
 
 The timeout watches the oldest stored packet. When it has not been freed for
 the number of core cycles in 0x1000, while packets are stored and no resend

@@ -40,7 +40,8 @@ These were found by unit benches, mutation runs or reading, and are not yet fixe
 - The TX FIFO keeps 16 CRC entries, so a burst of one-beat packets fills it after about 200 beats, well before the 64 data words.
 - A send-side register access waits behind a READ held at its read limit; past 256 core cycles the ring gets ERROR, but the access is still executed later.
 - Mutants 21, 27 and 109 change only buffer depth or release timing, which the specification does not fix, and survive; mutant 99 is the case above. Mutant 9 (bit 2 of window 1's log2 size stuck at 0) survives in signoff's run although the workload run's 1 MB window failed with it in a hand-made copy; the difference is not understood yet.
-- The 13-bit ack compare (review case DR18) has no directed case yet.
+- The 13-bit ack compare (review case DR18) has no directed case yet, and the sixteen directed cases drawn from the Murphi traces are not yet in the bench.
+- The cycle model showed that a READ's last response accepted in the cycle its QP enters the error state must not also get a CA completion; the read tracker has not been checked for that race.
 
 ## Build and test
 

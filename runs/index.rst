@@ -37,3 +37,11 @@ Runs
      - not routed
      - not routed
      - 35,182 um2, 52%
+   * - r04 placement, commit 7c84981
+     - detailed placement
+     - +59.7 (func), +180.3 (shift), SS, ideal clocks
+     - 0
+     - +11.1 (ideal clocks)
+     - not routed
+     - not routed
+     - 33,230 um2, 52%

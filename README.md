@@ -4,13 +4,13 @@ Bago-RTE is the PCIe-to-RDMA tunnel engine of a composable storage-fabric adapte
 
 ![placed layout](runs/place_base.png)
 
-The picture is the detailed placement of run r03: replay columns at the west end, the send context macros at the south middle, ORT and ctx1 in the shared zone, the fabric FIFOs under the north edge.
+The picture is the detailed placement of run r04: replay columns at the west end, the send context macros at the south middle, ORT and ctx1 in the shared zone, the fabric FIFOs under the north edge.
 
 The specification is `doc/plan.rst` (structure, clocks, resets, floorplan, budgets) and `doc/interface.rst` (ports, formats, registers, and the outcome wherever requests meet). `doc/integration.rst` is for the adapter's top-level owner, and `doc/design_review.rst` keeps the review table.
 
 ## Status
 
-Not signed off. The RTL, testbench, constraints and flow through placement are in; clock tree, routing and sign-off are not yet run. The figures below come from commit 7c84981 (bench) and the runs named in each row.
+Not signed off. The RTL, testbench, protocol models, constraints and flow through placement are in; clock tree, routing and sign-off are not yet run. The figures below come from commit 7c84981 (bench) and the runs named in each row.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -20,10 +20,10 @@ Not signed off. The RTL, testbench, constraints and flow through placement are i
 | line and branch coverage | 90% each | 98.7% lines, 98.4% branches | `signoff run --only coverage`, commit 1780756 |
 | mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | `signoff run --only mutants`, commit 1780756 |
 | cells after synthesis, buffers and ties aside | 150,000 (1.5 x the planned 100,000) | 107,470 | runs/r02_synth_windows4.rst, commit e9a4e4b |
-| setup at SS with OCV, func, after placement | WNS >= 0 | -12.87 ps on an earlier RTL, not yet on a commit | runs/r03_place_trial.rst |
-| setup at SS, shift, after placement | WNS >= 0 | +246.5 ps on an earlier RTL, not yet on a commit | runs/r03_place_trial.rst |
+| setup at SS with OCV, func, after placement | WNS >= 0 | +59.7 ps (ideal clocks) | runs/r04_place_committed.rst, commit 7c84981 |
+| setup at SS, shift, after placement | WNS >= 0 | +180.3 ps (ideal clocks) | runs/r04_place_committed.rst, commit 7c84981 |
 | hold at SS and FF | >= 0 | not measured (no clock tree yet) | |
-| SLVT share of cells | <= 32% | not measured | |
+| SLVT share of cells | <= 32% | 1 cell after placement | runs/r04_place_committed.rst |
 | insertion delay / skew per domain | <= 350 ps / <= 80 ps | not measured | |
 | skew schedule offsets | within 120 ps, routed within 15 ps | none scheduled yet | |
 | hold buffers | < 10% of standard-cell area | not measured | |

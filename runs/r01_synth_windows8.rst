@@ -4,7 +4,7 @@ r01 First synthesis at eight windows
 
 Synthesis of the whole RTL at WINDOWS = 8 with our synthesis script
 (flow/synth.tcl: LVT flops, clock gates inferred on enables of eight flops or
-more, ABC mapping for 1111 ps, variant ``lead``), on the RTL of commit
+more, ABC mapping for 1111 ps, variant ``windows8``), on the RTL of commit
 6b19e16 with the RX units as committed in e9a4e4b.
 
 From ``synth_stat.txt``::

@@ -3,7 +3,7 @@ r02 Synthesis at four windows
 ====================================
 
 Same script as r01, WINDOWS = 4, on the RTL of commit e9a4e4b (variant
-``lead4``).
+``windows4``).
 
 From ``synth_stat.txt``::
 

@@ -389,6 +389,14 @@ A Last or Only response must carry the rest of its READ. The block
 does not check that length, and the CplD of a response that breaks the rule
 is not defined.
 
+A mac reset clears the RX FIFO, and can cut a packet of which the core side
+has already taken some beats. The rest of that packet never arrives and the
+packet has no effect. It gets no CplD, does not change the ack side, and is
+not counted, whatever its PSN. A packet that was already unexpected when it
+started stays counted in 0x4803. The next packet after the clear is handled
+as usual, so a copy of the cut response that arrives later is accepted if it
+is at the expected PSN.
+
 Acknowledgement
 ---------------
 
@@ -670,7 +678,13 @@ register before a later core access is started, so a read that was answered
 PENDING after a write returns the written value. A core access to an address
 with no register, or to a target that does not answer within 256 core
 cycles, ends with an error. For a read the held result then gives ERROR,
-and a write with an error changes nothing and is not reported. A core reset
+and a write with an error changes nothing and is not reported. An access
+that ends with this error is never executed later. A send-side access
+(0x3000 to 0x3FFF) can wait that long behind a READ held at its read limit
+(see Where requests meet). A write of offsets 2 to 6 is then still executed
+and answered OK as soon as it enters the send pipe, but a write of offset 0
+or 1, a read, and any access that has to wait for the pipe to move end with
+ERROR and leave the fields unchanged. A core reset
 drops an access in flight and a held result. A ring reset drops a held
 result and forgets a pending read, but a core access already sent is still
 executed. The handshake toggles are not reset and only a core reset makes
@@ -959,6 +973,11 @@ outcome of one order or the other.
      - The order is free.
    * - ring write to qp_state in the cycle in which the QP fails
      - The order is free.
+   * - last response of a READ against its QP going down
+     - The READ ends exactly once, with its last CplD or with a CA for the
+       rest (free). A response decided in the cycle of the CA sweep, or
+       the cycle after, is dropped and counted in 0x4803, and the READ
+       gets the CA.
    * - ACK, NAK or response against the send pipe
      - They do not contend or wait for each other, and messages do not
        stall pcie_rx.
@@ -974,7 +993,8 @@ outcome of one order or the other.
        resumes when the oldest entry is freed.
    * - outstanding-read limit reached
      - The READ waits until a READ of its QP ends, and all later TLPs
-       wait with it.
+       wait with it. So does a send-side register access behind it, which
+       ends with ERROR after 256 core cycles and is then not executed.
    * - replay buffer full
      - A packet waits until the free beats cover all its beats, pcie_rx is
        held off, and no TLP is lost.

@@ -61,7 +61,8 @@ Inside the block a beat is ``data[255:0]`` in little-endian lanes,
      - txf to tx_fifo
    * - tx_fifo
      - core, mac
-     - 64 words in four regfile_64x64, CRC side FIFO, mac_tx port registers
+     - 64 words in four regfile_64x64, 64-entry CRC side FIFO, mac_tx port
+       registers
      - txf, mac_tx
    * - rx_fifo
      - mac, core
@@ -98,6 +99,17 @@ Each unit with registers has one configuration port (``cfg_valid``,
 ``cfg_write``, ``cfg_addr[11:0]``, ``cfg_wdata``, answered once by
 ``cfg_done`` with ``cfg_rdata`` and ``cfg_error``). A unit in reset answers
 nothing, and config_decode then answers error after 256 cycles.
+
+An access that ends with that error must not take effect later, so
+config_decode pulses ``target_cancel`` 248 cycles after the start, 8 cycles
+before the error answer. send_context and ack_context are the only units
+that can hold an access for that long (behind a READ held at its limit, or
+behind a long run of RX events), and both drop it on the cancel wherever it
+waits. An access that either unit had already started by then answers
+within 4 cycles, so before the error. send_context writes ctx2 and ctx3
+from its entry register and answers in the same cycle, so such a write is
+never left done but unanswered behind a held READ. ctx0 writes and reads
+answer when their slot leaves the update stage.
 
 Clocks and modes
 ================
@@ -182,6 +194,11 @@ so no stream is cut on one side only.
        handshake with their core sides. The core side drops the rest of a TX
        packet that it was writing (the packet is still in the replay buffer,
        and the timeout resends it) and the RX packet that it was reading.
+       For the RX packet the FIFO pulses ``rxf_abort``. response_parser then
+       gives the packet's message a cut verdict, which read_tracker decides
+       with no effect and no count, and closes the beats it had passed to
+       completion_builder with one empty last beat, which drops them. It
+       takes no new packet until that beat is written.
        Packets in the FIFOs are lost and recovered by the ack rules. Core
        state is kept.
    * - ring
@@ -338,7 +355,7 @@ into the ICRC by length. Leading zero bytes do not change a CRC that starts
 from zero, so ``tx_crc`` takes each packet right-aligned, with zero padding
 in its first beat and the length known from the header, and needs no logic
 for a partial last beat. The TX FIFO keeps the CRCs in a side FIFO, one entry
-per packet.
+per packet, sized below under FIFO depth.
 
 Latency
 -------
@@ -520,11 +537,24 @@ keeps about 5 more words in flight. The 64-word FIFO therefore hides bursts
 of about (64 - 5) x 18 = 1,060 beats, which covers the 512-beat measurement
 with its backlog of 512 / 18 = 29 words.
 
-The CRC side FIFO holds one entry per packet, 16 entries. A burst of one-beat
-packets fills it first, after about (16 - 5) x 18 = 198 beats, so the
-measurement mixes one-beat and 9-beat packets. With equal numbers of one-beat
-MRd, 4-byte MWr and 256-byte MWr a packet averages 3.7 beats, and the 29-word
-backlog is about 8 packets.
+The CRC side FIFO holds one entry per packet. Its size follows from the
+burst of one-beat packets (MRd and MWr of up to 4 bytes), which must be
+limited by the 64 data words and not by the CRC entries:
+
+- Every packet holds at least one data word until its last word is read
+  from the macros, and the word pointers keep at most 64 words stored.
+- An entry is therefore freed when the last word of its packet is read, and
+  its CRC travels with that word through the macro and skid registers to
+  mac_tx_crc. At most 64 entries are then in use, so 64 entries are needed
+  and enough.
+- Freeing at the port instead would add the two words in the read pipeline
+  and one cycle of skew between two pointer crossings, 67 entries in all,
+  which a Gray-coded pointer would round up to 128.
+
+With 64 entries the core side needs no CRC pointer crossing and checks the
+word space alone. The unit bench measures a one-beat burst of about 1,000
+beats before the first stall at the design's clocks, against 140 beats with
+the earlier 16 entries, and 64 words held with mac_tx stalled.
 
 Memories
 ========

@@ -40,6 +40,7 @@ module ack_context (
     input  logic         cfg_write,
     input  logic [11:0]  cfg_addr,
     input  logic [31:0]  cfg_wdata,
+    input  logic         cfg_cancel,
     output logic         cfg_done,
     output logic [31:0]  cfg_rdata,
     output logic         cfg_error
@@ -90,7 +91,7 @@ module ack_context (
             request_valid <= 1'b0;
         end else if (cfg_valid && context_access) begin
             request_valid <= 1'b1;
-        end else if (request_take) begin
+        end else if (request_take || cfg_cancel) begin
             request_valid <= 1'b0;
         end
     end

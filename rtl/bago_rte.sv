@@ -166,6 +166,7 @@ module bago_rte #(
   logic        target_write;
   logic [11:0] target_addr;
   logic [31:0] target_wdata;
+  logic        target_cancel;
   logic        core_config_cfg_valid;
   logic        core_config_cfg_done;
   logic [31:0] core_config_cfg_rdata;
@@ -238,6 +239,7 @@ module bago_rte #(
     .target_write      (target_write),
     .target_addr       (target_addr),
     .target_wdata      (target_wdata),
+    .target_cancel     (target_cancel),
     .core_config_valid (core_config_cfg_valid),
     .core_config_done  (core_config_cfg_done),
     .core_config_rdata (core_config_cfg_rdata),
@@ -531,6 +533,7 @@ module bago_rte #(
     .cfg_write            (target_write),
     .cfg_addr             (target_addr),
     .cfg_wdata            (target_wdata),
+    .cfg_cancel           (target_cancel),
     .cfg_done             (send_cfg_done),
     .cfg_rdata            (send_cfg_rdata),
     .cfg_error            (send_cfg_error),
@@ -771,6 +774,7 @@ module bago_rte #(
   logic [23:0]  message_psn;
   logic         verdict_valid;
   logic         verdict_ok;
+  logic         verdict_cut;
   logic [8:0]   verdict_bytes;
   logic [4:0]   message_space;
   logic         beat_valid;
@@ -810,6 +814,7 @@ module bago_rte #(
     .rxf_data         (rxf_data),
     .rxf_bytes        (rxf_bytes),
     .rxf_last         (rxf_last),
+    .rxf_abort        (rxf_abort),
     .qp_enable        (qp_enable),
     .qp_error         (qp_error),
     .message_valid    (message_valid),
@@ -818,6 +823,7 @@ module bago_rte #(
     .message_psn      (message_psn),
     .verdict_valid    (verdict_valid),
     .verdict_ok       (verdict_ok),
+    .verdict_cut      (verdict_cut),
     .verdict_bytes    (verdict_bytes),
     .message_space    (message_space),
     .beat_valid       (beat_valid),
@@ -846,6 +852,7 @@ module bago_rte #(
     .message_psn          (message_psn),
     .verdict_valid        (verdict_valid),
     .verdict_ok           (verdict_ok),
+    .verdict_cut          (verdict_cut),
     .verdict_bytes        (verdict_bytes),
     .message_space        (message_space),
     .qp_enable            (qp_enable),
@@ -911,6 +918,7 @@ module bago_rte #(
     .cfg_write              (target_write),
     .cfg_addr               (target_addr),
     .cfg_wdata              (target_wdata),
+    .cfg_cancel             (target_cancel),
     .cfg_done               (ack_cfg_done),
     .cfg_rdata              (ack_cfg_rdata),
     .cfg_error              (ack_cfg_error)

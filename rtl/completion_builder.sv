@@ -421,7 +421,8 @@ module completion_builder #(
     // PORT REGISTERS
     // The skid buffer output registers drive pcie_tx directly, and tready only loads them.
     skid_buffer #(
-        .WIDTH (289)
+        .WIDTH       (289),
+        .RESET_WIDTH (33)
     ) u_port (
         .clk       (clk),
         .rst       (rst),

@@ -13,6 +13,7 @@ module config_decode (
   output logic        target_write,
   output logic [11:0] target_addr,
   output logic [31:0] target_wdata,
+  output logic        target_cancel,
 
   output logic        core_config_valid,
   input  logic        core_config_done,
@@ -41,6 +42,10 @@ module config_decode (
   localparam logic [3:0] RANGE_SEND_QP     = 4'h3;
   localparam logic [3:0] RANGE_ACK_QP      = 4'h4;
   localparam logic [3:0] RANGE_QP_STATE    = 4'h5;
+
+  // The cancel reaches the target 8 cycles before the timeout, so that an access it had already
+  // started still answers in time (the ack pipe takes 4 cycles, the send pipe 1).
+  localparam logic [7:0] CANCEL_COUNT = 8'd247;
 
   logic       busy;
   logic [3:0] selected;
@@ -89,6 +94,7 @@ module config_decode (
     if (rst) begin
       busy <= 1'b0;
       cfg_done <= 1'b0;
+      target_cancel <= 1'b0;
       core_config_valid <= 1'b0;
       tx_valid <= 1'b0;
       send_qp_valid <= 1'b0;
@@ -101,6 +107,7 @@ module config_decode (
       send_qp_valid <= 1'b0;
       ack_qp_valid <= 1'b0;
       qp_state_valid <= 1'b0;
+      target_cancel <= busy && !answer_done && wait_count == CANCEL_COUNT;
       if (cfg_valid && !busy) begin
         if (mapped) begin
           busy <= 1'b1;

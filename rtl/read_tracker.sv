@@ -22,6 +22,7 @@ module read_tracker #(
     input  logic [23:0]  message_psn,
     input  logic         verdict_valid,
     input  logic         verdict_ok,
+    input  logic         verdict_cut,
     input  logic [8:0]   verdict_bytes,
     output logic [4:0]   message_space,
 
@@ -194,6 +195,7 @@ module read_tracker #(
     logic [3:0]  verdict_slot_of [2];
     logic        verdict_ready_of [2];
     logic        verdict_pass_of [2];
+    logic        verdict_cut_of [2];
     logic [8:0]  verdict_length_of [2];
 
     read_tracker_queue #(
@@ -207,6 +209,7 @@ module read_tracker #(
         .message_psn    (message_psn),
         .verdict_valid  (verdict_valid),
         .verdict_ok     (verdict_ok),
+        .verdict_cut    (verdict_cut),
         .verdict_bytes  (verdict_bytes),
         .message_space  (message_space),
         .issue_enable   (!qp_down_valid),
@@ -229,6 +232,7 @@ module read_tracker #(
         .verdict_slot   (verdict_slot_of),
         .verdict_ready  (verdict_ready_of),
         .verdict_pass   (verdict_pass_of),
+        .verdict_cut_of (verdict_cut_of),
         .verdict_length (verdict_length_of),
         .commit         (queue_commit),
         .flush          (flush)
@@ -442,6 +446,7 @@ module read_tracker #(
     logic        decide_live;
     logic        decide_verdict;
     logic        decide_pass;
+    logic        decide_cut;          // the response was cut by a FIFO clear and has no effect
     logic        decide_length_full;
     logic        decide_length_rest;
     logic [6:0]  decide_dwords_first;
@@ -499,6 +504,7 @@ module read_tracker #(
     logic        fresh_live [2];
     logic        fresh_verdict [2];
     logic        fresh_pass [2];
+    logic        fresh_cut [2];
     logic        fresh_length_full [2];
     logic        fresh_length_rest [2];
     logic [6:0]  fresh_dwords_first [2];
@@ -528,6 +534,7 @@ module read_tracker #(
             fresh_live[side] = entry_valid[entry_of[side]] && !entry_done[entry_of[side]];
             fresh_verdict[side] = verdict_ready_of[side];
             fresh_pass[side] = verdict_pass_of[side];
+            fresh_cut[side] = verdict_cut_of[side];
             fresh_length_full[side] = verdict_length_of[side] == 9'd256;
             fresh_length_rest[side] = verdict_length_of[side] == rest_of[side];
             first_sum = 10'(verdict_length_of[side]) + dword_bias_of[side];
@@ -544,6 +551,7 @@ module read_tracker #(
     logic        kept_live [2];
     logic        kept_verdict [2];
     logic        kept_pass [2];
+    logic        kept_cut [2];
     logic        kept_length_full [2];
     logic        kept_length_rest [2];
     logic [6:0]  kept_dwords_first [2];
@@ -557,6 +565,7 @@ module read_tracker #(
         kept_live <= fresh_live;
         kept_verdict <= fresh_verdict;
         kept_pass <= fresh_pass;
+        kept_cut <= fresh_cut;
         kept_length_full <= fresh_length_full;
         kept_length_rest <= fresh_length_rest;
         kept_dwords_first <= fresh_dwords_first;
@@ -572,6 +581,7 @@ module read_tracker #(
         decide_live = kept_live[side];
         decide_verdict = kept_verdict[side];
         decide_pass = kept_pass[side];
+        decide_cut = kept_cut[side];
         decide_length_full = kept_length_full[side];
         decide_length_rest = kept_length_rest[side];
         decide_dwords_first = kept_dwords_first[side];
@@ -654,8 +664,8 @@ module read_tracker #(
 
     assign accept = is_response && qp_up && live && at_expected && opcode_fits && length_fits;
     assign complete = accept && last_index;
-    assign lost = is_response && qp_up && live && after_expected;
-    assign duplicate = is_response && qp_up && live && !at_expected && !after_expected;
+    assign lost = is_response && !decide_cut && qp_up && live && after_expected;
+    assign duplicate = is_response && !decide_cut && qp_up && live && !at_expected && !after_expected;
     assign flush = commit && decide_claimer && !complete;
     assign queue_commit = commit && !decide_abort;
 
@@ -839,7 +849,7 @@ module read_tracker #(
         end else begin
             count_duplicate <= commit && duplicate;
             count_lost <= commit && lost;
-            count_unexpected <= commit && !decide_abort
+            count_unexpected <= commit && !decide_abort && !(is_response && decide_cut)
                                 && (!qp_up || (is_response && (!live || (at_expected && !accept))));
             count_sequence_nak <= commit && is_sequence_nak && qp_up;
             count_fatal_nak <= commit && is_fatal_nak && qp_up;

@@ -11,6 +11,7 @@ module read_tracker_queue #(
     input  logic [23:0] message_psn,
     input  logic        verdict_valid,
     input  logic        verdict_ok,
+    input  logic        verdict_cut,
     input  logic [8:0]  verdict_bytes,
     output logic [4:0]  message_space,
 
@@ -37,6 +38,7 @@ module read_tracker_queue #(
     input  logic [3:0]  verdict_slot [2],   // the slot in the decision and the one entering it
     output logic        verdict_ready [2],
     output logic        verdict_pass [2],
+    output logic        verdict_cut_of [2],
     output logic [8:0]  verdict_length [2],
 
     input  logic        commit,
@@ -54,6 +56,7 @@ module read_tracker_queue #(
     logic [6:0]  qp       [DEPTH];
     logic [23:0] psn      [DEPTH];
     logic        pass     [DEPTH];
+    logic        cut      [DEPTH];
     logic [8:0]  length   [DEPTH];
     logic        found    [DEPTH];
     logic [6:0]  entry    [DEPTH];
@@ -147,6 +150,7 @@ module read_tracker_queue #(
             end
             if (verdict_valid && verdict_target == 4'(slot)) begin
                 pass[slot] <= verdict_ok;
+                cut[slot] <= verdict_cut;
                 length[slot] <= verdict_bytes;
             end
             if (result_valid && result_slot == 4'(slot)) begin
@@ -211,6 +215,7 @@ module read_tracker_queue #(
             direct = verdict_valid && verdict_target == verdict_slot[side];
             verdict_ready[side] = has_verdict[verdict_slot[side]] || direct;
             verdict_pass[side] = direct ? verdict_ok : pass[verdict_slot[side]];
+            verdict_cut_of[side] = direct ? verdict_cut : cut[verdict_slot[side]];
             verdict_length[side] = direct ? verdict_bytes : length[verdict_slot[side]];
         end
     end

@@ -8,6 +8,7 @@ module response_parser (
     input  logic [255:0] rxf_data,
     input  logic [5:0]   rxf_bytes,
     input  logic         rxf_last,
+    input  logic         rxf_abort,
 
     input  logic [127:0] qp_enable,
     input  logic [127:0] qp_error,
@@ -18,6 +19,7 @@ module response_parser (
     output logic [23:0]  message_psn,
     output logic         verdict_valid,
     output logic         verdict_ok,
+    output logic         verdict_cut,
     output logic [8:0]   verdict_bytes,
     input  logic [4:0]   message_space,
 
@@ -39,6 +41,8 @@ module response_parser (
 
     // INPUT
     logic take;
+    logic closing;        // a cut response still owes the builder its closing beat
+    logic close_now;
 
     assign take = rxf_valid && rxf_ready;
 
@@ -47,7 +51,7 @@ module response_parser (
         if (rst) begin
             rxf_ready <= 1'b0;
         end else begin
-            rxf_ready <= message_space >= 5'd3 && beat_space >= 5'd3;
+            rxf_ready <= message_space >= 5'd3 && beat_space >= 5'd3 && !rxf_abort && !closing;
         end
     end
 
@@ -121,6 +125,10 @@ module response_parser (
             in_packet <= 1'b0;
             forwarding <= 1'b0;
             beat_index <= '0;
+        end else if (rxf_abort) begin
+            in_packet <= 1'b0;
+            forwarding <= 1'b0;
+            beat_index <= '0;
         end else if (take) begin
             in_packet <= !rxf_last;
             beat_index <= rxf_last ? 4'd0 : beat_index + 4'd1;
@@ -129,6 +137,22 @@ module response_parser (
             end
         end
     end
+
+    // CUT PACKET
+    // The RX FIFO shows no beat while it pulses rxf_abort, and intake stays off until the cut
+    // response is closed. Its message gets a cut verdict at once, and the builder gets one empty
+    // beat with last set, which waits for room because the builder may be full.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            closing <= 1'b0;
+        end else if (rxf_abort && forwarding) begin
+            closing <= !close_now;
+        end else if (close_now) begin
+            closing <= 1'b0;
+        end
+    end
+
+    assign close_now = (closing || (rxf_abort && forwarding)) && beat_space != 5'd0;
 
     always_ff @(posedge clk) begin
         if (start) begin
@@ -145,8 +169,8 @@ module response_parser (
             count_unexpected <= 1'b0;
         end else begin
             message_valid <= accept_start;
-            verdict_valid <= forward_beat && rxf_last;
-            beat_valid <= forward_beat;
+            verdict_valid <= (forward_beat && rxf_last) || (rxf_abort && forwarding);
+            beat_valid <= forward_beat || close_now;
             count_unexpected <= start && !accept_start;
         end
     end
@@ -155,10 +179,11 @@ module response_parser (
         message_kind <= kind;
         message_qp <= qp;
         message_psn <= psn;
-        verdict_ok <= !payload[9];
+        verdict_ok <= !payload[9] && !rxf_abort;
+        verdict_cut <= rxf_abort;
         verdict_bytes <= payload[8:0];
         beat_data <= rxf_data;
-        beat_last <= rxf_last;
+        beat_last <= rxf_last || close_now;
     end
 
 endmodule

@@ -58,6 +58,7 @@ module send_context (
     input  logic         cfg_write,
     input  logic [11:0]  cfg_addr,
     input  logic [31:0]  cfg_wdata,
+    input  logic         cfg_cancel,
     output logic         cfg_done,
     output logic [31:0]  cfg_rdata,
     output logic         cfg_error,
@@ -115,7 +116,7 @@ module send_context (
     typedef struct packed {
         logic         header;
         logic         config_slot;
-        logic [1:0]   kind;             // header: KIND_*, slot: {token, write}
+        logic [1:0]   kind;             // header: KIND_*, slot: {live, write}
         logic         last;
         logic [255:0] data;
     } entry_t;
@@ -127,7 +128,6 @@ module send_context (
     logic [3:0]  cfg_offset;
     logic        cfg_bad;
     logic        cfg_count;
-    logic        cfg_token;             // tells a slot of the current request from a timed-out one
     logic        cfg_pending;
     entry_t      cfg_entry;
     logic        inject;
@@ -140,11 +140,9 @@ module send_context (
     always_ff @(posedge clk) begin
         if (rst) begin
             cfg_pending <= 1'b0;
-            cfg_token <= 1'b0;
         end else if (cfg_valid) begin
             cfg_pending <= !cfg_bad && !cfg_count;
-            cfg_token <= !cfg_token;
-        end else if (inject) begin
+        end else if (inject || cfg_cancel) begin
             cfg_pending <= 1'b0;
         end
     end
@@ -153,7 +151,7 @@ module send_context (
         if (cfg_valid) begin
             cfg_entry.header <= 1'b0;
             cfg_entry.config_slot <= 1'b1;
-            cfg_entry.kind <= {!cfg_token, cfg_write};
+            cfg_entry.kind <= {1'b1, cfg_write};
             cfg_entry.last <= 1'b0;
             cfg_entry.data <= '0;
             cfg_entry.data[QP_LSB +: 7] <= cfg_qp;
@@ -203,7 +201,7 @@ module send_context (
 
     assign take_in = tlp_valid && tlp_ready;
     assign load_entry = !entry_valid || advance;
-    assign inject = cfg_pending && load_entry && !cfg_valid;
+    assign inject = cfg_pending && load_entry && !cfg_valid && !cfg_cancel;
     assign spare_valid_next = load_entry ? (inject && (spare_valid || take_in)) : (spare_valid || take_in);
 
     always_ff @(posedge clk) begin
@@ -220,9 +218,16 @@ module send_context (
         end
     end
 
+    // A slot is live until it has written or answered. The cancel of an access that timed out
+    // clears every live slot, wherever it waits, so that it never writes.
+    logic entry_commit;
+    logic entry_kill;
+
     always_ff @(posedge clk) begin
         if (load_entry) begin
             entry <= inject ? cfg_entry : spare_valid ? spare : in_entry;
+        end else if (entry_kill) begin
+            entry.kind[1] <= 1'b0;
         end
         if (take_in && (!load_entry || inject)) begin
             spare <= in_entry;
@@ -254,12 +259,15 @@ module send_context (
     assign read_enable = advance && entry_valid && (entry.header || (entry.config_slot && !entry.kind[0]));
 
     // ctx2 and ctx3 are written only by configuration, from the entry
-    // register. The write repeats while the slot waits there, which is
-    // harmless, and the next entry reads after the slot has left.
-    assign ctx2_write_enable = entry_valid && entry.config_slot && entry.kind[0]
-                            && entry_cfg_offset >= 3'd2 && entry_cfg_offset <= 3'd4;
-    assign ctx3_write_enable = entry_valid && entry.config_slot && entry.kind[0]
-                            && entry_cfg_offset >= 3'd5;
+    // register, in the first cycle of the slot there. The access answers in
+    // the same cycle, because the slot can then wait behind a held READ for
+    // longer than the decoder waits. The next entry reads after the slot has
+    // left.
+    assign entry_commit = entry_valid && entry.config_slot && entry.kind[1] && entry.kind[0]
+                       && entry_cfg_offset >= 3'd2;
+    assign entry_kill = entry.config_slot && (entry_commit || cfg_cancel);
+    assign ctx2_write_enable = entry_commit && entry_cfg_offset <= 3'd4;
+    assign ctx3_write_enable = entry_commit && entry_cfg_offset >= 3'd5;
 
     always_comb begin
         ctx23_write_mask = '0;
@@ -331,6 +339,9 @@ module send_context (
 
     always_comb begin
         read_entry_next = entry;
+        if (entry_kill) begin
+            read_entry_next.kind[1] = 1'b0;
+        end
         if (entry.header && entry.kind == KIND_READ) begin
             read_entry_next.data[T_LSB +: 64] = entry.data[T_LSB +: 64] - {58'd0, entry.data[LEAD_LSB +: 6]};
         end
@@ -347,6 +358,8 @@ module send_context (
     always_ff @(posedge clk) begin
         if (advance) begin
             read_entry <= read_entry_next;
+        end else if (read_entry.config_slot && cfg_cancel) begin
+            read_entry.kind[1] <= 1'b0;
         end
     end
 
@@ -401,7 +414,7 @@ module send_context (
     assign drop_write = update.header && (update.kind == KIND_DROP || (update.kind == KIND_WRITE && !qp_active));
     assign send_ur = update.header && update.kind == KIND_UR;
     assign send_ca = update.header && update.kind == KIND_READ && !qp_active;
-    assign slot_ctx0_write = update.config_slot && update.kind[0] && update_cfg_offset <= 3'd1;
+    assign slot_ctx0_write = update.config_slot && update.kind == 2'b11 && update_cfg_offset <= 3'd1;
     assign writes_ctx0 = update_valid && (write_ok || read_ok || slot_ctx0_write);
 
     assign limit = (ctx2_held[60:56] == 5'd0) ? 5'd16 : ctx2_held[60:56];
@@ -542,6 +555,9 @@ module send_context (
     always_ff @(posedge clk) begin
         if (advance) begin
             update <= read_entry;
+            if (read_entry.config_slot && cfg_cancel) begin
+                update.kind[1] <= 1'b0;
+            end
             ctx0_held <= ctx0_read_data[55:0];
             ctx2_held <= ctx2_read_data[60:0];
             ctx3_held <= ctx3_read_data[51:0];
@@ -552,6 +568,8 @@ module send_context (
                 forward_first <= write_first_valid && write_first_qp == read_qp;
                 forward_second <= write_second_valid && write_second_qp == read_qp;
             end
+        end else if (update.config_slot && cfg_cancel) begin
+            update.kind[1] <= 1'b0;
         end
     end
 
@@ -679,7 +697,7 @@ module send_context (
     logic        slot_done;
     logic [31:0] slot_rdata;
 
-    assign slot_done = advance && update_valid && update.config_slot && update.kind[1] == cfg_token && !cfg_valid;
+    assign slot_done = advance && update_valid && update.config_slot && update.kind[1];
 
     always_comb begin
         case (update_cfg_offset)
@@ -698,7 +716,7 @@ module send_context (
         if (rst) begin
             cfg_done <= 1'b0;
         end else begin
-            cfg_done <= (cfg_valid && (cfg_bad || cfg_count)) || slot_done;
+            cfg_done <= (cfg_valid && (cfg_bad || cfg_count)) || slot_done || entry_commit;
         end
     end
 
@@ -706,9 +724,9 @@ module send_context (
         if (cfg_valid) begin
             cfg_error <= cfg_bad;
             cfg_rdata <= (cfg_count && !cfg_write && !cfg_bad) ? {27'd0, read_count[cfg_qp]} : 32'd0;
-        end else if (slot_done) begin
+        end else if (slot_done || entry_commit) begin
             cfg_error <= 1'b0;
-            cfg_rdata <= update.kind[0] ? 32'd0 : slot_rdata;
+            cfg_rdata <= (update.kind[0] || entry_commit) ? 32'd0 : slot_rdata;
         end
     end
 

@@ -44,39 +44,35 @@ module tx_fifo (
   logic [6:0] write_count;
   logic [6:0] write_gray;
   logic [6:0] read_count_seen;
-  logic [4:0] crc_write_count;
-  logic [4:0] crc_read_seen;
+  logic [5:0] crc_write_count;
   logic       write_open;
   logic       dropping;
   logic       take;
   logic       store;
   logic       store_last;
   logic [6:0] write_count_plus;
-  logic [4:0] crc_write_count_plus;
   logic [6:0] words_used;
-  logic [4:0] crcs_used;
   logic       write_open_next;
   logic       word_space;
-  logic       crc_space;
 
   // MAC READ SIDE
   logic [6:0]   read_count;
   logic [6:0]   read_gray;
   logic [6:0]   write_count_seen;
-  logic [4:0]   crc_read_count;
-  logic [4:0]   crc_read_gray;
+  logic [5:0]   crc_read_count;
   logic         issue;
   logic         next_last;
   logic [6:0]   read_count_plus;
-  logic [4:0]   crc_read_count_plus;
 
   logic         macro_valid;    // ram read data holds an unsent word
   logic [5:0]   macro_bytes;
   logic         macro_last;
+  logic [31:0]  macro_crc;
   logic         skid_valid;
   logic [255:0] skid_data;
   logic [5:0]   skid_bytes;
   logic         skid_last;
+  logic [31:0]  skid_crc;
 
   logic         packet_open;    // a packet has started on mac_tx and not ended
   logic         end_owed;
@@ -90,10 +86,13 @@ module tx_fifo (
 
   // SHARED STORAGE
   // Sideband and CRC entries are written on core_clk and read on mac_clk only
-  // between the pointers, so they are stable whenever they are read.
+  // between the pointers, so they are stable whenever they are read. A CRC
+  // entry is freed when the last word of its packet leaves the RAM, and every
+  // packet holds a word until then, so 64 entries can never overflow and the
+  // core side checks the word space alone.
   logic [5:0]  side_bytes [64];
   logic        side_last [64];
-  logic [31:0] crc_memory [16];
+  logic [31:0] crc_memory [64];
   logic [255:0] ram_read_data;
 
   // WRITE CONTROL
@@ -101,23 +100,14 @@ module tx_fifo (
   assign store = take && !dropping;
   assign store_last = store && txf_last;
   assign write_count_plus = write_count + 7'd1;
-  assign crc_write_count_plus = crc_write_count + 5'd1;
   assign words_used = write_count - read_count_seen;
-  assign crcs_used = crc_write_count - crc_read_seen;
   assign write_open_next = store ? !txf_last : (write_open && core_run);
   assign word_space = words_used < 7'd63 || (words_used == 7'd63 && !store);
-  assign crc_space = write_open_next || crcs_used < 5'd15 || (crcs_used == 5'd15 && !store_last);
 
   gray_sync #(.WIDTH(7)) u_read_seen (
     .clk       (core_clk),
     .gray_in   (read_gray),
     .count_out (read_count_seen)
-  );
-
-  gray_sync #(.WIDTH(5)) u_crc_read_seen (
-    .clk       (core_clk),
-    .gray_in   (crc_read_gray),
-    .count_out (crc_read_seen)
   );
 
   // Pointers are cleared by the handshake alone, never directly by a reset,
@@ -133,7 +123,7 @@ module tx_fifo (
         write_gray <= write_count_plus ^ (write_count_plus >> 1);
       end
       if (store_last) begin
-        crc_write_count <= crc_write_count_plus;
+        crc_write_count <= crc_write_count + 6'd1;
       end
     end
   end
@@ -151,7 +141,7 @@ module tx_fifo (
       end else if (!core_run && write_open) begin
         dropping <= 1'b1;
       end
-      txf_ready <= core_run_next && word_space && crc_space;
+      txf_ready <= core_run_next && word_space;
     end
   end
 
@@ -161,7 +151,7 @@ module tx_fifo (
       side_last[write_count[5:0]] <= txf_last;
     end
     if (store_last) begin
-      crc_memory[crc_write_count[3:0]] <= txf_crc;
+      crc_memory[crc_write_count] <= txf_crc;
     end
   end
 
@@ -211,22 +201,19 @@ module tx_fifo (
   assign pipe_bytes = skid_valid ? skid_bytes : macro_bytes;
   assign pipe_last = skid_valid ? skid_last : macro_last;
   assign out_takes_last = pipe_to_out && pipe_word_valid && pipe_last;
-  assign crc_read_count_plus = crc_read_count + 5'd1;
 
   always_ff @(posedge mac_clk) begin
     if (mac_zero) begin
       read_count <= '0;
       read_gray <= '0;
       crc_read_count <= '0;
-      crc_read_gray <= '0;
     end else begin
       if (issue) begin
         read_count <= read_count_plus;
         read_gray <= read_count_plus ^ (read_count_plus >> 1);
       end
-      if (out_takes_last) begin
-        crc_read_count <= crc_read_count_plus;
-        crc_read_gray <= crc_read_count_plus ^ (crc_read_count_plus >> 1);
+      if (issue && next_last) begin
+        crc_read_count <= crc_read_count + 6'd1;
       end
     end
   end
@@ -251,10 +238,14 @@ module tx_fifo (
       macro_bytes <= side_bytes[read_count[5:0]];
       macro_last <= next_last;
     end
+    if (issue && next_last) begin
+      macro_crc <= crc_memory[crc_read_count];
+    end
     if (!skid_valid) begin
       skid_data <= ram_read_data;
       skid_bytes <= macro_bytes;
       skid_last <= macro_last;
+      skid_crc <= macro_crc;
     end
   end
 
@@ -285,19 +276,28 @@ module tx_fifo (
     end
   end
 
+  // last and keep are cleared with valid, so that no control output is unknown
   always_ff @(posedge mac_clk) begin
-    if (load_out && owe) begin
+    if (mac_rst) begin
+      mac_tx_tlast <= 1'b0;
+      mac_tx_tkeep <= '0;
+    end else if (load_out && owe) begin
       mac_tx_tlast <= 1'b1;
       mac_tx_tkeep <= '1;
     end else if (pipe_to_out) begin
-      mac_tx_tdata <= skid_valid ? skid_data : ram_read_data;
-      mac_tx_tlast <= pipe_last;
+      mac_tx_tlast <= pipe_word_valid && pipe_last;
       for (int lane = 0; lane < 32; lane++) begin
-        mac_tx_tkeep[lane] <= 6'(lane) < pipe_bytes;
+        mac_tx_tkeep[lane] <= pipe_word_valid && 6'(lane) < pipe_bytes;
       end
     end
+  end
+
+  always_ff @(posedge mac_clk) begin
+    if (!(load_out && owe) && pipe_to_out) begin
+      mac_tx_tdata <= skid_valid ? skid_data : ram_read_data;
+    end
     if (out_takes_last) begin
-      mac_tx_crc <= crc_memory[crc_read_count[3:0]];
+      mac_tx_crc <= skid_valid ? skid_crc : macro_crc;
     end
   end
 

@@ -54,6 +54,7 @@ module config_path_tb;
   logic        target_write;
   logic [11:0] target_addr;
   logic [31:0] target_wdata;
+  logic        target_cancel;
   logic        core_config_valid;
   logic        core_config_done;
   logic [31:0] core_config_rdata;
@@ -69,6 +70,24 @@ module config_path_tb;
   logic        qp_state_done;
   logic [31:0] qp_state_rdata;
   logic        qp_state_error;
+
+  // A timed-out access is cancelled at its target 8 cycles before the decoder answers
+  int cancels = 0;
+  int cancel_age = -1;
+  int cancel_to_done = -1;
+
+  always @(posedge core_clk) begin
+    if (target_cancel) begin
+      cancels++;
+      cancel_age = 0;
+    end else if (cancel_age >= 0) begin
+      cancel_age++;
+    end
+    if (cfg_done && cancel_age >= 0) begin
+      cancel_to_done = cancel_age;
+      cancel_age = -1;
+    end
+  end
 
   config_decode u_decode (
     .clk           (core_clk),
@@ -425,8 +444,17 @@ module config_path_tb;
     // DECODE ERRORS AND TIMEOUT
     core_read(16'h6000, 2'b11, 32'd0, "no target");
     core_read(16'hF123, 2'b11, 32'd0, "no target high");
+    cancels = 0;
     core_read(16'h3000, 2'b11, 32'd0, "timeout");
+    if (cancels != 1 || cancel_to_done != 8) begin
+      errors++;
+      $display("ERROR timeout: %0d cancels, the last %0d cycles before the answer", cancels, cancel_to_done);
+    end
     core_read(16'h4000, 2'b11, 32'd0, "error answer");
+    if (cancels != 1) begin
+      errors++;
+      $display("ERROR cancel sent for an access that was answered");
+    end
 
     // QP STATE
     core_write(16'h5009, 32'd1, "enable 9");

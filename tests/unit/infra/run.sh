@@ -6,7 +6,7 @@
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here="$root/tests/unit/infra"
-out="$root/build/infra/unit"
+out="${UNIT_BUILD:-$root/build}/infra/unit"
 tests=${*:-$(cd "$here" && ls *_tb.sv | sed 's/\.sv$//')}
 status=0
 for test in $tests; do

@@ -46,8 +46,10 @@ module tx_fifo_tb;
     return id * 32'h27D4EB2D + 32'd17;
   endfunction
 
+  int one_beat_from = 1 << 30;
+
   function automatic int packet_beats(int id);
-    return 1 + ((id * 7 + 3) % 9);
+    return (id >= one_beat_from) ? 1 : 1 + ((id * 7 + 3) % 9);
   endfunction
 
   function automatic logic [5:0] packet_tail(int id);
@@ -101,6 +103,7 @@ module tx_fifo_tb;
   int  mac_cycle = 0;
   int  last_mac_reset_cycle = -1000;
   bit  tready_always = 1'b0;
+  bit  tready_low = 1'b0;
 
   always @(posedge mac_clk) begin
     mac_cycle <= mac_cycle + 1;
@@ -158,7 +161,7 @@ module tx_fifo_tb;
         end
       end
     end
-    mac_tx_tready <= tready_always || ($urandom_range(3) != 0);
+    mac_tx_tready <= !tready_low && (tready_always || ($urandom_range(3) != 0));
   end
 
   // AXI-STREAM RULE ON MAC_TX
@@ -300,6 +303,39 @@ module tx_fifo_tb;
     $display("tx_fifo_tb rate: core %0d beats in 1000 cycles, mac %0d beats in %0d cycles",
              core_beats, mac_beats, mac_cycles_in_window);
 
+    // One-beat packets: the 64 data words must limit the burst, not the CRC entries
+    source_enable = 1'b0;
+    repeat (600) @(posedge core_clk);
+    one_beat_from = next_id + 1;
+    tready_low = 1'b1;
+    source_enable = 1'b1;
+    repeat (600) @(posedge core_clk);
+    if (txf_level != 7'd64 || txf_ready) begin
+      errors++;
+      $display("ERROR one-beat packets stopped at %0d words with mac_tx held", txf_level);
+    end
+    source_enable = 1'b0;
+    tready_low = 1'b0;
+    repeat (600) @(posedge core_clk);
+    begin
+      int burst = 0;
+      real expected;
+      @(negedge core_clk);
+      source_enable = 1'b1;
+      while (txf_ready !== 1'b0 || burst == 0) begin
+        @(posedge core_clk);
+        burst += int'(txf_valid && txf_ready);
+        if (burst > 5000) break;
+      end
+      // The pointer crossings hold back about ten of the 64 words, so 80% of the ideal burst is
+      // asked for, and only with the two clocks close as in the design.
+      expected = (core_ps < mac_ps) ? 64.0 * mac_ps / (mac_ps - core_ps) : 5000.0;
+      $display("tx_fifo_tb one-beat burst: %0d beats before the first stall, %0.0f from 64 words", burst, expected);
+      if (core_ps < mac_ps && mac_ps < 2 * core_ps && burst < 0.8 * expected) begin
+        errors++;
+        $display("ERROR one-beat burst stalled after %0d beats", burst);
+      end
+    end
     source_enable = 1'b0;
     repeat (600) @(posedge core_clk);
 

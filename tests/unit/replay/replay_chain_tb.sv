@@ -506,6 +506,28 @@ module replay_chain_tb;
         end
     endfunction
 
+    // Resent packets leave as one run: once the first resent packet has entered tx_merge, no
+    // new packet may enter until the last one has.
+    int resend_left = 0;
+    bit resend_started = 1'b0;
+    int interleaved = 0;
+
+    always @(posedge clk) begin
+        if (!rst && resend_left > 0) begin
+            if (new_valid && new_ready && resend_started) begin
+                interleaved++;
+                $display("ERROR new packet entered tx_merge inside a resend, %0d resent packets still to come", resend_left);
+                errors++;
+            end
+            if (replay_valid && replay_ready) begin
+                resend_started = 1'b1;
+                if (replay_last) begin
+                    resend_left--;
+                end
+            end
+        end
+    end
+
     task automatic wait_resend_done();
         int start;
         start = cycles;
@@ -756,6 +778,49 @@ module replay_chain_tb;
             $display("ERROR timeout raised while the head moved or the buffer was empty");
             errors++;
         end
+
+        // Resends of one-beat READs between one-beat WRITEs of another QP, with new packets
+        // waiting at tx_merge and the FIFO side at several rates
+        cfg_timeout_cycles = 24'hFFFFFF;
+        ack_delay = 40;
+        for (int round = 0; round < 12; round++) begin
+            int first_psn;
+            int rates [6] = '{100, 95, 80, 60, 40, 20};
+            fifo_ready_rate = 100;
+            send_rate = 100;
+            ack_enable[7] = 1'b0;
+            first_psn = next_psn[7];
+            for (int k = 0; k < 6 + round; k++) begin
+                send_queue.push_back(make_packet(7, 1));
+                if ((k + round) % 3 != 0) send_queue.push_back(make_packet(2, 3));
+            end
+            while (send_queue.size() > 0 || send_packet >= 0) @(posedge clk);
+            while (new_seen.size() < accepted.size() || fifo_packets < new_seen.size() + replay_seen.size()) @(posedge clk);
+            repeat (60) @(posedge clk);
+            index = replay_expected.size();
+            expect_resend(7, first_psn);
+            for (int k = 0; k < 200; k++) send_queue.push_back(make_packet(2 + k % 2, (k % 2 == 0) ? 3 : 1));
+            fifo_ready_rate = rates[round % 6];
+            repeat (30 + round) @(posedge clk);
+            resend_started = 1'b0;
+            resend_left = replay_expected.size() - index;
+            request_resend(7, first_psn);
+            wait_resend_done();
+            fifo_ready_rate = 100;
+            wait_idle(50000);
+            if (resend_left != 0) begin
+                $display("ERROR round %0d: %0d resent packets missing", round, resend_left);
+                errors++;
+                resend_left = 0;
+            end
+            ack_enable[7] = 1'b1;
+            ack_directly(7, (next_psn[7] - 1) & 24'hFFFFFF);
+            wait_idle(50000);
+            // the walker frees one-beat packets one header read at a time, behind the acks
+            for (int settle = 0; settle < 2000 && replay_occupancy != 11'(model_occupancy()); settle++) @(posedge clk);
+            check_occupancy($sformatf("one-beat resend round %0d", round));
+        end
+        $display("one-beat resends: %0d new packets entered inside a resend", interleaved);
 
         $display("packets accepted %0d, new path %0d, resent %0d, to FIFO %0d", accepted.size(), new_seen.size(), replay_seen.size(), fifo_packets);
         if (fifo_packets != new_seen.size() + replay_seen.size() || new_seen.size() != accepted.size()) begin

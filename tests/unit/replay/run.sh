@@ -1,7 +1,7 @@
 #!/bin/sh
 set -e
 cd "$(dirname "$0")/../../.."
-out=build/replay/unit
+out=${UNIT_BUILD:-build}/replay/unit
 mkdir -p $out
 rtl="rtl/replay_buffer.sv rtl/replay_free_walker.sv rtl/replay_resend.sv rtl/tx_merge.sv rtl/tx_crc.sv"
 macros="rtl/sram_256x128.sv macros/fakeram_256x128.sv"

@@ -1,14 +1,14 @@
 #!/bin/sh
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build="$root/build/rx/unit"
+build="${UNIT_BUILD:-$root/build}/rx/unit"
 mkdir -p "$build"
 sources="$root/rtl/response_parser.sv $root/rtl/read_tracker.sv $root/rtl/read_tracker_search.sv \
  $root/rtl/read_tracker_queue.sv $root/rtl/ack_context.sv $root/rtl/completion_builder.sv \
  $root/rtl/completion_builder_fifo.sv $root/rtl/skid_buffer.sv $root/rtl/regfile_128x64.sv \
  $root/macros/fakeregfile_128x64.sv"
 runs="rx_path_tb:stream rx_path_tb:mixed rx_path_tb:errors rx_path_tb:hold rx_path_tb:full rx_path_tb:fatal rx_path_tb:retry \
- rx_path_tb:backpressure rx_path_tb:errcpl rx_path_tb:all ack_context_tb:random"
+ rx_path_tb:backpressure rx_path_tb:errcpl rx_path_tb:cut rx_path_tb:race rx_path_tb:all ack_context_tb:random"
 [ $# -gt 0 ] && runs="$*"
 status=0
 for bench in $(for run in $runs; do echo "${run%%:*}"; done | sort -u); do

@@ -23,6 +23,7 @@ module rx_path_tb;
     logic [255:0] rxf_data = '0;
     logic [5:0]   rxf_bytes = '0;
     logic         rxf_last = 1'b0;
+    logic         rxf_abort = 1'b0;
 
     logic [127:0] qp_enable = '0;
     logic [127:0] qp_error = '0;
@@ -46,6 +47,7 @@ module rx_path_tb;
     logic [23:0]  message_psn;
     logic         verdict_valid;
     logic         verdict_ok;
+    logic         verdict_cut;
     logic [8:0]   verdict_bytes;
     logic [4:0]   message_space;
     logic         beat_valid;
@@ -123,6 +125,7 @@ module rx_path_tb;
         .rxf_data         (rxf_data),
         .rxf_bytes        (rxf_bytes),
         .rxf_last         (rxf_last),
+        .rxf_abort        (rxf_abort),
         .qp_enable        (qp_enable),
         .qp_error         (qp_error),
         .message_valid    (message_valid),
@@ -131,6 +134,7 @@ module rx_path_tb;
         .message_psn      (message_psn),
         .verdict_valid    (verdict_valid),
         .verdict_ok       (verdict_ok),
+        .verdict_cut      (verdict_cut),
         .verdict_bytes    (verdict_bytes),
         .message_space    (message_space),
         .beat_valid       (beat_valid),
@@ -159,6 +163,7 @@ module rx_path_tb;
         .message_psn          (message_psn),
         .verdict_valid        (verdict_valid),
         .verdict_ok           (verdict_ok),
+        .verdict_cut          (verdict_cut),
         .verdict_bytes        (verdict_bytes),
         .message_space        (message_space),
         .qp_enable            (qp_enable),
@@ -339,14 +344,27 @@ module rx_path_tb;
         logic [255:0] data;
         logic [5:0]   bytes;
         logic         last;
+        bit           cut;        // not a beat: the FIFO clears here, as after a mac reset
     } beat_t;
 
     beat_t rx_queue [$];
     bit    rx_hold = 1'b0;
     int    rx_gap_percent = 0;
+    int    cut_step = 0;
 
+    // A cut is shown as the RX FIFO shows it: valid low for a cycle, then one abort pulse
     always @(negedge clk) begin
-        if (!rst && !rx_hold && rx_queue.size() > 0 && (rxf_valid || $urandom_range(99) >= rx_gap_percent)) begin
+        rxf_abort <= 1'b0;
+        if (cut_step == 1) begin
+            rxf_abort <= 1'b1;
+            cut_step = 2;
+        end else if (cut_step == 2) begin
+            void'(rx_queue.pop_front());
+            cut_step = 0;
+        end else if (!rst && !rx_hold && rx_queue.size() > 0 && rx_queue[0].cut && !rxf_valid) begin
+            cut_step = 1;
+        end else if (!rst && !rx_hold && rx_queue.size() > 0 && !rx_queue[0].cut
+                     && (rxf_valid || $urandom_range(99) >= rx_gap_percent)) begin
             rxf_valid <= 1'b1;
             rxf_data <= rx_queue[0].data;
             rxf_bytes <= rx_queue[0].bytes;
@@ -365,10 +383,12 @@ module rx_path_tb;
         end
     end
 
-    task automatic send_bytes(logic [7:0] packet [$]);
+    // With cut_after above 0 only that many beats are queued, then a FIFO clear
+    task automatic send_bytes(logic [7:0] packet [$], int cut_after = 0);
         int offset = 0;
-        while (offset < packet.size()) begin
+        while (offset < packet.size() && (cut_after == 0 || offset < 32 * cut_after)) begin
             beat_t beat;
+            beat.cut = 1'b0;
             beat.data = '0;
             beat.bytes = 6'((packet.size() - offset >= 32) ? 32 : packet.size() - offset);
             for (int lane = 0; lane < 32; lane++) begin
@@ -379,6 +399,14 @@ module rx_path_tb;
             offset += 32;
             beat.last = offset >= packet.size();
             rx_queue.push_back(beat);
+        end
+        if (cut_after > 0) begin
+            beat_t marker;
+            marker.cut = 1'b1;
+            marker.data = '0;
+            marker.bytes = '0;
+            marker.last = 1'b0;
+            rx_queue.push_back(marker);
         end
     endtask
 
@@ -413,7 +441,8 @@ module rx_path_tb;
     endfunction
 
     // Response k of a READ, with optional opcode and length overrides for error cases
-    task automatic send_response(read_t read, int index, int opcode = -1, int psn = -1, int trim = 0);
+    task automatic send_response(read_t read, int index, int opcode = -1, int psn = -1, int trim = 0,
+                                 int cut_after = 0);
         logic [7:0] packet [$];
         int first = 256 * index;
         int bytes = ((read.dma_len - first) > 256) ? 256 : read.dma_len - first;
@@ -427,7 +456,7 @@ module rx_path_tb;
         if (opcode != 'h0E) put_aeth(packet, 0);
         for (int i = 0; i < bytes; i++) packet.push_back(memory_byte(read.dma_start + first + i));
         for (int i = 0; i < pad; i++) packet.push_back(8'h00);
-        send_bytes(packet);
+        send_bytes(packet, cut_after);
     endtask
 
     task automatic send_ack(int qp, int psn, int syndrome = 0);
@@ -480,6 +509,33 @@ module rx_path_tb;
         abort_expected.push_back(tlp);
     endtask
 
+    // RACE OUTCOMES
+    // While race_mode is set a READ may end either way, so the monitor only sorts and
+    // compares what arrives.
+    bit   race_mode = 1'b0;
+    tlp_t race_data_tlp;
+    tlp_t race_abort_tlp;
+    int   race_data = 0;
+    int   race_aborts = 0;
+
+    function automatic bit same_tlp(logic [7:0] got [$], tlp_t want);
+        if (got.size() != want.size()) return 1'b0;
+        foreach (want[i]) if (got[i] !== want[i]) return 1'b0;
+        return 1'b1;
+    endfunction
+
+    function automatic void race_check(logic [7:0] got [$]);
+        if (same_tlp(got, race_data_tlp)) begin
+            race_data++;
+        end else if (same_tlp(got, race_abort_tlp)) begin
+            race_aborts++;
+        end else begin
+            $display("ERROR: completion of %0d bytes at cycle %0d is neither the CplD nor the CA expected",
+                     got.size(), cycle);
+            errors++;
+        end
+    endfunction
+
     // PCIE TX MONITOR
     tlp_t       error_expected [$];
     int         error_taken_at [$];
@@ -522,7 +578,9 @@ module rx_path_tb;
             end
             if (pcie_tx_tlast) begin
                 tlps_seen++;
-                if (captured.size() == 12 && captured[5][7:5] == 3'b001) begin
+                if (race_mode) begin
+                    race_check(captured);
+                end else if (captured.size() == 12 && captured[5][7:5] == 3'b001) begin
                     if (error_expected.size() == 0) begin
                         $display("ERROR: unexpected UR completion at cycle %0d", cycle);
                         errors++;
@@ -1177,6 +1235,257 @@ module rx_path_tb;
         check_count("UR completions left", error_expected.size(), 0);
     endtask
 
+    // Responses cut by a FIFO clear after 1 to 8 beats, at the expected PSN, after it, for a
+    // disabled QP and with the completion builder full. A cut packet has no effect, and the
+    // whole copy that follows is handled as usual.
+    int closing_seen = 0;
+    int parse_unexpected_count = 0;
+
+    always @(posedge clk) begin
+        if (!rst && u_parser.closing) closing_seen++;
+        if (trace && rxf_abort) $display("%0d cut with %0d beats of room in the builder", cycle, beat_space);
+        if (trace && (message_valid || verdict_valid || beat_valid && beat_last)) $display("%0d parser message %0d kind %0d qp %0d psn %0d verdict %0d ok %0d cut %0d last beat %0d", cycle, message_valid, message_kind, message_qp, message_psn, verdict_valid, verdict_ok, verdict_cut, beat_valid && beat_last);
+        if (!rst && parse_unexpected) parse_unexpected_count++;
+    end
+
+    task automatic cut_case();
+        read_t list [$];
+        read_t stray;
+        int psn = 800;
+        int base_done = read_done_count[60];
+        int base_parse_unexpected = parse_unexpected_count;
+        int rdata;
+        bit error;
+        for (int index = 0; index < 7; index++) config_access(1'b1, 'h800 + index, 0, rdata, error);
+        set_acked(60, psn - 1);
+        for (int n = 0; n < 8; n++) begin
+            read_t read = make_read(60, psn, 40 + n, (n % 2 == 0) ? 512 : 200 + 8 * n, 64'h300000 + 1024 * n);
+            allocate(read);
+            list.push_back(read);
+            psn += read.count;
+        end
+        wait_allocated();
+
+        // cut at the expected PSN, then the whole response
+        for (int n = 0; n < 8; n++) begin
+            for (int k = 0; k < list[n].count; k++) begin
+                int beats = (16 + ((list[n].dma_len - 256 * k > 256) ? 256 : list[n].dma_len - 256 * k) + 31) / 32;
+                send_response(list[n], k, -1, -1, 0, 1 + (n + 3 * k) % (beats - 1));
+                send_response(list[n], k);
+                expect_data(list[n], k);
+            end
+            if (n == 2) begin
+                wait_idle();
+                check_field(60, 0, list[n].psn + list[n].count - 1, "last acked PSN after cut responses");
+                check_field(60, 2, 0, "retry count after cut responses");
+            end
+        end
+        wait_idle();
+        check_count("read_done QP 60 after cuts", read_done_count[60] - base_done, 8);
+
+        // a cut response after the expected PSN makes no NAK, a cut duplicate is not counted
+        list.delete();
+        for (int n = 0; n < 2; n++) begin
+            read_t read = make_read(60, psn, 50 + n, 600, 64'h310000 + 1024 * n);
+            allocate(read);
+            list.push_back(read);
+            psn += read.count;
+        end
+        wait_allocated();
+        send_response(list[0], 1, -1, -1, 0, 4);
+        send_response(list[0], 0);
+        expect_data(list[0], 0);
+        send_response(list[0], 0, -1, -1, 0, 6);
+        for (int k = 1; k < 3; k++) begin
+            send_response(list[0], k);
+            expect_data(list[0], k);
+        end
+        wait_idle();
+        check_field(60, 2, 0, "retry count after a cut response past the expected PSN");
+
+        // a cut packet for a disabled QP is counted once by the parser
+        stray = list[1];
+        stray.qp = 100;
+        send_response(stray, 0, -1, -1, 0, 3);
+        send_ack(60, list[0].psn + 2);
+        wait_idle();
+
+        for (int k = 0; k < 3; k++) begin
+            send_response(list[1], k);
+            expect_data(list[1], k);
+        end
+        wait_idle();
+
+        // cuts while pcie_tx is held by the CplDs of whole responses ahead, so that the
+        // builder can be full when the clear comes
+        // each round: a whole 9-beat response, a whole 1-beat one from round 8 on, then the cut
+        list.delete();
+        for (int n = 0; n < 40; n++) begin
+            bit short_read = n >= 16 && (n - 16) % 3 == 1;
+            read_t read = make_read(60, psn, n, short_read ? 8 : 256, 64'h320000 + 1024 * n);
+            allocate(read);
+            list.push_back(read);
+            psn += read.count;
+        end
+        wait_allocated();
+        closing_seen = 0;
+        begin
+            int next = 0;
+            read_t forced;
+            read_t late;
+            for (int round = 0; round < 16; round++) begin
+                int cut = 1 + round % 8;
+                int wait_cycles = 0;
+                ready_low = 1'b1;
+                for (int whole = 0; whole < 1 + round / 8; whole++) begin
+                    send_response(list[next], 0);
+                    expect_data(list[next], 0);
+                    next++;
+                end
+                send_response(list[next], 0, -1, -1, 0, cut);
+                while ((rx_queue.size() > 0 || cut_step != 0) && wait_cycles < 100) begin
+                    @(posedge clk);
+                    wait_cycles++;
+                end
+                repeat (10) @(posedge clk);
+                ready_low = 1'b0;
+                wait_idle();
+                send_response(list[next], 0);
+                expect_data(list[next], 0);
+                next++;
+                wait_idle();
+            end
+
+            // The parser stops three beats short of a full builder, so a cut rarely finds it
+            // full in this bench. The last cut is made with no room shown, and the next
+            // response waits behind the closing beat until room is shown again.
+            forced = make_read(60, psn, 98, 256, 64'h330000);
+            late = make_read(60, psn + 1, 99, 256, 64'h331000);
+            allocate(forced);
+            allocate(late);
+            wait_allocated();
+            psn += 2;
+            send_response(forced, 0, -1, -1, 0, 5);
+            send_response(forced, 0);
+            expect_data(forced, 0);
+            while (!(rx_queue.size() > 0 && rx_queue[0].cut)) @(posedge clk);
+            force u_parser.beat_space = 5'd0;
+            repeat (40) @(posedge clk);
+            if (rx_queue.size() == 0 || rx_queue[0].cut) begin
+                $display("ERROR: a packet was taken while the cut response was still closing");
+                errors++;
+            end
+            release u_parser.beat_space;
+            wait_idle();
+            send_response(late, 0);
+            expect_data(late, 0);
+            wait_idle();
+        end
+        if (closing_seen == 0) begin
+            $display("ERROR: no cut met a full completion builder");
+            errors++;
+        end
+        $display("cut responses: builder full at %0d closing cycles", closing_seen);
+        check_count("read_done QP 60 at the end", read_done_count[60] - base_done, 52);
+        check_field(60, 0, psn - 1, "last acked PSN at the end of the cuts");
+        check_counter(0, 0, "duplicates after cuts");
+        check_counter(1, 0, "lost responses after cuts");
+        check_counter(3, 1, "unexpected after cuts");
+        check_count("parser unexpected after cuts", parse_unexpected_count - base_parse_unexpected, 1);
+    endtask
+
+    // The last response of a READ against its QP going down, with the down event swept over
+    // the cycles around the decision. Each READ must end exactly once, with its CplD or a CA.
+    int race_same_cycle = 0;
+    int race_cycle_after = 0;
+    int race_last_complete = -10;
+
+    always @(posedge clk) begin
+        if (!rst && race_mode) begin
+            if (u_tracker.marking && u_tracker.commit && u_tracker.is_response
+                && u_tracker.decide_qp == u_tracker.marking_qp && u_tracker.at_expected && u_tracker.last_index) begin
+                race_same_cycle++;
+            end
+            if (u_tracker.marking && race_last_complete == cycle - 1) race_cycle_after++;
+            if (u_tracker.commit && u_tracker.complete) race_last_complete = cycle;
+        end
+    end
+
+    task automatic race_case();
+        int psn = 2000;
+        int latency = -1;
+        int outcome_data = 0;
+        int outcome_abort = 0;
+        race_mode = 1'b1;
+        for (int trial = 0; trial < 34; trial++) begin
+            read_t read;
+            int offset = trial / 2 - 10;
+            int done_before;
+            int start;
+            set_acked(61, psn - 1);
+            qp_enable[61] = 1'b1;
+            read = make_read(61, psn, trial, (trial % 2 == 0) ? 8 : 512, 64'h400000 + 1024 * trial);
+            allocate(read);
+            wait_allocated();
+            psn += read.count;
+            race_data = 0;
+            race_aborts = 0;
+            if (read.count == 2) begin
+                // the first response is accepted well before the sweep
+                race_mode = 1'b0;
+                send_response(read, 0);
+                expect_data(read, 0);
+                wait_idle();
+                race_mode = 1'b1;
+            end
+            expect_data(read, read.count - 1);
+            race_data_tlp = expected.pop_back();
+            expect_abort(read, read.count - 1);
+            race_abort_tlp = abort_expected.pop_back();
+            done_before = read_done_count[61];
+            repeat (10) @(posedge clk);
+            @(negedge clk);
+            start = cycle;
+            send_response(read, read.count - 1);
+            if (latency < 0) begin
+                // the first trial only measures the cycle of the decision
+                while (!(u_tracker.commit && u_tracker.complete)) @(posedge clk);
+                latency = cycle - start;
+                $display("race: response queued to decision %0d cycles", latency);
+            end else begin
+                // disable as a ring write does: enable low next cycle, down event 3 cycles after
+                while (cycle < start + latency + offset - 4) @(negedge clk);
+                qp_enable[61] = 1'b0;
+                repeat (2) @(negedge clk);
+                qp_down_valid <= 1'b1;
+                qp_down_qp <= 7'd61;
+                @(negedge clk);
+                qp_down_valid <= 1'b0;
+            end
+            // the CA walker visits one ORT entry per cycle
+            repeat (300) @(posedge clk);
+            if (race_data + race_aborts != 1) begin
+                $display("ERROR: race trial %0d (offset %0d) ended with %0d CplD and %0d CA", trial, offset,
+                         race_data, race_aborts);
+                errors++;
+            end
+            if (read_done_count[61] - done_before != 1) begin
+                $display("ERROR: race trial %0d ended %0d times", trial, read_done_count[61] - done_before);
+                errors++;
+            end
+            outcome_data += race_data;
+            outcome_abort += race_aborts;
+        end
+        race_mode = 1'b0;
+        $display("race: %0d READs completed with data, %0d with CA, decision in the marking cycle %0d, marking right after the decision %0d",
+                 outcome_data, outcome_abort, race_same_cycle, race_cycle_after);
+        if (outcome_data == 0 || outcome_abort == 0 || race_same_cycle == 0 || race_cycle_after == 0) begin
+            $display("ERROR: the sweep missed one side of the race");
+            errors++;
+        end
+        qp_enable[61] = 1'b1;
+    endtask
+
     // DEBUG TRACE
     int hold_seen = 0;
 
@@ -1412,6 +1721,8 @@ module rx_path_tb;
         if (test == "all" || test == "backpressure") backpressure_case();
         if (test == "all" || test == "errcpl") error_completion_case();
         if (test == "all" || test == "random") random_case();
+        if (test == "all" || test == "cut") cut_case();
+        if (test == "all" || test == "race") race_case();
 
         repeat (20) @(posedge clk);
         if (expected.size() + abort_expected.size() != 0) begin

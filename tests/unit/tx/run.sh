@@ -2,7 +2,7 @@
 # Builds the TX unit testbench once and runs each of its tests: ./tests/unit/tx/run.sh [test ...]
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out="$root/build/tx/unit"
+out="${UNIT_BUILD:-$root/build}/tx/unit"
 tests=${*:-"random stream latency config limits alignment"}
 mkdir -p "$out"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --assert \

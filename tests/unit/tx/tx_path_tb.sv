@@ -62,10 +62,19 @@ module tx_path_tb #(
     logic [31:0]  tx_cfg_rdata;
     logic         tx_cfg_error;
 
-    logic         qp_cfg_valid = 1'b0;
-    logic         qp_cfg_write = 1'b0;
-    logic [11:0]  qp_cfg_addr = '0;
-    logic [31:0]  qp_cfg_wdata = '0;
+    // send-side fields are reached through config_decode, as in the block
+    logic         access_valid = 1'b0;
+    logic         access_write = 1'b0;
+    logic [15:0]  access_addr = '0;
+    logic [31:0]  access_wdata = '0;
+    logic         access_done;
+    logic [31:0]  access_rdata;
+    logic         access_error;
+    logic         target_write;
+    logic [11:0]  target_addr;
+    logic [31:0]  target_wdata;
+    logic         target_cancel;
+    logic         qp_cfg_valid;
     logic         qp_cfg_done;
     logic [31:0]  qp_cfg_rdata;
     logic         qp_cfg_error;
@@ -159,14 +168,27 @@ module tx_path_tb #(
         .ort_alloc_req_id, .ort_alloc_tag, .ort_alloc_byte_len, .ort_alloc_lead, .ort_alloc_lower_addr,
         .errcpl_valid, .errcpl_ready, .errcpl_status, .errcpl_req_id, .errcpl_tag, .errcpl_lower_addr,
         .errcpl_byte_count, .stat_write_dropped, .stat_ur_sent, .stat_ca_sent,
-        .cfg_valid(qp_cfg_valid), .cfg_write(qp_cfg_write), .cfg_addr(qp_cfg_addr), .cfg_wdata(qp_cfg_wdata),
-        .cfg_done(qp_cfg_done), .cfg_rdata(qp_cfg_rdata), .cfg_error(qp_cfg_error),
+        .cfg_valid(qp_cfg_valid), .cfg_write(target_write), .cfg_addr(target_addr), .cfg_wdata(target_wdata),
+        .cfg_cancel(target_cancel), .cfg_done(qp_cfg_done), .cfg_rdata(qp_cfg_rdata), .cfg_error(qp_cfg_error),
         .pkt_valid, .pkt_ready, .pkt_first, .pkt_last, .pkt_data, .pkt_read, .pkt_qp, .pkt_psn,
         .pkt_dest_qp, .pkt_rkey, .pkt_va_low, .pkt_va_carry, .pkt_translation_high, .pkt_base_high,
         .pkt_dma_len, .pkt_pad, .pkt_beats, .pkt_needs_extra, .pkt_shift, .pkt_last_bytes, .pkt_payload_end
     );
 
     request_builder u_builder (.*);
+
+    config_decode u_decode (
+        .clk, .rst,
+        .cfg_valid(access_valid), .cfg_write(access_write), .cfg_addr(access_addr), .cfg_wdata(access_wdata),
+        .cfg_done(access_done), .cfg_rdata(access_rdata), .cfg_error(access_error),
+        .target_write, .target_addr, .target_wdata, .target_cancel,
+        .core_config_valid(), .core_config_done(1'b0), .core_config_rdata(32'd0), .core_config_error(1'b0),
+        .tx_valid(), .tx_done(1'b0), .tx_rdata(32'd0), .tx_error(1'b0),
+        .send_qp_valid(qp_cfg_valid), .send_qp_done(qp_cfg_done), .send_qp_rdata(qp_cfg_rdata),
+        .send_qp_error(qp_cfg_error),
+        .ack_qp_valid(), .ack_qp_done(1'b0), .ack_qp_rdata(32'd0), .ack_qp_error(1'b0),
+        .qp_state_valid(), .qp_state_done(1'b0), .qp_state_rdata(32'd0), .qp_state_error(1'b0)
+    );
 
     // TEST SETTINGS
     string test_name;
@@ -503,14 +525,14 @@ module tx_path_tb #(
                              output bit [31:0] rdata, output bit error);
         @(posedge clk);
         #0.1;
-        qp_cfg_valid = 1'b1;
-        qp_cfg_write = write;
-        qp_cfg_addr = address;
-        qp_cfg_wdata = wdata;
+        access_valid = 1'b1;
+        access_write = write;
+        access_addr = {4'h3, address};
+        access_wdata = wdata;
         @(posedge clk);
         #0.1;
-        qp_cfg_valid = 1'b0;
-        for (int wait_cycles = 0; !qp_cfg_done; wait_cycles++) begin
+        access_valid = 1'b0;
+        for (int wait_cycles = 0; !access_done; wait_cycles++) begin
             if (wait_cycles > 300) begin
                 fail($sformatf("no answer from 0x3%03x", address));
                 return;
@@ -518,8 +540,8 @@ module tx_path_tb #(
             @(posedge clk);
             #0.1;
         end
-        rdata = qp_cfg_rdata;
-        error = qp_cfg_error;
+        rdata = access_rdata;
+        error = access_error;
     endtask
 
     task automatic tx_write(input bit [11:0] address, input bit [31:0] wdata);
@@ -709,7 +731,9 @@ module tx_path_tb #(
     int    late_answers = 0;
     int    error_completions = 0;
 
+    int    target_cancels = 0;
     always @(posedge clk) if (!rst && qp_cfg_done) late_answers++;
+    always @(posedge clk) if (!rst && target_cancel) target_cancels++;
     int    last_done_due = 0;
     bit    last_ort_valid = 1'b0;
     bit    last_ort_ready = 1'b0;
@@ -1157,32 +1181,51 @@ module tx_path_tb #(
             fail($sformatf("largest outstanding counts %0d and %0d, limits 16 and 1", max_outstanding[0], max_outstanding[1]));
         end
 
-        // A send-side access behind a held READ that the decoder gives up on:
-        // its late answer must not be taken for the next request's.
-        done_delay_min = 600;
-        done_delay_max = 600;
-        send_tlp(3'b000, 5'd0, 1, 4'b1111, 4'b0000, window_address(1, 4), 16'd8, 8'd1);
-        send_tlp(3'b000, 5'd0, 1, 4'b1111, 4'b0000, window_address(1, 4), 16'd8, 8'd2);
-        while (expected_ort.size() > 1) @(posedge clk);
-        repeat (20) @(posedge clk);
-        #0.1;
-        qp_cfg_valid = 1'b1;
-        qp_cfg_write = 1'b0;
-        qp_cfg_addr = {7'd1, 4'd3};
-        @(posedge clk);
-        #0.1;
-        qp_cfg_valid = 1'b0;
-        late_answers = 0;
-        repeat (300) @(posedge clk);
-        if (late_answers != 0) fail("send-side read answered while a READ was held");
-        qp_check({7'd1, 4'd7}, 32'd1);
-        repeat (2) @(posedge clk);
-        #0.1;
-        late_answers = 0;
-        wait_idle(40000);
-        repeat (50) @(posedge clk);
-        if (late_answers != 0) fail("a timed-out send-side access answered late");
-        check_qp_fields(3);
+        // Send-side accesses behind a READ held at its limit. A slot that reaches the entry
+        // register while the pipe holds writes ctx2 and ctx3 at once and answers, any other
+        // access is cancelled by the decoder after 256 cycles and must never take effect.
+        begin
+            bit [31:0] rdata;
+            bit        error;
+            int        cancels;
+            done_delay_min = 1400;
+            done_delay_max = 1400;
+            send_tlp(3'b000, 5'd0, 1, 4'b1111, 4'b0000, window_address(1, 4), 16'd8, 8'd1);
+            send_tlp(3'b000, 5'd0, 1, 4'b1111, 4'b0000, window_address(1, 4), 16'd8, 8'd2);
+            while (expected_ort.size() > 1) @(posedge clk);
+            repeat (20) @(posedge clk);
+            late_answers = 0;
+            cancels = target_cancels;
+            qp_access(1'b1, {7'd1, 4'd2}, 32'h1357_2468, rdata, error);
+            if (error) fail("R_Key write behind a held READ answered error");
+            model_rkey[1] = 32'h1357_2468;
+            qp_access(1'b1, {7'd1, 4'd0}, 32'h00ab_cdef, rdata, error);
+            if (!error) fail("next PSN write behind a held READ did not time out");
+            qp_access(1'b1, {7'd1, 4'd2}, 32'h0bad_0bad, rdata, error);
+            if (!error) fail("second R_Key write behind a held READ did not time out");
+            qp_access(1'b0, {7'd1, 4'd3}, 32'd0, rdata, error);
+            if (!error) fail("read behind a held READ did not time out");
+            qp_check({7'd1, 4'd7}, 32'd1);
+            if (target_cancels - cancels != 3) fail($sformatf("%0d cancels for 3 timed-out accesses", target_cancels - cancels));
+            wait_idle(40000);
+            repeat (50) @(posedge clk);
+            if (late_answers != 2) fail($sformatf("%0d send-side answers for 2 accesses answered in time", late_answers));
+            check_qp_fields(3);
+
+            // the same with the pipe empty, so the next PSN slot waits in the entry register
+            send_tlp(3'b000, 5'd0, 1, 4'b1111, 4'b0000, window_address(1, 4), 16'd8, 8'd3);
+            send_tlp(3'b000, 5'd0, 1, 4'b1111, 4'b0000, window_address(1, 4), 16'd8, 8'd4);
+            while (expected_ort.size() > 1) @(posedge clk);
+            repeat (20) @(posedge clk);
+            late_answers = 0;
+            qp_access(1'b1, {7'd1, 4'd1}, 32'h0000_0777, rdata, error);
+            if (!error) fail("bytes-sent write behind a held READ did not time out");
+            if (u_send.entry_valid !== 1'b1 || u_send.entry.config_slot !== 1'b1) fail("the slot did not wait in the entry register");
+            wait_idle(40000);
+            repeat (50) @(posedge clk);
+            if (late_answers != 0) fail("a timed-out send-side access answered late");
+            check_qp_fields(3);
+        end
 
         // A count written while a READ of that QP waits at the limit: the
         // READ goes at once, and the end of the older READ then finds the

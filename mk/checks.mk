@@ -1,0 +1,118 @@
+# OWN PHYSICAL CHECKS
+# Clock tree insertion and skew, SLVT share, hold-buffer area and
+# utilization, on the final database unless CHECK_ODB names another.
+CHECK_BUILD ?= $(BUILD)/checks
+CHECK_ODB ?= build/flow/results/asap7/bago_rte/base/6_final.odb
+CHECK_FLOORPLAN_ODB ?= $(dir $(CHECK_ODB))2_1_floorplan.odb
+CHECK_THREADS ?= 2
+CHECK_LIMITS ?=
+CHECK_OFFSETS ?=
+
+# The final stage writes one SPEF, read at both corners. Any other database
+# gets parasitics estimated from its placement.
+CHECK_SPEF ?= $(if $(filter %6_final.odb,$(CHECK_ODB)),$(CHECK_ODB:.odb=.spef))
+CHECK_SPEF_SLOW ?= $(CHECK_SPEF)
+CHECK_SPEF_FAST ?= $(CHECK_SPEF)
+
+# The selftest points these at its bad inputs
+run_odb = $(CHECK_ODB)
+run_floorplan = $(CHECK_FLOORPLAN_ODB)
+run_limits = $(CHECK_LIMITS)
+run_offsets = $(CHECK_OFFSETS)
+CHECK_RUN = CHECK_ODB=$(run_odb) CHECK_FLOORPLAN_ODB=$(run_floorplan) CHECK_BUILD=$(abspath $(CHECK_BUILD)) \
+  CHECK_SPEF_SLOW=$(CHECK_SPEF_SLOW) CHECK_SPEF_FAST=$(CHECK_SPEF_FAST) \
+  CHECK_LIMITS=$(run_limits) CHECK_OFFSETS=$(run_offsets) \
+  openroad -no_splash -threads $(CHECK_THREADS) -exit
+
+.PHONY: own-checks clock-tree cell-checks checks-selftest
+
+own-checks:
+	@failed=0; \
+	$(MAKE) --no-print-directory clock-tree || failed=1; \
+	$(MAKE) --no-print-directory cell-checks || failed=1; \
+	exit $$failed
+
+# One openroad session for each mode and corner, since with both corners
+# loaded the latencies mix
+clock-tree:
+	@failed=0; \
+	for run in func-slow func-fast shift-slow shift-fast; do \
+	  $(MAKE) --no-print-directory clock-tree-$$run || failed=1; \
+	done; \
+	exit $$failed
+
+clock-tree-%:
+	@mkdir -p $(CHECK_BUILD); rm -f $(CHECK_BUILD)/clock_tree_$*.rpt
+	@mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
+	CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_REPORT=$(CHECK_BUILD)/clock_tree_$*.rpt \
+	  $(CHECK_RUN) scripts/clock_tree.tcl > $(CHECK_BUILD)/clock_tree_$*.log 2>&1; \
+	status=$$?; \
+	cat $(CHECK_BUILD)/clock_tree_$*.rpt 2>/dev/null || tail -20 $(CHECK_BUILD)/clock_tree_$*.log; \
+	exit $$status
+
+cell-checks:
+	@mkdir -p $(CHECK_BUILD); rm -f $(CHECK_BUILD)/cell_checks.rpt
+	@CHECK_REPORT=$(CHECK_BUILD)/cell_checks.rpt $(CHECK_RUN) scripts/cell_checks.tcl > $(CHECK_BUILD)/cell_checks.log 2>&1; \
+	status=$$?; \
+	cat $(CHECK_BUILD)/cell_checks.rpt 2>/dev/null || tail -20 $(CHECK_BUILD)/cell_checks.log; \
+	exit $$status
+
+# SELFTEST
+# Each check is run on a bad input and must fail there with the line named.
+# The edited databases are scratch copies in the build folder.
+CHECK_CASES := tests/cases/checks
+CHECK_SCRATCH := $(CHECK_BUILD)/selftest
+SELFTEST_CASES := insertion offsets unclocked slvt hold utilization
+
+checks-selftest:
+	@passed=0; failed=0; \
+	for case in $(SELFTEST_CASES); do \
+	  if $(MAKE) --no-print-directory checks-selftest-$$case; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "checks-selftest: $$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
+
+checks-selftest-insertion: run_limits = $(CHECK_CASES)/clock_limits_10ps.limits
+checks-selftest-insertion: selftest_run = CHECK_MODE=func CHECK_CORNER=slow $(CHECK_RUN) scripts/clock_tree.tcl
+checks-selftest-insertion: selftest_line = ^FAIL insertion/func/slow/core_clk:
+
+checks-selftest-offsets: run_offsets = $(CHECK_CASES)/late_bank.offsets
+checks-selftest-offsets: selftest_run = CHECK_MODE=func CHECK_CORNER=slow $(CHECK_RUN) scripts/clock_tree.tcl
+checks-selftest-offsets: selftest_line = ^FAIL skew/func/slow/core_clk: .* to u_replay_buffer.u_bank0_hi.u_macro/clk,
+
+checks-selftest-unclocked: run_odb = $(CHECK_SCRATCH)/unclocked.odb
+checks-selftest-unclocked: selftest_edit = $(CHECK_CASES)/loose_macro_clock.tcl $(CHECK_ODB)
+checks-selftest-unclocked: selftest_run = CHECK_MODE=func CHECK_CORNER=slow $(CHECK_RUN) scripts/clock_tree.tcl
+checks-selftest-unclocked: selftest_line = ^FAIL clocked/func/slow: 1 clock pins get no clock, such as u_ack_context.u_ctx1.u_macro/wclk
+
+checks-selftest-slvt: run_odb = $(CHECK_SCRATCH)/slvt.odb
+checks-selftest-slvt: selftest_edit = $(CHECK_CASES)/slvt_swap.tcl $(CHECK_ODB)
+checks-selftest-slvt: selftest_run = $(CHECK_RUN) scripts/cell_checks.tcl
+checks-selftest-slvt: selftest_line = ^FAIL slvt_share:
+
+checks-selftest-hold: run_odb = $(CHECK_SCRATCH)/hold.odb
+checks-selftest-hold: selftest_edit = $(CHECK_CASES)/hold_buffers.tcl $(CHECK_ODB)
+checks-selftest-hold: selftest_run = $(CHECK_RUN) scripts/cell_checks.tcl
+checks-selftest-hold: selftest_line = ^FAIL hold_buffer_area:
+
+checks-selftest-utilization: run_floorplan = $(CHECK_SCRATCH)/utilization.odb
+checks-selftest-utilization: selftest_edit = $(CHECK_CASES)/floorplan_without_replay.tcl $(CHECK_FLOORPLAN_ODB)
+checks-selftest-utilization: selftest_run = $(CHECK_RUN) scripts/cell_checks.tcl
+checks-selftest-utilization: selftest_line = ^FAIL utilization_floorplan:
+
+# A case with an edit script first writes its scratch database, then the
+# check must fail and print the case's line
+checks-selftest-%:
+	@mkdir -p $(CHECK_SCRATCH)
+	@if [ -n "$(selftest_edit)" ]; then \
+	  set -- $(selftest_edit); \
+	  SELFTEST_INPUT=$$2 SELFTEST_OUTPUT=$(CHECK_SCRATCH)/$*.odb openroad -no_splash -threads $(CHECK_THREADS) -exit $$1 \
+	    > $(CHECK_SCRATCH)/$*_edit.log 2>&1 || { echo "$*: the edit did not run, see $(CHECK_SCRATCH)/$*_edit.log"; exit 1; }; \
+	fi
+	@if $(selftest_run) > $(CHECK_SCRATCH)/$*.log 2>&1; then \
+	  echo "$*: passed on a bad input"; exit 1; \
+	elif grep -q -- '$(selftest_line)' $(CHECK_SCRATCH)/$*.log; then \
+	  echo "$*: failed as expected, $$(grep -m 1 -- '$(selftest_line)' $(CHECK_SCRATCH)/$*.log | cut -c 1-160)"; \
+	else \
+	  echo "$*: failed without '$(selftest_line)', see $(CHECK_SCRATCH)/$*.log"; exit 1; \
+	fi

@@ -262,6 +262,7 @@ module bago_rte_tb;
   `include "bench_tests.svh"
   `include "bench_protocol.svh"
   `include "bench_resets.svh"
+  `include "bench_cases.svh"
 
   // WATCHDOG
   initial begin

@@ -96,9 +96,11 @@
     ring_core_in_reset = 0;
   endtask
 
-  // What the block and the PCIe controller held is gone once the core reset ends.
+  // What the block and the PCIe controller held is gone once the core reset
+  // ends. The MAC is not reset: a packet of which the block took a beat is
+  // dropped, and one not yet begun arrives whole afterwards.
   function automatic void core_reset_forget();
-    if (mrx_busy)
+    if (mrx_busy && mrx_beat > 0)
       mrx_cut = 1;
     model.core_reset();
     host_forget();
@@ -242,6 +244,11 @@
                        host_record[index].first_psn, host_read_responses[index]));
     if (fabric_new.size() > 0)
       note($sformatf("next expected packet QP %0d PSN %h", fabric_new[0].local_qp, fabric_new[0].psn));
+    for (int index = 0; index < 128; index++)
+      if (fabric_resend_wanted[index].size() != 0)
+        note($sformatf("resend of QP %0d from PSN %h expected", index, fabric_resend_wanted[index][0]));
+    if (mrx_busy || mtx_open)
+      note($sformatf("packet still open on %s", mrx_busy ? "mac_rx" : "mac_tx"));
   endfunction
 
   bit stuck_report;

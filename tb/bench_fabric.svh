@@ -15,6 +15,10 @@
   bit           resend_slot_busy;
   longint       resend_slot_mark;         // mac cycle of the last resend event
   longint       fabric_first_beat_ns[$];  // time of the first beat of each new packet
+  int           fabric_resent_of[128];    // resent packets of each QP
+  bit           fabric_optional_read[128]; // a READ of the QP may leave although its MRd was given a CA
+  byte_list     fabric_optional_bytes[$];
+  bit [31:0]    fabric_optional_crc[$];
 
   initial begin
     fabric_allow_timeouts = 0;
@@ -24,8 +28,11 @@
     fabric_new_packets = 0;
     fabric_error_ends = 0;
     resend_slot_busy = 0;
-    for (int index = 0; index < 128; index++)
+    for (int index = 0; index < 128; index++) begin
       fabric_resend_next[index] = -1;
+      fabric_resent_of[index] = 0;
+      fabric_optional_read[index] = 0;
+    end
   end
 
   function automatic void fabric_expect(fabric_packet packet);
@@ -66,7 +73,9 @@
     if (reaction.qp_failed)
       foreach (reaction.reads[index])
         host_allow_abort(reaction.reads[index]);
+    // The slot took the request, so an earlier resend of the QP has ended.
     if (reaction.resend != null) begin
+      fabric_resend_next[reaction.resend.qp] = -1;
       fabric_resend_wanted[reaction.resend.qp].push_back(reaction.resend.psn);
       resend_slot_busy = 1;
       resend_slot_mark = mac_cycle;
@@ -109,6 +118,11 @@
     end
     number = fabric_local_qp[destination];
     index = fabric_find(number, psn);
+    if (index < 0 && fabric_optional_read[number] && bytes[0] == OP_READ_REQUEST) begin
+      fabric_optional_bytes.push_back(bytes);
+      fabric_optional_crc.push_back(crc);
+      return 0;
+    end
     if (index < 0) begin
       if (fabric_new.size() > 0)
         fail($sformatf("mac_tx packet differs from the next expected one\n  expected %s crc %h\n  seen     %s crc %h",
@@ -128,7 +142,7 @@
     // answers the resends the model asked for on this QP.
     if (fabric_loose) begin
       fabric_resend_wanted[number].delete();
-      fabric_resent_packets++;
+      fabric_count_resent(number);
       return 1;
     end
     if (fabric_resend_next[number] == index) begin
@@ -158,16 +172,29 @@
       fail($sformatf("unexpected resend of QP %0d PSN %h", number, psn));
       return 0;
     end
-    fabric_resent_packets++;
+    fabric_count_resent(number);
     resend_slot_busy = 1;
     resend_slot_mark = mac_cycle;
     return 1;
   endfunction
 
-  // The slot is taken to be free again a while after the last resend event.
+  // A test may stop the responder's output at a given resent packet, before
+  // its answer can leave.
+  function automatic void fabric_count_resent(bit [6:0] number);
+    fabric_resent_packets++;
+    fabric_resent_of[number]++;
+    if (fabric_resent_packets == responder_pause_at_resent)
+      responder_hold = 1;
+  endfunction
+
+  // The slot is taken to be free again a while after the last resend event,
+  // and a resent packet after that starts a resend of its own.
   always @(posedge mac_clk)
-    if (resend_slot_busy && mac_cycle - resend_slot_mark > 160)
+    if (resend_slot_busy && mac_cycle - resend_slot_mark > 160) begin
       resend_slot_busy = 0;
+      for (int index = 0; index < 128; index++)
+        fabric_resend_next[index] = -1;
+    end
 
   // MAC_TX MONITOR
   int       mtx_ready_percent;
@@ -286,8 +313,15 @@
     ACTION_BAD_RESPONSE,      // the response at this PSN fails its ICRC, once
     ACTION_DUPLICATE_RESPONSE,// the response at this PSN is sent twice, once
     ACTION_FATAL_NAK,         // the request at this PSN is answered by a fatal NAK
-    ACTION_HOLD_RESPONSE      // responses of the READ at this PSN wait for responder_release
+    ACTION_HOLD_RESPONSE,     // responses of the READ at this PSN wait for responder_release
+    ACTION_LOSE_DUPLICATE,    // a repeated request at this PSN is lost on the way, once
+    ACTION_DUPLICATE_LATE     // the response at this PSN is sent again after responder_release
   } responder_action_e;
+
+  // Acknowledge packets at a PSN: lost, held for responder_release, or sent twice, once
+  localparam bit [2:0] ACK_LOSE  = 3'b001;
+  localparam bit [2:0] ACK_HOLD  = 3'b010;
+  localparam bit [2:0] ACK_TWICE = 3'b100;
 
   typedef struct {
     byte_list bytes;
@@ -316,10 +350,14 @@
   int        responder_gap_percent;
   bit        responder_strict;
   bit        responder_hold;
+  int        responder_pause_at_resent;  // responder_hold rises at this resent packet
+  bit        responder_reexecute;        // a repeated READ reads the memory again
   int        responder_executed;
   int        responder_duplicates;
   int        responder_naks;
   responder_action_e responder_action[bit [30:0]];
+  int        responder_action_uses[bit [30:0]]; // uses of an action beyond the first
+  bit [2:0]  responder_ack_flags[bit [30:0]];
   byte_list  responder_cache[bit [30:0]];
   outgoing_t responder_out[$];
 
@@ -333,6 +371,8 @@
     responder_gap_percent = 0;
     responder_strict = 1;
     responder_hold = 0;
+    responder_pause_at_resent = -1;
+    responder_reexecute = 0;
     responder_executed = 0;
     responder_duplicates = 0;
     responder_naks = 0;
@@ -353,6 +393,15 @@
     return {number, psn};
   endfunction
 
+  function automatic void responder_action_used(bit [30:0] key);
+    if (responder_action_uses.exists(key) && responder_action_uses[key] > 1) begin
+      responder_action_uses[key]--;
+      return;
+    end
+    responder_action_uses.delete(key);
+    responder_action.delete(key);
+  endfunction
+
   function automatic void responder_queue(byte_list bytes, bit error, int read_qp, bit held = 0);
     outgoing_t entry;
     entry.bytes = bytes;
@@ -364,9 +413,19 @@
   endfunction
 
   function automatic void responder_acknowledge(bit [6:0] number, bit [23:0] psn, bit [7:0] syndrome);
-    bit error;
+    bit        error;
+    bit [2:0]  flags;
+    bit [30:0] key;
+    key = responder_key(number, psn);
+    flags = 0;
+    if (responder_ack_flags.exists(key)) begin
+      flags = responder_ack_flags[key];
+      responder_ack_flags.delete(key);
+    end
     error = (syndrome == SYNDROME_ACK) && responder_ack_drop_percent > 0 && random.chance(responder_ack_drop_percent);
-    responder_queue(acknowledge_bytes({17'h0, number}, psn, syndrome), error, -1);
+    responder_queue(acknowledge_bytes({17'h0, number}, psn, syndrome), error || flags[0], -1, flags[1]);
+    if (flags[2])
+      responder_queue(acknowledge_bytes({17'h0, number}, psn, syndrome), 1'b0, -1, flags[1]);
     if (syndrome != SYNDROME_ACK)
       responder_naks++;
   endfunction
@@ -398,14 +457,17 @@
 
     if (psn == responder_expected[number]) begin
       if (action == ACTION_LOSE_REQUEST) begin
-        responder_action.delete(key);
+        responder_action_used(key);
         return;
       end
       responder_nak_sent[number] = 0;
       responder_gap_allowed[number] = 0;
+
+      // A remote QP that answers with a fatal NAK is in its error state and stays silent.
       if (action == ACTION_FATAL_NAK) begin
-        responder_action.delete(key);
+        responder_action_used(key);
         responder_acknowledge(number, psn, 8'h62);
+        responder_silent[number] = 1;
         return;
       end
       responder_executed++;
@@ -424,7 +486,7 @@
         bit held;
         held = (action == ACTION_HOLD_RESPONSE);
         if (held)
-          responder_action.delete(key);
+          responder_action_used(key);
         responder_reads_open[number]++;
         responder_reads_total++;
         if (responder_reads_open[number] > responder_reads_peak[number])
@@ -435,16 +497,8 @@
           fail($sformatf("responder: QP %0d has %0d READs outstanding, over its limit of %0d", number,
                          responder_reads_open[number], responder_limit[number]));
         for (int response = 0; response < count; response++) begin
-          byte_list  payload;
-          byte_list  packet;
-          bit [7:0]  response_opcode;
-          int        size;
-          size = (response < count - 1) ? 256 : length - 256 * (count - 1);
-          payload = responder_memory.read_range(address + 64'(256 * response), size);
-          response_opcode = (count == 1) ? OP_READ_ONLY : (response == 0) ? OP_READ_FIRST :
-                            (response == count - 1) ? OP_READ_LAST : OP_READ_MIDDLE;
-          packet = response_bytes(response_opcode, {17'h0, number}, psn + 24'(response), payload);
-          responder_cache[responder_key(number, psn + 24'(response))] = packet;
+          byte_list packet;
+          packet = responder_read_response(number, psn, address, length, response);
           responder_send_response(number, psn + 24'(response), packet, response == count - 1, held);
         end
         responder_expected[number] = psn + 24'(count);
@@ -453,6 +507,10 @@
     end
 
     if (psn_after(responder_expected[number], psn)) begin
+      if (action == ACTION_LOSE_DUPLICATE) begin
+        responder_action_used(key);
+        return;
+      end
       responder_duplicates++;
       if (opcode == OP_WRITE_ONLY) begin
         responder_acknowledge(number, responder_expected[number] - 1, SYNDROME_ACK);
@@ -460,6 +518,8 @@
         for (int response = 0; response < count; response++) begin
           bit [30:0] cached;
           cached = responder_key(number, psn + 24'(response));
+          if (responder_reexecute)
+            void'(responder_read_response(number, psn, address, length, response));
           if (!responder_cache.exists(cached))
             fail($sformatf("responder: duplicate READ QP %0d PSN %h was never answered", number, psn));
           else
@@ -478,6 +538,24 @@
     end
   endfunction
 
+  // Response k of a READ, read from the memory now and kept for repeats
+  function automatic byte_list responder_read_response(bit [6:0] number, bit [23:0] psn, bit [63:0] address,
+                                                       int length, int response);
+    byte_list payload;
+    byte_list packet;
+    bit [7:0] opcode;
+    int       count;
+    int       size;
+    count = (length + 255) / 256;
+    size = (response < count - 1) ? 256 : length - 256 * (count - 1);
+    payload = responder_memory.read_range(address + 64'(256 * response), size);
+    opcode = (count == 1) ? OP_READ_ONLY : (response == 0) ? OP_READ_FIRST :
+             (response == count - 1) ? OP_READ_LAST : OP_READ_MIDDLE;
+    packet = response_bytes(opcode, {17'h0, number}, psn + 24'(response), payload);
+    responder_cache[responder_key(number, psn + 24'(response))] = packet;
+    return packet;
+  endfunction
+
   function automatic void responder_send_response(bit [6:0] number, bit [23:0] psn, byte_list packet, bit last,
                                                   bit held);
     bit [30:0]         key;
@@ -485,14 +563,14 @@
     key = responder_key(number, psn);
     action = responder_action.exists(key) ? responder_action[key] : ACTION_NONE;
     if (action == ACTION_BAD_RESPONSE) begin
-      responder_action.delete(key);
+      responder_action_used(key);
       responder_queue(packet, 1'b1, last ? int'(number) : -1, held);
       return;
     end
     responder_queue(packet, 1'b0, last ? int'(number) : -1, held);
-    if (action == ACTION_DUPLICATE_RESPONSE) begin
-      responder_action.delete(key);
-      responder_queue(packet, 1'b0, -1, held);
+    if (action == ACTION_DUPLICATE_RESPONSE || action == ACTION_DUPLICATE_LATE) begin
+      responder_action_used(key);
+      responder_queue(packet, 1'b0, -1, held || action == ACTION_DUPLICATE_LATE);
     end
   endfunction
 
@@ -512,6 +590,25 @@
       responder_out[index].held = 0;
   endfunction
 
+  // Held packets, taken out of the queue in their order so that a test can
+  // place them itself
+  function automatic void responder_take_held(ref outgoing_t taken[$]);
+    outgoing_t kept[$];
+    foreach (responder_out[index])
+      if (responder_out[index].held)
+        taken.push_back(responder_out[index]);
+      else
+        kept.push_back(responder_out[index]);
+    responder_out = kept;
+  endfunction
+
+  // A packet that leaves in order, not before the given mac cycle
+  function automatic void responder_requeue(outgoing_t entry, longint not_before);
+    entry.not_before = not_before;
+    entry.held = 0;
+    responder_out.push_back(entry);
+  endfunction
+
   // Remote QP state follows the configuration of the local QP.
   function automatic void responder_configure(bit [6:0] number, bit [23:0] psn, bit [23:0] destination);
     responder_expected[number] = psn;
@@ -519,6 +616,7 @@
     responder_gap_allowed[number] = 0;
     responder_writes_unacked[number] = 0;
     responder_reads_open[number] = 0;
+    responder_silent[number] = 0;
     fabric_local_qp[destination] = number;
   endfunction
 

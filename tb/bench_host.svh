@@ -1,6 +1,7 @@
   // PCIE HOST: TLP DRIVER ON PCIE_RX
 
   tlp       host_queue[$];
+  int       host_queue_gap[$];        // idle cycles before each queued TLP
   tlp       host_tlp;                 // TLP on the bus
   bit       host_active;
   beat_list host_beats;
@@ -40,6 +41,12 @@
 
   function automatic void host_send(tlp request);
     host_queue.push_back(request);
+    host_queue_gap.push_back(0);
+  endfunction
+
+  // Idle cycles on pcie_rx between the TLP queued last and the one before it
+  function automatic void host_space_last(int gap);
+    host_queue_gap[host_queue_gap.size() - 1] = gap;
   endfunction
 
   function automatic bit host_idle();
@@ -49,6 +56,7 @@
   // The PCIe controller is reset with core_rst_n: whatever it was sending is gone.
   function automatic void host_abort();
     host_queue.delete();
+    host_queue_gap.delete();
     host_active = 0;
     pcie_rx_tvalid = 0;
     pcie_rx_tlast = 0;
@@ -79,10 +87,15 @@
     end
 
     if (!host_active && host_queue.size() > 0 && !host_paused) begin
-      host_tlp = host_queue.pop_front();
-      host_beats = host_tlp.beats();
-      host_beat = 0;
-      host_active = 1;
+      if (host_queue_gap[0] > 0) begin
+        host_queue_gap[0]--;
+      end else begin
+        host_tlp = host_queue.pop_front();
+        void'(host_queue_gap.pop_front());
+        host_beats = host_tlp.beats();
+        host_beat = 0;
+        host_active = 1;
+      end
     end
 
     if (host_active && !pcie_rx_tvalid) begin

@@ -186,6 +186,7 @@
         host_read(lane_base(1) + 64'h0007_0000 + 64'(8 * index), 4);
       wait_quiet();
     end
+    psn_cases();
     check_everything();
   endtask
 
@@ -292,6 +293,7 @@
       fail($sformatf("%0d timeout resends, expected 1 for the dropped NAK", fabric_timeouts));
     fabric_allow_timeouts = 0;
     ring_write(16'h1000, 32'd4096);
+    replay_cases();
     check_everything();
   endtask
 
@@ -373,6 +375,7 @@
       responder_release();
     end
     wait_quiet();
+    lost_cases();
     check_everything();
   endtask
 
@@ -458,6 +461,8 @@
     ring_expect(16'h5000 + 16'd125, 32'h1);
     if (host_aborts_seen != aborts)
       fail($sformatf("%0d CA completions on QP 125, expected none", host_aborts_seen - aborts));
+    ring_write(16'h1000, 32'd4096);
+    qp_error_cases();
     check_everything();
   endtask
 

@@ -14,9 +14,18 @@
     for (int offset = 0; offset <= 5; offset++)
       ring_expect_model(16'h2800 + 16'(offset));
     for (int offset = 0; offset <= 6; offset++)
-      ring_expect(16'h4800 + 16'(offset), 32'h0);
+      ring_expect_model(16'h4800 + 16'(offset));
     ring_expect(16'h1004, 32'h0);
   endtask
+
+  // Bytes of the open mac_tx packet still to come, from its DMA length
+  function automatic int mtx_bytes_left();
+    int length;
+    if (mtx_bytes.size() < 28)
+      return 32;
+    length = (mtx_bytes[0] == OP_WRITE_ONLY) ? int'(get_word_be(mtx_bytes, 24, 4)) : 0;
+    return 28 + length + (4 - length % 4) % 4 - mtx_bytes.size();
+  endfunction
 
   task automatic check_all_qps_down();
     for (int number = 0; number < 128; number++)
@@ -166,6 +175,8 @@
     wait_quiet(60000);
     compare_memory();
     check_everything();
+    case_rx_clear_cut();
+    check_everything();
 
     // Core reset with a packet started on mac_tx
     for (int lane = 0; lane < 4; lane++)
@@ -175,7 +186,7 @@
     begin
       int waited;
       waited = 0;
-      while (!(mtx_open && mtx_bytes.size() >= 32 && mtx_bytes.size() < 200) && waited < 20000) begin
+      while (!(mtx_open && mtx_bytes.size() >= 32 && mtx_bytes_left() >= 64) && waited < 20000) begin
         @(negedge mac_clk);
         waited++;
       end

@@ -593,5 +593,6 @@
         host_write(64'h0000_0001_0000_0000 + (64'(index % window_count) << 28) + 64'(4 * index), 4);
       wait_quiet();
     end
+    case_ack_compare_wrap();
     check_everything();
   endtask

@@ -173,8 +173,8 @@ bench.
      - high
      - Ack shadow and the ORT copy of the first PSN widened to 13 bits, a
        range of 4096 against a worst spread of 3069 PSNs.
-     - bench run test=stream, with more than 683 completed 3-PSN READs
-       behind an unacknowledged packet of another QP (planned case)
+     - bench run test=stream, with 690 completed 3-PSN READs (2,070 PSNs)
+       behind an unacknowledged WRITE of another QP
    * - DR19
      - Short writes alternating between two QPs took one descriptor each,
        and the 64 descriptors throttled intake to the ACK round trip.

@@ -19,6 +19,12 @@ export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 export LAYER_PARASITICS_FILE = $(FLOW_ROOT)/flow/parasitics.tcl
 
+# Repair works at the slow and the fast corner. The macros have a typical
+# view only, which is read at both (the SDC derates it).
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(FLOW_ROOT)/flow/synth.tcl
@@ -38,6 +44,8 @@ export MACRO_ROWS_HALO_X = 1.5
 export MACRO_ROWS_HALO_Y = 1.5
 export TAPCELL_TCL = $(FLOW_ROOT)/flow/taps.tcl
 export PDN_TCL = $(FLOW_ROOT)/flow/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/pins.tcl
@@ -45,6 +53,19 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/supply_check.tcl
 export PLACE_DENSITY = 0.60
 
-# ROUTING LAYERS
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+# CLOCK TREE
+# The stage runs flow/cts.tcl in place of the stock script (see mk/flow.mk).
+# It builds its own trees and repairs with the SDC read again on the built
+# tree. SDC_FILE is unset by then, so the path goes under a name of our own.
+export BAGO_SDC_FILE = $(FLOW_ROOT)/constraints/func.sdc
+
+# Repair from the tree on. Hold gets a small margin above the SDC's 8 ps, since
+# extraction after routing moves hold by a few ps either way.
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 5
+
+# GLOBAL ROUTE
+
+# DETAILED ROUTE
+
+# FINISH

@@ -93,7 +93,7 @@ proc build_scan_enable_tree {by_location} {
     foreach cluster [split_clusters $pins $limit] {
       set name scan_enable_${level}_$index
       set buffer [odb::dbInst_create $block $buffer_master $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       set x 0
       set y 0
       foreach pin $cluster {

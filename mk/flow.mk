@@ -13,16 +13,45 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place early check-floorplan place-timing
+.PHONY: synth floorplan place cts grt route finish early check-floorplan place-timing
 
-synth:
-	$(ORFS) synth
+# A stage is built again only when its inputs' content changed, whatever the
+# dates of a fresh checkout say (scripts/flow_stamps.py).
+STAMPS = python3 $(ROOT)/scripts/flow_stamps.py
 
-floorplan:
-	$(ORFS) floorplan
+define flow-stage
+$(1):
+	$$(STAMPS) refresh $$(FLOW_RESULTS)
+	$$(ORFS) $(2)
+	$$(STAMPS) record $$(FLOW_RESULTS) $(1)
+endef
 
-place:
+$(eval $(call flow-stage,synth,synth))
+$(eval $(call flow-stage,floorplan,floorplan))
+$(eval $(call flow-stage,place,place))
+
+# The clock tree stage runs our own script. ORFS's run target does not pass
+# the script's status through, so the result is tested instead.
+cts:
+	$(STAMPS) refresh $(FLOW_RESULTS)
 	$(ORFS) place
+	if [ ! -f $(FLOW_RESULTS)/stamps/cts ] || [ $(FLOW_RESULTS)/3_place.odb -nt $(FLOW_RESULTS)/4_cts.odb ]; then \
+	  rm -f $(FLOW_RESULTS)/4_* && \
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/cts.tcl RUN_LOG_NAME_STEM=4_1_cts && \
+	  test -f $(FLOW_RESULTS)/4_1_cts.odb && \
+	  cp $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_RESULTS)/4_cts.odb; \
+	fi
+	$(STAMPS) record $(FLOW_RESULTS) cts
+grt: cts
+$(eval $(call flow-stage,grt,grt))
+route: grt
+$(eval $(call flow-stage,route,route))
+finish: route
+$(eval $(call flow-stage,finish,finish))
+
+# Any ORFS target, for restarting at one stage: make orfs-do-cts
+orfs-%:
+	$(ORFS) $*
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --early $(FLOW_RESULTS)/3_place.odb --out $(BUILD)/signoff/early

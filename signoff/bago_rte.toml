@@ -1,4 +1,4 @@
-include = "signoff/bago_rte.limits.toml"
+include = ["signoff/bago_rte.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 
 [files]

@@ -1,0 +1,191 @@
+# CLOCK TREES
+# The tree builder's binary trees came out eleven buffers deep on the core
+# strip (430 to 570 ps of insertion at SS), and it hung a second deep tree
+# below each clock gate. Each domain gets a tree of equal depth here instead:
+# leaf clusters of at most 40 sinks within 48 um, each driven by a buffer or
+# by a copy of its clock gate placed at the cluster's centre, then levels of
+# ten and then six by location. The core tree ends in an H-tree trunk along
+# the strip's middle, the small mac and ring trees in one root buffer beside
+# their clock mux. The tree's cells are SLVT, which took about 45 ps off the
+# insertion at SS for some 1,500 cells.
+
+set block [ord::get_db_block]
+set leaf_limit 40
+set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set level_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set upper_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+set leaf_span 48000
+
+# Splits PINS ({x y iterm} each) at the median of the longer side until no
+# cluster holds more than LIMIT pins or spans more than SPAN
+proc split_pins {pins limit span} {
+  set xs [lmap pin $pins {lindex $pin 0}]
+  set ys [lmap pin $pins {lindex $pin 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] <= $limit && $width + $height <= $span || [llength $pins] == 1} {
+    return [list $pins]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $pins]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_pins [lrange $sorted 0 $half-1] $limit $span] \
+    [split_pins [lrange $sorted $half end] $limit $span]]
+}
+
+# Input pins of NET as {x y iterm}
+proc placed_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  return $loads
+}
+
+# Drives each cluster of PINS from a new instance of MASTER (or a copy of
+# GATE), placed at the cluster's centre; returns the new inputs as {x y iterm}
+proc drive_clusters {clusters master prefix {gate ""}} {
+  set block [ord::get_db_block]
+  set inputs {}
+  set index 0
+  foreach cluster $clusters {
+    set name ${prefix}_$index
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    set x 0
+    set y 0
+    foreach pin $cluster {
+      lassign $pin pin_x pin_y iterm
+      $iterm disconnect
+      $iterm connect $net
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set x [expr {$x / [llength $cluster]}]
+    set y [expr {$y / [llength $cluster]}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    if {$gate eq ""} {
+      [$inst findITerm Y] connect $net
+      set input [$inst findITerm A]
+    } else {
+      [$inst findITerm GCLK] connect $net
+      foreach pin {ENA SE} {
+        [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set input [$inst findITerm CLK]
+    }
+    lappend inputs [list $x $y $input]
+    incr index
+  }
+  return $inputs
+}
+
+# Domain, root net, functional clock pin and the zones of its trunk (none
+# for the small local trees)
+set trunk_fanout 8
+foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock mac_clk 0 ring ring_clock ring_clk 0} {
+  set root [$block findNet $root_name]
+  if {$root eq "NULL"} {
+    utl::error FLW 960 "Clock net $root_name is missing."
+  }
+
+  # CLOCK MUX
+  # The mux goes beside its functional clock pin, so that the pin's weak
+  # driver sees a short wire. scan_clk reaches the far muxes through the
+  # buffers that repair puts on its net.
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set core_area [$block getCoreArea]
+  set mux_x [expr {min(max([$box xMin], [$core_area xMin]), [$core_area xMax] - 2000)}]
+  set mux_y [expr {min(max([$box yMin], [$core_area yMin]), [$core_area yMax] - 1000)}]
+  foreach driver [$root getITerms] {
+    if {[$driver getIoType] eq "OUTPUT"} {
+      [$driver getInst] setLocation $mux_x $mux_y
+    }
+  }
+
+  # LEAVES
+  # Free sinks are clustered under leaf buffers. Each clock gate is replaced
+  # by copies, one for each cluster of its own sinks.
+  set free {}
+  set leaf_inputs {}
+  foreach load [placed_loads $root] {
+    set iterm [lindex $load 2]
+    set inst [$iterm getInst]
+    if {![string match ICGx* [[$inst getMaster] getName]]} {
+      lappend free $load
+      continue
+    }
+    set gated [placed_loads [[$inst findITerm GCLK] getNet]]
+    set clusters [split_pins $gated $leaf_limit $leaf_span]
+    lappend leaf_inputs {*}[drive_clusters $clusters $gate_master [$inst getName]_copy $inst]
+    $iterm disconnect
+    set old [[$inst findITerm GCLK] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $old
+  }
+  set clusters [split_pins $free $leaf_limit $leaf_span]
+  lappend leaf_inputs {*}[drive_clusters $clusters $leaf_master clock_${domain}_leaf]
+  set leaves [llength $leaf_inputs]
+
+  # LEVELS
+  set inputs $leaf_inputs
+  set level 1
+  set top_limit [expr {$zones > 0 ? $trunk_fanout * $zones : 1}]
+  while {[llength $inputs] > $top_limit} {
+    set clusters [split_pins $inputs [expr {$level == 1 ? 10 : 6}] inf]
+    set master [expr {$level == 1 ? $level_master : $upper_master}]
+    set inputs [drive_clusters $clusters $master clock_${domain}_level$level]
+    incr level
+  }
+
+  # TRUNK
+  # Over the strip, the top is an H-tree along its middle: one buffer at the
+  # centre of each zone of equal width across the level below, then pairs up
+  # to a root at the centre, so that every branch of one level has the same
+  # wire length.
+  if {$zones > 0} {
+    set xs [lmap input $inputs {lindex $input 0}]
+    set start [tcl::mathfunc::min {*}$xs]
+    set zone_width [expr {([tcl::mathfunc::max {*}$xs] - $start) / $zones + 1}]
+    set middle [expr {([$core_area yMin] + [$core_area yMax]) / 2}]
+    set zone_inputs {}
+    for {set zone 0} {$zone < $zones} {incr zone} {
+      set low [expr {$start + $zone * $zone_width}]
+      set members [lmap input $inputs {
+        expr {[lindex $input 0] >= $low && [lindex $input 0] < $low + $zone_width ? [list $input] : [continue]}
+      }]
+      if {[llength $members] > 0} {
+        set centre [expr {$low + $zone_width / 2}]
+        lappend zone_inputs {*}[drive_clusters [list [join $members]] $upper_master clock_${domain}_zone$zone]
+        lset zone_inputs end 0 $centre
+        lset zone_inputs end 1 $middle
+        [[lindex $zone_inputs end 2] getInst] setLocation $centre $middle
+      }
+    }
+    set inputs $zone_inputs
+    while {[llength $inputs] > 1} {
+      set clusters [split_pins $inputs 2 inf]
+      set inputs [drive_clusters $clusters $upper_master clock_${domain}_trunk$level]
+      incr level
+    }
+    lassign [lindex $inputs 0] x y iterm
+    $iterm connect $root
+  } else {
+    # The root buffer goes beside the mux that drives the domain.
+    lassign [lindex $inputs 0] x y iterm
+    $iterm connect $root
+    foreach driver [$root getITerms] {
+      if {[$driver getIoType] eq "OUTPUT"} {
+        lassign [$driver getAvgXY] found x y
+        [$iterm getInst] setLocation $x $y
+      }
+    }
+  }
+  utl::info FLW 961 "$domain: $leaves leaf drivers, [expr {$level - 1}] levels above them."
+}
+global_connect

@@ -53,11 +53,13 @@ $(eval $(call flow-stage,finish,finish))
 orfs-%:
 	$(ORFS) $*
 
+PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
+
 early: place
-	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --early $(FLOW_RESULTS)/3_place.odb --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
 check-floorplan: place
-	CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb CHECK_PLACED_ODB=$(FLOW_RESULTS)/3_place.odb \
+	CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb CHECK_PLACED_ODB=$(PLACED_ODB) \
 	CHECK_SETTINGS=$(ROOT)/flow/config.mk \
 	openroad -no_splash -exit $(ROOT)/scripts/check_floorplan.tcl
 

@@ -12,3 +12,23 @@ signoff: finish
 	exit $$status
 
 own-scripts: own-checks scan-flush reset-check
+
+# HAND-OFF VIEWS
+# GDS, netlist, SPEF and SDC of the routed block, its LEF abstract and a
+# timing model for each corner, each corner written in a session of its own.
+VIEW_DIR := $(ROOT)/$(BUILD)/views
+
+.PHONY: views
+
+views: finish
+	mkdir -p $(VIEW_DIR)
+	for corner in slow fast; do \
+	  rm -f $(VIEW_DIR)/bago_rte_$$corner.lib; \
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
+	    VIEW_DIR=$(VIEW_DIR) VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef; \
+	  test -f $(VIEW_DIR)/bago_rte_$$corner.lib || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEW_DIR)/bago_rte.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEW_DIR)/bago_rte.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEW_DIR)/bago_rte.spef
+	cp constraints/func.sdc constraints/shift.sdc $(VIEW_DIR)/

@@ -25,7 +25,7 @@ ci-flow:
 	$(MAKE) --no-print-directory check-floorplan early
 
 lint:
-	verilator --lint-only -Wall -Wno-fatal --top-module bago_rte $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') macros/*.sv
+	verilator --lint-only -Wall -Wno-fatal --top-module bago_rte $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') macros/*.sv tests/unit/infra/cells/*.sv
 
 help:
 	@echo "targets: bench model synth floorplan place cts grt route finish signoff own-scripts early check-floorplan signoff-ci ci lint"

@@ -16,6 +16,7 @@ set level_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set upper_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
 set leaf_span 48000
+set level_span 60000
 
 # Splits PINS ({x y iterm} each) at the median of the longer side until no
 # cluster holds more than LIMIT pins or spans more than SPAN
@@ -31,6 +32,16 @@ proc split_pins {pins limit span} {
   set half [expr {[llength $sorted] / 2}]
   return [concat [split_pins [lrange $sorted 0 $half-1] $limit $span] \
     [split_pins [lrange $sorted $half end] $limit $span]]
+}
+
+# Placement site just inside the core next to the pin of PORT
+proc pin_site {port} {
+  set block [ord::get_db_block]
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set core_area [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core_area xMin]), [$core_area xMax] - 2000)}]
+  set y [expr {min(max([$box yMin], [$core_area yMin]), [$core_area yMax] - 1000)}]
+  return [list $x $y]
 }
 
 # Input pins of NET as {x y iterm}
@@ -94,19 +105,31 @@ foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock 
     utl::error FLW 960 "Clock net $root_name is missing."
   }
 
-  # CLOCK MUX
-  # The mux goes beside its functional clock pin, so that the pin's weak
-  # driver sees a short wire. scan_clk reaches the far muxes through the
-  # buffers that repair puts on its net.
-  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  # PORT BUFFER
+  # The pin's driver is weak, so a buffer beside the pin drives the wire to
+  # the mux, which sits at the root of the tree.
   set core_area [$block getCoreArea]
-  set mux_x [expr {min(max([$box xMin], [$core_area xMin]), [$core_area xMax] - 2000)}]
-  set mux_y [expr {min(max([$box yMin], [$core_area yMin]), [$core_area yMax] - 1000)}]
+  set port_net [[$block findBTerm $port] getNet]
+  set mux ""
   foreach driver [$root getITerms] {
     if {[$driver getIoType] eq "OUTPUT"} {
-      [$driver getInst] setLocation $mux_x $mux_y
+      set mux [$driver getInst]
     }
   }
+  set port_buffer [odb::dbInst_create $block $upper_master clock_${domain}_port]
+  set port_wire [odb::dbNet_create $block clock_${domain}_port_clk]
+  $port_wire setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm getInst] eq $mux} {
+      $iterm disconnect
+      $iterm connect $port_wire
+    }
+  }
+  [$port_buffer findITerm A] connect $port_net
+  [$port_buffer findITerm Y] connect $port_wire
+  lassign [pin_site $port] x y
+  $port_buffer setLocation $x $y
+  $port_buffer setPlacementStatus PLACED
 
   # LEAVES
   # Free sinks are clustered under leaf buffers. Each clock gate is replaced
@@ -137,7 +160,7 @@ foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock 
   set level 1
   set top_limit [expr {$zones > 0 ? $trunk_fanout * $zones : 1}]
   while {[llength $inputs] > $top_limit} {
-    set clusters [split_pins $inputs [expr {$level == 1 ? 10 : 6}] inf]
+    set clusters [split_pins $inputs [expr {$level == 1 ? 10 : 6}] [expr {$level == 1 ? $level_span : "inf"}]]
     set master [expr {$level == 1 ? $level_master : $upper_master}]
     set inputs [drive_clusters $clusters $master clock_${domain}_level$level]
     incr level
@@ -173,19 +196,80 @@ foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock 
       set inputs [drive_clusters $clusters $upper_master clock_${domain}_trunk$level]
       incr level
     }
-    lassign [lindex $inputs 0] x y iterm
-    $iterm connect $root
-  } else {
-    # The root buffer goes beside the mux that drives the domain.
-    lassign [lindex $inputs 0] x y iterm
-    $iterm connect $root
-    foreach driver [$root getITerms] {
-      if {[$driver getIoType] eq "OUTPUT"} {
-        lassign [$driver getAvgXY] found x y
-        [$iterm getInst] setLocation $x $y
-      }
-    }
   }
+
+  # The root stays at the centre of what it drives, so that its branches are
+  # alike, and the mux goes beside it.
+  set root_input [lindex $inputs 0 2]
+  $root_input connect $root
+  lassign [[$root_input getInst] getLocation] x y
+  $mux setLocation [expr {$x + 1000}] $y
+  $mux setPlacementStatus PLACED
   utl::info FLW 961 "$domain: $leaves leaf drivers, [expr {$level - 1}] levels above them."
 }
+# SCAN CLOCK
+# scan_clk enters beside core_clk. One driver there feeds the core mux, and
+# a second one feeds a chain of repeaters, 60 um apart, to each far mux.
+set repeat_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set repeat_step 60000
+set scan_net [[$block findBTerm scan_clk] getNet]
+
+# The port buffer and any repair buffers on the net are taken out first
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach iterm [$scan_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      foreach load [$output getITerms] {
+        if {[$load getIoType] eq "INPUT"} {
+          $load disconnect
+          $load connect $scan_net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      set removed 1
+      break
+    }
+  }
+}
+lassign [pin_site scan_clk] pin_x pin_y
+set scan_loads [placed_loads $scan_net]
+set scan_driver [odb::dbInst_create $block $upper_master clock_scan_driver]
+set scan_tree [odb::dbNet_create $block clock_scan_driver_clk]
+$scan_tree setSigType CLOCK
+[$scan_driver findITerm A] connect $scan_net
+[$scan_driver findITerm Y] connect $scan_tree
+$scan_driver setLocation $pin_x $pin_y
+$scan_driver setPlacementStatus PLACED
+set chain_driver [odb::dbInst_create $block $upper_master clock_scan_chains]
+set chain_tree [odb::dbNet_create $block clock_scan_chains_clk]
+$chain_tree setSigType CLOCK
+[$chain_driver findITerm A] connect $scan_net
+[$chain_driver findITerm Y] connect $chain_tree
+$chain_driver setLocation $pin_x $pin_y
+$chain_driver setPlacementStatus PLACED
+set chain 0
+foreach load $scan_loads {
+  lassign $load x y iterm
+  set steps [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $repeat_step}]
+  set net [expr {$steps == 0 ? $scan_tree : $chain_tree}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    set name clock_scan_chain${chain}_$step
+    set repeater [odb::dbInst_create $block $repeat_master $name]
+    [$repeater findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    [$repeater findITerm Y] connect $net
+    set fraction [expr {double($step) / ($steps + 1)}]
+    $repeater setLocation [expr {int($pin_x + ($x - $pin_x) * $fraction)}] [expr {int($pin_y + ($y - $pin_y) * $fraction)}]
+    $repeater setPlacementStatus PLACED
+  }
+  $iterm disconnect
+  $iterm connect $net
+  incr chain
+}
+utl::info FLW 962 "scan_clk: $chain muxes."
 global_connect

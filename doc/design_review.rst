@@ -5,10 +5,10 @@ Design review record
 The plan was reviewed by reading it against the requirements, working
 concrete cases through it and recomputing its budgets. DR1 to DR13 come from
 the first review. DR14 to DR19 come from a second review of the amended
-plan, which replaced the descriptor queue of the replay buffer. Each row
-gives the failing case, the fix now in the plan and the interface note, and
-the test or run that covers it. A case marked planned is not yet in the
-bench.
+plan, which replaced the descriptor queue of the replay buffer. DR20 and
+DR21 were found on the first clock trees (run r05) and reviewed the same way.
+Each row gives the failing case, the fix now in the plan and the interface
+note, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +182,23 @@ bench.
      - Descriptors removed. Start-of-packet bits in flops and header reads
        by the free walker, with the local QP in byte 24 of the stored copy.
      - bench run test=stream
+   * - DR20
+     - In shift mode scan_clk reaches the mac and ring clock muxes, which sat
+       beside their own pins 150 and 340 um from the scan_clk pin. With the
+       repair buffers that the placer put on that net, shift insertion at SS
+       was 400 ps for mac_clk sinks and 510 ps for ring_clk sinks.
+     - high
+     - Each clock mux sits at the root of its tree, with a buffer at its
+       functional pin. scan_clk has a driver at its pin for the core mux and
+       a chain of repeaters, 60 um apart, to each far mux.
+     - own clock tree check, shift mode, both corners (runs r05 and r06)
+   * - DR21
+     - The budget of the core tree left out the clock pin's driver (up to
+       50 ps at SS) and the stage delay of 35 to 45 ps per buffer at SS. The
+       stock tree builder gave eleven stages and 430 to 570 ps of insertion.
+     - high
+     - An own tree of equal depth in SLVT cells, with an H-tree trunk, cloned
+       clock gates as leaf drivers and a leaf buffer for each macro clock
+       pin. Measured 289 to 347 ps at SS with placement parasitics.
+     - own clock tree check, func and shift modes, both corners (runs r05
+       and r06)

@@ -845,44 +845,43 @@ Zones
 Clock trees
 ===========
 
-core_clk has a trunk on M6 and M7 along the strip from the root at the
-middle of the south edge, with a tap per zone, and the tree builder works
-below the taps. mac_clk and ring_clk are small local trees. Macro clock pins
-hang on the register tree after CTS. Insertion delay is at most 350 ps in
-both modes, and skew within a domain at most 80 ps.
-
-We budget 280 ps of insertion for the core tree in ``func``.
+Each domain has a tree of equal depth, built by our own script rather than
+the tree builder (DR21). Sinks are clustered by location into leaves of at
+most 40 sinks within 48 um. A free leaf is driven by a buffer, and a gated
+leaf by a copy of its clock gate, so every gate drives one leaf and no tree
+of its own. Leaf drivers are grouped by ten and then by six up to a root.
+On the core strip the top is an H-tree trunk along the middle of the strip
+(four zones, two trunk buffers, one root at the centre). mac_clk and
+ring_clk are small local trees. Each clock mux sits beside the root of its
+tree, and a buffer at the functional clock pin drives the wire to it. Macro
+clock pins hang on the register tree after the tree is built, each through a
+leaf buffer of its own. Every cell of the tree is SLVT. Insertion delay is at
+most 350 ps in both modes, and skew within a domain at most 80 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 60 20
 
-   * - part
-     - ungated sink (ps)
-     - gated sink (ps)
+   * - stage of the core tree at SS
+     - ps
+   * - pin driver (BUFx2, as the specification gives it) and pin buffer
+     - 40 to 50
    * - clock mux
-     - 30
-     - 30
-   * - trunk to the farthest tap
-     - 100
-     - 100
-   * - ICG
-     -
-     - 45
-   * - tree below the tap
-     - 110 to 130
-     - 105
-   * - total
-     - 240 to 260
-     - 280
+     - 35
+   * - root and two trunk levels
+     - 100 to 130
+   * - zone buffer and two levels
+     - 110 to 150
+   * - leaf buffer or clock gate
+     - 35 to 50
+   * - total, measured on the placement
+     - 289 to 347
 
-Stacking a 45 ps ICG on a full 130 ps leaf tree would give 305 ps, so the
-tree below a gate must be one buffer level shallower than an ungated one.
-The 20 to 40 ps between gated and ungated sinks stays inside the 80 ps skew
-limit. scan_clk enters beside core_clk and reaches the same mux, so shift
-insertion is within a few ps of func. The 70 ps left to 350 ps covers the
-corner spread and late offsets. Before DR11 scan_clk entered on the west
-edge, about 260 um from the mux, which added about 100 ps in shift mode.
+scan_clk enters beside core_clk. A driver at its pin feeds the core mux, and
+a second one feeds a chain of repeaters, 60 um apart, to the mac and ring
+muxes (DR20). Shift insertion of the core tree is therefore about 20 ps above
+func, and the mac and ring trees take 90 to 100 ps more in shift than in
+func, which they can afford.
 
 The skew schedule starts with the replay bank read registers and the context
 read registers. Offsets stay within 120 ps of nominal and are never put on

@@ -208,8 +208,8 @@ foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock 
   utl::info FLW 961 "$domain: $leaves leaf drivers, [expr {$level - 1}] levels above them."
 }
 # SCAN CLOCK
-# scan_clk enters beside core_clk. One driver there feeds the core mux, and
-# a second one feeds a chain of repeaters, 60 um apart, to each far mux.
+# scan_clk enters beside core_clk, and its driver there feeds each mux,
+# through repeaters 60 um apart where the mux is further away.
 set repeat_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set repeat_step 60000
 set scan_net [[$block findBTerm scan_clk] getNet]
@@ -244,18 +244,11 @@ $scan_tree setSigType CLOCK
 [$scan_driver findITerm Y] connect $scan_tree
 $scan_driver setLocation $pin_x $pin_y
 $scan_driver setPlacementStatus PLACED
-set chain_driver [odb::dbInst_create $block $upper_master clock_scan_chains]
-set chain_tree [odb::dbNet_create $block clock_scan_chains_clk]
-$chain_tree setSigType CLOCK
-[$chain_driver findITerm A] connect $scan_net
-[$chain_driver findITerm Y] connect $chain_tree
-$chain_driver setLocation $pin_x $pin_y
-$chain_driver setPlacementStatus PLACED
 set chain 0
 foreach load $scan_loads {
   lassign $load x y iterm
   set steps [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $repeat_step}]
-  set net [expr {$steps == 0 ? $scan_tree : $chain_tree}]
+  set net $scan_tree
   for {set step 1} {$step <= $steps} {incr step} {
     set name clock_scan_chain${chain}_$step
     set repeater [odb::dbInst_create $block $repeat_master $name]

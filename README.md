@@ -12,15 +12,37 @@ The specification is `doc/plan.rst` (structure, clocks, resets, floorplan, budge
 
 Not signed off. RTL freeze is declared at commit cefbba6 (see below). The first full pass reached a routed database and GDS and has been judged by a whole `signoff run`; every miss stands in `signoff/pending` with its figure. Bench figures come from commit cefbba6, layout figures from the runs named in each row.
 
-STATUS_TABLE
+| target | limit | measured | run |
+|---|---|---|---|
+| TX beats per 1000 core cycles (workload run) | 1000 | 1000 | bench `test=workload`, commit cefbba6 |
+| RX beats per 1000 core cycles (workload run) | 1000 | 992 (open, see below) | bench `test=workload`, commit cefbba6 |
+| bench runs passing | 12 of 12 | 12 of 12 | `signoff run --only bench`, commit 45e5c47 |
+| line and branch coverage | 90% each | 98.42% lines, 98.30% branches | `signoff run --only coverage`, commit 45e5c47 |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `signoff run --only mutants`, commit c5cc0e1 |
+| cells after synthesis, buffers and ties aside | 150,000 (1.5 x the planned 100,000) | 123,500 in all | `signoff run --only size`, RTL of cefbba6 |
+| setup at SS with OCV, func and shift | WNS >= 0 | in progress on the routed database | r06 |
+| hold at SS and FF | >= 0 | -40 ps in the flow's timing at global route | r06 |
+| SLVT share of cells | <= 32% | 1.15% | own cell check, r06 tree stage |
+| insertion delay per domain | <= 350 ps | core_clk 347 ps func, 365 ps shift at SS (placement parasitics) | own clock tree check, r07 |
+| skew per domain | <= 80 ps | 58 ps core_clk, 24 ps mac_clk, 42 ps ring_clk | own clock tree check, r07 |
+| skew schedule offsets | within 120 ps, routed within 15 ps | none scheduled | |
+| hold buffers | < 10% of standard-cell area | 2.17% | own cell check, r07 tree stage |
+| static IR drop per rail | <= 3% | in progress | r06 |
 
 ## RTL freeze
 
-The RTL is frozen at commit cefbba6 for the first full pass, after the fixes that the earlier benches and this pass called for (cut RX packets, timed-out ring accesses, CRC entries of the TX FIFO, and last and keep cleared while not valid). Synthesis of that RTL gives 123,500 cells and a floorplan at 52% utilization of 510.19 x 127.71 um core, 514.51 x 132.03 um die (2.16 um core margin). `flow/config.mk` still sizes the core from CORE_UTILIZATION, which gives this outline for the frozen RTL; the outline is to be written into the limits as the die area above.
+The RTL is frozen at commit cefbba6 for the first full pass, after the fixes that the earlier benches and this pass called for (cut RX packets, timed-out ring accesses, CRC entries of the TX FIFO, and last and keep cleared while not valid). Synthesis of that RTL gives 123,500 cells and a floorplan at 52% utilization of 510.19 x 127.71 um core, 514.56 x 132.03 um die (2.16 um core margin). `flow/config.mk` still sizes the core from CORE_UTILIZATION, which gives this outline for the frozen RTL; the outline is to be written into the limits as the die area above.
 
 ## Known weaknesses
 
-OPEN_LIST
+- The first full pass (r06) was built with the clock tree script of commit c5cc0e1, whose core tree is 374 ps deep at SS in func and 420 ps in shift, and whose mac and ring trees reach 400 and 510 ps in shift (DR20). The tree of commit 45e5c47 (r07) removes most of that, but it has not been routed yet, and core_clk in shift mode is still 15 ps over 350 ps at SS.
+- The RX figure of 992 is measured over 270 beats of READ responses, but the RX FIFO holds 64 beats, so most of the window is paced by the 850 MHz MAC side; the limit as written cannot be measured over a window of 256 beats held in the FIFO.
+- Mutants 9, 21, 27, 98 and 108 survive. 21 and 27 change only release timing that the specification leaves free. Better cases for the others are being written.
+- A QP-error case (P4 in the bench) accepts any run of CplDs followed by one CA. When the NAK arrives between the First and the Last response with a gap of 0 to 3 cycles, the block sends both CplDs while the last acked PSN stays at P; whether that order is allowed is not settled in the interface note.
+- The QP-error and cut-packet cases sweep a transition over 15 or 16 points and pass only if the sweep hits it; a large latency change in the RTL could move it outside.
+- The four-state reset check elaborates request_builder_output, send_context and read_tracker with yosys-slang, since Icarus 13 cannot read three of their constructs, so those three are checked more pessimistically than the rest.
+- No skew schedule is used yet, so the deliverable table of offsets is empty.
+- CI takes about 45 minutes, over its 20-minute aim, because synthesis and placement of the flat block take most of it.
 
 ## Build and test
 

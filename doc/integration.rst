@@ -148,7 +148,7 @@ the replay group at the west end.
 Hand-off views
 ==============
 
-The Makefile builds all views from the routed database of the release.
+``make views`` builds all views from the routed database into build/views.
 
 .. list-table::
    :header-rows: 1
@@ -162,12 +162,14 @@ The Makefile builds all views from the routed database of the release.
      - abstract with the outline, pins on their edges, routing obstructions
        on M1 to M7 and the M9 supply pins
    * - Liberty
-     - timing model of the block at SS and FF, both modes, with the
-       insertion delay of each clock pin
+     - timing model of the block in ``func`` at SS and at FF, each written
+       in a session of its own, with the insertion delay of each clock pin
+       and without the SDC's port drivers
    * - netlist
      - the final Verilog netlist with scan stitched
    * - SPEF
-     - parasitics of the routed block at each corner
+     - parasitics of the routed block (ASAP7 has one set of extraction
+       rules, which both corners read)
    * - SDC
      - the constraints of ``func`` and ``shift``
 

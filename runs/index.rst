@@ -45,3 +45,19 @@ Runs
      - not routed
      - not routed
      - 33,230 um2, 52%
+   * - r05 clock tree variants, r04 placement
+     - clock tree (not repaired)
+     - core_clk insertion 432 to 568 ps (stock) against 320 to 386 ps (own), SS
+     - not timed
+     - 5,690 (stock) against 568 (own) endpoints before repair
+     - not routed
+     - not routed
+     - not measured
+   * - r07 variant v2, clock tree of commit 45e5c47
+     - clock tree, repaired
+     - +10.3 (flow, SS)
+     - 0
+     - +2.2 (flow); 4,192 hold buffers, 2.17% of cell area
+     - not routed
+     - not routed
+     - 19,739 um2 of cells, 53.0%

@@ -381,6 +381,45 @@
     ring_write(16'h2005, 32'h1);
     ring_write(16'h2006, 32'h0);
     check_counters();
+
+    window_sizes();
+  endtask
+
+  // WINDOW SIZES
+  // Every window is taken through every size from 4 kB to 1 TB. At each size
+  // the last DW inside the window and the DWs just below and just above it
+  // are written, and the middle of the window is read. Each base holds a
+  // pattern below the size, which the compare must ignore.
+  task automatic window_sizes();
+    bit [63:0] base[16];
+    bit [63:0] size;
+    bit [63:0] start;
+
+    for (int index = 0; index < window_count; index++) begin
+      base[index] = 64'h0000_55A5_A5A5_A5A5 + (64'(index) << 42);
+      configure_window(index, base[index], 12, 1 + index % 3, 64'h0000_0000_0FFF_F000 + (64'(index) << 32));
+    end
+    ring_sync();
+
+    for (int log2_size = 12; log2_size <= 40; log2_size++) begin
+      for (int index = 0; index < window_count; index++)
+        ring_post_write(16'h2000 + 16'(16 * index), {9'h0, 7'(1 + index % 3), 2'b00, 6'(log2_size), 8'h01});
+      ring_sync();
+      size = 64'h1 << log2_size;
+      for (int index = 0; index < window_count; index++) begin
+        start = base[index] & ~(size - 64'h1);
+        host_write(start + size - 64'h4, 4);
+        host_write(start - 64'h4, 4);
+        host_write(start + size, 4);
+        host_read(start + (size >> 1), 64);
+      end
+
+      // The next size must not reach a TLP still in front of the window stage
+      while (!host_idle())
+        @(negedge core_clk);
+      wait_core(16);
+    end
+    check_everything();
   endtask
 
   // RING NODE

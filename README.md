@@ -16,9 +16,9 @@ Not signed off. RTL freeze is declared at commit cefbba6 (see below). The first 
 |---|---|---|---|
 | TX beats per 1000 core cycles (workload run) | 1000 | 1000 | bench `test=workload`, commit cefbba6 |
 | RX beats per 1000 core cycles (workload run) | 1000 | 992 (open, see below) | bench `test=workload`, commit cefbba6 |
-| bench runs passing | 12 of 12 | 12 of 12 | `signoff run --only bench`, commit 45e5c47 |
+| bench runs passing | 12 of 12 | 12 of 12 (22.6 s together) | `signoff run --only bench` |
 | line and branch coverage | 90% each | 98.42% lines, 98.30% branches | `signoff run --only coverage`, commit 45e5c47 |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `signoff run --only mutants`, commit c5cc0e1 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff run --only mutants`, tb of the commit after 45e5c47 |
 | cells after synthesis, buffers and ties aside | 150,000 (1.5 x the planned 100,000) | 123,500 in all | `signoff run --only size`, RTL of cefbba6 |
 | setup at SS with OCV, func and shift | WNS >= 0 | in progress on the routed database | r06 |
 | hold at SS and FF | >= 0 | -40 ps in the flow's timing at global route | r06 |
@@ -37,7 +37,7 @@ The RTL is frozen at commit cefbba6 for the first full pass, after the fixes tha
 
 - The first full pass (r06) was built with the clock tree script of commit c5cc0e1, whose core tree is 374 ps deep at SS in func and 420 ps in shift, and whose mac and ring trees reach 400 and 510 ps in shift (DR20). The tree of commit 45e5c47 (r07) removes most of that, but it has not been routed yet, and core_clk in shift mode is still 15 ps over 350 ps at SS.
 - The RX figure of 992 is measured over 270 beats of READ responses, but the RX FIFO holds 64 beats, so most of the window is paced by the 850 MHz MAC side; the limit as written cannot be measured over a window of 256 beats held in the FIFO.
-- Mutants 9, 21, 27, 98 and 108 survive. 21 and 27 change only release timing that the specification leaves free. Better cases for the others are being written.
+- Mutants 21, 27, 98 and 108 survive. 21 lets the TX FIFO's mac side run one mac cycle earlier after a clear, 27 drops mac_rx_tready one word earlier, 98 changes a term that is redundant with replay_busy, and 108 holds a beat one cycle in the spare register while the CRC stage is full. None of these is fixed by the specification at the ports, so no test checks them.
 - A QP-error case (P4 in the bench) accepts any run of CplDs followed by one CA. When the NAK arrives between the First and the Last response with a gap of 0 to 3 cycles, the block sends both CplDs while the last acked PSN stays at P; whether that order is allowed is not settled in the interface note.
 - The QP-error and cut-packet cases sweep a transition over 15 or 16 points and pass only if the sweep hits it; a large latency change in the RTL could move it outside.
 - The four-state reset check elaborates request_builder_output, send_context and read_tracker with yosys-slang, since Icarus 13 cannot read three of their constructs, so those three are checked more pessimistically than the rest.

@@ -2,9 +2,9 @@
 
 Bago-RTE is the PCIe-to-RDMA tunnel engine of a composable storage-fabric adapter, one instance per 200G fabric port. Host writes that hit a BAR window leave the block as RDMA WRITEs, host reads leave as RDMA READs, and READ responses return to the host as completions. The block is one flat level, `bago_rte`, in ASAP7 at 900 MHz, with 22 SRAM macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![placed layout](runs/place_base.png)
+![routed layout](runs/route_base.png)
 
-The picture is the detailed placement of run r04 (an earlier RTL): replay columns at the west end, the send context macros at the south middle, ORT and ctx1 in the shared zone, the fabric FIFOs under the north edge.
+The picture is the routed block of run r06 (signal wires on M3 to M7): replay columns at the west end, the send context macros at the south middle, ORT and ctx1 in the shared zone, the fabric FIFOs under the north edge.
 
 The specification is `doc/plan.rst` (structure, clocks, resets, floorplan, budgets) and `doc/interface.rst` (ports, formats, registers, and the outcome wherever requests meet). `doc/integration.rst` is for the adapter's top-level owner, `doc/design_review.rst` keeps the review table and `doc/checks.rst` describes the project's own checks.
 

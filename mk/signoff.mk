@@ -8,10 +8,16 @@ SIGNOFF_OUT := $(BUILD)/signoff/full
 signoff: finish
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --record --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory -k own-scripts || status=1; \
+	$(MAKE) --no-print-directory own-scripts || status=1; \
 	exit $$status
 
-own-scripts: own-checks scan-flush reset-check
+# Each script runs even when an earlier one fails
+own-scripts:
+	@failed=0; \
+	for target in own-checks scan-flush reset-check; do \
+	  $(MAKE) --no-print-directory $$target || failed=1; \
+	done; \
+	exit $$failed
 
 # HAND-OFF VIEWS
 # GDS, netlist, SPEF and SDC of the routed block, its LEF abstract and a

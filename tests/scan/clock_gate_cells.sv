@@ -18,7 +18,7 @@ module ICGx1_ASAP7_75t_L (
 
 endmodule
 
-module ICGx3_ASAP7_75t_L (
+module ICGx5_ASAP7_75t_SL (
   input  logic CLK,
   input  logic ENA,
   input  logic SE,

@@ -61,3 +61,11 @@ Runs
      - not routed
      - not routed
      - 19,739 um2 of cells, 53.0%
+   * - r06 first full pass, variant base
+     - GDS, whole signoff run
+     - -16.4 (signoff, func, SS), 19 endpoints
+     - -59.0
+     - -43.6 (flow, FF, 191 endpoints); 5,567 hold buffers, 2.64%
+     - 0 after 15 extra iterations
+     - 0 after detailed route
+     - 19,862 um2 of cells, 53.2%

@@ -16,18 +16,21 @@ Not signed off. RTL freeze is declared at commit cefbba6 (see below). The first 
 |---|---|---|---|
 | TX beats per 1000 core cycles (workload run) | 1000 | 1000 | bench `test=workload`, commit cefbba6 |
 | RX beats per 1000 core cycles (workload run) | 1000 | 992 (open, see below) | bench `test=workload`, commit cefbba6 |
-| bench runs passing | 12 of 12 | 12 of 12 (22.6 s together) | `signoff run --only bench` |
+| bench runs passing | 12 of 12 | 12 of 12 (22.6 s together), and on both netlists | signoff run on r06 |
+| scan flush, 16 chains | every chain | 16 of 16, 28,193 flops | `make scan-flush` on r06 |
+| four-state reset check | no control output unknown | 10 of 10 outputs in 4 runs | `make reset-check` |
+| routing and layout | clean | detailed route 0 violations; equiv, structure, crossings, placement, grid, macros, lvs pass | signoff run on r06 |
 | line and branch coverage | 90% each | 98.42% lines, 98.30% branches | `signoff run --only coverage`, commit 45e5c47 |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff run --only mutants`, tb of the commit after 45e5c47 |
 | cells after synthesis, buffers and ties aside | 150,000 (1.5 x the planned 100,000) | 123,500 in all | `signoff run --only size`, RTL of cefbba6 |
-| setup at SS with OCV, func and shift | WNS >= 0 | in progress on the routed database | r06 |
-| hold at SS and FF | >= 0 | -40 ps in the flow's timing at global route | r06 |
-| SLVT share of cells | <= 32% | 1.15% | own cell check, r06 tree stage |
-| insertion delay per domain | <= 350 ps | core_clk 347 ps func, 365 ps shift at SS (placement parasitics) | own clock tree check, r07 |
-| skew per domain | <= 80 ps | 58 ps core_clk, 24 ps mac_clk, 42 ps ring_clk | own clock tree check, r07 |
+| setup at SS with OCV, func and shift | WNS >= 0 | func -16.4 ps (19 endpoints), shift met | signoff run on r06 |
+| hold at SS and FF | >= 0 | func -42.2 ps at FF (133 endpoints), shift -286 ps at SS (88 endpoints, DR20) | signoff run on r06 |
+| SLVT share of cells | <= 32% | 1.18% | own cell check on r06 |
+| insertion delay per domain | <= 350 ps | routed: core_clk 410 ps func, 448 ps shift, ring_clk 646 ps shift at SS (r06); tree stage of r07: 347 and 365 ps | own clock tree check, r06 and r07 |
+| skew per domain | <= 80 ps | routed: 139 ps core_clk, 33 ps mac_clk, 82 ps ring_clk (r06); tree stage of r07: 58, 24, 42 ps | own clock tree check, r06 and r07 |
 | skew schedule offsets | within 120 ps, routed within 15 ps | none scheduled | |
-| hold buffers | < 10% of standard-cell area | 2.17% | own cell check, r07 tree stage |
-| static IR drop per rail | <= 3% | in progress | r06 |
+| hold buffers | < 10% of standard-cell area | 2.64% | own cell check on r06 |
+| static IR drop per rail | <= 3% | 9.96% VDD, 10.19% VSS at the adapter's 40 feed points (estimate, typical-only macro views) | signoff run on r06 |
 
 ## RTL freeze
 
@@ -35,6 +38,9 @@ The RTL is frozen at commit cefbba6 for the first full pass, after the fixes tha
 
 ## Known weaknesses
 
+- Static IR drop reads about 10% on both rails when the grid is fed only at the adapter's 40 feed points; the M8 and M9 mesh and the M5 and M6 straps over the macros must be sized for it (DR13).
+- Hold after routing misses on scan shift paths at FF and, in shift mode, into the ring node, where scan_clk arrived through repair buffers; 120 pins on those nets also break the slew limit.
+- scan_in[15] and scan_out[13] meet logic without a port buffer, since the chains are stitched after port buffering.
 - The first full pass (r06) was built with the clock tree script of commit c5cc0e1, whose core tree is 374 ps deep at SS in func and 420 ps in shift, and whose mac and ring trees reach 400 and 510 ps in shift (DR20). The tree of commit 45e5c47 (r07) removes most of that, but it has not been routed yet, and core_clk in shift mode is still 15 ps over 350 ps at SS.
 - The RX figure of 992 is measured over 270 beats of READ responses, but the RX FIFO holds 64 beats, so most of the window is paced by the 850 MHz MAC side; the limit as written cannot be measured over a window of 256 beats held in the FIFO.
 - Mutants 21, 27, 98 and 108 survive. 21 lets the TX FIFO's mac side run one mac cycle earlier after a clear, 27 drops mac_rx_tready one word earlier, 98 changes a term that is redundant with replay_busy, and 108 holds a beat one cycle in the spare register while the CRC stage is full. None of these is fixed by the specification at the ports, so no test checks them.

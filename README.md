@@ -28,6 +28,7 @@ Not signed off. RTL freeze is declared at commit cefbba6 (see below). The first 
 | SLVT share of cells | <= 32% | 1.18% | own cell check on r06 |
 | insertion delay per domain | <= 350 ps | routed: core_clk 410 ps func, 448 ps shift, ring_clk 646 ps shift at SS (r06); tree stage of r07: 347 and 365 ps | own clock tree check, r06 and r07 |
 | skew per domain | <= 80 ps | routed: 139 ps core_clk, 33 ps mac_clk, 82 ps ring_clk (r06); tree stage of r07: 58, 24, 42 ps | own clock tree check, r06 and r07 |
+| clock-pin slew at TT (kit limit) | <= 60 ps | 161 ps, 392 of 28,202 clock pins over | signoff run on r06 |
 | skew schedule offsets | within 120 ps, routed within 15 ps | none scheduled | |
 | hold buffers | < 10% of standard-cell area | 2.64% | own cell check on r06 |
 | static IR drop per rail | <= 3% | 9.96% VDD, 10.19% VSS at the adapter's 40 feed points (estimate, typical-only macro views) | signoff run on r06 |

@@ -10,7 +10,7 @@ The specification is `doc/plan.rst` (structure, clocks, resets, floorplan, budge
 
 ## Status
 
-Not signed off. RTL freeze is declared at commit cefbba6 (see below). The first full pass reached a routed database and GDS and has been judged by a whole `signoff run`; every miss stands in `signoff/pending` with its figure. Bench figures come from commit cefbba6, layout figures from the runs named in each row.
+Not signed off. RTL freeze is declared at commit cefbba6 (see below). The first full pass (r06) reached a routed database and GDS and has been judged by a whole `signoff run` (SIGNOFF FAIL, since the pending list still named checks that now pass; the list has been rewritten to the misses of that run). Every miss stands in `signoff/pending` with its figure. Bench figures come from commit cefbba6, layout figures from the runs named in each row.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -19,6 +19,8 @@ Not signed off. RTL freeze is declared at commit cefbba6 (see below). The first 
 | bench runs passing | 12 of 12 | 12 of 12 (22.6 s together), and on both netlists | signoff run on r06 |
 | scan flush, 16 chains | every chain | 16 of 16, 28,193 flops | `make scan-flush` on r06 |
 | four-state reset check | no control output unknown | 10 of 10 outputs in 4 runs | `make reset-check` |
+| final netlist against the RTL (rtl check) | proved equal | 11,760 of 25,395 registers differ or are unmatched (open, see below) | signoff run on r06 |
+| power at the workload | (figure) | 194 mW, estimate (typical-only macro views) | signoff run on r06 |
 | routing and layout | clean | detailed route 0 violations; equiv, structure, crossings, placement, grid, macros, lvs pass | signoff run on r06 |
 | line and branch coverage | 90% each | 98.42% lines, 98.30% branches | `signoff run --only coverage`, commit 45e5c47 |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff run --only mutants`, tb of the commit after 45e5c47 |
@@ -39,6 +41,7 @@ The RTL is frozen at commit cefbba6 for the first full pass, after the fixes tha
 
 ## Known weaknesses
 
+- signoff's rtl check finds 11,760 of 25,395 registers of the final netlist different from the RTL or not matched to it (220 found different, first the read tracker's kept_cut), while equiv of the final netlist against the synthesized one passes and the bench passes on both netlists. The cause is not yet found.
 - Static IR drop reads about 10% on both rails when the grid is fed only at the adapter's 40 feed points; the M8 and M9 mesh and the M5 and M6 straps over the macros must be sized for it (DR13).
 - Hold after routing misses on scan shift paths at FF and, in shift mode, into the ring node, where scan_clk arrived through repair buffers; 120 pins on those nets also break the slew limit.
 - scan_in[15] and scan_out[13] meet logic without a port buffer, since the chains are stitched after port buffering.

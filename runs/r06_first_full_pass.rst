@@ -86,3 +86,36 @@ gated cluster, and sizes each leaf driver to its load.
 Cells after routing: 127,231 standard cells (fill and taps aside), 1.18%
 SLVT, 5,567 hold buffers of 524 um2 (2.64% of the standard-cell area),
 53.2% of the core.
+
+Whole signoff run
+-----------------
+
+``signoff run signoff/bago_rte.toml -j 11 --record`` took 68 minutes. The
+pending list of that moment still named every layout check, so the verdict
+was SIGNOFF FAIL on rows under which nothing failed (gatesim, equiv,
+structure, crossings, placement, macros, grid, routing, antenna, power, drc,
+lvs, corners, parasitics, sdc, constrained, exceptions, record); those checks
+pass. What failed is now in ``signoff/pending``:
+
+::
+
+   fail setup/func/SS: -0.016438 ns (at least 0), parse_unexpected$_SDFF_PP0_/QN to u_ack_context.counter[3][30]$_SDFF_PN0_/D; 19 of 59528 endpoints miss
+   fail hold/func/FF: -0.042242 ns (at least 0), u_replay_buffer.u_bank0_hi.wdata[116]$_DFF_P_/QN to replay_data[243]$_DFF_P_/SI; 133 of 59390 endpoints miss
+   fail hold/shift/SS: -0.2856 ns (at least 0), scan_in[15] to u_ring_node.in_data[25]$_DFF_P_/SI; 88 of 59524 endpoints miss
+   fail slew/func/SS: 120 pins over; worst u_ring_clock_mux.u_mux/A2 1.537 ns (at most 0.32)
+   fail slew/func/TT: 161.17 ps (at most 60), replay_data[108]$_DFF_P_/CLK; 392 of 28202 pins over
+   fail drop/VDD: 9.9584 % (at most 3), 69.7 mV at u_send_context.u_ctx3.u_macro (267.116, 29.136)
+   fail drop/VSS: 10.193 % (at most 3), 71.4 mV at u_rx_fifo.g_ram[1].u_ram.u_macro (457.048, 105.792)
+   fail registers: 11760 of 25395 registers' next states differ from the RTL: u_read_tracker.kept_cut[0], ...
+
+The bench passes on both netlists from all four starts, DRC passes on 146
+of the 728 windows of 10 um (76,758 markers in 18 rules that stock blocks
+also break are not judged), and equivalence of the final netlist with the
+synthesized one is proved. Power at the workload is 194 mW, an estimate
+since the macros have typical-only views.
+
+The rtl miss is not understood yet: 220 registers are found different and
+11,540 are not matched, while equiv and both gate-level bench runs pass. The
+IR drop needs a mesh sized for 40 feed points rather than one fed at every
+strap. The hold misses in shift mode and the slew misses sit on the scan_clk
+net to the ring mux, which r07's tree replaces.

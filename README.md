@@ -41,7 +41,7 @@ The RTL is frozen at commit cefbba6 for the first full pass, after the fixes tha
 
 ## Known weaknesses
 
-- signoff's rtl check finds 11,760 of 25,395 registers of the final netlist different from the RTL or not matched to it (220 found different, first the read tracker's kept_cut), while equiv of the final netlist against the synthesized one passes and the bench passes on both netlists. The cause is not yet found.
+- signoff's rtl check finds 11,760 of 25,395 registers of the final netlist different from the RTL or not matched to it (220 found different), while equiv of the final netlist against the synthesized one passes and the bench passes on both netlists. All but one of the 220 sit in read_tracker and send_context, whose whole unpacked-array copies and struct-member part-selects Icarus cannot read either, so the RTL is probably read differently there; rewriting those statements in plain form is the next RTL change.
 - Static IR drop reads about 10% on both rails when the grid is fed only at the adapter's 40 feed points; the M8 and M9 mesh and the M5 and M6 straps over the macros must be sized for it (DR13).
 - Hold after routing misses on scan shift paths at FF and, in shift mode, into the ring node, where scan_clk arrived through repair buffers; 120 pins on those nets also break the slew limit.
 - scan_in[15] and scan_out[13] meet logic without a port buffer, since the chains are stitched after port buffering.

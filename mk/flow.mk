@@ -8,7 +8,9 @@ FLOW_RESULTS := $(FLOW_WORK)/results/asap7/bago_rte/$(FLOW_VARIANT)
 # size the scan flops.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS's makefile is not safe in parallel (2_1_floorplan.sdc has no rule),
+# so it always runs serially, also under make ci's -j2.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(ROOT)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'

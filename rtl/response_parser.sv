@@ -46,12 +46,18 @@ module response_parser (
 
     assign take = rxf_valid && rxf_ready;
 
-    // Three beats can be on their way when the space reading is taken
+    // The builder room does not yet count the beat being written there or the beat taken now,
+    // so both are held against it. A fixed margin for them would keep intake off for two cycles
+    // after a full builder starts to drain, and pcie_tx would show the gap.
+    logic [4:0] beats_on_way;
+
+    assign beats_on_way = 5'(beat_valid) + 5'(take);
+
     always_ff @(posedge clk) begin
         if (rst) begin
             rxf_ready <= 1'b0;
         end else begin
-            rxf_ready <= message_space >= 5'd3 && beat_space >= 5'd3 && !rxf_abort && !closing;
+            rxf_ready <= message_space >= 5'd3 && beat_space > beats_on_way && !rxf_abort && !closing;
         end
     end
 

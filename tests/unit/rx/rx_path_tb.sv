@@ -1356,9 +1356,9 @@ module rx_path_tb;
                 wait_idle();
             end
 
-            // The parser stops three beats short of a full builder, so a cut rarely finds it
-            // full in this bench. The last cut is made with no room shown, and the next
-            // response waits behind the closing beat until room is shown again.
+            // The parser fills the builder, so a cut may find it full. The last cut is made
+            // with no room shown, and the next response waits behind the closing beat until
+            // room is shown again.
             forced = make_read(60, psn, 98, 256, 64'h330000);
             late = make_read(60, psn + 1, 99, 256, 64'h331000);
             allocate(forced);

@@ -9,20 +9,11 @@ set_clock_uncertainty -setup 150 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
-# Every clock mux passes its functional clock, and the reset synchronizers
-# are in the path.
+# Every clock mux passes its functional clock, the reset synchronizers are
+# in the path and every scan flop takes its data input. The scan input pins
+# keep their hold checks, so the flow repairs hold on the shift paths too.
 set_case_analysis 0 [get_ports test_mode]
-
-# Sign-off holds scan_en at 0. The flow leaves it free so that the scan shift
-# paths between neighbouring flops get hold repair, and bounds it instead.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  set_case_analysis 0 [get_ports scan_en]
-} else {
-  # Static during functional operation, so only its wire needs a bound.
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en]
-  # No hold check on a static input.
-  set_false_path -hold -from [get_ports scan_en]
-}
+set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

@@ -147,7 +147,7 @@ foreach library $libraries {
 read_db [readable $::env(CHECK_ODB) database]
 
 # CONSTRAINTS
-set ::env(SIGNOFF_MODE) $mode
+
 set ::clock_tree_built 1
 read_sdc [readable $root/constraints/$mode.sdc constraints]
 set_propagated_clock [all_clocks]

@@ -8,7 +8,7 @@ estimate_parasitics -placement
 
 # Constraints as sign-off reads them
 set mode $::env(TIMING_MODE)
-set ::env(SIGNOFF_MODE) $mode
+
 read_sdc $::env(CONSTRAINTS_DIR)/$mode.sdc
 
 # Unit of a pin: the first level of its instance name, or the port

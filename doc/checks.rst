@@ -48,7 +48,7 @@ We run one OpenROAD session for each mode (``func``, ``shift``) and corner
 (slow, fast), because with two corners loaded the latencies mix. Each
 session reads the LVT and SLVT NLDM libraries of its corner (SS or FF) as
 the platform lists them, with the typical view of the three macros, then
-the database and the mode's SDC with ``SIGNOFF_MODE`` set and the tree
+the database and the mode's SDC with the tree
 marked as built. Parasitics come from ``CHECK_SPEF_SLOW`` or
 ``CHECK_SPEF_FAST`` where set, and are otherwise estimated from placement
 with the flow's wire settings. The report says which.
@@ -99,6 +99,40 @@ the floorplan check takes it. It is held to 52% within 2 points on
 database must equal the floorplan's, and the figure of the checked database
 is reported beside it.
 
+Skew schedule
+=============
+
+Offsets in the clock tree are scheduled in ``flow/skew_schedule.offsets``,
+one line per clock pin with its offset in ps from the mean arrival of its
+domain (negative is early) and the reason. The file has the format of
+``CHECK_OFFSETS``, so the clock tree check can read it too. No offset is
+scheduled yet.
+
+``make skew-schedule`` measures the routed tree and judges the schedule
+against it. ``scripts/skew_schedule.tcl`` runs one session for each mode
+and corner (SS and FF), with the libraries, SPEF and sinks of the clock tree
+check, and writes the arrival and domain of every register and macro clock
+pin, and the worst setup and hold slack of the paths at each macro.
+``scripts/skew_schedule.py`` then takes the nominal arrival of a domain as
+the mean of its unscheduled sinks and fails on any of these:
+
+- an offset more than 120 ps from nominal,
+- a scheduled pin whose routed arrival lies more than 15 ps from its target
+  (nominal plus offset) in either mode at either corner, or that gets no
+  clock,
+- a domain whose unscheduled sinks spread over more than 80 ps.
+
+It also writes the schedule table of the integration notes. With offsets
+the table gives each scheduled pin with its target, routed arrival and
+reason, and with none it gives each macro clock pin with its arrival, its
+distance from the mean of its domain and the worst slack at the macro.
+``make skew-table`` writes it to ``scripts/skew_schedule.rst``, which is
+committed with its generator. The arrivals are kept in
+``build/checks/skew``, so that another schedule is judged without new
+sessions. ``make own-scripts`` runs the check. On run r06 it fails on the
+skew of core_clk (139 ps at SS) and ring_clk (82 ps at SS), as the clock
+tree check does.
+
 Running
 =======
 
@@ -114,6 +148,8 @@ Running
      - the four sessions, or one as ``make clock-tree-shift-fast``
    * - ``make cell-checks``
      - SLVT share, hold-buffer area, utilization
+   * - ``make skew-schedule``
+     - the skew schedule against the routed tree
    * - ``make checks-selftest``
      - each check on its bad input
 
@@ -152,3 +188,6 @@ passes only where the check fails with the expected FAIL line.
    * - utilization
      - scratch floorplan without the eight replay macros
      - ``FAIL utilization_floorplan``
+   * - skew
+     - ``tests/cases/skew``, a late offset of 300 ps on a replay bank
+     - ``FAIL offset`` on that bank's clock pin

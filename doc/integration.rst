@@ -1,13 +1,141 @@
-=====================
+=================
 Integration notes
-=====================
+=================
 
 Bago-RTE is one flat hard block, ``bago_rte``, placed twice in the adapter,
-once per 200G fabric port. Each instance is a 4:1 strip between the PCIe
-controller on its south long edge and the MAC on its north long edge. The
-outline is fixed at RTL freeze from the first synthesis (see the plan,
-Floorplan). These notes give what the adapter must provide and what it gets
-back. The port formats and registers are in the interface note.
+once per 200G fabric port. Each instance is a 4:1 strip of 514.56 x
+132.03 um between the PCIe controller on its south long edge and the MAC on
+its north long edge. These notes give what the adapter must provide and
+what it gets back. The port formats and registers are in the interface
+note, and the derivation of the clocks, resets and floorplan in the plan.
+
+Layout figures come from run r06, the first full pass on the RTL of commit
+cefbba6 (the run record "r06 First full pass" and the signoff figures of
+that run). The block is not signed off, and the misses of r06 are listed
+under Open items. Figures that rest on the typical-only SRAM views are
+marked as estimates.
+
+Pins
+====
+
+Signal pins on the long edges are 0.024 x 0.24 um on M5, and those on the
+west edge 0.084 x 0.024 um on M4. Positions are the pin centres in um, from
+the west edge along the long edges and from the south edge along the west
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 7 8 7 20 20
+
+   * - ports
+     - dir
+     - edge
+     - layer
+     - position (um)
+     - clock
+   * - pcie_rx_tdata[255:0], pcie_rx_tkeep[31:0], pcie_rx_tlast,
+       pcie_rx_tvalid
+     - in
+     - south
+     - M5
+     - 197.0 to 224.7
+     - core_clk
+   * - pcie_rx_tready
+     - out
+     - south
+     - M5
+     - 406.2
+     - core_clk
+   * - pcie_tx_tdata[255:0], pcie_tx_tkeep[31:0], pcie_tx_tlast,
+       pcie_tx_tvalid
+     - out
+     - south
+     - M5
+     - 408.7 to 512.3
+     - core_clk
+   * - pcie_tx_tready
+     - in
+     - south
+     - M5
+     - 371.0
+     - core_clk
+   * - core_clk, scan_clk, core_rst_n
+     - in
+     - south
+     - M5
+     - 256.8, 257.7, 259.2
+     -
+   * - mac_tx_tdata[255:0], mac_tx_tkeep[31:0], mac_tx_tlast,
+       mac_tx_tvalid, mac_tx_crc[31:0], mac_tx_error
+     - out
+     - north
+     - M5
+     - 197.0 to 332.8
+     - mac_clk
+   * - mac_tx_tready
+     - in
+     - north
+     - M5
+     - 406.2
+     - mac_clk
+   * - mac_rx_tdata[255:0], mac_rx_tkeep[31:0], mac_rx_tlast,
+       mac_rx_tvalid, mac_rx_error
+     - in
+     - north
+     - M5
+     - 424.9 to 508.7
+     - mac_clk
+   * - mac_rx_tready
+     - out
+     - north
+     - M5
+     - 337.2
+     - mac_clk
+   * - mac_clk, mac_rst_n
+     - in
+     - north
+     - M5
+     - 373.4, 375.3
+     -
+   * - ring_in_valid, ring_in_data[31:0], ring_node_id[7:0]
+     - in
+     - west
+     - M4
+     - 30.9 to 38.0
+     - ring_clk
+   * - ring_out_valid, ring_out_data[31:0]
+     - out
+     - west
+     - M4
+     - 31.0 to 37.9
+     - ring_clk
+   * - ring_rst_n, ring_clk, test_mode, scan_en
+     - in
+     - west
+     - M4
+     - 37.4, 80.2, 80.4, 89.7
+     -
+   * - scan_in[15:0]
+     - in
+     - west
+     - M4
+     - 129.8 to 131.2
+     - scan_clk
+   * - scan_out[15:0]
+     - out
+     - west
+     - M4
+     - 6.6 to 22.2
+     - scan_clk
+   * - VDD, VSS
+     - supply
+     - top
+     - M9
+     - see Power
+     -
+
+pcie_rx_tkeep is not read inside the block, because the Length field of
+each TLP gives its bytes. Its pins have no load.
 
 Clocks
 ======
@@ -22,50 +150,111 @@ Clocks
    * - core_clk
      - 900 MHz
      - From the chip clock generator, the same clock as the application
-       interface of the PCIe controller. Enters at the middle of the south
-       edge.
+       interface of the PCIe controller.
    * - mac_clk
      - 850 MHz
-     - The MAC's own clock, with no phase relation to core_clk. Enters at
-       the north edge between the two FIFOs.
+     - The MAC's own clock, with no phase relation to core_clk.
    * - ring_clk
      - 200 MHz
-     - The management clock, with no phase relation to the others. Enters
-       on the west edge.
+     - The management clock, with no phase relation to the others.
    * - scan_clk
      - 100 MHz
-     - Tester clock, toggled only in shift mode. Enters beside core_clk at
-       the middle of the south edge.
+     - Tester clock, toggled only in shift mode.
 
-The block contains its own clock muxes, so each functional clock is
-delivered straight to its pin. The insertion delay inside the block is at
-most 350 ps, and the Liberty view gives the figure of each clock pin.
+The block contains its own clock muxes, so each functional clock pin feeds
+its tree straight. In shift mode (test_mode high) every mux passes
+scan_clk. The requirements hold the insertion delay of each domain to
+350 ps and the skew within it to 80 ps.
 
-Resets and static inputs
-========================
+The routed trees of r06, measured by the own clock tree check with the
+signed-off SDC (so with a BUFx2 driving each clock pin), give the earliest
+and latest sink in ps and the skew between them. A domain in shift is one
+tree of scan_clk.
 
-core_rst_n, mac_rst_n and ring_rst_n are active low and may be asserted at
-any time without regard to any clock. Each is synchronized inside the block,
-and test_mode bypasses the synchronizers. The resets may be asserted and
-released in any order, alone or together. Each must be held for at least the
-minimum length given in the plan (Resets), and the clock of a domain must
-run while its reset is asserted.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
 
-- core_rst_n must also reset the application interface of the PCIe
-  controller, and mac_rst_n the MAC, so that no stream is cut on one side
-  only.
-- test_mode and scan_en are static and low in functional operation. scan_in
-  is tied low then, and scan_out is left open.
-- ring_node_id is a strap that gives the node number of the instance on the
-  ring. The two instances need different numbers.
+   * - domain
+     - mode
+     - SS
+     - FF
+   * - core_clk
+     - func
+     - 271 to 410, skew 139
+     - 176 to 299, skew 123
+   * - mac_clk
+     - func
+     - 149 to 181, skew 33
+     - 97 to 123, skew 27
+   * - ring_clk
+     - func
+     - 247 to 328, skew 82
+     - 191 to 265, skew 73
+   * - core tree
+     - shift
+     - 310 to 448, skew 139
+     - 193 to 316, skew 123
+   * - mac tree
+     - shift
+     - 318 to 351, skew 33
+     - 196 to 223, skew 27
+   * - ring tree
+     - shift
+     - 564 to 646, skew 82
+     - 401 to 475, skew 73
+
+The mean arrival over all registers of a clock, as signoff measures it in
+r06, is the reference of the port budgets below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - clock (mode)
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - core_clk (func)
+     - 315
+     - 246
+     - 210
+   * - mac_clk (func)
+     - 162
+     - 126
+     - 108
+   * - ring_clk (func)
+     - 298
+     - 259
+     - 240
+   * - scan_clk (shift)
+     - 354
+     - 272
+     - 229
+
+The timing models carry the insertion of each clock pin as its
+min_clock_tree_path and max_clock_tree_path, without the BUFx2 at the pin,
+since the adapter's own tree drives it. Their latest insertion, with the
+late derate, is 416, 342 and 304 ps on core_clk at SS, TT and FF, 187, 147
+and 126 ps on mac_clk, 333, 290 and 268 ps on ring_clk, and 651, 540 and
+478 ps on scan_clk in shift.
 
 Port timing
 ===========
 
-Every data port is registered at the boundary, with no logic before an input
-register or after an output register. The budgets are the external delays
-that the block allows, against the mean clock arrival at its port
-registers. Input minimum delay is 0.
+Every data port is registered at the boundary, with no logic before an
+input register or after an output register. A budget is the external delay
+that the block allows at the pin, counted from the clock edge as it arrives
+at the block's registers. The SDC takes that edge at the register nearest
+the mean arrival of the clock, which at_mean_arrival gives as the reference
+pin of each input and output delay, so the budgets hold whatever the depth
+of the tree.
+
+- An input may arrive as late as its budget after the edge at the reference
+  register, and may change from that edge on (minimum delay 0).
+- An output leaves the adapter its budget from the pin to its capturing
+  register, ahead of the next edge at the reference register, and holds
+  until that edge (minimum delay 0).
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +264,7 @@ registers. Input minimum delay is 0.
      - clock
      - input (ps)
      - output (ps)
-     - drive and load
+     - drive and load in the SDC
    * - pcie_rx_*, pcie_tx_*
      - core_clk
      - 450
@@ -97,9 +286,95 @@ registers. Input minimum delay is 0.
      - 4000
      - BUFx2_ASAP7_75t_L, 5 fF
 
-The port registers of each stream share one balanced branch of the clock
-tree and lie within 30 ps of their mean arrival. The adapter's timing of
-each boundary takes the block's insertion delay from the Liberty view.
+The port registers of each stream hang on one balanced branch of the tree.
+In r06 at SS the latest of them lies 41 ps from the mean on core_clk (551
+registers), 19 ps on mac_clk (618), 51 ps on ring_clk (74) and 291 ps on
+scan_clk in shift (1,268). Every output meets its budget in r06. In shift,
+hold from scan_in[15] into the ring node misses by 286 ps at SS, on the
+scan_clk path to the ring mux that the tree of r07 replaces.
+
+Resets and static inputs
+========================
+
+core_rst_n, mac_rst_n and ring_rst_n are active low and may be asserted at
+any time without regard to any clock. Each is synchronized inside its own
+domain by three flops, so the domain leaves reset on the third rising edge
+after the pin rises. The SDC bounds the wire from each pin to its
+synchronizer at 1000 ps instead of a budget. test_mode bypasses the
+synchronizers. The resets may be asserted and released in any order, alone
+or together, and the clock of a domain must run while its reset is
+asserted. A reset is counted in rising edges of its own clock that see it
+asserted, and must last at least:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - reset
+     - edges of its own clock
+     - at 900 and 850 MHz
+   * - core_rst_n alone
+     - 5 + 4 T\ :sub:`mac` / T\ :sub:`core`, rounded up
+     - 10 core cycles
+   * - mac_rst_n alone
+     - 5 + 8 T\ :sub:`core` / T\ :sub:`mac`, rounded up
+     - 13 mac cycles
+   * - core_rst_n and mac_rst_n together
+     - core as above, mac 5 + 4 T\ :sub:`core` / T\ :sub:`mac`, rounded up
+     - 10 core and 9 mac cycles
+   * - ring_rst_n
+     - 1
+     - 1 ring cycle
+
+- core_rst_n must also reset the application interface of the PCIe
+  controller, and mac_rst_n the MAC, so that no stream is cut on one side
+  only.
+- ring_node_id is a strap that gives the node number of the instance on the
+  ring. The two instances need different numbers.
+
+Test
+====
+
+test_mode and scan_en are static and low in functional operation. scan_in
+is tied low then, and scan_out is left open. In shift mode both are high,
+every register runs on scan_clk and every scan flop takes its scan input.
+Only these two modes are timed. Capture with scan_en low in test mode is
+not a signed-off mode.
+
+Scan is full scan with muxed-D flops in 16 chains of 28,193 flops in all.
+Each chain lies inside one clock domain, so no chain needs a lockup latch.
+ASAP7 scan flops have only a QN output, and each flop inverts, so scan_out
+shows scan_in inverted on a chain of odd length. The scan flush simulation
+shifts every chain of the r06 netlist through end to end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - chains
+     - domain
+     - flops each
+     - scan_out against scan_in
+   * - 0 to 11
+     - core_clk
+     - 2,032
+     - true
+   * - 12
+     - core_clk
+     - 2,031
+     - inverted
+   * - 13
+     - mac_clk
+     - 757
+     - inverted
+   * - 14
+     - mac_clk
+     - 754
+     - true
+   * - 15
+     - ring_clk
+     - 267
+     - inverted
 
 Ring
 ====
@@ -127,51 +402,144 @@ next PSN, and then enables it through its qp_state register.
 Power
 =====
 
-The supply pins are on M9. The block routes signals on M2 to M7 and uses M8
-and M9 for its own mesh, so no adapter wiring crosses it.
+The block routes signals on M2 to M7 and uses M8 and M9 for its own mesh,
+so no adapter wiring crosses it. The supply pins are the M9 straps of the
+mesh, 1.6 um wide and 127.7 um long (y from 2.15 to 129.88 um), every 20 um
+for each rail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - pin
+     - straps
+     - strap centres, x in um
+   * - VDD
+     - 25
+     - 13.688 + 20k, k = 0 to 24
+   * - VSS
+     - 26
+     - 3.688 + 20k, k = 0 to 25
 
 The static IR analysis sources current only at the feed points of the
-adapter's grid. We take these as points on our M9 straps at the adapter's
-bump pitch, which we assume to be 50 um for each of VDD and VSS, with the two
-grids offset by 25 um along the strip. On the estimated 445 x 111 um outline
-that gives two rows of nine points per net. The pitch and offsets must be
-confirmed by the adapter, and the analysis is repeated if they change.
+adapter's grid. We take the adapter's bumps on a 50 um grid for each rail,
+with VSS offset by 25 um along the strip, which gives two rows of points per
+rail at y = 41.015 and 91.015 um. Each point is moved along x to the centre
+of the nearest M9 strap of its rail, so each rail has 20 points.
 
-The block holds its static drop within 3% per rail, measured from these feed
-points. The drop in the adapter's grid up to the feed points adds to it, so
-the adapter's share of the chip's budget lies above the block's 3%.
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
 
-For IR analysis the macros are taken at 5 mW per 256x128, 3 mW per 128x64
-and 2.5 mW per 64x64 at full activity, 78 mW in all. The densest region is
-the replay group at the west end.
+   * - rail
+     - feed points, x in um, in both rows
+   * - VDD
+     - 33.688, 73.688, 133.688, 173.688, 233.688, 273.688, 333.688,
+       373.688, 433.688, 473.688
+   * - VSS
+     - 43.688, 103.688, 143.688, 203.688, 243.688, 303.688, 343.688,
+       403.688, 443.688, 503.688
+
+The bump pitch and offsets must be confirmed by the adapter, and the
+analysis is repeated if they change.
+
+The requirements allow 3% of static drop per rail, and in a hierarchy that
+budget is shared, since the drop in the adapter's grid up to the feed
+points adds to the drop inside the block. The block's signoff limit is set
+at the whole 3%, measured from the feed points, so the adapter's share is
+zero until the split is agreed. In r06 the block alone reads 9.96% on VDD
+(69.7 mV, worst at the send context macro u_send_context.u_ctx3) and
+10.19% on VSS (71.4 mV, worst at the RX FIFO macro
+u_rx_fifo.g_ram[1]), an estimate with the macros' currents from their
+typical views. The mesh is not yet sized for feed points at this pitch.
+
+Power at the workload is 194 mW in r06 (signoff power check, func at TT,
+with the activity of the bench run test=workload). It is an estimate,
+since the SRAM and register file macros have typical-only views. For the
+grid the requirements take 5 mW per 256x128, 3 mW per 128x64 and 2.5 mW per
+64x64 macro at full activity, 78 mW in all, densest in the replay group at
+the west end.
+
+Skew schedule
+=============
+
+A clock pin may be given an offset from the mean arrival of its domain to
+borrow time on a path at a macro. Each offset must stay within 120 ps of
+nominal, and the routed arrival within 15 ps of its target. Offsets are
+scheduled in ``flow/skew_schedule.offsets``, and ``make skew-table``
+writes the table below from the routed database. No offset is scheduled in
+r06. Every path at a macro meets setup, and hold at FF misses by up to
+20 ps at three replay banks and one RX FIFO macro. Whether an offset or hold
+repair fixes those is open. The schedule check (``make skew-schedule``)
+also fails on r06, because the core_clk and ring_clk domains spread over
+more than 80 ps (see Clocks).
+
+.. include:: ../scripts/skew_schedule.rst
 
 Hand-off views
 ==============
 
-``make views`` builds all views from the routed database into build/views.
+``make views`` builds every view from the routed database
+(``VIEW_ODB``, by default ``6_final.odb`` of the base variant) into
+build/views, in about 14 minutes with three sessions at a time. Each timing
+model is written in an OpenROAD session of its own, because with several
+corners loaded the fast model takes the slow corner's delays and hides hold
+misses at the top.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 30 70
 
-   * - view
+   * - file
      - contents
-   * - GDS
-     - the layout of the block, with the kit's cells and macros referenced
-   * - LEF
-     - abstract with the outline, pins on their edges, routing obstructions
-       on M1 to M7 and the M9 supply pins
-   * - Liberty
-     - timing model of the block in ``func`` at SS and at FF, each written
-       in a session of its own, with the insertion delay of each clock pin
-       and without the SDC's port drivers
-   * - netlist
-     - the final Verilog netlist with scan stitched
-   * - SPEF
-     - parasitics of the routed block (ASAP7 has one set of extraction
-       rules, which both corners read)
-   * - SDC
-     - the constraints of ``func`` and ``shift``
+   * - bago_rte.gds
+     - the layout, with the kit's cells and macros referenced
+   * - bago_rte.lef
+     - abstract with the outline, the 1,313 signal pins, obstructions
+       over M1 to M9 and the VDD and VSS pins on M9
+   * - bago_rte_MODE_CORNER.lib
+     - timing model for func and shift at SS, TT and FF, with the insertion
+       of each clock pin, written from the SDC without the driving cell on
+       the clock pins (the data inputs keep their BUFx2)
+   * - bago_rte.v
+     - final netlist with scan stitched, without fill and tap cells
+   * - bago_rte_CORNER.spef
+     - parasitics at SS, TT and FF as signoff extracted them (one set of
+       RC rules serves every corner, so the three are equal), or the flow's
+       SPEF at every corner where signoff has not run on the database
+   * - bago_rte_MODE.sdc
+     - the constraints of func and shift as signed off, which source the
+       signoff helper for at_mean_arrival
+   * - bago_rte_MODE_CORNER_top.sdc
+     - the same constraints written out for a top level, with propagated
+       clocks, no ideal latency, the reference registers resolved for that
+       corner and no driving cell on the clock pins
 
-The SRAM macros have typical-only timing views, derated by 10%, so the macro
-paths in the Liberty view are estimates.
+Every view is read back once by the tool that uses it, and a failed read
+fails ``make views``. The LEF is read by OpenROAD after the kit's
+technology LEF, and its size, signal pin count and supply pins must match
+the database. Each Liberty file is read by OpenSTA, must hold bago_rte with
+every signal pin, and the latest insertion of each clock must fall from SS
+to TT to FF. The netlist is linked in OpenSTA and each SPEF must annotate
+every driver that has a load. Each SDC is read on the netlist and must
+define the clocks of its mode, without a warning, and a top-level SDC must
+leave no clock ideal. The GDS is read by KLayout and must have one top cell,
+bago_rte.
+
+Open items
+==========
+
+- r06 misses the clock targets. core_clk reaches 410 ps in func and 448 ps
+  in shift at SS with a skew of 139 ps, and the ring tree reaches 646 ps in
+  shift. The tree of run r07 is not routed yet.
+- r06 misses setup by 16.4 ps in func at SS (19 endpoints) and hold by
+  42 ps in func at FF and 286 ps in shift at SS. The timing models are
+  written from this database and carry these paths.
+- Static drop reads about 10% per rail against 3%, and the split of the 3%
+  between the adapter and the block is not agreed.
+- The feed point pitch and offsets are assumed and must be confirmed.
+- The LEF obstructs the whole of M1 to M9 over the block, M9 included, so
+  the adapter's grid must connect at the shapes of the VDD and VSS pins.
+- The SRAM and register file macros have typical-only views, derated by
+  10% in every mode, so the macro paths of the timing models, the power
+  and the IR figures are estimates.

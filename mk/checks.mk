@@ -116,3 +116,39 @@ checks-selftest-%:
 	else \
 	  echo "$*: failed without '$(selftest_line)', see $(CHECK_SCRATCH)/$*.log"; exit 1; \
 	fi
+
+# SKEW SCHEDULE
+# The arrival of every sink in each mode at SS and FF, one session each,
+# then the schedule judged against them and its table written. The arrival
+# files are kept, so that another schedule is judged without a new session.
+SKEW_SCHEDULE ?= flow/skew_schedule.offsets
+SKEW_RUN ?= r06
+SKEW_BUILD = $(CHECK_BUILD)/skew
+SKEW_RST ?= $(SKEW_BUILD)/skew_schedule.rst
+SKEW_SESSIONS := func-slow func-fast shift-slow shift-fast
+SKEW_ARRIVALS = $(foreach session,$(SKEW_SESSIONS),$(SKEW_BUILD)/arrivals_$(session).tsv)
+
+.PHONY: skew-schedule skew-table
+
+skew-schedule: $(SKEW_ARRIVALS)
+	@python3 scripts/skew_schedule.py --schedule $(SKEW_SCHEDULE) --run $(SKEW_RUN) --rst $(SKEW_RST) $(SKEW_ARRIVALS)
+
+# The table of the integration notes. It is written whatever the verdict,
+# and only a check that could not run leaves it out.
+skew-table:
+	rm -f $(SKEW_BUILD)/table.rst
+	-$(MAKE) --no-print-directory skew-schedule SKEW_RST=$(abspath $(SKEW_BUILD))/table.rst
+	cp $(SKEW_BUILD)/table.rst scripts/skew_schedule.rst
+
+$(SKEW_BUILD)/arrivals_%.tsv: $(CHECK_ODB) scripts/skew_schedule.tcl constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(SKEW_BUILD)
+	@mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
+	spef=$$([ $$corner = slow ] && echo '$(CHECK_SPEF_SLOW)' || echo '$(CHECK_SPEF_FAST)'); \
+	SKEW_ODB=$(CHECK_ODB) SKEW_MODE=$$mode SKEW_CORNER=$$corner SKEW_SPEF=$$spef SKEW_OUT=$(abspath $@) \
+	  SKEW_WORK=$(abspath $(SKEW_BUILD)) openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/skew_schedule.tcl \
+	  > $(SKEW_BUILD)/arrivals_$*.log 2>&1 || { grep '^FAIL' $(SKEW_BUILD)/arrivals_$*.log || tail -20 $(SKEW_BUILD)/arrivals_$*.log; exit 1; }
+
+SELFTEST_CASES += skew
+checks-selftest-skew: selftest_run = $(MAKE) --no-print-directory skew-schedule \
+  SKEW_SCHEDULE=tests/cases/skew/impossible_offset.offsets SKEW_RST=$(abspath $(CHECK_SCRATCH))/skew_schedule.rst
+checks-selftest-skew: selftest_line = ^FAIL offset/u_replay_buffer.u_bank0_hi.u_macro/clk: +300 ps from nominal

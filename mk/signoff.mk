@@ -14,27 +14,85 @@ signoff: finish
 # Each script runs even when an earlier one fails
 own-scripts:
 	@failed=0; \
-	for target in own-checks scan-flush reset-check; do \
+	for target in own-checks scan-flush reset-check skew-schedule; do \
 	  $(MAKE) --no-print-directory $$target || failed=1; \
 	done; \
 	exit $$failed
 
 # HAND-OFF VIEWS
-# GDS, netlist, SPEF and SDC of the routed block, its LEF abstract and a
-# timing model for each corner, each corner written in a session of its own.
-VIEW_DIR := $(ROOT)/$(BUILD)/views
+# Every view of the routed block, each read back once by the tool that will
+# use it. Run after make finish, or with VIEW_ODB naming another routed
+# database with its GDS and SPEF beside it.
+VIEW_ODB ?= $(FLOW_WORK)/results/asap7/bago_rte/base/6_final.odb
+VIEW_DIR ?= $(ROOT)/$(BUILD)/views
+VIEW_WORK ?= $(ROOT)/$(BUILD)/views_work
+VIEW_SIGNOFF ?= $(ROOT)/$(SIGNOFF_OUT)
+VIEW_JOBS ?= 3
+VIEW_MODELS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)-$(corner)))
+VIEW_SDCS := func shift $(foreach model,$(VIEW_MODELS),$(subst -,_,$(model))_top)
+VIEW_TOOL = VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK) VIEW_ODB=$(abspath $(VIEW_ODB))
+VIEW_OPENROAD = $(VIEW_TOOL) openroad -no_splash -threads 1 -exit $(ROOT)/flow/views.tcl
+VIEW_STA = $(VIEW_TOOL) sta -no_splash -threads 1 -exit $(ROOT)/flow/views.tcl
 
-.PHONY: views
+.PHONY: views view-copies view-layout view-read-lef view-read-liberty view-read-netlist view-read-gds
 
-views: finish
-	mkdir -p $(VIEW_DIR)
-	for corner in slow fast; do \
-	  rm -f $(VIEW_DIR)/bago_rte_$$corner.lib; \
-	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
-	    VIEW_DIR=$(VIEW_DIR) VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef; \
-	  test -f $(VIEW_DIR)/bago_rte_$$corner.lib || exit 1; \
-	done
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEW_DIR)/bago_rte.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEW_DIR)/bago_rte.v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEW_DIR)/bago_rte.spef
-	cp constraints/func.sdc constraints/shift.sdc $(VIEW_DIR)/
+# Copies first, since the models read the SPEF, then the written views, then
+# the read-backs
+views:
+	@test -f $(VIEW_ODB) || { echo "views: no database at $(VIEW_ODB)"; exit 1; }
+	rm -rf $(VIEW_DIR) $(VIEW_WORK)
+	mkdir -p $(VIEW_DIR) $(VIEW_WORK)
+	$(MAKE) --no-print-directory view-copies
+	$(MAKE) --no-print-directory -j$(VIEW_JOBS) view-layout $(addprefix view-model-,$(VIEW_MODELS))
+	$(MAKE) --no-print-directory -j$(VIEW_JOBS) -k view-read-lef view-read-liberty view-read-netlist view-read-gds \
+	  $(addprefix view-read-sdc-,$(VIEW_SDCS))
+	@echo "views: every view in $(VIEW_DIR) read back"
+
+# Signoff extracts one SPEF per corner. Where its run was made on this very
+# database they are handed off, otherwise the flow's single SPEF stands for
+# every corner.
+view-copies:
+	cp $(VIEW_ODB:.odb=.gds) $(VIEW_DIR)/bago_rte.gds
+	cp constraints/func.sdc $(VIEW_DIR)/bago_rte_func.sdc
+	cp constraints/shift.sdc $(VIEW_DIR)/bago_rte_shift.sdc
+	@if cmp -s $(VIEW_SIGNOFF)/layout/final.odb $(VIEW_ODB); then \
+	  for corner in SS TT FF; do cp -v $(VIEW_SIGNOFF)/parasitics/$$corner.spef $(VIEW_DIR)/bago_rte_$$corner.spef || exit 1; done; \
+	else \
+	  echo "views: no signoff run of $(VIEW_ODB) in $(VIEW_SIGNOFF), the flow's SPEF goes to every corner"; \
+	  for corner in SS TT FF; do cp -v $(VIEW_ODB:.odb=.spef) $(VIEW_DIR)/bago_rte_$$corner.spef || exit 1; done; \
+	fi
+
+view-layout:
+	@VIEW_STEP=layout $(VIEW_OPENROAD) > $(VIEW_WORK)/layout.log 2>&1 || { tail -20 $(VIEW_WORK)/layout.log; exit 1; }
+	@echo "views: abstract and netlist written"
+
+view-model-%:
+	@mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
+	VIEW_STEP=model VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SPEF=$(VIEW_DIR)/bago_rte_$$corner.spef \
+	  $(VIEW_OPENROAD) > $(VIEW_WORK)/model_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/model_$*.log; exit 1; }; \
+	test -s $(VIEW_DIR)/bago_rte_$${mode}_$$corner.lib || { echo "views: no timing model of $*"; exit 1; }
+	@echo "views: timing model and top-level SDC of $* written"
+
+view-read-lef:
+	@VIEW_STEP=read_lef $(VIEW_OPENROAD) > $(VIEW_WORK)/read_lef.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)' $(VIEW_WORK)/read_lef.log || tail -20 $(VIEW_WORK)/read_lef.log; exit $$status
+
+view-read-liberty:
+	@VIEW_STEP=read_liberty $(VIEW_STA) > $(VIEW_WORK)/read_liberty.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)' $(VIEW_WORK)/read_liberty.log || tail -20 $(VIEW_WORK)/read_liberty.log; exit $$status
+
+view-read-netlist:
+	@VIEW_STEP=read_netlist $(VIEW_STA) > $(VIEW_WORK)/read_netlist.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)' $(VIEW_WORK)/read_netlist.log || tail -20 $(VIEW_WORK)/read_netlist.log; exit $$status
+
+view-read-sdc-%:
+	@VIEW_STEP=read_sdc VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_SDC=$(VIEW_DIR)/bago_rte_$*.sdc \
+	  $(VIEW_STA) > $(VIEW_WORK)/read_sdc_$*.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)' $(VIEW_WORK)/read_sdc_$*.log || tail -20 $(VIEW_WORK)/read_sdc_$*.log; exit $$status
+
+view-read-gds:
+	@$(PYTHON_EXE) -c 'import sys, klayout.db as db; \
+	layout = db.Layout(); layout.read(sys.argv[1]); tops = [cell.name for cell in layout.top_cells()]; \
+	ok = tops == ["bago_rte"] and layout.layers() > 0; \
+	print(("PASS" if ok else "FAIL") + " read_gds: top cells %s, %d cells, %d layers" % (" ".join(tops), layout.cells(), layout.layers())); \
+	sys.exit(0 if ok else 1)' $(VIEW_DIR)/bago_rte.gds

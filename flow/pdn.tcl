@@ -5,17 +5,31 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9 that
-# carries the block's supply pins. M7 has only narrow straps under the M9
-# ones, to join M6 to M8, because both of those run horizontally.
+# Rails on M1 and M2, straps on M5 to M7, and a mesh on M8 and M9 that
+# carries the block's supply pins. The adapter feeds the mesh at only 20
+# points per rail, so M8 and M9 are wide to spread the current from them.
+# Neither layer carries signals.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+# rails
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# straps
+# M5 has half the usual pitch, so that the cells in the narrow channels
+# between macro halos are near a strap of each net.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 9.456 -pitch 20.0 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 1.528
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.706 -pitch 2.5 -offset 2.0
+
+# mesh
+# M8 is at its maximum width of 2 um.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+# The M9 straps keep their centres, because the feed points sit on them. The
+# first VSS strap would cross the core edge at full width, so it is drawn
+# narrow on its own.
+add_pdn_stripe -grid core -layer M9 -width 8.0 -spacing 2.0 -pitch 20.0 -offset 1.528
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 20.0 -offset 1.528 -nets VSS -number_of_straps 1
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -28,10 +42,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRID
 # M5 straps over each macro reach its M4 supply pins, and the core M6
-# straps cross above. The offset keeps the last strap off the pin edge,
-# where no via fits.
+# straps cross above. They are wide because a macro draws up to 11 mA. The
+# offset keeps the last strap off the pin edge, where no via fits.
 define_pdn_grid -name macros -macro -voltage_domains CORE -orient {R0 MY} \
   -cells {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} -halo {1.5 1.5 1.5 1.5}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid macros -layer M5 -width 0.408 -spacing 0.942 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

@@ -804,9 +804,16 @@ um2 and 50,000 other cells at 0.08 um2, which gives 9,800 um2.
      - 445 x 111
 
 The first synthesis replaces the estimate of C, and the outline is then
-fixed from the synthesized area plus the growth measured at placement. Each
-of these adds a row to the table above. The height is rounded to whole
-placement rows of 0.27 um.
+fixed from the synthesized area plus the growth measured at placement. The
+height is rounded to whole placement rows of 0.27 um and the width to whole
+M5 pitches of 0.048 um.
+
+At RTL freeze (commit cefbba6) the cells measured 19,090 um2 at their scan
+size. At 52% with an aspect of 0.25, that gives a core of 510.19 x 127.71 um
+(473 rows) inside a margin of 2.16 um, and a die of 514.56 x 132.03 um
+(67,938 um2), which is the limit on die area. The outline is written into
+the flow's settings as fixed die and core coordinates, so that a later
+netlist cannot move it, and utilization becomes a measured figure.
 
 Zones
 -----

@@ -33,10 +33,11 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 
 # FLOORPLAN
-export CORE_UTILIZATION ?= 52
-export CORE_ASPECT_RATIO = 0.25
-export CORE_MARGIN = 2.16
-export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/outline.tcl
+# The outline is frozen with the RTL of cefbba6, where 52% utilization of the
+# scan-sized cells and the macros gave it (plan, Core size). A later netlist
+# must not move it, so it is fixed here and utilization is measured instead.
+export DIE_AREA = 0 0 514.56 132.03
+export CORE_AREA = 2.16 2.16 512.352 129.87
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/macros.tcl
 export MACRO_PLACE_HALO = 1.5 1.5
@@ -65,6 +66,7 @@ export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 5
 
 # GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/grt_pre.tcl
 
 # DETAILED ROUTE
 

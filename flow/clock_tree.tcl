@@ -2,7 +2,7 @@
 # The tree builder's binary trees came out eleven buffers deep on the core
 # strip (430 to 570 ps of insertion at SS), and it hung a second deep tree
 # below each clock gate. Each domain gets a tree of equal depth here instead:
-# leaf clusters of at most 40 sinks within 48 um, each driven by a buffer or
+# leaf clusters of at most 24 sinks within 20 um, each driven by a buffer or
 # by a copy of its clock gate placed at the cluster's centre, then levels of
 # ten and then six by location. The core tree ends in an H-tree trunk along
 # the strip's middle, the small mac and ring trees in one root buffer beside
@@ -10,13 +10,29 @@
 # insertion at SS for some 1,500 cells.
 
 set block [ord::get_db_block]
-set leaf_limit 40
-set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set leaf_limit 24
 set level_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set upper_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
-set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
-set leaf_span 48000
+# Clusters of 30 um straddled the replay macro columns, and legalization put
+# their drivers on one side, 22 um from half of the sinks.
+set leaf_span 20000
 set level_span 60000
+
+# Leaf drivers by their load, counted in sinks with 3 um of wire as one more,
+# so that a small cluster is not much faster than a full one. Routed, the
+# leaves of the first pass spread by 60 ps between a gate copy with 17
+# registers over 48 um and a buffer with two.
+set leaf_sizes {4 BUFx4f 8 BUFx6f 12 BUFx8 16 BUFx10 20 BUFx12 24 BUFx16f}
+set gate_sizes {6 ICGx2 10 ICGx3 16 ICGx4 24 ICGx5 40 ICGx8DC}
+
+proc sized_master {sizes count} {
+  foreach {limit name} $sizes {
+    if {$count <= $limit} {
+      break
+    }
+  }
+  return [[ord::get_db] findMaster ${name}_ASAP7_75t_SL]
+}
 
 # Splits PINS ({x y iterm} each) at the median of the longer side until no
 # cluster holds more than LIMIT pins or spans more than SPAN
@@ -56,14 +72,22 @@ proc placed_loads {net} {
   return $loads
 }
 
-# Drives each cluster of PINS from a new instance of MASTER (or a copy of
-# GATE), placed at the cluster's centre; returns the new inputs as {x y iterm}
-proc drive_clusters {clusters master prefix {gate ""}} {
+# Drives each cluster of PINS from a new instance of MASTER, or of the size
+# that the table SIZES gives for the cluster (a copy of GATE where given),
+# placed at the cluster's centre; returns the new inputs as {x y iterm}
+proc drive_clusters {clusters master prefix {gate ""} {sizes ""}} {
   set block [ord::get_db_block]
   set inputs {}
   set index 0
   foreach cluster $clusters {
     set name ${prefix}_$index
+    if {$sizes ne ""} {
+      set xs [lmap pin $cluster {lindex $pin 0}]
+      set ys [lmap pin $cluster {lindex $pin 1}]
+      set wire [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      set master [sized_master $sizes [expr {[llength $cluster] + $wire / 3000.0}]]
+    }
     set inst [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block ${name}_clk]
     $net setSigType CLOCK
@@ -145,14 +169,14 @@ foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock 
     }
     set gated [placed_loads [[$inst findITerm GCLK] getNet]]
     set clusters [split_pins $gated $leaf_limit $leaf_span]
-    lappend leaf_inputs {*}[drive_clusters $clusters $gate_master [$inst getName]_copy $inst]
+    lappend leaf_inputs {*}[drive_clusters $clusters "" [$inst getName]_copy $inst $gate_sizes]
     $iterm disconnect
     set old [[$inst findITerm GCLK] getNet]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $old
   }
   set clusters [split_pins $free $leaf_limit $leaf_span]
-  lappend leaf_inputs {*}[drive_clusters $clusters $leaf_master clock_${domain}_leaf]
+  lappend leaf_inputs {*}[drive_clusters $clusters "" clock_${domain}_leaf "" $leaf_sizes]
   set leaves [llength $leaf_inputs]
 
   # LEVELS
@@ -199,12 +223,13 @@ foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock 
   }
 
   # The root stays at the centre of what it drives, so that its branches are
-  # alike, and the mux goes beside it.
+  # alike, and the mux goes beside it in SLVT.
   set root_input [lindex $inputs 0 2]
   $root_input connect $root
   lassign [[$root_input getInst] getLocation] x y
   $mux setLocation [expr {$x + 1000}] $y
   $mux setPlacementStatus PLACED
+  $mux swapMaster [[ord::get_db] findMaster [regsub {_[A-Z]+$} [[$mux getMaster] getName] _SL]]
   utl::info FLW 961 "$domain: $leaves leaf drivers, [expr {$level - 1}] levels above them."
 }
 # SCAN CLOCK
@@ -265,4 +290,31 @@ foreach load $scan_loads {
   incr chain
 }
 utl::info FLW 962 "scan_clk: $chain muxes."
+
+# WIDE WIRES
+# Every tree net above the leaves gets double width and spacing, about half
+# the resistance of a default wire on the long trunk and level nets. The
+# leaves keep default wires for pin access among the registers.
+create_ndr -name clock_wide -width *2 -spacing *2
+set wide 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+    continue
+  }
+  set upper 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+      set load [[$iterm getInst] getMaster]
+      if {![regexp {^(BUF|ICG|AO22)} [$load getName]]} {
+        set upper 0
+        break
+      }
+    }
+  }
+  if {$upper} {
+    $net setNonDefaultRule [$block findNonDefaultRule clock_wide]
+    incr wide
+  }
+}
+utl::info FLW 963 "$wide clock nets above the leaves on wide wires."
 global_connect

@@ -90,7 +90,9 @@ foreach entry $::macro_clock_pins {
     utl::error FLW 952 "No register tree leaf found for $inst_name/$pin_name on $net_name."
   }
   # Each pin gets a leaf buffer of its own beside it, fed from the net that
-  # feeds the nearest leaf, so that its load slows no register leaf.
+  # feeds the nearest leaf, so that its load slows no register leaf. A macro
+  # clock pin loads as much as a full leaf (about 25 fF), so the buffer is the
+  # size of a full leaf's.
   foreach driver [$best getITerms] {
     if {[$driver isOutputSignal]} {
       set leaf [$driver getInst]
@@ -98,7 +100,7 @@ foreach entry $::macro_clock_pins {
   }
   set parent [[$leaf findITerm A] getNet]
   set name clock_macro_$hung
-  set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] $name]
   set net [odb::dbNet_create $block ${name}_clk]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent

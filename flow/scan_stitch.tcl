@@ -165,11 +165,30 @@ proc tie_driven_net {net} {
   return {}
 }
 
+# Port buffering ran before the chains existed, so each scan port gets its
+# own buffer beside its pin here.
+set port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+proc port_buffer {bterm name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $::port_master $name]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 1000)}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 1000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set index 0
 foreach chain $chains {
   lassign $chain clock order
-  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set port [$block findBTerm "scan_in\[$index\]"]
+  set buffer [port_buffer $port scan_in_buffer_$index]
+  [$buffer findITerm A] connect [$port getNet]
+  set net [odb::dbNet_create $block scan_in_buffer_${index}_net]
+  [$buffer findITerm Y] connect $net
   foreach flop $order {
     [$flop findITerm SI] connect $net
     set net [[$flop findITerm QN] getNet]
@@ -188,7 +207,11 @@ foreach chain $chains {
     }
   }
   foreach bterm [$tied getBTerms] {
-    $bterm connect $net
+    set buffer [port_buffer $bterm scan_out_buffer_$index]
+    [$buffer findITerm A] connect $net
+    set out [odb::dbNet_create $block scan_out_buffer_${index}_net]
+    [$buffer findITerm Y] connect $out
+    $bterm connect $out
   }
   odb::dbInst_destroy $tie
   odb::dbNet_destroy $tied

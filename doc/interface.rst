@@ -337,6 +337,30 @@ byte updates the CRC register c as ``c = table[(c ^ byte) & 0xFF] ^ (c >>
 
 mac_tx_error is 0 on all beats except the one described under Resets.
 
+Back-pressure
+-------------
+
+While mac_tx_tready is low, the block keeps taking TLPs on pcie_rx until the
+TX FIFO (64 beats) and the beat registers in front of it are full, and then
+holds pcie_rx_tready low. No TLP is lost. From an idle block with
+mac_tx_tready low from the start, a stream of MWrs of up to 4 bytes to an
+active QP (one beat as TLP and as packet) is held off after the number of
+TLPs in the table, which depends on the idle cycles between the TLPs on
+pcie_rx.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - idle core_clk cycles between TLPs
+     - TLPs taken
+   * - 0
+     - 85
+   * - 1
+     - 83
+   * - 2 or more
+     - 81
+
 Packets received on mac_rx
 ==========================
 
@@ -344,6 +368,14 @@ The MAC removes the ICRC before the block sees a packet. A packet whose last
 beat has mac_rx_error set, or that is longer than 9 beats, is dropped whole
 and has no effect. The block sees nothing of a packet until all its beats
 are in.
+
+Packets wait in the RX FIFO, which holds 64 beats. The mac side counts a
+beat as held from the edge that takes it until it sees, through the pointer
+synchronizer, that the core side has read it. When the beat taken at a
+rising edge of mac_clk makes 62 beats held, mac_rx_tready goes low at the
+second edge after it and stays low while 62 or more are held. With
+mac_rx_tvalid high throughout, the FIFO therefore takes 64 beats that the
+core side has not read before it holds off, wherever its pointers stand.
 
 .. list-table::
    :header-rows: 1
@@ -975,9 +1007,15 @@ outcome of one order or the other.
      - The order is free.
    * - last response of a READ against its QP going down
      - The READ ends exactly once, with its last CplD or with a CA for the
-       rest (free). A response decided in the cycle of the CA sweep, or
-       the cycle after, is dropped and counted in 0x4803, and the READ
-       gets the CA.
+       rest, and the CA comes after the CplDs already sent. A response
+       decided in the cycle of the CA sweep, or the cycle after, is dropped
+       and counted in 0x4803, and the READ gets the CA. For a fatal NAK
+       taken between the First and a 9-beat Last of a 2-PSN READ, the Last
+       is still accepted when 0 to 3 idle mac_clk cycles separate its first
+       beat from the NAK. The MRd then gets both CplDs and no CA, and the last
+       acked PSN stays at the PSN of the First. With 4 or more idle cycles
+       the Last is dropped and counted, and the MRd gets the CplD of the
+       First and then a CA for the rest.
    * - ACK, NAK or response against the send pipe
      - They do not contend or wait for each other, and messages do not
        stall pcie_rx.
@@ -1044,3 +1082,12 @@ The MAC is not reset with the core. A packet that was open on mac_rx when a
 core reset cleared the RX FIFO is dropped up to and including its tlast. Its
 remaining beats are taken once mac_rx_tready is high again, have no effect
 and are not counted.
+
+While mac_tx_tvalid is low, mac_tx_tlast, mac_tx_tkeep and mac_tx_error
+are 0 and mac_tx_tdata is not defined, with one exception. A beat that is
+taken during a core reset (the error beat, or a beat that was waiting for
+tready) leaves its tlast, tkeep and error on the port until the mac side of
+the TX FIFO leaves its clear. They return to 0 at the fifth rising edge of
+mac_clk after the fifth rising edge of core_clk that sees core_rst_n high.
+This holds for a core reset of at least its minimum length, with mac_rst_n
+high throughout.

@@ -674,10 +674,12 @@
 
   // P4: LAST RESPONSE AGAINST THE FATAL NAK
   // A 2-PSN READ and the fatal NAK of the MWr behind it are placed on mac_rx
-  // with the NAK first, between First and Last, or last, at swept gaps. The
-  // MRd must end with both CplDs, or with a prefix of them and one CA, never
-  // with both CplDs and a CA. The counters must agree with what was seen.
+  // with the NAK first, between First and Last, or last, at swept gaps. A
+  // Last that starts 0 to 3 idle cycles after the NAK still gets its CplD,
+  // and a later one is dropped for a CA. The scoreboard holds the CA behind
+  // the CplDs of its MRd.
   localparam bit [15:0] P4_COUNTERS[3] = '{16'h4803, 16'h4805, 16'h4806};  // unexpected, fatal NAK, CA
+  localparam int P4_LAST_WINDOW = 3;    // idle cycles after the NAK at which the Last still counts
 
   task automatic case_error_meets_last();
     int    complete;
@@ -700,6 +702,8 @@
       int        data;
       int        order;
       int        gap;
+      int        expected_data;
+      bit [23:0] expected_acked;
       order = (step < 2) ? 0 : (step < 13) ? 1 : 2;
       gap = (step < 2) ? 6 * step : (step < 13) ? step - 2 : step - 13;
       if (step > 0)
@@ -746,34 +750,39 @@
       endcase
       wait_settled();
 
+      // NAK first: both responses dropped. NAK between: the Last counts within
+      // the window. NAK last: both taken. A Last taken after the QP failed
+      // leaves last acked at the First.
       data = host_read_responses[tag];
-      if (data == 2 && host_aborts_seen != aborts)
-        fail($sformatf("P4 order %0d gap %0d: the MRd got both CplDs and a CA", order, gap));
-      else if (data < 2 && host_aborts_seen - aborts != 1)
-        fail($sformatf("P4 order %0d gap %0d: %0d CplDs and %0d CA", order, gap, data, host_aborts_seen - aborts));
+      expected_data = (order == 0) ? 0 : (order == 2 || gap <= P4_LAST_WINDOW) ? 2 : 1;
+      expected_acked = (order == 0) ? first - 24'd1 : (order == 1) ? first : first + 24'd1;
+      if (data != expected_data || host_aborts_seen - aborts != int'(expected_data < 2))
+        fail($sformatf("P4 order %0d gap %0d: %0d CplDs and %0d CA, expected %0d CplDs and %0d CA", order, gap, data,
+                       host_aborts_seen - aborts, expected_data, int'(expected_data < 2)));
       for (int index = 0; index < 3; index++) begin
         int wanted;
         ring_read_value(P4_COUNTERS[index], value);
-        wanted = (index == 0) ? 2 - data : (index == 1) ? 1 : int'(data < 2);
+        wanted = (index == 0) ? 2 - expected_data : (index == 1) ? 1 : int'(expected_data < 2);
         if (value - counts[index] != 32'(wanted))
-          fail($sformatf("P4 order %0d gap %0d: counter %h rose by %0d, expected %0d with %0d CplDs", order, gap,
-                         P4_COUNTERS[index], value - counts[index], wanted, data));
+          fail($sformatf("P4 order %0d gap %0d: counter %h rose by %0d, expected %0d", order, gap,
+                         P4_COUNTERS[index], value - counts[index], wanted));
         model.rx_count[int'(P4_COUNTERS[index] - 16'h4800)] = value;
       end
-
-      // A response taken after the QP failed need not move last acked.
       ring_read_value(16'h4000 + 16'(16 * 64), value);
-      if (psn_after(value[23:0], first - 24'd1 + 24'(data)) || psn_after(first - 24'd1, value[23:0]))
-        fail($sformatf("P4 order %0d gap %0d: last acked %h after %0d CplDs", order, gap, value, data));
+      if (value != {8'h0, expected_acked})
+        fail($sformatf("P4 order %0d gap %0d: last acked %h, expected %h", order, gap, value[23:0], expected_acked));
       model.qp[64].last_acked = value[23:0];
       outcomes = {outcomes, $sformatf("%0d", data)};
-      if (data == 2)
+      if (order == 1 && data == 2)
         complete++;
-      else
+      else if (order == 1)
         cut++;
     end
     exact_counters = 1;
-    note($sformatf("P4: %0d MRds completed, %0d ended with a CA (CplDs per step: %s)", complete, cut, outcomes));
+    note($sformatf("P4: NAK between First and Last, %0d MRds completed and %0d ended with a CA (CplDs per step: %s)",
+                   complete, cut, outcomes));
+    if (complete == 0 || cut == 0)
+      fail("P4: the sweep did not reach both sides of the NAK");
     ring_expect(16'h1004, 32'h0);
   endtask
 

@@ -235,6 +235,9 @@
     end
     if (checks_armed && mac_reset_age > RESET_SETTLE_CYCLES && mac_tx_tvalid)
       fail("mac_tx_tvalid high during mac reset");
+    if (checks_armed && core_rst_n && core_release_age > 64 && mac_tx_tvalid === 1'b0 &&
+        (mac_tx_tlast !== 1'b0 || mac_tx_tkeep !== '0 || mac_tx_error !== 1'b0))
+      fail($sformatf("mac_tx_tvalid low with tlast %b, tkeep %h, error %b", mac_tx_tlast, mac_tx_tkeep, mac_tx_error));
     if (settled_core_reset && mac_tx_tvalid && !mtx_open)
       fail("mac_tx_tvalid high during core reset with no packet to end");
 

@@ -55,6 +55,59 @@
       fail($sformatf("%0d remote bytes differ from the writes", differences));
   endfunction
 
+  // TX FIFO CLEAR AFTER A CORE RESET
+  // The error beat stays on tlast, tkeep and error until the mac side runs
+  // again, and they fall at the fifth mac_clk edge after the fifth core_clk
+  // edge that sees core_rst_n high. The release is placed so that no mac_clk
+  // edge comes within 150 ps of that core_clk edge.
+  real last_core_rise;
+  real last_mac_rise;
+  always @(posedge core_clk) last_core_rise = $realtime;
+  always @(posedge mac_clk) last_mac_rise = $realtime;
+
+  localparam int TX_CLEAR_CORE_EDGES = 5;
+  localparam int TX_CLEAR_MAC_EDGES = 5;
+
+  task automatic core_reset_release_timed();
+    real clear_end;
+    real offset;
+    do begin
+      @(negedge core_clk);
+      clear_end = last_core_rise + real'(TX_CLEAR_CORE_EDGES) * core_period_ns;
+      offset = clear_end - last_mac_rise;
+      offset = offset - $floor(offset / mac_period_ns) * mac_period_ns;
+    end while (offset < 0.15 || offset > mac_period_ns - 0.15);
+    if (mac_tx_tvalid !== 1'b0 || mac_tx_tlast !== 1'b1 || mac_tx_tkeep !== '1 || mac_tx_error !== 1'b1)
+      fail($sformatf("mac_tx valid %b, tlast %b, tkeep %h, error %b before the core reset ends, not the error beat",
+                     mac_tx_tvalid, mac_tx_tlast, mac_tx_tkeep, mac_tx_error));
+    fork
+      watch_tx_clear_end(clear_end);
+    join_none
+    core_reset_release();
+  endtask
+
+  task automatic watch_tx_clear_end(real clear_end);
+    int edges;
+    bit held;
+    edges = 0;
+    while (edges <= TX_CLEAR_MAC_EDGES) begin
+      @(posedge mac_clk);
+      if ($realtime <= clear_end)
+        continue;
+      edges++;
+      @(negedge mac_clk);
+      held = mac_tx_tlast === 1'b1 && mac_tx_tkeep === '1 && mac_tx_error === 1'b1;
+      if (mac_tx_tvalid !== 1'b0)
+        fail($sformatf("mac_tx_tvalid high %0d mac_clk edges after the TX FIFO clear ended", edges));
+      else if (edges < TX_CLEAR_MAC_EDGES && !held)
+        fail($sformatf("the error beat left the port %0d mac_clk edges after the TX FIFO clear, expected %0d", edges,
+                       TX_CLEAR_MAC_EDGES));
+      else if (edges >= TX_CLEAR_MAC_EDGES && (mac_tx_tlast !== 1'b0 || mac_tx_tkeep !== '0 || mac_tx_error !== 1'b0))
+        fail($sformatf("tlast %b, tkeep %h, error %b %0d mac_clk edges after the TX FIFO clear ended, expected all 0",
+                       mac_tx_tlast, mac_tx_tkeep, mac_tx_error, edges));
+    end
+  endtask
+
   // DR9: EACH RESET ALONE AFTER AN ODD AND AN EVEN NUMBER OF ACCESSES
   task automatic test_reset_ring();
     bit [1:0]  status;
@@ -205,7 +258,7 @@
       if (fabric_error_ends != ends + 1)
         fail($sformatf("the packet open at the core reset ended with %0d error beats", fabric_error_ends - ends));
     end
-    core_reset_release();
+    core_reset_release_timed();
     host_read(lane_base(0), 8);
     wait_quiet();
     check_core_reset_values();

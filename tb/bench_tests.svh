@@ -389,12 +389,21 @@
   // Every window is taken through every size from 4 kB to 1 TB. At each size
   // the last DW inside the window and the DWs just below and just above it
   // are written, and the middle of the window is read. Each base holds a
-  // pattern below the size, which the compare must ignore.
+  // pattern below the size, which the compare must ignore. The windows lie
+  // 4 TB apart, so at every size each window gives two packets and two drops.
   task automatic window_sizes();
     bit [63:0] base[16];
     bit [63:0] size;
     bit [63:0] start;
+    bit [31:0] dropped;
+    bit [31:0] dropped_before;
+    int        packets_before;
+    int        hit_sizes;
+    int        miss_sizes;
 
+    hit_sizes = 0;
+    miss_sizes = 0;
+    ring_read_value(16'h2803, dropped_before);
     for (int index = 0; index < window_count; index++) begin
       base[index] = 64'h0000_55A5_A5A5_A5A5 + (64'(index) << 42);
       configure_window(index, base[index], 12, 1 + index % 3, 64'h0000_0000_0FFF_F000 + (64'(index) << 32));
@@ -406,6 +415,7 @@
         ring_post_write(16'h2000 + 16'(16 * index), {9'h0, 7'(1 + index % 3), 2'b00, 6'(log2_size), 8'h01});
       ring_sync();
       size = 64'h1 << log2_size;
+      packets_before = fabric_new_packets;
       for (int index = 0; index < window_count; index++) begin
         start = base[index] & ~(size - 64'h1);
         host_write(start + size - 64'h4, 4);
@@ -415,10 +425,24 @@
       end
 
       // The next size must not reach a TLP still in front of the window stage
-      while (!host_idle())
-        @(negedge core_clk);
-      wait_core(16);
+      wait_sent();
+      ring_read_value(16'h2803, dropped);
+      if (fabric_new_packets - packets_before == 2 * window_count)
+        hit_sizes++;
+      else
+        fail($sformatf("window size 2^%0d: %0d packets, expected %0d", log2_size, fabric_new_packets - packets_before,
+                       2 * window_count));
+      if (dropped - dropped_before == 32'(2 * window_count))
+        miss_sizes++;
+      else
+        fail($sformatf("window size 2^%0d: %0d MWrs dropped for no window, expected %0d", log2_size,
+                       dropped - dropped_before, 2 * window_count));
+      dropped_before = dropped;
     end
+    note($sformatf("window sizes: edge writes inside hit at %0d sizes, outside missed at %0d sizes", hit_sizes,
+                   miss_sizes));
+    if (hit_sizes == 0 || miss_sizes == 0)
+      fail("window sizes: the sweep never reached both sides of a window edge");
     check_everything();
   endtask
 
@@ -583,6 +607,75 @@
       fail($sformatf("%s latency %0d ps over %0d ps", kind, latency, limit_ps));
   endtask
 
+  // TX PATH HELD AT MAC_TX
+  // From an idle block with mac_tx_tready low, one-beat MWrs are taken until
+  // the TX FIFO and the beat registers in front of it are full. The count
+  // depends on the idle cycles between the TLPs.
+  localparam int TX_HELD_TLPS[5] = '{85, 83, 81, 81, 81};
+
+  task automatic tx_held_intake();
+    for (int gap = 0; gap < 5; gap++) begin
+      int earlier;
+      int stalled;
+      earlier = host_tlps_accepted;
+      mtx_hold = 1;
+      for (int index = 0; index < 100; index++) begin
+        host_write(64'h0000_0000_9030_0000 + 64'(16 * index), 4);
+        host_space_last(gap);
+      end
+      stalled = 0;
+      while (stalled < 300) begin
+        @(negedge core_clk);
+        stalled = (!pcie_rx_tready && !host_idle()) ? stalled + 1 : 0;
+      end
+      note($sformatf("mac_tx held, %0d idle cycles between TLPs: %0d TLPs taken", gap, host_tlps_accepted - earlier));
+      if (host_tlps_accepted - earlier != TX_HELD_TLPS[gap])
+        fail($sformatf("mac_tx held with %0d idle cycles between TLPs: %0d one-beat TLPs taken, expected %0d", gap,
+                       host_tlps_accepted - earlier, TX_HELD_TLPS[gap]));
+      mtx_hold = 0;
+      wait_quiet();
+    end
+  endtask
+
+  // RX FIFO FILL
+  // READ responses pile up in the RX FIFO with pcie_tx held. The FIFO stops
+  // taking beats when it holds 64, whatever its pointers, so two fills whose
+  // start pointers differ by an odd count must take the same number of
+  // beats. The core side reads the same beats ahead of the stall each time.
+  // A one-beat ACK that changes nothing sets the pointer parity.
+  task automatic rx_fifo_fill();
+    int     taken[2];
+    longint start;
+    int     stalled;
+    start = mrx_sent_beats;
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1 && (mrx_sent_beats - start) % 2 == 0) begin
+        responder_inject(acknowledge_bytes(24'd9, model.qp[9].next_psn - 24'd1, SYNDROME_ACK), 1'b0);
+        wait_quiet();
+      end
+      if (round == 1 && (mrx_sent_beats - start) % 2 == 0)
+        fail("RX FIFO fill: the second fill starts at the same pointer parity");
+      start = mrx_sent_beats;
+      cpl_hold = 1;
+      for (int index = 0; index < 12; index++)
+        host_read(64'h0000_0000_9040_0000 + 64'(512 * index), 512);
+      stalled = 0;
+      for (int waited = 0; stalled < 64 && waited < 20000; waited++) begin
+        @(negedge mac_clk);
+        stalled = (mrx_busy && !mac_rx_tready && responder_out.size() > 0) ? stalled + 1 : 0;
+      end
+      if (stalled < 64)
+        fail("RX FIFO fill: the FIFO never filled with pcie_tx held");
+      taken[round] = int'(mrx_sent_beats - start);
+      note($sformatf("RX FIFO fill %0d: %0d beats taken before mac_rx_tready stayed low", round, taken[round]));
+      cpl_hold = 0;
+      wait_quiet();
+    end
+    if (taken[0] < 64 || taken[0] != taken[1])
+      fail($sformatf("RX FIFO fill: %0d and %0d beats taken, expected the same count of at least 64", taken[0],
+                     taken[1]));
+  endtask
+
   task automatic test_stream();
     int     limit_ps;
     longint figure;
@@ -618,6 +711,9 @@
     for (int index = 0; index < 200; index++)
       host_read(64'h0000_0000_9020_0000 + 64'(64 * index), 64);
     wait_quiet();
+
+    tx_held_intake();
+    rx_fifo_fill();
 
     // One-beat packets interleaved over one QP per window, four sets of QPs
     for (int set = 0; set < 4; set++) begin

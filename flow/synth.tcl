@@ -3,9 +3,10 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # COARSE AND FINE GENERIC SYNTHESIS
+# No FSM recoding, because the RTL check pairs state registers by name and width.
 set synth_args [env_var_or_empty SYNTH_ARGS]
-synth -flatten -run :fine {*}$synth_args
-synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+synth -flatten -nofsm -run :fine {*}$synth_args
+synth -top $::env(DESIGN_NAME) -nofsm -run fine: {*}$synth_args
 chformal -remove
 delete t:\$print
 opt -purge

@@ -73,8 +73,8 @@ module read_tracker #(
     logic [127:0] entry_done;
     logic [127:0] entry_claimed;
     logic [127:0] entry_abort;        // completer abort still to be sent
-    logic [6:0]   entry_qp [128];
-    logic [1:0]   entry_received [128];
+    logic [127:0][6:0] entry_qp;
+    logic [127:0][1:0] entry_received;
 
     logic [6:0]   ort_head;
     logic [127:0] tail_onehot;
@@ -192,11 +192,11 @@ module read_tracker #(
     logic        fetch_found;
     logic [6:0]  fetch_entry;
     logic        queue_commit;
-    logic [3:0]  verdict_slot_of [2];
-    logic        verdict_ready_of [2];
-    logic        verdict_pass_of [2];
-    logic        verdict_cut_of [2];
-    logic [8:0]  verdict_length_of [2];
+    logic [1:0][3:0] verdict_slot_of;
+    logic [1:0]      verdict_ready_of;
+    logic [1:0]      verdict_pass_of;
+    logic [1:0]      verdict_cut_of;
+    logic [1:0][8:0] verdict_length_of;
 
     read_tracker_queue #(
         .DEPTH (QUEUE_DEPTH)
@@ -499,65 +499,72 @@ module read_tracker #(
     end
 
     // The slot entering decide and the slot staying there are refreshed side by side, because
-    // the choice between them comes late from the commit.
-    logic [1:0]  fresh_received [2];
-    logic        fresh_live [2];
-    logic        fresh_verdict [2];
-    logic        fresh_pass [2];
-    logic        fresh_cut [2];
-    logic        fresh_length_full [2];
-    logic        fresh_length_rest [2];
-    logic [6:0]  fresh_dwords_first [2];
-    logic [6:0]  fresh_dwords_later [2];
-    logic [9:0]  fresh_end_first [2];
-    logic [9:0]  fresh_end_later [2];
+    // the choice between them comes late from the commit. Side 0 is the slot in decide, side 1
+    // the slot in readout.
+    logic [1:0][6:0] side_entry;
+    logic [1:0][8:0] side_rest;
+    logic [1:0][9:0] side_dword_bias;
+    logic [1:0][9:0] side_end_bias;
+    logic [1:0][8:0] side_length;
+    logic [1:0][9:0] side_first_sum;
 
     assign verdict_slot_of[0] = decide_slot;
     assign verdict_slot_of[1] = readout_slot;
 
+    assign side_entry[0] = decide_entry;
+    assign side_entry[1] = readout_entry;
+    assign side_rest[0] = decide_rest;
+    assign side_rest[1] = readout_rest[8:0];
+    assign side_dword_bias[0] = decide_dword_bias;
+    assign side_dword_bias[1] = readout_dword_bias;
+    assign side_end_bias[0] = decide_end_bias;
+    assign side_end_bias[1] = readout_end_bias;
+    assign side_length[0] = verdict_length_of[0];
+    assign side_length[1] = verdict_length_of[1];
+
+    logic [1:0][1:0] fresh_received;
+    logic [1:0]      fresh_live;
+    logic [1:0]      fresh_verdict;
+    logic [1:0]      fresh_pass;
+    logic [1:0]      fresh_cut;
+    logic [1:0]      fresh_length_full;
+    logic [1:0]      fresh_length_rest;
+    logic [1:0][6:0] fresh_dwords_first;
+    logic [1:0][6:0] fresh_dwords_later;
+    logic [1:0][9:0] fresh_end_first;
+    logic [1:0][9:0] fresh_end_later;
+
+    assign fresh_verdict = verdict_ready_of;
+    assign fresh_pass = verdict_pass_of;
+    assign fresh_cut = verdict_cut_of;
+
     always_comb begin
-        logic [6:0]  entry_of [2];
-        logic [8:0]  rest_of [2];
-        logic [9:0]  dword_bias_of [2];
-        logic [9:0]  end_bias_of [2];
-        logic [9:0]  first_sum;
-        entry_of[0] = decide_entry;
-        entry_of[1] = readout_entry;
-        rest_of[0] = decide_rest;
-        rest_of[1] = readout_rest[8:0];
-        dword_bias_of[0] = decide_dword_bias;
-        dword_bias_of[1] = readout_dword_bias;
-        end_bias_of[0] = decide_end_bias;
-        end_bias_of[1] = readout_end_bias;
         for (int side = 0; side < 2; side++) begin
-            fresh_received[side] = entry_received[entry_of[side]];
-            fresh_live[side] = entry_valid[entry_of[side]] && !entry_done[entry_of[side]];
-            fresh_verdict[side] = verdict_ready_of[side];
-            fresh_pass[side] = verdict_pass_of[side];
-            fresh_cut[side] = verdict_cut_of[side];
-            fresh_length_full[side] = verdict_length_of[side] == 9'd256;
-            fresh_length_rest[side] = verdict_length_of[side] == rest_of[side];
-            first_sum = 10'(verdict_length_of[side]) + dword_bias_of[side];
-            fresh_dwords_first[side] = 7'(first_sum >> 2);
-            fresh_dwords_later[side] = 7'((10'(verdict_length_of[side]) + 10'd3) >> 2);
-            fresh_end_first[side] = 10'(verdict_length_of[side]) + end_bias_of[side];
-            fresh_end_later[side] = 10'(verdict_length_of[side]) + 10'd12;
+            fresh_received[side] = entry_received[side_entry[side]];
+            fresh_live[side] = entry_valid[side_entry[side]] && !entry_done[side_entry[side]];
+            fresh_length_full[side] = side_length[side] == 9'd256;
+            fresh_length_rest[side] = side_length[side] == side_rest[side];
+            side_first_sum[side] = 10'(side_length[side]) + side_dword_bias[side];
+            fresh_dwords_first[side] = 7'(side_first_sum[side] >> 2);
+            fresh_dwords_later[side] = 7'((10'(side_length[side]) + 10'd3) >> 2);
+            fresh_end_first[side] = 10'(side_length[side]) + side_end_bias[side];
+            fresh_end_later[side] = 10'(side_length[side]) + 10'd12;
         end
     end
 
     // Both sides go into their own registers, and the decision picks the side by a flop
-    logic        decide_arrived;       // the slot entered decide in the last cycle
-    logic [1:0]  kept_received [2];
-    logic        kept_live [2];
-    logic        kept_verdict [2];
-    logic        kept_pass [2];
-    logic        kept_cut [2];
-    logic        kept_length_full [2];
-    logic        kept_length_rest [2];
-    logic [6:0]  kept_dwords_first [2];
-    logic [6:0]  kept_dwords_later [2];
-    logic [9:0]  kept_end_first [2];
-    logic [9:0]  kept_end_later [2];
+    logic            decide_arrived;   // the slot entered decide in the last cycle
+    logic [1:0][1:0] kept_received;
+    logic [1:0]      kept_live;
+    logic [1:0]      kept_verdict;
+    logic [1:0]      kept_pass;
+    logic [1:0]      kept_cut;
+    logic [1:0]      kept_length_full;
+    logic [1:0]      kept_length_rest;
+    logic [1:0][6:0] kept_dwords_first;
+    logic [1:0][6:0] kept_dwords_later;
+    logic [1:0][9:0] kept_end_first;
+    logic [1:0][9:0] kept_end_later;
 
     always_ff @(posedge clk) begin
         decide_arrived <= readout_move;
@@ -574,21 +581,17 @@ module read_tracker #(
         kept_end_later <= fresh_end_later;
     end
 
-    always_comb begin
-        logic side;
-        side = decide_arrived;
-        decide_received = kept_received[side];
-        decide_live = kept_live[side];
-        decide_verdict = kept_verdict[side];
-        decide_pass = kept_pass[side];
-        decide_cut = kept_cut[side];
-        decide_length_full = kept_length_full[side];
-        decide_length_rest = kept_length_rest[side];
-        decide_dwords_first = kept_dwords_first[side];
-        decide_dwords_later = kept_dwords_later[side];
-        decide_end_first = kept_end_first[side];
-        decide_end_later = kept_end_later[side];
-    end
+    assign decide_received = kept_received[decide_arrived];
+    assign decide_live = kept_live[decide_arrived];
+    assign decide_verdict = kept_verdict[decide_arrived];
+    assign decide_pass = kept_pass[decide_arrived];
+    assign decide_cut = kept_cut[decide_arrived];
+    assign decide_length_full = kept_length_full[decide_arrived];
+    assign decide_length_rest = kept_length_rest[decide_arrived];
+    assign decide_dwords_first = kept_dwords_first[decide_arrived];
+    assign decide_dwords_later = kept_dwords_later[decide_arrived];
+    assign decide_end_first = kept_end_first[decide_arrived];
+    assign decide_end_later = kept_end_later[decide_arrived];
 
     // DECISION
     logic        last_accept_valid;

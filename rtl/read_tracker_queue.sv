@@ -35,11 +35,11 @@ module read_tracker_queue #(
     output logic        fetch_found,
     output logic [6:0]  fetch_entry,
 
-    input  logic [3:0]  verdict_slot [2],   // the slot in the decision and the one entering it
-    output logic        verdict_ready [2],
-    output logic        verdict_pass [2],
-    output logic        verdict_cut_of [2],
-    output logic [8:0]  verdict_length [2],
+    input  logic [1:0][3:0] verdict_slot,   // the slot in the decision and the one entering it
+    output logic [1:0]      verdict_ready,
+    output logic [1:0]      verdict_pass,
+    output logic [1:0]      verdict_cut_of,
+    output logic [1:0][8:0] verdict_length,
 
     input  logic        commit,
     input  logic        flush
@@ -52,14 +52,14 @@ module read_tracker_queue #(
     endfunction
 
     // ENTRIES
-    logic [2:0]  kind     [DEPTH];
-    logic [6:0]  qp       [DEPTH];
-    logic [23:0] psn      [DEPTH];
-    logic        pass     [DEPTH];
-    logic        cut      [DEPTH];
-    logic [8:0]  length   [DEPTH];
-    logic        found    [DEPTH];
-    logic [6:0]  entry    [DEPTH];
+    logic [DEPTH-1:0][2:0]  kind;
+    logic [DEPTH-1:0][6:0]  qp;
+    logic [DEPTH-1:0][23:0] psn;
+    logic [DEPTH-1:0]       pass;
+    logic [DEPTH-1:0]       cut;
+    logic [DEPTH-1:0][8:0]  length;
+    logic [DEPTH-1:0]       found;
+    logic [DEPTH-1:0][6:0]  entry;
     logic [DEPTH-1:0] has_verdict;
     logic [DEPTH-1:0] has_result;
 

@@ -14,7 +14,7 @@ module read_tracker_search (
     input  logic [127:0]   entry_valid,
     input  logic [127:0]   entry_done,
     input  logic [127:0]   entry_claimed,
-    input  logic [6:0]     entry_qp [128],
+    input  logic [127:0][6:0] entry_qp,
     input  logic [127:0]   tail_ge,          // entry index at or after the tail
 
     output logic           result_valid,
@@ -120,8 +120,8 @@ module read_tracker_search (
     logic        group_claimer;
     logic [15:0] group_any;          // groups 0-7 hold entries at or after the tail, 8-15 the rest
     logic [15:0] group_two;
-    logic [3:0]  group_first  [16];
-    logic [3:0]  group_second [16];
+    logic [15:0][3:0] group_first;
+    logic [15:0][3:0] group_second;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -156,7 +156,7 @@ module read_tracker_search (
     logic        claim_now;
 
     logic [15:0] pick_any;
-    logic [3:0]  pick_position [16];
+    logic [15:0][3:0] pick_position;
     logic [15:0] pick_onehot;
     logic [6:0]  pick_entry;
 

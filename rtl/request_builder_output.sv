@@ -48,7 +48,7 @@ module request_builder_output (
     logic tail_valid_next;
     logic tail_blocked_next;
 
-    assign pushed = '{data: push_data, bytes: push_bytes, last: push_last, qp: push_qp, beats: push_beats};
+    assign pushed = {push_data, push_bytes, push_last, push_qp, push_beats};
     assign pop = req_valid && req_ready;
 
     // Entry left at the head after this cycle's pop, before the push.

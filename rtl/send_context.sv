@@ -129,7 +129,6 @@ module send_context (
     logic        cfg_bad;
     logic        cfg_count;
     logic        cfg_pending;
-    entry_t      cfg_entry;
     logic        inject;
 
     assign cfg_qp = cfg_addr[10:4];
@@ -147,54 +146,74 @@ module send_context (
         end
     end
 
+    // Configuration slot, held from the request
+    logic         cfg_slot_write;
+    logic [6:0]   cfg_slot_qp;
+    logic [2:0]   cfg_slot_offset;
+    logic [31:0]  cfg_slot_wdata;
+    logic [1:0]   cfg_kind;
+    logic [255:0] cfg_data;
+
     always_ff @(posedge clk) begin
         if (cfg_valid) begin
-            cfg_entry.header <= 1'b0;
-            cfg_entry.config_slot <= 1'b1;
-            cfg_entry.kind <= {1'b1, cfg_write};
-            cfg_entry.last <= 1'b0;
-            cfg_entry.data <= '0;
-            cfg_entry.data[QP_LSB +: 7] <= cfg_qp;
-            cfg_entry.data[CFG_OFFSET_LSB +: 3] <= cfg_offset[2:0];
-            cfg_entry.data[CFG_WDATA_LSB +: 32] <= cfg_wdata;
+            cfg_slot_write <= cfg_write;
+            cfg_slot_qp <= cfg_qp;
+            cfg_slot_offset <= cfg_offset[2:0];
+            cfg_slot_wdata <= cfg_wdata;
         end
     end
 
+    assign cfg_kind = {1'b1, cfg_slot_write};
+    assign cfg_data = {214'd0, cfg_slot_wdata, cfg_slot_offset, cfg_slot_qp};
+
     // ENTRY AND SPARE REGISTERS
-    entry_t in_entry;
-    logic   take_in;
-    logic   load_entry;
-    logic   entry_valid;
-    entry_t entry;
-    logic   spare_valid;
-    logic   spare_valid_next;
-    entry_t spare;
+    // The stage registers are kept as separate vectors and read through a
+    // packed view, so that no statement writes a part of a struct member.
+    logic [1:0]   in_kind;
+    logic [255:0] in_data;
+    logic         take_in;
+    logic         load_entry;
+    logic         entry_valid;
+    logic         entry_header;
+    logic         entry_config_slot;
+    logic [1:0]   entry_kind;
+    logic         entry_last;
+    logic [255:0] entry_data;
+    logic         spare_valid;
+    logic         spare_valid_next;
+    logic         spare_header;
+    logic [1:0]   spare_kind;
+    logic         spare_last;
+    logic [255:0] spare_data;
+    entry_t       entry;
+
+    assign entry = {entry_header, entry_config_slot, entry_kind, entry_last, entry_data};
 
     always_comb begin
-        in_entry.header = tlp_first;
-        in_entry.config_slot = 1'b0;
-        in_entry.last = tlp_last;
-        in_entry.data = tlp_data;
         case (tlp_kind)
-            KIND_WRITE: in_entry.kind = win_hit ? KIND_WRITE : KIND_DROP;
-            KIND_READ: in_entry.kind = win_hit ? KIND_READ : KIND_UR;
-            default: in_entry.kind = KIND_UR;
+            KIND_WRITE: in_kind = win_hit ? KIND_WRITE : KIND_DROP;
+            KIND_READ: in_kind = win_hit ? KIND_READ : KIND_UR;
+            default: in_kind = KIND_UR;
         endcase
+    end
+
+    always_comb begin
+        in_data = tlp_data;
         if (tlp_first) begin
-            in_entry.data[QP_LSB +: 7] = win_qp;
-            in_entry.data[T_LSB +: 64] = win_translation;
-            in_entry.data[LEN_LSB +: 12] = tlp_byte_len;
-            in_entry.data[SHIFT_LSB +: 3] = tlp_shift;
-            in_entry.data[PAD_LSB +: 2] = tlp_pad;
-            in_entry.data[BEATS_LSB +: 4] = tlp_req_beats;
-            in_entry.data[EXTRA_BIT] = tlp_needs_extra;
+            in_data[QP_LSB +: 7] = win_qp;
+            in_data[T_LSB +: 64] = win_translation;
+            in_data[LEN_LSB +: 12] = tlp_byte_len;
+            in_data[SHIFT_LSB +: 3] = tlp_shift;
+            in_data[PAD_LSB +: 2] = tlp_pad;
+            in_data[BEATS_LSB +: 4] = tlp_req_beats;
+            in_data[EXTRA_BIT] = tlp_needs_extra;
             if (tlp_kind != KIND_WRITE) begin
-                in_entry.data[LEAD_LSB +: 6] = tlp_lead;
-                in_entry.data[DMA_LSB +: 10] = tlp_dma_len;
-                in_entry.data[PSNC_LSB +: 2] = tlp_psn_count;
-                in_entry.data[REQID_LSB +: 16] = tlp_req_id;
-                in_entry.data[TAG_LSB +: 8] = tlp_tag;
-                in_entry.data[LOWER_LSB +: 7] = tlp_lower_addr;
+                in_data[LEAD_LSB +: 6] = tlp_lead;
+                in_data[DMA_LSB +: 10] = tlp_dma_len;
+                in_data[PSNC_LSB +: 2] = tlp_psn_count;
+                in_data[REQID_LSB +: 16] = tlp_req_id;
+                in_data[TAG_LSB +: 8] = tlp_tag;
+                in_data[LOWER_LSB +: 7] = tlp_lower_addr;
             end
         end
     end
@@ -225,12 +244,33 @@ module send_context (
 
     always_ff @(posedge clk) begin
         if (load_entry) begin
-            entry <= inject ? cfg_entry : spare_valid ? spare : in_entry;
+            if (inject) begin
+                entry_header <= 1'b0;
+                entry_config_slot <= 1'b1;
+                entry_kind <= cfg_kind;
+                entry_last <= 1'b0;
+                entry_data <= cfg_data;
+            end else if (spare_valid) begin
+                entry_header <= spare_header;
+                entry_config_slot <= 1'b0;
+                entry_kind <= spare_kind;
+                entry_last <= spare_last;
+                entry_data <= spare_data;
+            end else begin
+                entry_header <= tlp_first;
+                entry_config_slot <= 1'b0;
+                entry_kind <= in_kind;
+                entry_last <= tlp_last;
+                entry_data <= in_data;
+            end
         end else if (entry_kill) begin
-            entry.kind[1] <= 1'b0;
+            entry_kind <= {1'b0, entry_kind[0]};
         end
         if (take_in && (!load_entry || inject)) begin
-            spare <= in_entry;
+            spare_header <= tlp_first;
+            spare_kind <= in_kind;
+            spare_last <= tlp_last;
+            spare_data <= in_data;
         end
     end
 
@@ -333,17 +373,21 @@ module send_context (
     // MACRO CYCLE
     // A READ over 256 bytes starts lead bytes below its first byte, so the
     // translation is lowered here, where the stage has no other work.
-    logic   read_valid;
-    entry_t read_entry;
-    entry_t read_entry_next;
+    logic         read_valid;
+    logic         read_header;
+    logic         read_config_slot;
+    logic [1:0]   read_kind;
+    logic         read_last;
+    logic [255:0] read_data;
+    logic [1:0]   read_kind_next;
+    logic [255:0] read_data_next;
+
+    assign read_kind_next = entry_kill ? {1'b0, entry.kind[0]} : entry.kind;
 
     always_comb begin
-        read_entry_next = entry;
-        if (entry_kill) begin
-            read_entry_next.kind[1] = 1'b0;
-        end
+        read_data_next = entry.data;
         if (entry.header && entry.kind == KIND_READ) begin
-            read_entry_next.data[T_LSB +: 64] = entry.data[T_LSB +: 64] - {58'd0, entry.data[LEAD_LSB +: 6]};
+            read_data_next[T_LSB +: 64] = entry.data[T_LSB +: 64] - {58'd0, entry.data[LEAD_LSB +: 6]};
         end
     end
 
@@ -357,15 +401,26 @@ module send_context (
 
     always_ff @(posedge clk) begin
         if (advance) begin
-            read_entry <= read_entry_next;
-        end else if (read_entry.config_slot && cfg_cancel) begin
-            read_entry.kind[1] <= 1'b0;
+            read_header <= entry.header;
+            read_config_slot <= entry.config_slot;
+            read_kind <= read_kind_next;
+            read_last <= entry.last;
+            read_data <= read_data_next;
+        end else if (read_config_slot && cfg_cancel) begin
+            read_kind <= {1'b0, read_kind[0]};
         end
     end
 
     // UPDATE STAGE REGISTERS
-    logic        update_valid;
-    entry_t      update;
+    logic         update_valid;
+    logic         update_header;
+    logic         update_config_slot;
+    logic [1:0]   update_kind;
+    logic         update_last;
+    logic [255:0] update_data;
+    entry_t       update;
+
+    assign update = {update_header, update_config_slot, update_kind, update_last, update_data};
     logic [55:0] ctx0_held;             // ctx0 read register at the macro
     logic [60:0] ctx2_held;
     logic [51:0] ctx3_held;
@@ -383,7 +438,7 @@ module send_context (
     logic [55:0] write_second_ctx0;
 
     logic [6:0]  read_qp;
-    assign read_qp = read_entry.data[QP_LSB +: 7];
+    assign read_qp = read_data[QP_LSB +: 7];
 
     // UPDATE DECISIONS
     logic        write_ok;
@@ -475,7 +530,7 @@ module send_context (
     end
 
     // OUTSTANDING READS
-    logic [4:0]  read_count [128];
+    logic [127:0][4:0] read_count;
     logic        count_write;
     logic [4:0]  count_value;
     logic [4:0]  count_entering;
@@ -493,20 +548,25 @@ module send_context (
     assign count_done_base = read_count[read_done_qp];
     assign count_lowered = (count_done_base == 5'd0) ? 5'd0 : count_done_base - 5'd1;
 
-    for (genvar qp = 0; qp < 128; qp++) begin : g_read_count
-        logic raise;
-        logic lower;
-        assign raise = issue_read && update_qp == 7'(qp);
-        assign lower = read_done_valid && read_done_qp == 7'(qp);
+    logic [127:0] count_raise;
+    logic [127:0] count_lower;
 
-        always_ff @(posedge clk) begin
+    always_comb begin
+        for (int qp = 0; qp < 128; qp++) begin
+            count_raise[qp] = issue_read && update_qp == 7'(qp);
+            count_lower[qp] = read_done_valid && read_done_qp == 7'(qp);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int qp = 0; qp < 128; qp++) begin
             if (rst) begin
                 read_count[qp] <= '0;
             end else if (count_write && cfg_qp == 7'(qp)) begin
                 read_count[qp] <= count_value;
-            end else if (raise && !lower) begin
+            end else if (count_raise[qp] && !count_lower[qp]) begin
                 read_count[qp] <= count_raised;
-            end else if (lower && !raise) begin
+            end else if (count_lower[qp] && !count_raise[qp]) begin
                 read_count[qp] <= count_lowered;
             end
         end
@@ -554,10 +614,11 @@ module send_context (
 
     always_ff @(posedge clk) begin
         if (advance) begin
-            update <= read_entry;
-            if (read_entry.config_slot && cfg_cancel) begin
-                update.kind[1] <= 1'b0;
-            end
+            update_header <= read_header;
+            update_config_slot <= read_config_slot;
+            update_kind <= (read_config_slot && cfg_cancel) ? {1'b0, read_kind[0]} : read_kind;
+            update_last <= read_last;
+            update_data <= read_data;
             ctx0_held <= ctx0_read_data[55:0];
             ctx2_held <= ctx2_read_data[60:0];
             ctx3_held <= ctx3_read_data[51:0];
@@ -569,7 +630,7 @@ module send_context (
                 forward_second <= write_second_valid && write_second_qp == read_qp;
             end
         end else if (update.config_slot && cfg_cancel) begin
-            update.kind[1] <= 1'b0;
+            update_kind <= {1'b0, update_kind[0]};
         end
     end
 

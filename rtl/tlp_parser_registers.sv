@@ -56,7 +56,7 @@ module tlp_parser_registers (
 
     // STATUS AND COUNTERS
     logic [3:0]  sticky;
-    logic [31:0] counts [1:5];
+    logic [5:1][31:0] counts;
     logic [5:1]  count_event;
     logic [3:0]  sticky_event;
 
@@ -73,8 +73,8 @@ module tlp_parser_registers (
         end
     end
 
-    for (genvar index = 1; index <= 5; index++) begin : g_count
-        always_ff @(posedge clk) begin
+    always_ff @(posedge clk) begin
+        for (int index = 1; index <= 5; index++) begin
             if (rst) begin
                 counts[index] <= '0;
             end else if (local_write && local_offset == 3'(index)) begin
@@ -103,10 +103,16 @@ module tlp_parser_registers (
             local_error <= !local_range;
             if (!local_range || cfg_write) begin
                 local_rdata <= '0;
-            end else if (local_offset == 3'd0) begin
-                local_rdata <= {28'd0, sticky};
             end else begin
-                local_rdata <= counts[local_offset];
+                case (local_offset)
+                    3'd0: local_rdata <= {28'd0, sticky};
+                    3'd1: local_rdata <= counts[1];
+                    3'd2: local_rdata <= counts[2];
+                    3'd3: local_rdata <= counts[3];
+                    3'd4: local_rdata <= counts[4];
+                    3'd5: local_rdata <= counts[5];
+                    default: local_rdata <= '0;
+                endcase
             end
         end
     end

@@ -380,6 +380,25 @@ module ack_context (
     assign increment[6] = 2'(count_abort);
     assign counter_clear = cfg_valid && cfg_write && counter_access;
 
+    // The sums are formed from the counters alone and the late increment only
+    // selects one, since a 32-bit carry chain behind the event flags missed
+    // timing at the slow corner.
+    logic [31:0] counter_plus_one [7];
+    logic [31:0] counter_plus_two [7];
+    logic [31:0] counter_next [7];
+
+    always_comb begin
+        for (int index = 0; index < 7; index++) begin
+            counter_plus_one[index] = counter[index] + 32'd1;
+            counter_plus_two[index] = counter[index] + 32'd2;
+            case (increment[index])
+                2'd0:    counter_next[index] = counter[index];
+                2'd1:    counter_next[index] = counter_plus_one[index];
+                default: counter_next[index] = counter_plus_two[index];
+            endcase
+        end
+    end
+
     // A clear keeps the events of its own cycle
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -391,7 +410,7 @@ module ack_context (
                 if (counter_clear && counter_index == 3'(index)) begin
                     counter[index] <= 32'(increment[index]);
                 end else begin
-                    counter[index] <= counter[index] + 32'(increment[index]);
+                    counter[index] <= counter_next[index];
                 end
             end
         end

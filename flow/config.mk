@@ -22,8 +22,19 @@ export LAYER_PARASITICS_FILE = $(FLOW_ROOT)/flow/parasitics.tcl
 # Repair works at the slow and the fast corner. The macros have a typical
 # view only, which is read at both (the SDC derates it).
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SLOW_LIB_FILES = $(call gate_arcs_free,$(WC_NLDM_LIB_FILES)) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(call gate_arcs_free,$(BC_NLDM_LIB_FILES)) $(ADDITIONAL_LIBS)
+
+# OpenSTA passes no clock edge through an ICG whose GCLK arc has a when
+# condition that case analysis leaves open, so with scan_en held at 0 the
+# registers behind the clock gates went untimed in the flow while sign-off
+# timed them. The flow reads copies of the sequential libraries without that
+# condition, as sign-off does.
+GATE_LIB_DIR := $(FLOW_ROOT)/build/libs
+ifneq ($(shell $(FLOW_ROOT)/scripts/icg_libraries.sh $(GATE_LIB_DIR) && echo done),done)
+  $(error scripts/icg_libraries.sh failed)
+endif
+gate_arcs_free = $(foreach file,$(1),$(if $(findstring _SEQ_,$(file)),$(GATE_LIB_DIR)/$(notdir $(file)),$(file)))
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang

@@ -167,7 +167,7 @@ proc tie_driven_net {net} {
 
 # Port buffering ran before the chains existed, so each scan port gets its
 # own buffer beside its pin here.
-set port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set ::port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 proc port_buffer {bterm name} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block $::port_master $name]

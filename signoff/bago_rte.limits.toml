@@ -85,3 +85,7 @@ min = 1000
 [[goal]]
 figure = "bench_rx_beats_per_kcycle"
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"
+max = 67938

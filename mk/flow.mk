@@ -56,14 +56,58 @@ orfs-%:
 	$(ORFS) $*
 
 PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
+FLOORPLAN_CHECK = CHECK_SETTINGS=$(ROOT)/flow/config.mk \
+  openroad -no_splash -threads 2 -exit $(ROOT)/scripts/check_floorplan.tcl
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
 check-floorplan: place
-	CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb CHECK_PLACED_ODB=$(PLACED_ODB) \
-	CHECK_SETTINGS=$(ROOT)/flow/config.mk \
-	openroad -no_splash -exit $(ROOT)/scripts/check_floorplan.tcl
+	CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb CHECK_PLACED_ODB=$(PLACED_ODB) $(FLOORPLAN_CHECK)
+
+# CI FLOW
+# CI runs its own floorplan and placement in the variant folder base-ci,
+# which no stage of the full flow reads. The floorplan is the full flow's
+# (the same database), built without the metric reports. The pins are placed
+# on the bare floorplan, and global placement runs once, without its
+# timing-driven and routability passes and stopping at 20% overflow, which
+# is enough for the checks and still legalizes. Detailed placement only
+# legalizes, since the floorplan check and the early run need every cell in
+# a row and out of the keep-outs. The supply check runs beside them.
+CI_VARIANT := $(FLOW_VARIANT)-ci
+CI_RESULTS := $(FLOW_WORK)/results/asap7/bago_rte/$(CI_VARIANT)
+CI_LOGS := $(FLOW_WORK)/logs/asap7/bago_rte/$(CI_VARIANT)
+CI_PLACED_ODB := $(CI_RESULTS)/3_5_place_dp.odb
+CI_ORFS = $(ORFS) FLOW_VARIANT=$(CI_VARIANT) SKIP_REPORT_METRICS=1 \
+  GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 GLOBAL_PLACEMENT_ARGS='-initial_place_max_iter 5 -overflow 0.2' \
+  ENABLE_DPO=0 POST_DETAIL_PLACE_TCL=
+
+.PHONY: ci-flow ci-place ci-supply ci-check-floorplan ci-early
+
+ci-flow: ci-supply ci-check-floorplan ci-early
+
+ci-place: synth
+	rm -rf $(CI_RESULTS) $(CI_LOGS)
+	mkdir -p $(CI_RESULTS)
+	cp $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc $(CI_RESULTS)/
+	$(CI_ORFS) do-floorplan
+	cp $(CI_RESULTS)/2_floorplan.odb $(CI_RESULTS)/3_1_place_gp_skip_io.odb
+	$(CI_ORFS) do-3_2_place_iop do-3_3_place_gp
+	cp $(CI_RESULTS)/3_3_place_gp.odb $(CI_RESULTS)/3_4_place_resized.odb
+	$(CI_ORFS) do-3_5_place_dp
+
+ci-supply: ci-place
+	echo 'read_db $(CI_PLACED_ODB)' > $(CI_RESULTS)/supply_check.tcl
+	echo 'source $(ROOT)/flow/supply_check.tcl' >> $(CI_RESULTS)/supply_check.tcl
+	openroad -no_splash -threads 2 -exit $(CI_RESULTS)/supply_check.tcl > $(CI_LOGS)/supply_check.log 2>&1 \
+	  || { tail -20 $(CI_LOGS)/supply_check.log; exit 1; }
+	grep PSM- $(CI_LOGS)/supply_check.log
+
+ci-check-floorplan: ci-place
+	CHECK_FLOORPLAN_ODB=$(CI_RESULTS)/2_1_floorplan.odb CHECK_PLACED_ODB=$(CI_PLACED_ODB) $(FLOORPLAN_CHECK)
+
+ci-early: ci-place
+	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --early $(CI_PLACED_ODB) --out $(BUILD)/signoff/ci_early
 
 place-timing: place
 	for mode in func shift; do \

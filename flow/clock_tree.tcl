@@ -317,4 +317,11 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 963 "$wide clock nets above the leaves on wide wires."
+
+# SCAN ENABLE
+# Each gate copy took the scan enable net of its original, which left some
+# leaf nets of the scan_en tree with 1.6 ns of slew at global route. The tree
+# is built again by location, over the copies.
+source [file join [file dirname [info script]] scan_enable.tcl]
+build_scan_enable_tree 1
 global_connect

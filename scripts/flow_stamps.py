@@ -39,7 +39,7 @@ EXTRA = {
     "synth": ["rtl/*.sv", "constraints/func.sdc", "mk/flow.mk"],
     "floorplan": ["flow/scan_enable.tcl"],
     "place": ["flow/scan_enable.tcl", "flow/parasitics.tcl"],
-    "cts": ["flow/cts.tcl", "flow/cts_pre.tcl", "flow/clock_tree.tcl", "flow/cts_post.tcl"],
+    "cts": ["flow/cts.tcl", "flow/cts_pre.tcl", "flow/clock_tree.tcl", "flow/cts_post.tcl", "flow/scan_enable.tcl"],
 }
 
 

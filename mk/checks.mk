@@ -2,7 +2,7 @@
 # Clock tree insertion and skew, SLVT share, hold-buffer area and
 # utilization, on the final database unless CHECK_ODB names another.
 CHECK_BUILD ?= $(BUILD)/checks
-CHECK_ODB ?= build/flow/results/asap7/bago_rte/base/6_final.odb
+CHECK_ODB ?= $(FLOW_RESULTS)/6_final.odb
 CHECK_FLOORPLAN_ODB ?= $(dir $(CHECK_ODB))2_1_floorplan.odb
 CHECK_THREADS ?= 2
 CHECK_LIMITS ?=

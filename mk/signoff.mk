@@ -23,7 +23,7 @@ own-scripts:
 # Every view of the routed block, each read back once by the tool that will
 # use it. Run after make finish, or with VIEW_ODB naming another routed
 # database with its GDS and SPEF beside it.
-VIEW_ODB ?= $(FLOW_WORK)/results/asap7/bago_rte/base/6_final.odb
+VIEW_ODB ?= $(FLOW_RESULTS)/6_final.odb
 VIEW_DIR ?= $(ROOT)/$(BUILD)/views
 VIEW_WORK ?= $(ROOT)/$(BUILD)/views_work
 VIEW_SIGNOFF ?= $(ROOT)/$(SIGNOFF_OUT)

@@ -1,7 +1,7 @@
 # SCAN FLUSH AND RESET CHECK
 SIM_DIR := $(BUILD)/sim
 SIM_THREADS := 2
-NETLIST_ODB ?= $(BUILD)/flow/results/asap7/bago_rte/base/6_final.odb
+NETLIST_ODB ?= $(FLOW_RESULTS)/6_final.odb
 
 # Power-up with all three resets asserted together, then each released last
 RESET_RUNS := together core_last:+core_edges=40 mac_last:+mac_edges=40 ring_last:+ring_edges=12

@@ -308,7 +308,9 @@ one-at-a-time processing.
 A READ is issued only while its QP has fewer READs outstanding than its limit
 (register 4, where 0 means 16), and only when the outstanding-read table
 (ORT, 128 entries) has a free entry. A READ is outstanding from its issue
-until its last CplD or its CA completion. The TX path keeps the order of
+until its last CplD or its CA completion. The outstanding-read count
+(register 7) rises by 1 at each issue and falls by 1 at each such end, and
+nothing else but a ring write changes it. The TX path keeps the order of
 pcie_rx, so a READ that waits holds all later TLPs of all QPs.
 
 CRC

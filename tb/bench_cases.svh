@@ -889,10 +889,82 @@
     expect_case_end("P2", '{0, 0, 0, 6, 0, 0, 0});
   endtask
 
+  // ORT FULL WITH ITS OLDEST ENTRY AT EVERY INDEX
+  // 128 one-response READs of eight QPs fill the ORT, and the responses then
+  // leave one at a time, oldest first. Each freed entry is taken by a READ of
+  // the QP that lost it, so the oldest entry goes once round the ORT and
+  // never belongs to the QP of the READ allocated last.
+  task automatic case_ort_every_entry();
+    note("ORT full with its oldest entry at every index");
+    responder_hold = 1;
+    for (int group = 0; group < 2; group++) begin
+      for (int lane = 0; lane < 4; lane++)
+        case_qp(lane, 30 + 4 * group + lane, 24'h30_0000 + 24'(4099 * lane + (group << 20)));
+      for (int read = 0; read < 16; read++)
+        for (int lane = 0; lane < 4; lane++)
+          host_read(lane_base(lane) + 64'h0009_0000 + 64'(64 * read), 4);
+      wait_sent();
+    end
+    wait_core(200);
+    if (responder_reads_total != 128) begin
+      fail($sformatf("ORT sweep: %0d READs outstanding, expected 128", responder_reads_total));
+      responder_hold = 0;
+      wait_quiet();
+      return;
+    end
+
+    for (int step = 0; step < 128; step++) begin
+      int executed;
+      int waited;
+      if (step % 64 == 0)
+        for (int lane = 0; lane < 4; lane++)
+          remap_lane(lane, 30 + 4 * (step / 64) + lane);
+      executed = responder_executed;
+      responder_pass = 1;
+      host_read(lane_base(step % 4) + 64'h000A_0000 + 64'(64 * step), 4);
+      waited = 0;
+      while (responder_executed == executed && waited < 2000) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (responder_executed == executed) begin
+        fail($sformatf("ORT sweep step %0d: no READ issued after the oldest entry was answered", step));
+        break;
+      end
+      if (responder_reads_total != 128)
+        fail($sformatf("ORT sweep step %0d: %0d READs outstanding, expected 128", step, responder_reads_total));
+    end
+    responder_pass = 0;
+    responder_hold = 0;
+    wait_quiet();
+  endtask
+
+  // READ COUNTS OF IDLE QPS
+  // Every QP but those of the lanes gets its own count, which must stay while
+  // READs of the lane QPs issue and end.
+  task automatic case_idle_read_counts();
+    bit lane_qp[128];
+    note("read counts of idle QPs");
+    for (int lane = 0; lane < 4; lane++)
+      lane_qp[model.window[lane].qp] = 1;
+    for (int number = 0; number < 128; number++)
+      if (!lane_qp[number])
+        ring_post_write(16'h3000 + 16'(16 * number) + 16'h7, 32'(1 + number % 16));
+    ring_wait();
+    for (int index = 0; index < 24; index++)
+      host_read(lane_base(index % 4) + 64'h000B_0000 + 64'(64 * index), random.between(1, 512));
+    wait_settled();
+    for (int number = 0; number < 128; number++)
+      ring_post_expect_model(16'h3000 + 16'(16 * number) + 16'h7);
+    ring_wait();
+  endtask
+
   task automatic psn_cases();
     case_psn_after_read();
     case_held_read();
     case_updates_in_flight();
+    case_ort_every_entry();
+    case_idle_read_counts();
   endtask
 
   // DR18: 13-BIT ACK COMPARE

@@ -353,6 +353,7 @@
   int        responder_gap_percent;
   bit        responder_strict;
   bit        responder_hold;
+  int        responder_pass;             // packets that may still leave while responder_hold is set
   int        responder_pause_at_resent;  // responder_hold rises at this resent packet
   bit        responder_reexecute;        // a repeated READ reads the memory again
   int        responder_executed;
@@ -374,6 +375,7 @@
     responder_gap_percent = 0;
     responder_strict = 1;
     responder_hold = 0;
+    responder_pass = 0;
     responder_pause_at_resent = -1;
     responder_reexecute = 0;
     responder_executed = 0;
@@ -687,7 +689,7 @@
     end
 
     // Held responses stay back; everything else leaves in order.
-    if (!mrx_busy && !responder_hold && mac_rst_n)
+    if (!mrx_busy && (!responder_hold || responder_pass > 0) && mac_rst_n)
       foreach (responder_out[position]) begin
         if (responder_out[position].held)
           continue;
@@ -697,6 +699,8 @@
           mrx_beats = bytes_to_beats(mrx_packet.bytes);
           mrx_beat = 0;
           mrx_busy = 1;
+          if (responder_hold)
+            responder_pass--;
         end
         break;
       end

@@ -122,7 +122,7 @@ proc drive_clusters {clusters master prefix {gate ""} {sizes ""}} {
 
 # Domain, root net, functional clock pin and the zones of its trunk (none
 # for the small local trees)
-set trunk_fanout 10
+set trunk_fanout 12
 foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock mac_clk 0 ring ring_clock ring_clk 0} {
   set root [$block findNet $root_name]
   if {$root eq "NULL"} {

@@ -48,7 +48,8 @@ same layer RC.
      - 293 to 333
      - 78
    * - t10
-     - upper levels of eight, trunk limit of ten per zone (one level less)
+     - upper levels of eight, at most ten per zone below the trunk (one
+       level less)
      - 287 to 345
      - 299 to 324
      - 58
@@ -59,7 +60,10 @@ placed at the cluster's centre on the macro and legalized to one side, 22 um
 from half of its sinks. The macro clock buffers, copies of a small leaf
 master, drove the 25 fF macro pins 20 to 35 ps late. A span of 20 um and
 sizing by load removed both, and one level less took about 15 ps off the
-top of the distribution. t10's tree is the one of the second full pass.
+top of the distribution. On the second pass's own placement the tree had
+2,607 leaves, and 33 to 40 level-two buffers left one level too many under a
+limit of ten per zone (five levels instead of four). The limit is now twelve
+per zone, so that the depth does not step at this count.
 
 t10 also showed 1,157 scan enable pins over the 320 ps slew limit at global
 route (up to 1.6 ns), because every gate copy had taken the scan enable net

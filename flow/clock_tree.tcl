@@ -4,10 +4,10 @@
 # below each clock gate. Each domain gets a tree of equal depth here instead:
 # leaf clusters of at most 24 sinks within 20 um, each driven by a buffer or
 # by a copy of its clock gate placed at the cluster's centre, then levels of
-# ten and then eight by location. The core tree ends in an H-tree trunk along
-# the strip's middle, the small mac and ring trees in one root buffer beside
-# their clock mux. The tree's cells are SLVT, which took about 45 ps off the
-# insertion at SS for some 1,500 cells.
+# ten and then eight or sixteen by location. The core tree ends in an H-tree
+# trunk along the strip's middle, the small mac and ring trees in one root
+# buffer beside their clock mux. The tree's cells are SLVT, which took about
+# 45 ps off the insertion at SS for some 1,500 cells.
 
 set block [ord::get_db_block]
 set leaf_limit 24
@@ -122,7 +122,7 @@ proc drive_clusters {clusters master prefix {gate ""} {sizes ""}} {
 
 # Domain, root net, functional clock pin and the zones of its trunk (none
 # for the small local trees)
-set trunk_fanout 12
+set trunk_fanout 10
 foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock mac_clk 0 ring ring_clock ring_clk 0} {
   set root [$block findNet $root_name]
   if {$root eq "NULL"} {
@@ -185,6 +185,15 @@ foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock 
   set top_limit [expr {$zones > 0 ? $trunk_fanout * $zones : 1}]
   while {[llength $inputs] > $top_limit} {
     set clusters [split_pins $inputs [expr {$level == 1 ? 10 : 8}] [expr {$level == 1 ? $level_span : "inf"}]]
+    # Median splits give clusters in powers of two, so a few more leaves can
+    # double the count and add a level. Sixteen are taken instead where that
+    # ends the levels here.
+    if {$level > 1 && [llength $clusters] > $top_limit} {
+      set wider [split_pins $inputs 16 inf]
+      if {[llength $wider] <= $top_limit} {
+        set clusters $wider
+      }
+    }
     set master [expr {$level == 1 ? $level_master : $upper_master}]
     set inputs [drive_clusters $clusters $master clock_${domain}_level$level]
     incr level

@@ -61,9 +61,11 @@ from half of its sinks. The macro clock buffers, copies of a small leaf
 master, drove the 25 fF macro pins 20 to 35 ps late. A span of 20 um and
 sizing by load removed both, and one level less took about 15 ps off the
 top of the distribution. On the second pass's own placement the tree had
-2,607 leaves, and 33 to 40 level-two buffers left one level too many under a
-limit of ten per zone (five levels instead of four). The limit is now twelve
-per zone, so that the depth does not step at this count.
+2,607 leaves, and the level above the first came out with 64 buffers, one
+level too many (five above the leaves instead of four, about 35 ps on every
+sink). Median splits give clusters in powers of two, so a few more leaves
+can double a level's count. That level now takes sixteen per buffer where
+this ends the levels, and the trunk keeps its limit of ten per zone.
 
 t10 also showed 1,157 scan enable pins over the 320 ps slew limit at global
 route (up to 1.6 ns), because every gate copy had taken the scan enable net

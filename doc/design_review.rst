@@ -6,7 +6,8 @@ The plan was reviewed by reading it against the requirements, working
 concrete cases through it and recomputing its budgets. DR1 to DR13 come from
 the first review. DR14 to DR19 come from a second review of the amended
 plan, which replaced the descriptor queue of the replay buffer. DR20 and
-DR21 were found on the first clock trees (run r05) and reviewed the same way.
+DR21 were found on the first clock trees (run r05) and reviewed the same way,
+and DR22 and DR23 on the figures of the first full pass (run r06).
 Each row gives the failing case, the fix now in the plan and the interface
 note, and the test or run that covers it.
 
@@ -202,3 +203,22 @@ note, and the test or run that covers it.
        pin. Measured 289 to 347 ps at SS with placement parasitics.
      - own clock tree check, func and shift modes, both corners (runs r05
        and r06)
+   * - DR22
+     - After back-pressure at pcie_tx, the response parser held a fixed
+       margin of three beats against the completion builder's room. Once a
+       full builder started to drain, intake stayed off for two more cycles,
+       and pcie_tx_tvalid fell for two cycles while the RX FIFO held six
+       whole packets: 270 beats took 272 cycles in the workload run.
+     - medium
+     - The parser holds only the beats really on their way (the one being
+       written into the builder and the one taken this cycle) against the
+       room.
+     - bench run test=workload (1000 RX beats per 1000 cycles), RX unit runs
+   * - DR23
+     - The event counters added a two-bit increment through a 32-bit ripple
+       chain that started at the late event flags, and missed setup at SS by
+       16.4 ps (u_ack_context.counter).
+     - medium
+     - The counter plus one and plus two are formed from the counter alone,
+       and the increment only selects.
+     - signoff slack check, func at SS (runs r06 and r09)

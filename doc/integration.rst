@@ -404,8 +404,8 @@ Power
 
 The block routes signals on M2 to M7 and uses M8 and M9 for its own mesh,
 so no adapter wiring crosses it. The supply pins are the M9 straps of the
-mesh, 1.6 um wide and 127.7 um long (y from 2.15 to 129.88 um), every 20 um
-for each rail.
+mesh, 8.0 um wide and 127.7 um long (y from 2.15 to 129.88 um), every 20 um
+for each rail. The first VSS strap, at the west core edge, is 1.6 um wide.
 
 .. list-table::
    :header-rows: 1

@@ -69,3 +69,12 @@ Runs
      - 0 after 15 extra iterations
      - 0 after detailed route
      - 19,862 um2 of cells, 53.2%
+   * - r08 tree variants t8 to t11 on r07's placement
+     - global route (t8 through the flow's stage)
+     - t8 +7.7 (flow, SS, after global-route repair); core_clk 287 to
+       345 ps at SS with global-route parasitics in t10
+     - 0 (t8)
+     - +5.0 (t8, flow); 3,367 hold buffers after the tree (t10)
+     - 0 (t8)
+     - not routed
+     - not measured

@@ -9,7 +9,7 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: all ci signoff-ci lint help
 all: place
 
-include $(sort $(wildcard mk/*.mk))
+include mk/flow.mk $(filter-out mk/flow.mk,$(sort $(wildcard mk/*.mk)))
 
 # CHECKS IN CI
 # The signoff checks run beside the CI flow (see mk/flow.mk), whose three

@@ -3,7 +3,6 @@ set view_dir $::env(VIEW_DIR)
 set work_dir $::env(VIEW_WORK)
 set root [file dirname [file dirname [file normalize [info script]]]]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set macros {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64}
 
 # A read-back that finds a fault ends the session with status 1
 proc fault {message} {
@@ -13,42 +12,20 @@ proc fault {message} {
 
 # LIBRARIES
 # RVT, LVT and SLVT of one corner, as signoff reads them, and the typical
-# view of the macros at every corner. OpenSTA passes no rising edge through
-# a clock gate held open (ENA or SE at 1, as in shift), so the sequential
-# libraries are read from a copy without the condition on the gate's
-# falling-only arc.
+# view of the macros at every corner
+source $root/scripts/libraries.tcl
+
 proc read_libraries {corner} {
   if {[info commands suppress_message] ne ""} {
     suppress_message STA 1212
   } else {
     suppress_msg 1212
   }
-  set library_dir $::platform_dir/lib/NLDM
-  set copy_dir $::work_dir/liberty
-  file mkdir $copy_dir
-  foreach flavour {RVT LVT SLVT} {
-    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-      set found [glob -nocomplain $library_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_${date}.lib*]
-      if {[llength $found] != 1} {
-        fault "no single $group $flavour $corner library in $library_dir"
-      }
-      set library [lindex $found 0]
-      if {$group eq "SEQ"} {
-        set file [open $library]
-        set text [read $file]
-        close $file
-        set copy $copy_dir/[file tail $library]
-        set file [open $copy.[pid] w]
-        puts -nonewline $file [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1}]
-        close $file
-        file rename -force $copy.[pid] $copy
-        set library $copy
-      }
-      read_liberty $library
-    }
+  if {[catch {corner_libraries $corner $::work_dir/liberty {RVT LVT SLVT}} libraries]} {
+    fault $libraries
   }
-  foreach name $::macros {
-    read_liberty $library_dir/$name.lib
+  foreach library $libraries {
+    read_liberty $library
   }
 }
 

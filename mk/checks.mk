@@ -140,7 +140,8 @@ skew-table:
 	-$(MAKE) --no-print-directory skew-schedule SKEW_RST=$(abspath $(SKEW_BUILD))/table.rst
 	cp $(SKEW_BUILD)/table.rst scripts/skew_schedule.rst
 
-$(SKEW_BUILD)/arrivals_%.tsv: $(CHECK_ODB) scripts/skew_schedule.tcl constraints/func.sdc constraints/shift.sdc
+$(SKEW_BUILD)/arrivals_%.tsv: $(CHECK_ODB) scripts/skew_schedule.tcl scripts/libraries.tcl scripts/icg_libraries.sh \
+  constraints/func.sdc constraints/shift.sdc
 	@mkdir -p $(SKEW_BUILD)
 	@mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
 	spef=$$([ $$corner = slow ] && echo '$(CHECK_SPEF_SLOW)' || echo '$(CHECK_SPEF_FAST)'); \

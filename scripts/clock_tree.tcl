@@ -106,41 +106,12 @@ if {$spef ne ""} {
 # LIBRARIES
 # As the platform's configuration lists them for its WC and BC corners, LVT
 # and SLVT. The macros have one typical view, read at both corners.
-set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set corner_tag [dict get {slow SS fast FF} $corner]
-set libraries {}
-foreach flavour {LVT SLVT} {
-  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-    set found [glob -nocomplain $library_dir/asap7sc7p5t_${group}_${flavour}_${corner_tag}_nldm_${date}.lib*]
-    if {[llength $found] != 1} {
-      unreadable "no single $group $flavour $corner_tag library in $library_dir"
-    }
-    lappend libraries [lindex $found 0]
-  }
-}
-foreach name {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
-  lappend libraries [readable $library_dir/$name.lib "library of $name"]
-}
-
-# OpenSTA passes no rising edge through a clock gate held open (ENA or SE at
-# 1, as in shift), because the condition of its falling-only arc disables
-# the default arc. The registers behind it would get no clock, so the
-# sequential libraries are read from a copy without that condition.
+source $root/scripts/libraries.tcl
 set copy_dir [expr {[info exists ::env(CHECK_BUILD)] ? $::env(CHECK_BUILD) : "$root/build/checks"}]/liberty
-file mkdir $copy_dir
+if {[catch {corner_libraries $corner $copy_dir} libraries]} {
+  unreadable $libraries
+}
 foreach library $libraries {
-  if {[string match *_SEQ_* [file tail $library]]} {
-    set file [open $library]
-    set text [read $file]
-    close $file
-    set mended [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1}]
-    set copy $copy_dir/[file tail $library]
-    set file [open $copy.[pid] w]
-    puts -nonewline $file $mended
-    close $file
-    file rename -force $copy.[pid] $copy
-    set library $copy
-  }
   read_liberty $library
 }
 

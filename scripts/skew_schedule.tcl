@@ -27,37 +27,14 @@ if {$spef eq "" || ![file readable $spef]} {
 }
 
 # LIBRARIES
-# As the own clock tree check reads them, with the same copy of the
-# sequential libraries (a clock gate held open in shift passes no rising
-# edge in OpenSTA otherwise)
+# As the own clock tree check reads them
 suppress_message STA 1212
-set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set corner_tag [dict get {slow SS fast FF} $corner]
-set copy_dir $::env(SKEW_WORK)/liberty
-file mkdir $copy_dir
-foreach flavour {LVT SLVT} {
-  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-    set found [glob -nocomplain $library_dir/asap7sc7p5t_${group}_${flavour}_${corner_tag}_nldm_${date}.lib*]
-    if {[llength $found] != 1} {
-      fail "no single $group $flavour $corner_tag library in $library_dir"
-    }
-    set library [lindex $found 0]
-    if {$group eq "SEQ"} {
-      set file [open $library]
-      set text [read $file]
-      close $file
-      set copy $copy_dir/[file tail $library]
-      set file [open $copy.[pid] w]
-      puts -nonewline $file [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1}]
-      close $file
-      file rename -force $copy.[pid] $copy
-      set library $copy
-    }
-    read_liberty $library
-  }
+source $root/scripts/libraries.tcl
+if {[catch {corner_libraries $corner $::env(SKEW_WORK)/liberty} libraries]} {
+  fail $libraries
 }
-foreach name {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
-  read_liberty $library_dir/$name.lib
+foreach library $libraries {
+  read_liberty $library
 }
 
 read_db $::env(SKEW_ODB)

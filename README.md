@@ -10,49 +10,49 @@ The specification is `doc/plan.rst` (structure, clocks, resets, floorplan, budge
 
 ## Status
 
-Not signed off. RTL freeze is declared at commit cefbba6 (see below). The first full pass (r06) reached a routed database and GDS and has been judged by a whole `signoff run` (SIGNOFF FAIL, since the pending list still named checks that now pass; the list has been rewritten to the misses of that run). Every miss stands in `signoff/pending` with its figure. Bench figures come from commit cefbba6, layout figures from the runs named in each row.
+Not signed off. The RTL was frozen at commit cefbba6; the changes after freeze are listed below, each with the report that called for it. The first full pass (r06) reached GDS and a whole `signoff run`; the second full pass (r09, variant v3, the RTL and flow of commit 607c448) carries the fixes of every class of r06's misses and is being routed. Every miss stands in `signoff/pending` with its figure. Bench figures come from commit 276ddb9, layout figures from the runs named in each row.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| TX beats per 1000 core cycles (workload run) | 1000 | 1000 | bench `test=workload`, commit cefbba6 |
-| RX beats per 1000 core cycles (workload run) | 1000 | 992 (open, see below) | bench `test=workload`, commit cefbba6 |
-| bench runs passing | 12 of 12 | 12 of 12 (22.6 s together), and on both netlists | signoff run on r06 |
+| TX beats per 1000 core cycles (workload run) | 1000 | 1000 | bench `test=workload`, commit 276ddb9 |
+| RX beats per 1000 core cycles (workload run) | 1000 | 1000 (was 992, DR22) | bench `test=workload`, commit 276ddb9 |
+| bench runs passing | 12 of 12 | 12 of 12 (about 30 s together); both netlists in r06 | `make bench`, commit 276ddb9 |
 | scan flush, 16 chains | every chain | 16 of 16, 28,193 flops | `make scan-flush` on r06 |
-| four-state reset check | no control output unknown | 10 of 10 outputs in 4 runs | `make reset-check` |
-| final netlist against the RTL (rtl check) | proved equal | 11,760 of 25,395 registers differ or are unmatched (open, see below) | signoff run on r06 |
+| four-state reset check | no control output unknown | 10 of 10 outputs in 4 runs, every module read by Icarus | `make reset-check`, commit 164b0ae |
+| final netlist against the RTL (rtl check) | proved equal | 11,563 of 28,150 registers not proved on the synthesized netlist of r09, 175 found different (open, see below) | `signoff run --only rtl` on r09's synthesis |
 | power at the workload | (figure) | 194 mW, estimate (typical-only macro views) | signoff run on r06 |
 | routing and layout | clean | detailed route 0 violations; equiv, structure, crossings, placement, grid, macros, lvs pass | signoff run on r06 |
-| line and branch coverage | 90% each | 98.42% lines, 98.30% branches | `signoff run --only coverage`, commit 45e5c47 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff run --only mutants`, tb of the commit after 45e5c47 |
-| cells after synthesis, buffers and ties aside | 150,000 (1.5 x the planned 100,000) | 123,500 in all | `signoff run --only size`, RTL of cefbba6 |
+| line and branch coverage | 90% each | 98.47% lines, 98.23% branches | `signoff run --only coverage`, tb of 0889421 |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `signoff run --only mutants`, commit 276ddb9 |
+| cells after synthesis, buffers and ties aside | 150,000 (1.5 x the planned 100,000) | 113,540 (124,985 in all) | synthesis of r09 |
+| die area | <= 67,938 um2 | 67,938 um2 (514.56 x 132.03 um, fixed in the flow settings) | r09 |
 | setup at SS with OCV, func and shift | WNS >= 0 | func -16.4 ps (19 endpoints), shift met | signoff run on r06 |
 | hold at SS and FF | >= 0 | func -42.2 ps at FF (133 endpoints), shift -286 ps at SS (88 endpoints, DR20) | signoff run on r06 |
 | SLVT share of cells | <= 32% | 1.18% | own cell check on r06 |
-| insertion delay per domain | <= 350 ps | routed: core_clk 410 ps func, 448 ps shift, ring_clk 646 ps shift at SS (r06); tree stage of r07: 347 and 365 ps | own clock tree check, r06 and r07 |
-| skew per domain | <= 80 ps | routed: 139 ps core_clk, 33 ps mac_clk, 82 ps ring_clk (r06); tree stage of r07: 58, 24, 42 ps | own clock tree check, r06 and r07 |
+| insertion delay per domain | <= 350 ps | routed r06: core_clk 410 ps func, 448 ps shift, ring_clk 646 ps shift at SS; r09 tree stage: core_clk 263 to 314 ps, mac_clk 164 to 201 ps, ring_clk 137 to 152 ps (func, SS, placement parasitics) | own clock tree check on r06, r08 |
+| skew per domain | <= 80 ps | routed r06: 139 ps core_clk; r08 t10 with global-route parasitics: 58 ps core_clk | own clock tree check on r06, r08 |
 | clock-pin slew at TT (kit limit) | <= 60 ps | 161 ps, 392 of 28,202 clock pins over | signoff run on r06 |
-| skew schedule offsets | within 120 ps, routed within 15 ps | none scheduled | |
+| skew schedule offsets | within 120 ps, routed within 15 ps | none scheduled; the table lists each macro clock pin (`make skew-schedule`) | r06 |
 | hold buffers | < 10% of standard-cell area | 2.64% | own cell check on r06 |
-| static IR drop per rail | <= 3% | 9.96% VDD, 10.19% VSS at the adapter's 40 feed points (estimate, typical-only macro views) | signoff run on r06 |
+| static IR drop per rail | <= 3% | r06: 9.96% VDD, 10.19% VSS; grid of bf21658 on r06's routed database: 1.53% VDD, 1.71% VSS (estimate with the flow's grid analysis at signoff's resistances, typical-only macro views) | signoff run on r06; flow analysis |
 
-## RTL freeze
+## RTL freeze and changes after it
 
-The RTL is frozen at commit cefbba6 for the first full pass, after the fixes that the earlier benches and this pass called for (cut RX packets, timed-out ring accesses, CRC entries of the TX FIFO, and last and keep cleared while not valid). Synthesis of that RTL gives 123,500 cells and a floorplan at 52% utilization of 510.19 x 127.71 um core, 514.56 x 132.03 um die (2.16 um core margin). `flow/config.mk` still sizes the core from CORE_UTILIZATION, which gives this outline for the frozen RTL; the outline is to be written into the limits as the die area above.
+The RTL was frozen at commit cefbba6, with an outline of 510.19 x 127.71 um core and 514.56 x 132.03 um die (2.16 um margin) from 52% utilization of the scan-sized cells and macros. The outline is now fixed in `flow/config.mk` as DIE_AREA and CORE_AREA, and the die area is a locked goal. Changes after freeze, each with the report that called for it:
+
+- f933439: the response parser holds only the beats on their way against the builder's room (DR22; the workload run's RX figure of 992).
+- 164b0ae: plain statements in the read tracker, its queue and search, the send context, the parser registers and the request builder output, and synthesis without FSM recoding (signoff's rtl check of r06, and Icarus could not read three modules). Cycle-exact to the old modules in Verilator lockstep runs.
+- 713b147: the event counters select a precomputed sum (DR23; r06's worst setup path).
 
 ## Known weaknesses
 
-- signoff's rtl check finds 11,760 of 25,395 registers of the final netlist different from the RTL or not matched to it (220 found different), while equiv of the final netlist against the synthesized one passes and the bench passes on both netlists. All but one of the 220 sit in read_tracker and send_context, whose whole unpacked-array copies and struct-member part-selects Icarus cannot read either, so the RTL is probably read differently there; rewriting those statements in plain form is the next RTL change.
-- Static IR drop reads about 10% on both rails when the grid is fed only at the adapter's 40 feed points; the M8 and M9 mesh and the M5 and M6 straps over the macros must be sized for it (DR13).
-- Hold after routing misses on scan shift paths at FF and, in shift mode, into the ring node, where scan_clk arrived through repair buffers; 120 pins on those nets also break the slew limit.
-- scan_in[15] and scan_out[13] meet logic without a port buffer, since the chains are stitched after port buffering.
-- The first full pass (r06) was built with the clock tree script of commit c5cc0e1, whose core tree is 374 ps deep at SS in func and 420 ps in shift, and whose mac and ring trees reach 400 and 510 ps in shift (DR20). The tree of commit 45e5c47 (r07) removes most of that, but it has not been routed yet, and core_clk in shift mode is still 15 ps over 350 ps at SS.
-- The RX figure of 992 is measured over 270 beats of READ responses, but the RX FIFO holds 64 beats, so most of the window is paced by the 850 MHz MAC side; the limit as written cannot be measured over a window of 256 beats held in the FIFO.
-- Mutants 21, 27, 98 and 108 survive. 21 lets the TX FIFO's mac side run one mac cycle earlier after a clear, 27 drops mac_rx_tready one word earlier, 98 changes a term that is redundant with replay_busy, and 108 holds a beat one cycle in the spare register while the CRC stage is full. None of these is fixed by the specification at the ports, so no test checks them.
-- A QP-error case (P4 in the bench) accepts any run of CplDs followed by one CA. When the NAK arrives between the First and the Last response with a gap of 0 to 3 cycles, the block sends both CplDs while the last acked PSN stays at P; whether that order is allowed is not settled in the interface note.
-- The QP-error and cut-packet cases sweep a transition over 15 or 16 points and pass only if the sweep hits it; a large latency change in the RTL could move it outside.
-- The four-state reset check elaborates request_builder_output, send_context and read_tracker with yosys-slang, since Icarus 13 cannot read three of their constructs, so those three are checked more pessimistically than the rest.
-- No skew schedule is used yet, so the deliverable table of offsets is empty.
-- CI takes about 45 minutes, over its 20-minute aim, because synthesis and placement of the flat block take most of it.
+- signoff's rtl check still does not prove the netlist against the RTL: on r09's synthesized netlist 11,563 of 28,150 registers are not proved, 175 of them found different, all in the read tracker's queue (length, pass, cut) and the verdict registers fed from it, plus u_tlp_parser_registers.sticky, u_send_context.outstanding and cfg_timeout_cycles. 2,794 RTL registers have no partner in the netlist (the free walker's shadow, the TX FIFO CRC memory, the completion builder's beat store and other register arrays), which leaves the registers they feed unproved. The bench passes on the RTL and, in r06, on both netlists, and equiv of the final netlist against the synthesized one passes. The plain-form rewrite of the read tracker and send context removed the unpacked-array forms without changing this figure, so the cause is still open.
+- The synthesized size is 124,985 cells, 113,540 without buffers and ties, more than twice the requirements' estimate of 50,000 cells at the smallest window count. Most of it is 28,158 flops: boundaries registered on both sides of each unit, 256-bit staging registers on the PCIe and MAC paths (pkt_data, rxf_data, pcie_tx_tdata and the completion builder's beat store), the replay free walker's shadow (1,664 flops), the per-QP read counts and the 1,024 start-of-packet bits. Recovering that area would take registering each boundary once, moving the start-of-packet bits and the free walker's shadow into a register file macro, and sharing one beat store between the completion builder and the RX path.
+- A post-route hold ECO (`flow/eco.tcl`) repairs the r06 database to zero hold at both corners before routing, but its detailed route of the whole block grew past 29 GB in the first iteration and was stopped; it is not part of the flow yet, and hold is repaired at global route with the libraries sign-off reads.
+- Mutant 100 (a term of tx_merge redundant with replay_busy) survives; `make proof` proves with SymbiYosys that the term never decides the grant, while signoff's mutant analysis cuts the link between the two modules.
+- The exact figures that the bench checks at the ports (TX intake under back-pressure, the RX FIFO capacity at mac_rx_tready, the edges after a TX FIFO clear, the window of the QP-error race) follow the present pipeline depths; a change of depth must update the interface note and the bench together.
+- The LEF abstract obstructs the whole of M1 to M9 over the block, M9 included, so the adapter's grid must connect at the shapes of the VDD and VSS pins.
+- CI measured 26.6 minutes on a clean clone with three threads on a loaded machine; about 19 minutes are expected on an idle machine, against the 20-minute aim.
 
 ## Build and test
 
@@ -79,6 +79,8 @@ Other targets:
 | `make own-checks` | insertion and skew per domain, mode and corner, SLVT share, hold-buffer area, utilization |
 | `make checks-selftest`, `make sim-selftest` | each own check run on a bad input, where it must fail |
 | `make model` | the Murphi models of the replay and ordering rules |
+| `make proof` | the SymbiYosys proof that tx_merge's replay term never decides the grant, with a run on free inputs that must fail |
+| `make skew-schedule` | the skew schedule table and its check on the final database |
 | `make lint` | Verilator lint of the RTL |
 
 The design has one flat level, so flat timing across a hierarchy does not apply.

@@ -78,3 +78,13 @@ Runs
      - 0 (t8)
      - not routed
      - not measured
+   * - r09 second full pass, variant v3
+     - global route (detailed route stopped at 20% of the first iteration,
+       35.6 GB)
+     - +5.0 (flow, SS, after global-route repair)
+     - 0
+     - -35.6 (flow, FF, 2 endpoints into a replay macro); 4,875 hold
+       buffers
+     - 0
+     - not routed
+     - 34,156 um2 at placement, 52%

@@ -10,7 +10,7 @@ The specification is `doc/plan.rst` (structure, clocks, resets, floorplan, budge
 
 ## Status
 
-Not signed off. The RTL was frozen at commit cefbba6; the changes after freeze are listed below, each with the report that called for it. The first full pass (r06) reached GDS and a whole `signoff run`; the second full pass (r09, variant v3, the RTL and flow of commit 607c448) carries the fixes of every class of r06's misses and is being routed. Every miss stands in `signoff/pending` with its figure. Bench figures come from commit 276ddb9, layout figures from the runs named in each row.
+Not signed off. The RTL was frozen at commit cefbba6; the changes after freeze are listed below, each with the report that called for it. The first full pass (r06) reached GDS and a whole `signoff run`; the second full pass (r09, variant v3, the RTL and flow of commit 607c448) carries the fixes of every class of r06's misses and reached global route without overflow, but its detailed route was stopped at 20% of the first iteration at 35.6 GB and twice r06's pace, most likely because of the denser power grid (run record r09). Every miss stands in `signoff/pending` with its figure. Bench figures come from commit 276ddb9, layout figures from the runs named in each row.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -52,6 +52,9 @@ The RTL was frozen at commit cefbba6, with an outline of 510.19 x 127.71 um core
 - Mutant 100 (a term of tx_merge redundant with replay_busy) survives; `make proof` proves with SymbiYosys that the term never decides the grant, while signoff's mutant analysis cuts the link between the two modules.
 - The exact figures that the bench checks at the ports (TX intake under back-pressure, the RX FIFO capacity at mac_rx_tready, the edges after a TX FIFO clear, the window of the QP-error race) follow the present pipeline depths; a change of depth must update the interface note and the bench together.
 - The LEF abstract obstructs the whole of M1 to M9 over the block, M9 included, so the adapter's grid must connect at the shapes of the VDD and VSS pins.
+- The grid that brings the estimated drop under 2% (commit bf21658: M7 straps at 2.5 um, core M5 at 2.7 um) made detailed routing about twice as slow and far heavier in memory in r09; it has to be thinned where signals run before the next pass.
+- In r09 the core tree read 286 to 380 ps with global-route parasitics (skew 94 ps), because its second level took sixteen level-one buffers per driver with no bound on their spread (run record r09).
+- Setup is set by counters built as ripple carries (u_window_table byte_count at +5.0 ps after repair in r09), since synthesis maps adders without a lookahead structure.
 - CI measured 26.6 minutes on a clean clone with three threads on a loaded machine; about 19 minutes are expected on an idle machine, against the 20-minute aim.
 
 ## Build and test

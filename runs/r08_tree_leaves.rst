@@ -77,3 +77,24 @@ clock gate arc condition, as sign-off does.
 
 Not checked here: FF, shift mode and routed parasitics, which come with the
 second full pass.
+
+On r09's placement the same script (global route without pin access) read
+core_clk 284 to 374 ps for r09's own tree. Two variants on that placement
+were worse: t12, where each trunk zone takes up to sixteen second-level
+buffers and no level takes sixteen, read 275 to 402 ps, and t13, with eight
+zones and one trunk level more, 291 to 421 ps (five levels). The latest
+sink of r09's tree shows where the time goes:
+
+.. code-block:: text
+
+     8   92.9   49.1   41.5  783.6 v clock_core_zone0_0/Y (BUFx24_ASAP7_75t_SL)
+     9   41.7   41.7  111.3  894.8 v clock_core_level2_6/Y (BUFx24_ASAP7_75t_SL)
+    11   39.9   34.5   54.3  949.1 v clock_core_level1_63/Y (BUFx16f_ASAP7_75t_SL)
+    16   11.1   26.7   56.2 1005.3 v _211710__copy_14/GCLK (ICGx5_ASAP7_75t_SL)
+
+The west zone's buffer drives 93 fF to eight second-level buffers spread
+over the replay columns, and the hop to the farthest one takes 111 ps,
+against 45 to 55 ps in the east zones. The next tree has to bound the
+spread of each zone's loads (more zones across the strip's height, or a
+second-level span limit) rather than add levels.
+

@@ -55,7 +55,7 @@ The RTL was frozen at commit cefbba6, with an outline of 510.19 x 127.71 um core
 - The grid that brings the estimated drop under 2% (commit bf21658: M7 straps at 2.5 um, core M5 at 2.7 um) made detailed routing about twice as slow and far heavier in memory in r09; it has to be thinned where signals run before the next pass.
 - In r09 the core tree read 286 to 380 ps with global-route parasitics (skew 94 ps), because its second level took sixteen level-one buffers per driver with no bound on their spread (run record r09).
 - Setup is set by counters built as ripple carries (u_window_table byte_count at +5.0 ps after repair in r09), since synthesis maps adders without a lookahead structure.
-- CI measured 26.6 minutes on a clean clone with three threads on a loaded machine; about 19 minutes are expected on an idle machine, against the 20-minute aim.
+- CI takes about 20 minutes: a clean clone of commit 057415b ran `make ci` in 19.9 minutes with four threads for the flow and four signoff jobs, on a machine shared with other runs.
 
 ## Build and test
 

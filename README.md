@@ -65,7 +65,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/bago_rte.toml --only lock,design,bench,coverage,mutants` beside a short flow of its own. Synthesis is the full flow's. The floorplan is built again in the variant folder base-ci without the metric reports, which gives the same database, and the placement there is one global placement without the timing-driven and routability passes, legalized without repair. No target of the full flow reads base-ci. The floorplan and scan check, the supply check and `signoff run --early` then run side by side on the legalized database. With three threads for the flow and three for signoff, on a machine loaded by other jobs, `make ci` took 27 minutes: 18 to the legalized database, 10 for the early run, and 22 for the signoff checks beside them. From the stage times at eight threads we expect about 19 minutes on an idle 15-core machine, where the signoff checks take about 14.
+It runs `signoff run signoff/bago_rte.toml --only lock,design,bench,coverage,mutants` beside a short flow of its own. Synthesis is the full flow's. The floorplan is built again in the variant folder base-ci without the metric reports, which gives the same database, and the placement there is one global placement without the timing-driven and routability passes, legalized without repair. No target of the full flow reads base-ci. The floorplan and scan check, the supply check and `signoff run --early` then run side by side on the legalized database. On a clean clone of commit 057415b, with four threads for the flow and four signoff jobs on a machine shared with other runs, `make ci` took 19.9 minutes, of which the signoff checks took about 17 beside the flow.
 
 Other targets:
 

@@ -65,7 +65,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/bago_rte.toml --only lock,design,bench,coverage,mutants` beside a short flow of its own. Synthesis is the full flow's. The floorplan is built again in the variant folder base-ci without the metric reports, which gives the same database, and the placement there is one global placement without the timing-driven and routability passes, legalized without repair. No target of the full flow reads base-ci. The floorplan and scan check, the supply check and `signoff run --early` then run side by side on the legalized database. On a clean clone of commit 057415b, with four threads for the flow and four signoff jobs on a machine shared with other runs, `make ci` took 19.9 minutes, of which the signoff checks took about 17 beside the flow.
+It runs `signoff run signoff/bago_rte.toml --only lock,design,bench,coverage,mutants` beside a short flow of its own. Synthesis is the full flow's. The floorplan is built again in the variant folder base-ci without the metric reports, which gives the same database, and the placement there is one global placement without the timing-driven and routability passes, legalized without repair. No target of the full flow reads base-ci. The floorplan and scan check, the supply check and `signoff run --early` then run side by side on the legalized database. On a clean clone of commit 057415b, with four threads for the flow and four signoff jobs on a machine shared with other runs, `make ci` took 19.9 minutes; its longest signoff check, mutants, took 675 s of it.
 
 Other targets:
 

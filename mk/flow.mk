@@ -114,3 +114,18 @@ place-timing: place
 	  $(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/place_timing.tcl RUN_LOG_NAME_STEM=place_timing_$$mode \
 	    TIMING_MODE=$$mode CONSTRAINTS_DIR=$(ROOT)/constraints || exit 1; \
 	done
+
+# POST-ROUTE ECO
+# Hold and leftover setup repair on the routed database, one mode a round,
+# the shift round on the functional one's result. Not yet a stage between
+# route and finish: on r06 its detailed route of the whole block passed
+# 29 GB in the first iteration and was stopped.
+.PHONY: eco
+eco:
+	rm -f $(FLOW_RESULTS)/5_4_eco_*.odb
+	ECO_MODE=func ECO_INPUT_ODB=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_OUTPUT_ODB=$(FLOW_RESULTS)/5_4_eco_func.odb \
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func
+	test -f $(FLOW_RESULTS)/5_4_eco_func.odb
+	ECO_MODE=shift ECO_INPUT_ODB=$(FLOW_RESULTS)/5_4_eco_func.odb ECO_OUTPUT_ODB=$(FLOW_RESULTS)/5_4_eco_shift.odb \
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift
+	test -f $(FLOW_RESULTS)/5_4_eco_shift.odb

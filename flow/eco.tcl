@@ -1,0 +1,228 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+set constraints [file dirname $::env(BAGO_SDC_FILE)]
+set eco_dir $::env(OBJECTS_DIR)/eco
+file mkdir $eco_dir
+
+# LIBRARIES
+# OpenSTA passes no clock edge through an ICG while the when condition of its
+# GCLK arc holds, so the registers behind a clock gate copy go untimed. The
+# sequential libraries are read from a copy without that condition, as
+# sign-off reads them.
+proc library_copy {file} {
+  if {![string match *_SEQ_* [file tail $file]]} {
+    return $file
+  }
+  set copy $::eco_dir/[file tail [regsub {\.gz$} $file {}]]
+  set in [open $file rb]
+  if {[string match *.gz $file]} {
+    zlib push gunzip $in
+  }
+  set text [read $in]
+  close $in
+  set out [open $copy w]
+  puts -nonewline $out [string map {{when : "(ENA) + (!ENA * SE)";} {}} $text]
+  close $out
+  return $copy
+}
+
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach file $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner [library_copy $file]
+  }
+}
+
+read_db $::env(ECO_INPUT_ODB)
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+
+# PARASITICS
+# One rule set serves both corners.
+set spef $eco_dir/input.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+# CONSTRAINTS
+# One mode a round (ECO_MODE func or shift). A second mode made by set_mode
+# in this OpenSTA takes over the first one's scenes and leaves them untimed,
+# so the shift round runs on the functional round's result, and functional
+# timing is checked again after it.
+set mode $::env(ECO_MODE)
+set ::clock_tree_built 1
+read_sdc $constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+
+proc report_scenes {label} {
+  foreach name {slow fast} {
+    set scene [sta::find_scene $name]
+    utl::report [format "%-7s %-5s %-5s hold %8.1f ps  tns %9.1f ps   setup %8.1f ps  tns %9.1f ps" $label $::mode $name \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]
+  }
+}
+report_scenes before
+
+# STATE BEFORE THE EDITS
+# Each net whose pins change or move loses its wires, so that it is routed
+# again. Pins and places are taken down here and compared after placement.
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] { $iterm getName }]
+}
+proc cell_place {inst} {
+  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+set place_before [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isFiller]} {
+    dict set place_before [$inst getName] [cell_place $inst]
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+
+# REPAIR
+# The margins are the flow's own. A 10 ps hold margin took 4,400 buffers and
+# 8,800 nets to reroute on r06, against 690 and 1,400 at 5 ps.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
+
+# repair_timing -hold can give up on a few endpoints (RSZ-0064). Each one
+# left gets a buffer of its own in front of the pin, until none is left.
+proc hold_failures {margin} {
+  set pins {}
+  foreach path [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+    set pin [$path pin]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    lappend pins [get_full_name $pin]
+  }
+  lsort -unique $pins
+}
+proc mend_hold {margin} {
+  for {set round 0} {$round < 5} {incr round} {
+    set pins [hold_failures $margin]
+    if {![llength $pins]} {
+      return
+    }
+    utl::info FLW 960 "Round $round: [llength $pins] hold endpoints under the margin get a buffer."
+    foreach pin $pins {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin]
+    }
+  }
+}
+mend_hold [expr {$hold_margin / 2.0}]
+
+report_scenes placed
+
+# LEGALIZE
+# Only new and resized cells move, everything else is locked in place.
+set locked {}
+dict for {name place} $place_before {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [cell_place $inst] ne $place} {
+    continue
+  }
+  set status [$inst getPlacementStatus]
+  if {$status eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# REROUTE
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set moved 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set inst_name [$inst getName]
+    if {![dict exists $place_before $inst_name] || [dict get $place_before $inst_name] ne [cell_place $inst]} {
+      set moved 1
+      break
+    }
+  }
+  if {$moved || ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+}
+utl::info FLW 961 "$changed nets are routed again."
+global_route -end_incremental
+set route_needed [expr {$changed > 0}]
+
+# An ECO route can stop on a pin without access point (DRT-1231) on a net
+# that was not touched. That net loses its wires too and the route runs
+# again.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+for {set attempt 0} {$route_needed} {incr attempt} {
+  if {![catch {detailed_route {*}$route_args} message]} {
+    break
+  }
+  if {$attempt == 2} {
+    error $message
+  }
+  set nets {}
+  foreach {match name} [regexp -all -inline {on net (\S+)} $message] {
+    lappend nets [$block findNet $name]
+  }
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not} $message] {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  set nets [lsearch -all -inline -not -exact $nets NULL]
+  if {![llength $nets]} {
+    error $message
+  }
+  foreach net $nets {
+    utl::warn FLW 962 "Routing [$net getName] again after: $message"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# FINISH
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(ECO_OUTPUT_ODB)
+
+# TIMING AFTER THE ECO
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $eco_dir/output.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $eco_dir/output.spef
+}
+report_scenes after

@@ -200,10 +200,12 @@ foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock 
   }
 
   # TRUNK
-  # Over the strip, the top is an H-tree along its middle: one buffer at the
-  # centre of each zone of equal width across the level below, then pairs up
-  # to a root at the centre, so that every branch of one level has the same
-  # wire length.
+  # Over the strip, the top is an H-tree: two buffers in each zone of equal
+  # width across the level below, one for its lower and one for its upper
+  # half, then groups of four and pairs up to a root at the centre, so that
+  # every branch of one level has the same wire length. A single buffer at
+  # the middle of a zone reached the far corners of the replay columns 111 ps
+  # later than its near loads.
   if {$zones > 0} {
     set xs [lmap input $inputs {lindex $input 0}]
     set start [tcl::mathfunc::min {*}$xs]
@@ -215,17 +217,27 @@ foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock 
       set members [lmap input $inputs {
         expr {[lindex $input 0] >= $low && [lindex $input 0] < $low + $zone_width ? [list $input] : [continue]}
       }]
-      if {[llength $members] > 0} {
+      set quarter [expr {([$core_area yMax] - [$core_area yMin]) / 4}]
+      foreach half {0 1} {
+        set part [lmap input [join $members] {
+          expr {($half == 0) == ([lindex $input 1] < $middle) ? [list $input] : [continue]}
+        }]
+        if {[llength $part] == 0} {
+          continue
+        }
         set centre [expr {$low + $zone_width / 2}]
-        lappend zone_inputs {*}[drive_clusters [list [join $members]] $upper_master clock_${domain}_zone$zone]
+        set height [expr {$half == 0 ? $middle - $quarter : $middle + $quarter}]
+        lappend zone_inputs {*}[drive_clusters [list [join $part]] $upper_master clock_${domain}_zone${zone}_$half]
         lset zone_inputs end 0 $centre
-        lset zone_inputs end 1 $middle
-        [[lindex $zone_inputs end 2] getInst] setLocation $centre $middle
+        lset zone_inputs end 1 $height
+        [[lindex $zone_inputs end 2] getInst] setLocation $centre $height
       }
     }
     set inputs $zone_inputs
+    set first 1
     while {[llength $inputs] > 1} {
-      set clusters [split_pins $inputs 2 inf]
+      set clusters [split_pins $inputs [expr {$first ? 4 : 2}] inf]
+      set first 0
       set inputs [drive_clusters $clusters $upper_master clock_${domain}_trunk$level]
       incr level
     }

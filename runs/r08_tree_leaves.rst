@@ -98,3 +98,11 @@ against 45 to 55 ps in the east zones. The next tree has to bound the
 spread of each zone's loads (more zones across the strip's height, or a
 second-level span limit) rather than add levels.
 
+Variant t14 gives each zone two buffers, one for the lower and one for the
+upper half of its second-level loads, joined in groups of four below the
+trunk's pairs, which keeps the depth. On r09's placement it read 275 to
+364 ps (p5 291, p95 342, skew 89 ps) against 284 to 374 ps for r09's tree:
+10 ps off the latest sink, the skew unchanged. The tree script now builds
+this trunk (r09 was built without it); the skew target needs the late tail
+trimmed as well.
+

@@ -854,35 +854,42 @@ Clock trees
 
 Each domain has a tree of equal depth, built by our own script rather than
 the tree builder (DR21). Sinks are clustered by location into leaves of at
-most 40 sinks within 48 um. A free leaf is driven by a buffer, and a gated
+most 24 sinks within 20 um. A free leaf is driven by a buffer, and a gated
 leaf by a copy of its clock gate, so every gate drives one leaf and no tree
-of its own. Leaf drivers are grouped by ten and then by six up to a root.
-On the core strip the top is an H-tree trunk along the middle of the strip
-(four zones, two trunk buffers, one root at the centre). mac_clk and
-ring_clk are small local trees. Each clock mux sits beside the root of its
-tree, and a buffer at the functional clock pin drives the wire to it. Macro
-clock pins hang on the register tree after the tree is built, each through a
-leaf buffer of its own. Every cell of the tree is SLVT. Insertion delay is at
-most 350 ps in both modes, and skew within a domain at most 80 ps.
+of its own. Each leaf driver is sized to its sinks plus its wire, counted as
+one more sink per 3 um (BUFx4f to BUFx16f, ICGx2 to ICGx8DC). Leaf drivers
+are grouped by ten within 60 um, then by eight, or by sixteen where that
+ends the levels. On the core strip the top is an H-tree trunk along the
+middle of the strip: four zones with a buffer for each half of the strip's
+height, groups of four, a pair and one root at the centre. mac_clk and
+ring_clk are small local trees. Every net above the leaves has double width
+and spacing. Each clock mux sits beside the root of its tree, and a buffer at
+the functional clock pin drives the wire to it. Macro clock pins hang on the
+register tree after the tree is built, each through a BUFx16f of its own,
+since a macro clock pin loads as much as a full leaf. The scan enable tree is
+built again over the gate copies. Every cell of the tree is SLVT. Insertion
+delay is at most 350 ps in both modes, and skew within a domain at most 80
+ps.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 20
 
-   * - stage of the core tree at SS
+   * - stage of the core tree at SS, global-route parasitics (r09)
      - ps
-   * - pin driver (BUFx2, as the specification gives it) and pin buffer
-     - 40 to 50
-   * - clock mux
-     - 35
-   * - root and two trunk levels
-     - 100 to 130
+   * - port, pin buffer and clock mux
+     - 70 to 75
+   * - root and trunk
+     - 100 to 120
    * - zone buffer and two levels
-     - 110 to 150
+     - 95 to 210
    * - leaf buffer or clock gate
-     - 35 to 50
-   * - total, measured on the placement
-     - 289 to 347
+     - 20 to 60
+   * - total
+     - 286 to 380
+
+The spread comes almost all from the zone and second-level nets, whose loads
+lie across the replay columns in the west zone (run records r08 and r09).
 
 scan_clk enters beside core_clk. A driver at its pin feeds the core mux, and
 a second one feeds a chain of repeaters, 60 um apart, to the mac and ring

@@ -878,13 +878,13 @@ ps.
    * - stage of the core tree at SS, global-route parasitics (r09)
      - ps
    * - port, pin buffer and clock mux
-     - 70 to 75
+     - 81
    * - root and trunk
-     - 100 to 120
+     - 106 to 116
    * - zone buffer and two levels
-     - 95 to 210
+     - 125 to 207
    * - leaf buffer or clock gate
-     - 20 to 60
+     - 17 to 56
    * - total
      - 286 to 380
 

@@ -59,8 +59,43 @@ empty.
 
 The detailed route was stopped to keep the machine from running out of
 memory. It was also slower: 20% of the first iteration took 10:41 at twelve
-threads against 5:44 at eight in r06. The denser grid is the first suspect
-(M7 straps at 2.5 um instead of 20 um, core M5 at 2.7 um instead of 5.4 um,
-twice the M2 to M5 via stacks), the wide clock wires the second.
+threads against 5:44 at eight in r06. Probes on copies of r09's global-route
+database, each run at eight threads to the first iteration's 20% mark with
+r09's guides, separated the suspects:
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - estimated drop VDD / VSS
+     - at 20%
+     - peak memory
+   * - r06 as routed (its log)
+     - 9.96 / 10.19% (signoff)
+     - 5:44
+     - 14.8 GB
+   * - r09 as is (twelve threads, the pass's log)
+     - 1.53 / 1.71%
+     - 10:41
+     - 35.6 GB
+   * - r09 without the wide clock wires
+     - 1.53 / 1.71%
+     - 10:33
+     - 35.0 GB
+   * - r09 with the V7 and V8 arrays capped
+     - not estimated
+     - 13:06
+     - 29.0 GB
+   * - r09 with core M5 at 5.4 um and M7 at 5.0 um
+     - about 1.91 / 2.28%
+     - 11:18
+     - 32.5 GB
+
+Neither the wide clock wires nor the denser M5 and M7 straps explain the
+cost. The r09 grid has 1.56 million V7 and 1.25 million V8 cuts under its
+wide M8 and M9, against 49,000 and 65,000 in r06; capping them saved memory
+but no time, and raised the drop over 2.5%. The machine was shared during
+the probes, so their times carry about 20%.
+
 
 Not run: detailed route, finish, signoff and the own scripts on r09.

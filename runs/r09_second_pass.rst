@@ -90,12 +90,22 @@ r09's guides, separated the suspects:
      - about 1.91 / 2.28%
      - 11:18
      - 32.5 GB
+   * - r09 with r06's grid
+     - 9.96 / 10.19% (r06's grid)
+     - 10:51
+     - 27.4 GB
 
-Neither the wide clock wires nor the denser M5 and M7 straps explain the
-cost. The r09 grid has 1.56 million V7 and 1.25 million V8 cuts under its
-wide M8 and M9, against 49,000 and 65,000 in r06; capping them saved memory
-but no time, and raised the drop over 2.5%. The machine was shared during
-the probes, so their times carry about 20%.
+With r06's own grid the r09 database still took 10:51 to the 20% mark, so
+the grid is not what slows the route: r09's placement and netlist route
+about twice as slowly as r06's. The grid adds about 8 GB of memory, most of
+it in the 1.56 million V7 and 1.25 million V8 cuts under the wide M8 and M9
+(49,000 and 65,000 in r06); capping those saved memory but no time, and
+raised the drop over 2.5%. Against r06, r09 has 3,175 clock nets instead of
+1,393 (2,607 core leaves instead of about 660), the scan enable tree built
+again over the gate copies, and 4,875 hold buffers from the flow's repair,
+which now sees the registers behind the gate copies; which of these costs
+the time is not yet known. The machine was shared during the probes, so
+their times carry about 20%.
 
 
 Not run: detailed route, finish, signoff and the own scripts on r09.

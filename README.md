@@ -52,7 +52,7 @@ The RTL was frozen at commit cefbba6, with an outline of 510.19 x 127.71 um core
 - Mutant 100 (a term of tx_merge redundant with replay_busy) survives; `make proof` proves with SymbiYosys that the term never decides the grant, while signoff's mutant analysis cuts the link between the two modules.
 - The exact figures that the bench checks at the ports (TX intake under back-pressure, the RX FIFO capacity at mac_rx_tready, the edges after a TX FIFO clear, the window of the QP-error race) follow the present pipeline depths; a change of depth must update the interface note and the bench together.
 - The LEF abstract obstructs the whole of M1 to M9 over the block, M9 included, so the adapter's grid must connect at the shapes of the VDD and VSS pins.
-- The grid that brings the estimated drop under 2% (commit bf21658) came with a detailed route about twice as slow and more than twice as heavy in memory in r09. Probes ruled out the wide clock wires and the denser M5 and M7 straps; the via arrays under the wide M8 and M9 add memory, and the rest of the cause is open (run record r09).
+- r09's detailed route ran about twice as slowly as r06's and needed more than twice the memory. Probes put the time on r09's placement and netlist, not on the grid or the wide clock wires (with r06's grid it was as slow); the grid's via arrays under the wide M8 and M9 add about 8 GB (run record r09). Which change since r06 costs the time (more clock leaves, the rebuilt scan enable tree, more hold buffers) is open.
 - In r09 the core tree read 286 to 380 ps with global-route parasitics (skew 94 ps), because its second level took sixteen level-one buffers per driver with no bound on their spread (run record r09).
 - Setup is set by counters built as ripple carries (u_window_table byte_count at +5.0 ps after repair in r09), since synthesis maps adders without a lookahead structure.
 - CI takes about 20 minutes: a clean clone of commit 057415b ran `make ci` in 19.9 minutes with four threads for the flow and four signoff jobs, on a machine shared with other runs.

@@ -312,32 +312,12 @@ foreach load $scan_loads {
 }
 utl::info FLW 962 "scan_clk: $chain muxes."
 
-# WIDE WIRES
-# Every tree net above the leaves gets double width and spacing, about half
-# the resistance of a default wire on the long trunk and level nets. The
-# leaves keep default wires for pin access among the registers.
-create_ndr -name clock_wide -width *2 -spacing *2
-set wide 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
-    continue
-  }
-  set upper 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
-      set load [[$iterm getInst] getMaster]
-      if {![regexp {^(BUF|ICG|AO22)} [$load getName]]} {
-        set upper 0
-        break
-      }
-    }
-  }
-  if {$upper} {
-    $net setNonDefaultRule [$block findNonDefaultRule clock_wide]
-    incr wide
-  }
-}
-utl::info FLW 963 "$wide clock nets above the leaves on wide wires."
+# DEFAULT WIRES
+# The nets above the leaves had a non-default rule of double width and
+# spacing. Its mere presence in the block doubled the detailed router's
+# memory (27.5 GB against 14.4 GB at 20% of the first iteration on r06's
+# database, with the rule defined and on no net), and the second pass could
+# not be routed on this machine. Every clock net keeps default wires.
 
 # SCAN ENABLE
 # Each gate copy took the scan enable net of its original, which left some

@@ -202,10 +202,11 @@ foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock 
   # TRUNK
   # Over the strip, the top is an H-tree: two buffers in each zone of equal
   # width across the level below, one for its lower and one for its upper
-  # half, then groups of four and pairs up to a root at the centre, so that
-  # every branch of one level has the same wire length. A single buffer at
-  # the middle of a zone reached the far corners of the replay columns 111 ps
-  # later than its near loads.
+  # half, then pairs up to a root at the centre, so that every branch of one
+  # level has the same wire length. A single buffer at the middle of a zone
+  # reached the far corners of the replay columns 111 ps later than its near
+  # loads. On default wires a group of four zone buffers under one driver
+  # (160 um of net) came 20 ps later than its pair.
   if {$zones > 0} {
     set xs [lmap input $inputs {lindex $input 0}]
     set start [tcl::mathfunc::min {*}$xs]
@@ -234,10 +235,8 @@ foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock 
       }
     }
     set inputs $zone_inputs
-    set first 1
     while {[llength $inputs] > 1} {
-      set clusters [split_pins $inputs [expr {$first ? 4 : 2}] inf]
-      set first 0
+      set clusters [split_pins $inputs 2 inf]
       set inputs [drive_clusters $clusters $upper_master clock_${domain}_trunk$level]
       incr level
     }

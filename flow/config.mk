@@ -78,6 +78,10 @@ export SETUP_SLACK_MARGIN = 5
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/grt_pre.tcl
+# Clock nets above the leaves route on M6 and M7 (11.9 and 12.5 ohm/um
+# against 19.3 on M5), since they have default width (flow/clock_tree.tcl).
+# The platform's M4 left the latest core sink 40 ps later.
+export MIN_CLK_ROUTING_LAYER = M6
 
 # DETAILED ROUTE
 

@@ -862,8 +862,10 @@ are grouped by ten within 60 um, then by eight, or by sixteen where that
 ends the levels. On the core strip the top is an H-tree trunk along the
 middle of the strip: four zones with a buffer for each half of the strip's
 height, groups of four, a pair and one root at the centre. mac_clk and
-ring_clk are small local trees. Every net above the leaves has double width
-and spacing. Each clock mux sits beside the root of its tree, and a buffer at
+ring_clk are small local trees. Every clock net has default width and
+spacing: a non-default rule of double width and spacing, defined in the
+block, doubled the detailed router's memory even on no net (run record
+r10). Each clock mux sits beside the root of its tree, and a buffer at
 the functional clock pin drives the wire to it. Macro clock pins hang on the
 register tree after the tree is built, each through a BUFx16f of its own,
 since a macro clock pin loads as much as a full leaf. The scan enable tree is

@@ -5,6 +5,20 @@ SIGNOFF_OUT := $(BUILD)/signoff/full
 
 .PHONY: signoff own-scripts
 
+# A flow variant other than base is signed off with a copy of the
+# configuration that names the variant's results, and gets a folder of its
+# own. The copy keeps the file name, which gives the design's name.
+ifneq ($(FLOW_VARIANT),base)
+SIGNOFF_CONFIG := $(BUILD)/signoff/$(FLOW_VARIANT)/bago_rte.toml
+SIGNOFF_OUT := $(BUILD)/signoff/full-$(FLOW_VARIANT)
+.PHONY: $(SIGNOFF_CONFIG)
+$(SIGNOFF_CONFIG):
+	mkdir -p $(dir $@)
+	sed 's#/bago_rte/base/#/bago_rte/$(FLOW_VARIANT)/#' signoff/bago_rte.toml > $@
+	grep -q '/bago_rte/$(FLOW_VARIANT)/6_final.odb' $@
+signoff early: $(SIGNOFF_CONFIG)
+endif
+
 signoff: finish
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --record --out $(SIGNOFF_OUT) || status=1; \

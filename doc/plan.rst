@@ -861,11 +861,12 @@ one more sink per 3 um (BUFx4f to BUFx16f, ICGx2 to ICGx8DC). Leaf drivers
 are grouped by ten within 60 um, then by eight, or by sixteen where that
 ends the levels. On the core strip the top is an H-tree trunk along the
 middle of the strip: four zones with a buffer for each half of the strip's
-height, groups of four, a pair and one root at the centre. mac_clk and
+height, then pairs up to one root at the centre. mac_clk and
 ring_clk are small local trees. Every clock net has default width and
 spacing: a non-default rule of double width and spacing, defined in the
 block, doubled the detailed router's memory even on no net (run record
-r10). Each clock mux sits beside the root of its tree, and a buffer at
+r10). The nets above the leaves are routed on M6 and M7, whose default
+wires have about 60% of M5's resistance. Each clock mux sits beside the root of its tree, and a buffer at
 the functional clock pin drives the wire to it. Macro clock pins hang on the
 register tree after the tree is built, each through a BUFx16f of its own,
 since a macro clock pin loads as much as a full leaf. The scan enable tree is
@@ -877,7 +878,7 @@ ps.
    :header-rows: 1
    :widths: 60 20
 
-   * - stage of the core tree at SS, global-route parasitics (r09)
+   * - stage of the core tree at SS, global-route parasitics (r09, wide wires)
      - ps
    * - port, pin buffer and clock mux
      - 81
@@ -892,6 +893,10 @@ ps.
 
 The spread comes almost all from the zone and second-level nets, whose loads
 lie across the replay columns in the west zone (run records r08 and r09).
+On default wires, with the trunk in pairs, the core tree reads 312 to 456 ps
+at global route (run record r10). Its late stages are second-level,
+first-level and gate-copy nets of 24 to 34 um whose routes detour, so the
+tree does not yet meet its targets.
 
 scan_clk enters beside core_clk. A driver at its pin feeds the core mux, and
 a second one feeds a chain of repeaters, 60 um apart, to the mac and ring

@@ -88,3 +88,14 @@ Runs
      - 0
      - not routed
      - 34,156 um2 at placement, 52%
+   * - r10 third pass, variant v4 (r09's placement, tree of cc8e26c on
+       default wires); detailed-route probes
+     - global route (detailed route running when recorded)
+     - +5.5 (flow, SS, after global-route repair); core_clk 312 to 456 ps
+       at SS with global-route parasitics
+     - 0
+     - -35.3 (flow, after repair, on a scan input); 8,130 hold buffers,
+       3.39%
+     - 0
+     - not routed
+     - 35,748 um2 at global route, 55%

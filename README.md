@@ -10,7 +10,7 @@ The specification is `doc/plan.rst` (structure, clocks, resets, floorplan, budge
 
 ## Status
 
-Not signed off. The RTL was frozen at commit cefbba6; the changes after freeze are listed below, each with the report that called for it. The first full pass (r06) reached GDS and a whole `signoff run`; the second full pass (r09, variant v3, the RTL and flow of commit 607c448) carries the fixes of every class of r06's misses and reached global route without overflow, but its detailed route was stopped at 20% of the first iteration at 35.6 GB and twice r06's pace, most likely because of the denser power grid (run record r09). Every miss stands in `signoff/pending` with its figure. Bench figures come from commit 276ddb9, layout figures from the runs named in each row.
+Not signed off. The RTL was frozen at commit cefbba6; the changes after freeze are listed below, each with the report that called for it. The first full pass (r06) reached GDS and a whole `signoff run`. The second (r09, variant v3, the RTL and flow of commit 607c448) carries the fixes of every class of r06's misses and reached global route without overflow, but its detailed route was stopped at 20% of the first iteration at 35.6 GB. The cause was found in r10: the clock tree's non-default rule of double width and spacing doubles the detailed router's memory and time by its presence in the block alone. The tree now uses default wires with its upper nets on M6 and M7 (commits 0a34800, cc8e26c), which costs insertion delay and skew. The third pass (r10, variant v4: r09's placement with that tree, on 12 threads) reached global route without overflow at +5.5 ps setup, with core_clk at 312 to 456 ps (global-route parasitics, SS) against the 350 ps target and 8,130 hold buffers; its detailed route was still running when these figures were written and is not recorded. Every miss stands in `signoff/pending` with its figure. Bench figures come from commit 276ddb9, layout figures from the runs named in each row.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -29,11 +29,11 @@ Not signed off. The RTL was frozen at commit cefbba6; the changes after freeze a
 | setup at SS with OCV, func and shift | WNS >= 0 | func -16.4 ps (19 endpoints), shift met | signoff run on r06 |
 | hold at SS and FF | >= 0 | func -42.2 ps at FF (133 endpoints), shift -286 ps at SS (88 endpoints, DR20) | signoff run on r06 |
 | SLVT share of cells | <= 32% | 1.18% | own cell check on r06 |
-| insertion delay per domain | <= 350 ps | routed r06: core_clk 410 ps func, 448 ps shift, ring_clk 646 ps shift at SS; r09 tree stage: core_clk 263 to 314 ps, mac_clk 164 to 201 ps, ring_clk 137 to 152 ps (func, SS, placement parasitics) | own clock tree check on r06, r08 |
-| skew per domain | <= 80 ps | routed r06: 139 ps core_clk; r08 t10 with global-route parasitics: 58 ps core_clk | own clock tree check on r06, r08 |
+| insertion delay per domain | <= 350 ps | routed r06: core_clk 410 ps func, 448 ps shift, ring_clk 646 ps shift at SS; r10 at global route (default wires): core_clk 312 to 456 ps, mac_clk 174 to 232 ps, ring_clk 149 to 167 ps (func, SS, global-route parasitics) | own clock tree check on r06; r10 |
+| skew per domain | <= 80 ps | routed r06: 139 ps core_clk; r10 at global route: 144 ps core_clk (default wires; 89 ps with the wide rule, which could not be routed) | own clock tree check on r06; r10 |
 | clock-pin slew at TT (kit limit) | <= 60 ps | 161 ps, 392 of 28,202 clock pins over | signoff run on r06 |
 | skew schedule offsets | within 120 ps, routed within 15 ps | none scheduled; the table lists each macro clock pin (`make skew-schedule`) | r06 |
-| hold buffers | < 10% of standard-cell area | 2.64% | own cell check on r06 |
+| hold buffers | < 10% of standard-cell area | 2.64% routed (r06); 3.39% at global route (r10, 8,130 buffers) | own cell check on r06; r10 |
 | static IR drop per rail | <= 3% | r06: 9.96% VDD, 10.19% VSS; grid of bf21658 on r06's routed database: 1.53% VDD, 1.71% VSS (estimate with the flow's grid analysis at signoff's resistances, typical-only macro views) | signoff run on r06; flow analysis |
 
 ## RTL freeze and changes after it
@@ -52,10 +52,10 @@ The RTL was frozen at commit cefbba6, with an outline of 510.19 x 127.71 um core
 - Mutant 100 (a term of tx_merge redundant with replay_busy) survives; `make proof` proves with SymbiYosys that the term never decides the grant, while signoff's mutant analysis cuts the link between the two modules.
 - The exact figures that the bench checks at the ports (TX intake under back-pressure, the RX FIFO capacity at mac_rx_tready, the edges after a TX FIFO clear, the window of the QP-error race) follow the present pipeline depths; a change of depth must update the interface note and the bench together.
 - The LEF abstract obstructs the whole of M1 to M9 over the block, M9 included, so the adapter's grid must connect at the shapes of the VDD and VSS pins.
-- r09's detailed route ran about twice as slowly as r06's and needed more than twice the memory. Probes put the time on r09's placement and netlist, not on the grid or the wide clock wires (with r06's grid it was as slow); the grid's via arrays under the wide M8 and M9 add about 8 GB (run record r09). Which change since r06 costs the time (more clock leaves, the rebuilt scan enable tree, more hold buffers) is open.
-- In r09 the core tree read 286 to 380 ps with global-route parasitics (skew 94 ps), because its second level took sixteen level-one buffers per driver with no bound on their spread (run record r09).
+- r09's detailed route ran about twice as slowly as r06's and needed more than twice the memory. Probes in r10 put this on the clock tree's non-default rule of double width and spacing: defined in r06's block on no net it raised the router's memory at 20% of the first iteration from 14.4 to 27.5 GB, and r09 written without it routed at 18.6 GB. A rule of double width only costs nothing, but the kit's width tables forbid 0.048 um on M4 and M5. The tree is on default wires now, and the detailed route of a tree with wide wires stays out of reach on this machine's 47 GB.
+- On default wires the core tree reads 310 to 430 ps with global-route parasitics on r09's placement (r10's t17), against 275 to 364 ps with the wide rule: the level-two, level-one and gate-copy stages in the west zone take 68 to 82 ps each, against 33 to 43 ps elsewhere. Bounding the upper levels' span (t19 to t21) or eight zones (t18) did not help; balancing the branches after the tree is built is the next step.
 - Setup is set by counters built as ripple carries (u_window_table byte_count at +5.0 ps after repair in r09), since synthesis maps adders without a lookahead structure.
-- CI takes about 20 minutes: a clean clone of commit 057415b ran `make ci` in 19.9 minutes with four threads for the flow and four signoff jobs, on a machine shared with other runs.
+- CI takes about 20 minutes: a clean clone of commit 136ec07 ran `make ci` in 17.4 minutes with four threads for the flow and four signoff jobs, on a machine shared with other runs.
 
 ## Build and test
 
@@ -65,13 +65,13 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/bago_rte.toml --only lock,design,bench,coverage,mutants` beside a short flow of its own. Synthesis is the full flow's. The floorplan is built again in the variant folder base-ci without the metric reports, which gives the same database, and the placement there is one global placement without the timing-driven and routability passes, legalized without repair. No target of the full flow reads base-ci. The floorplan and scan check, the supply check and `signoff run --early` then run side by side on the legalized database. On a clean clone of commit 057415b, with four threads for the flow and four signoff jobs on a machine shared with other runs, `make ci` took 19.9 minutes; its longest signoff check, mutants, took 675 s of it.
+It runs `signoff run signoff/bago_rte.toml --only lock,design,bench,coverage,mutants` beside a short flow of its own. Synthesis is the full flow's. The floorplan is built again in the variant folder base-ci without the metric reports, which gives the same database, and the placement there is one global placement without the timing-driven and routability passes, legalized without repair. No target of the full flow reads base-ci. The floorplan and scan check, the supply check and `signoff run --early` then run side by side on the legalized database. On a clean clone of commit 136ec07, with four threads for the flow and four signoff jobs on a machine shared with other runs, `make ci` took 17.4 minutes and passed; its longest signoff check, mutants, took 628 s of it.
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | the flow to GDS from a clean checkout, then `signoff run` with `--record`, then `make own-scripts`; fails where any of them fails |
+| `make signoff` | the flow to GDS from a clean checkout, then `signoff run` with `--record`, then `make own-scripts`; fails where any of them fails. With `FLOW_VARIANT=NAME` it signs off that variant's results with a copy of the configuration in build/signoff/NAME |
 | `make own-scripts` | scan flush, four-state reset check, and the clock tree and cell checks on the final database |
 | `make views` | hand-off views in build/views: GDS, netlist, SPEF, SDC, LEF abstract and a timing model for each corner |
 | `make bench` | every bench run, logs in build/bench/ |
@@ -98,7 +98,7 @@ The design has one flat level, so flat timing across a hierarchy does not apply.
 | tests/ | unit benches (tests/unit), the scan flush (tests/scan), the reset check (tests/reset_x) and the bad inputs of the own checks (tests/cases) |
 | constraints/ | func.sdc and shift.sdc |
 | flow/ | ORFS configuration and our hooks: synthesis, outline, macros, pins, power grid, taps, scan, clock trees, views |
-| scripts/ | project checks that signoff does not make, stage stamps, feed points |
+| scripts/ | project checks that signoff does not make, stage stamps, feed points, the detailed-route probe (`route_probe.sh`) |
 | signoff/ | the sign-off configuration, the locked limits, the feed points and the pending list |
 | doc/ | the specification and the integration notes |
 | runs/ | the table of runs and a record of each run that decided something |

@@ -39,7 +39,6 @@ gate_arcs_free = $(foreach file,$(1),$(if $(findstring _SEQ_,$(file)),$(GATE_LIB
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(FLOW_ROOT)/flow/synth.tcl
-export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 

@@ -3,13 +3,37 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # COARSE AND FINE GENERIC SYNTHESIS
-# No FSM recoding, because the RTL check pairs state registers by name and width.
-set synth_args [env_var_or_empty SYNTH_ARGS]
-synth -flatten -nofsm -run :fine {*}$synth_args
-synth -top $::env(DESIGN_NAME) -nofsm -run fine: {*}$synth_args
+# The steps of synth -flatten -nofsm -noabc, written out so that every flop
+# keeps its RTL register and name for the rtl check. No FSM recoding. With
+# -keepdc, Yosys neither merges flops that share an input (the zone reset
+# pipes) nor ties a flop to a constant, since both lean on an undefined
+# power-up value that the check does not assume. Memories are not widened
+# and keep their read registers, so each word keeps its RTL index.
+yosys proc
+check
+flatten
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap -nowiden -nordff
+opt_clean
+
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap
+opt -fast -keepdc
 chformal -remove
 delete t:\$print
-opt -purge
+opt -purge -keepdc
 
 # CLOCK GATES
 # One ICG for each enable that loads at least eight flops. Yosys leaves the

@@ -99,3 +99,12 @@ Runs
      - 0
      - not routed
      - 35,748 um2 at global route, 55%
+   * - r11 rtl check on the synthesized netlist, synthesis of the next
+       commit
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 125,782 cells, 28,574 flops, about 0.5% more area than r09

@@ -19,7 +19,7 @@ Not signed off. The RTL was frozen at commit cefbba6; the changes after freeze a
 | bench runs passing | 12 of 12 | 12 of 12 (about 30 s together); both netlists in r06 | `make bench`, commit 276ddb9 |
 | scan flush, 16 chains | every chain | 16 of 16, 28,193 flops | `make scan-flush` on r06 |
 | four-state reset check | no control output unknown | 10 of 10 outputs in 4 runs, every module read by Icarus | `make reset-check`, commit 164b0ae |
-| final netlist against the RTL (rtl check) | proved equal | 11,563 of 28,150 registers not proved on the synthesized netlist of r09, 175 found different (open, see below) | `signoff run --only rtl` on r09's synthesis |
+| final netlist against the RTL (rtl check) | proved equal | synthesized netlist proved: 28,583 registers (87 of them on the random runs), 3,140 macro inputs, 0 differences; not yet run on a routed database of this synthesis | `signoff run --only rtl` on the synthesis of r11 |
 | power at the workload | (figure) | 194 mW, estimate (typical-only macro views) | signoff run on r06 |
 | routing and layout | clean | detailed route 0 violations; equiv, structure, crossings, placement, grid, macros, lvs pass | signoff run on r06 |
 | line and branch coverage | 90% each | 98.47% lines, 98.23% branches | `signoff run --only coverage`, tb of 0889421 |
@@ -46,7 +46,7 @@ The RTL was frozen at commit cefbba6, with an outline of 510.19 x 127.71 um core
 
 ## Known weaknesses
 
-- signoff's rtl check still does not prove the netlist against the RTL: on r09's synthesized netlist 11,563 of 28,150 registers are not proved, 175 of them found different, all in the read tracker's queue (length, pass, cut) and the verdict registers fed from it, plus u_tlp_parser_registers.sticky, u_send_context.outstanding and cfg_timeout_cycles. 2,794 RTL registers have no partner in the netlist (the free walker's shadow, the TX FIFO CRC memory, the completion builder's beat store and other register arrays), which leaves the registers they feed unproved. The bench passes on the RTL and, in r06, on both netlists, and equiv of the final netlist against the synthesized one passes. The plain-form rewrite of the read tracker and send context removed the unpacked-array forms without changing this figure, so the cause is still open.
+- The rtl check proves the synthesized netlist since synthesis keeps every flop (r11: `-keepdc` and no memory widening), but it has not yet run on a routed database of that synthesis. Before, Yosys had merged the four zone reset pipes into one flop, against the plan's one stage per zone, and other flops with equal inputs, which the check could not pair.
 - The synthesized size is 124,985 cells, 113,540 without buffers and ties, more than twice the requirements' estimate of 50,000 cells at the smallest window count. Most of it is 28,158 flops: boundaries registered on both sides of each unit, 256-bit staging registers on the PCIe and MAC paths (pkt_data, rxf_data, pcie_tx_tdata and the completion builder's beat store), the replay free walker's shadow (1,664 flops), the per-QP read counts and the 1,024 start-of-packet bits. Recovering that area would take registering each boundary once, moving the start-of-packet bits and the free walker's shadow into a register file macro, and sharing one beat store between the completion builder and the RX path.
 - A post-route hold ECO (`flow/eco.tcl`) repairs the r06 database to zero hold at both corners before routing, but its detailed route of the whole block grew past 29 GB in the first iteration and was stopped; it is not part of the flow yet, and hold is repaired at global route with the libraries sign-off reads.
 - Mutant 100 (a term of tx_merge redundant with replay_busy) survives; `make proof` proves with SymbiYosys that the term never decides the grant, while signoff's mutant analysis cuts the link between the two modules.

@@ -55,7 +55,7 @@ The RTL was frozen at commit cefbba6, with an outline of 510.19 x 127.71 um core
 - r09's detailed route ran about twice as slowly as r06's and needed more than twice the memory. Probes in r10 put this on the clock tree's non-default rule of double width and spacing: defined in r06's block on no net it raised the router's memory at 20% of the first iteration from 14.4 to 27.5 GB, and r09 written without it routed at 18.6 GB. A rule of double width only costs nothing, but the kit's width tables forbid 0.048 um on M4 and M5. The tree is on default wires now, and the detailed route of a tree with wide wires stays out of reach on this machine's 47 GB.
 - On default wires the core tree reads 310 to 430 ps with global-route parasitics on r09's placement (r10's t17), against 275 to 364 ps with the wide rule: the level-two, level-one and gate-copy stages in the west zone take 68 to 82 ps each, against 33 to 43 ps elsewhere. Bounding the upper levels' span (t19 to t21) or eight zones (t18) did not help; balancing the branches after the tree is built is the next step.
 - Setup is set by counters built as ripple carries (u_window_table byte_count at +5.0 ps after repair in r09), since synthesis maps adders without a lookahead structure.
-- CI takes about 20 minutes: a clean clone of commit 136ec07 ran `make ci` in 17.4 minutes with four threads for the flow and four signoff jobs, on a machine shared with other runs.
+- CI takes about 20 minutes: a clean clone of commit 5c68466 ran `make ci` in 20.2 minutes with four threads for the flow and four signoff jobs, while a detailed route ran on twelve threads beside it (17.4 minutes for commit 136ec07 on a quieter machine).
 
 ## Build and test
 
@@ -65,7 +65,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/bago_rte.toml --only lock,design,bench,coverage,mutants` beside a short flow of its own. Synthesis is the full flow's. The floorplan is built again in the variant folder base-ci without the metric reports, which gives the same database, and the placement there is one global placement without the timing-driven and routability passes, legalized without repair. No target of the full flow reads base-ci. The floorplan and scan check, the supply check and `signoff run --early` then run side by side on the legalized database. On a clean clone of commit 136ec07, with four threads for the flow and four signoff jobs on a machine shared with other runs, `make ci` took 17.4 minutes and passed; its longest signoff check, mutants, took 628 s of it.
+It runs `signoff run signoff/bago_rte.toml --only lock,design,bench,coverage,mutants` beside a short flow of its own. Synthesis is the full flow's. The floorplan is built again in the variant folder base-ci without the metric reports, which gives the same database, and the placement there is one global placement without the timing-driven and routability passes, legalized without repair. No target of the full flow reads base-ci. The floorplan and scan check, the supply check and `signoff run --early` then run side by side on the legalized database. On a clean clone of commit 5c68466, with four threads for the flow and four signoff jobs on a machine shared with a detailed route, `make ci` took 20.2 minutes and passed; its longest signoff check, mutants, took 704 s of it.
 
 Other targets:
 

@@ -90,14 +90,14 @@ Runs
      - 34,156 um2 at placement, 52%
    * - r10 third pass, variant v4 (r09's placement, tree of cc8e26c on
        default wires); detailed-route probes
-     - global route (detailed route running when recorded)
+     - detailed route, 0 violations (101 min, 29.1 GB on twelve threads)
      - +5.5 (flow, SS, after global-route repair); core_clk 312 to 456 ps
        at SS with global-route parasitics
      - 0
      - -35.3 (flow, after repair, on a scan input); 8,130 hold buffers,
        3.39%
      - 0
-     - not routed
+     - 0 after detailed route
      - 35,748 um2 at global route, 55%
    * - r11 rtl check on the synthesized netlist, synthesis of the next
        commit

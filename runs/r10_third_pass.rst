@@ -134,8 +134,10 @@ FLOW_THREADS=12``).
        -35.3 ps on target_wdata[9]'s scan input (RSZ-0064); 8,130 hold
        buffers, 710 um2, 3.39% of the cell area (4,875 in r09)
    * - detailed route
-     - running when this record was written
-     - not recorded
+     - 101 min on twelve threads (87 in the router's iterations)
+     - 0 violations after eight iterations (57,714 after the first, 9,054,
+       6,922, 255, 8, 3, 3, 0); peak 29.1 GB (r06: 105 min on eight threads,
+       23.7 GB)
 
 With global-route parasitics after repair (``estimate_parasitics
 -global_routing`` on 5_1_grt.odb, each sink's latency taken as the own
@@ -165,4 +167,7 @@ The core tree is 106 ps over the insertion target and spreads 144 ps, and
 its skew shows as hold: 1,805 endpoints failed hold before repair, against
 1,257 in r09, and repair took an hour and 3,255 more buffers than r09's.
 
-Not checked: the detailed route, SPEF, FF and shift timing, and signoff.
+Without the wide rule the block routes again, in about r06's time. Not
+checked: the steps after detailed route, SPEF, FF and shift timing, and
+signoff. The pass used the synthesis before commit 5c68466, so its
+netlist is not the one that the rtl check now proves.

@@ -10,7 +10,7 @@ The specification is `doc/plan.rst` (structure, clocks, resets, floorplan, budge
 
 ## Status
 
-Not signed off. The RTL was frozen at commit cefbba6; the changes after freeze are listed below, each with the report that called for it. The first full pass (r06) reached GDS and a whole `signoff run`. The second (r09, variant v3, the RTL and flow of commit 607c448) carries the fixes of every class of r06's misses and reached global route without overflow, but its detailed route was stopped at 20% of the first iteration at 35.6 GB. The cause was found in r10: the clock tree's non-default rule of double width and spacing doubles the detailed router's memory and time by its presence in the block alone. The tree now uses default wires with its upper nets on M6 and M7 (commits 0a34800, cc8e26c), which costs insertion delay and skew. The third pass (r10, variant v4: r09's placement with that tree, on 12 threads) reached global route without overflow at +5.5 ps setup, with core_clk at 312 to 456 ps (global-route parasitics, SS) against the 350 ps target and 8,130 hold buffers; its detailed route was still running when these figures were written and is not recorded. Every miss stands in `signoff/pending` with its figure. Bench figures come from commit 276ddb9, layout figures from the runs named in each row.
+Not signed off. The RTL was frozen at commit cefbba6; the changes after freeze are listed below, each with the report that called for it. The first full pass (r06) reached GDS and a whole `signoff run`. The second (r09, variant v3, the RTL and flow of commit 607c448) carries the fixes of every class of r06's misses and reached global route without overflow, but its detailed route was stopped at 20% of the first iteration at 35.6 GB. The cause was found in r10: the clock tree's non-default rule of double width and spacing doubles the detailed router's memory and time by its presence in the block alone. The tree now uses default wires with its upper nets on M6 and M7 (commits 0a34800, cc8e26c), which costs insertion delay and skew. The third pass (r10, variant v4: r09's placement with that tree, on 12 threads) reached global route without overflow at +5.5 ps setup, with core_clk at 312 to 456 ps (global-route parasitics, SS) against the 350 ps target and 8,130 hold buffers; its detailed route then finished clean in 101 minutes at 29.1 GB, so the block routes again; the steps after it and a signoff run were not reached. Every miss stands in `signoff/pending` with its figure. Bench figures come from commit 276ddb9, layout figures from the runs named in each row.
 
 | target | limit | measured | run |
 |---|---|---|---|

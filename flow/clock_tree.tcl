@@ -5,9 +5,10 @@
 # leaf clusters of at most 24 sinks within 20 um, each driven by a buffer or
 # by a copy of its clock gate placed at the cluster's centre, then levels of
 # ten and then eight or sixteen by location. The core tree ends in an H-tree
-# trunk along the strip's middle, the small mac and ring trees in one root
-# buffer beside their clock mux. The tree's cells are SLVT, which took about
-# 45 ps off the insertion at SS for some 1,500 cells.
+# trunk whose pairs run along a spine under the replay columns, the small mac
+# and ring trees in one root buffer beside their clock mux. The tree's cells
+# are SLVT, which took about 45 ps off the insertion at SS for some 1,500
+# cells.
 
 set block [ord::get_db_block]
 set leaf_limit 24
@@ -235,9 +236,31 @@ foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock 
       }
     }
     set inputs $zone_inputs
+    # The pairs above the zone buffers run along a spine in the free row
+    # under the replay columns, midway between the core's south edge and the
+    # lowest macro that straddles the strip's middle. Along the middle, the
+    # global router took the west half of the trunk round the replay columns
+    # on M2 to M5, since their buses fill M6 over them: the west zones came
+    # 65 ps after the east ones, and the core sinks spread from 345 to
+    # 517 ps. With the spine under the columns, 325 to 409 ps (global-route
+    # parasitics at SS on the same placement).
+    set lowest [$core_area yMax]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        if {[$box yMin] < $middle && [$box yMax] > $middle} {
+          set lowest [expr {min($lowest, [$box yMin])}]
+        }
+      }
+    }
+    set spine [expr {([$core_area yMin] + $lowest) / 2}]
     while {[llength $inputs] > 1} {
       set clusters [split_pins $inputs 2 inf]
       set inputs [drive_clusters $clusters $upper_master clock_${domain}_trunk$level]
+      set inputs [lmap input $inputs {
+        [[lindex $input 2] getInst] setLocation [lindex $input 0] $spine
+        lset input 1 $spine
+      }]
       incr level
     }
   }

@@ -36,19 +36,58 @@ proc sized_master {sizes count} {
 }
 
 # Splits PINS ({x y iterm} each) at the median of the longer side until no
-# cluster holds more than LIMIT pins or spans more than SPAN
-proc split_pins {pins limit span} {
+# cluster holds more than LIMIT pins or spans more than SPAN. A cluster that
+# has pins on both sides of one of the BARRIERS ({x0 y0 x1 y1} each) is
+# split at its middle first.
+proc split_pins {pins limit span {barriers {}}} {
   set xs [lmap pin $pins {lindex $pin 0}]
   set ys [lmap pin $pins {lindex $pin 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $pins] <= $limit && $width + $height <= $span || [llength $pins] == 1} {
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  if {[llength $pins] == 1} {
+    return [list $pins]
+  }
+  foreach box $barriers {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 < $bx0 && $x1 > $bx1 && $y0 < $by1 && $y1 > $by0} {
+      set cut [expr {($bx0 + $bx1) / 2}]
+      set low {}
+      set high {}
+      foreach pin $pins {
+        if {[lindex $pin 0] < $cut} {
+          lappend low $pin
+        } else {
+          lappend high $pin
+        }
+      }
+      return [concat [split_pins $low $limit $span $barriers] [split_pins $high $limit $span $barriers]]
+    }
+  }
+  set width [expr {$x1 - $x0}]
+  set height [expr {$y1 - $y0}]
+  if {[llength $pins] <= $limit && $width + $height <= $span} {
     return [list $pins]
   }
   set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $pins]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_pins [lrange $sorted 0 $half-1] $limit $span] \
-    [split_pins [lrange $sorted $half end] $limit $span]]
+  return [concat [split_pins [lrange $sorted 0 $half-1] $limit $span $barriers] \
+    [split_pins [lrange $sorted $half end] $limit $span $barriers]]
+}
+
+# Macro outlines. On the core tree, no cluster of the leaves and the two
+# levels above them spans a macro: their nets would cross it on M6, which
+# the replay columns' buses fill. A second-level buffer beside a replay
+# column fed the far channel's first-level buffers 43 ps after the near
+# ones. With these barriers the core sinks spread over 75 ps at global
+# route against 84 without (SS, func, same placement).
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
 }
 
 # Placement site just inside the core next to the pin of PORT
@@ -125,6 +164,7 @@ proc drive_clusters {clusters master prefix {gate ""} {sizes ""}} {
 # for the small local trees)
 set trunk_fanout 10
 foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock mac_clk 0 ring ring_clock ring_clk 0} {
+  set barriers [expr {$zones > 0 ? $macro_boxes : {}}]
   set root [$block findNet $root_name]
   if {$root eq "NULL"} {
     utl::error FLW 960 "Clock net $root_name is missing."
@@ -169,14 +209,14 @@ foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock 
       continue
     }
     set gated [placed_loads [[$inst findITerm GCLK] getNet]]
-    set clusters [split_pins $gated $leaf_limit $leaf_span]
+    set clusters [split_pins $gated $leaf_limit $leaf_span $barriers]
     lappend leaf_inputs {*}[drive_clusters $clusters "" [$inst getName]_copy $inst $gate_sizes]
     $iterm disconnect
     set old [[$inst findITerm GCLK] getNet]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $old
   }
-  set clusters [split_pins $free $leaf_limit $leaf_span]
+  set clusters [split_pins $free $leaf_limit $leaf_span $barriers]
   lappend leaf_inputs {*}[drive_clusters $clusters "" clock_${domain}_leaf "" $leaf_sizes]
   set leaves [llength $leaf_inputs]
 
@@ -185,12 +225,13 @@ foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock 
   set level 1
   set top_limit [expr {$zones > 0 ? $trunk_fanout * $zones : 1}]
   while {[llength $inputs] > $top_limit} {
-    set clusters [split_pins $inputs [expr {$level == 1 ? 10 : 8}] [expr {$level == 1 ? $level_span : "inf"}]]
+    set level_barriers [expr {$level <= 2 ? $barriers : {}}]
+    set clusters [split_pins $inputs [expr {$level == 1 ? 10 : 8}] [expr {$level == 1 ? $level_span : "inf"}] $level_barriers]
     # Median splits give clusters in powers of two, so a few more leaves can
     # double the count and add a level. Sixteen are taken instead where that
     # ends the levels here.
     if {$level > 1 && [llength $clusters] > $top_limit} {
-      set wider [split_pins $inputs 16 inf]
+      set wider [split_pins $inputs 16 inf $level_barriers]
       if {[llength $wider] <= $top_limit} {
         set clusters $wider
       }

@@ -382,6 +382,37 @@ utl::info FLW 962 "scan_clk: $chain muxes."
 # database, with the rule defined and on no net), and the second pass could
 # not be routed on this machine. Every clock net keeps default wires.
 
+# TEST PIN BUFFERS
+# The flow's port buffering leaves out inputs under case analysis, so
+# scan_en and test_mode drove their loads straight from the pin: in r12 the
+# scan enable tree's top and the clock muxes' selects saw 1.0 to 1.4 ns of
+# slew at SS (limit 0.32 ns). Each pin gets a buffer beside it, unless one
+# already drives its net.
+set test_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+foreach port {scan_en test_mode} {
+  set net [[$block findBTerm $port] getNet]
+  set loads [placed_loads $net]
+  if {[llength $loads] == 1} {
+    set load [[lindex $loads 0 2] getInst]
+    if {[string match BUF* [[$load getMaster] getName]] && ![string match scan_enable_* [$load getName]]} {
+      continue
+    }
+  }
+  set buffer [odb::dbInst_create $block $test_master ${port}_port_buffer]
+  set buffered [odb::dbNet_create $block ${port}_port_buffered]
+  foreach load $loads {
+    set iterm [lindex $load 2]
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  lassign [pin_site $port] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 963 "$port: [llength $loads] loads behind a buffer at its pin."
+}
+
 # SCAN ENABLE
 # Each gate copy took the scan enable net of its original, which left some
 # leaf nets of the scan_en tree with 1.6 ns of slew at global route. The tree

@@ -120,7 +120,7 @@ set ::clock_tree_built 1
 read_sdc $::env(BAGO_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -859,15 +859,21 @@ leaf by a copy of its clock gate, so every gate drives one leaf and no tree
 of its own. Each leaf driver is sized to its sinks plus its wire, counted as
 one more sink per 3 um (BUFx4f to BUFx16f, ICGx2 to ICGx8DC). Leaf drivers
 are grouped by ten within 60 um, then by eight, or by sixteen where that
-ends the levels. On the core strip the top is an H-tree trunk along the
-middle of the strip: four zones with a buffer for each half of the strip's
-height, then pairs up to one root at the centre. mac_clk and
-ring_clk are small local trees. Every clock net has default width and
-spacing: a non-default rule of double width and spacing, defined in the
-block, doubled the detailed router's memory even on no net (run record
-r10). The nets above the leaves are routed on M6 and M7, whose default
-wires have about 60% of M5's resistance. Each clock mux sits beside the root of its tree, and a buffer at
-the functional clock pin drives the wire to it. Macro clock pins hang on the
+ends the levels. On the core tree no cluster of the leaves and the two
+levels above them spans a macro, since its net would cross the macro on M6,
+which the replay columns' buses fill. On the core strip the top is an
+H-tree trunk: four zones with a buffer for each half of the strip's height,
+then pairs up to one root. The pairs run along a spine in the free row under
+the replay columns (midway between the core's south edge and the lowest
+macro that straddles the strip's middle), because along the middle the
+global router took the trunk's west half round the columns (run record
+r12). mac_clk and ring_clk are small local trees. Every clock net has
+default width and spacing: a non-default rule of double width and spacing,
+defined in the block, doubled the detailed router's memory even on no net
+(run record r10). The nets above the leaves are routed on M6 and M7, whose
+default wires have about 60% of M5's resistance. Each clock mux sits beside
+the root of its tree, and a buffer at the functional clock pin drives the
+wire to it. Macro clock pins hang on the
 register tree after the tree is built, each through a BUFx16f of its own,
 since a macro clock pin loads as much as a full leaf. The scan enable tree is
 built again over the gate copies. Every cell of the tree is SLVT. Insertion
@@ -893,10 +899,13 @@ ps.
 
 The spread comes almost all from the zone and second-level nets, whose loads
 lie across the replay columns in the west zone (run records r08 and r09).
-On default wires, with the trunk in pairs, the core tree reads 312 to 456 ps
-at global route (run record r10). Its late stages are second-level,
-first-level and gate-copy nets of 24 to 34 um whose routes detour, so the
-tree does not yet meet its targets.
+On default wires, with the trunk in pairs along the middle, the core tree
+read 312 to 456 ps at global route (run record r10). The larger part of that
+spread was the trunk's west half, whose route went round the replay columns,
+and the rest first- and second-level nets that crossed a replay column. With
+the spine and the barriers the core sinks read 326 to 403 ps at global route
+before repair (run record r12): the spread meets its target at that
+estimate, the insertion delay does not.
 
 scan_clk enters beside core_clk. A driver at its pin feeds the core mux, and
 a second one feeds a chain of repeaters, 60 um apart, to the mac and ring

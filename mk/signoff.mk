@@ -110,3 +110,10 @@ view-read-gds:
 	ok = tops == ["bago_rte"] and layout.layers() > 0; \
 	print(("PASS" if ok else "FAIL") + " read_gds: top cells %s, %d cells, %d layers" % (" ".join(tops), layout.cells(), layout.layers())); \
 	sys.exit(0 if ok else 1)' $(VIEW_DIR)/bago_rte.gds
+
+# LAYOUT PICTURE
+# A small PNG of the routed block's signal wires, for the README and the run
+# records (runs/route_v6.png came from it)
+.PHONY: picture
+picture:
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_RESULTS)/6_final.gds $(BUILD)/route_$(FLOW_VARIANT).png

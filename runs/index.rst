@@ -108,3 +108,14 @@ Runs
      - not routed
      - not routed
      - 125,782 cells, 28,574 flops, about 0.5% more area than r09
+   * - r12 fourth pass, variant v6 (synthesis of r11, tree with the trunk
+       on a spine under the replay columns, commit 1e5aa3b)
+     - GDS, whole signoff run
+     - +3.2 (signoff, func, SS); met at every corner in both modes
+     - 0
+     - -3.3 (signoff, func, FF, 2 endpoints); -64.4 (shift, FF, 70
+       endpoints); 4,728 hold buffers in the flow (4,240 after the tree,
+       488 at global route)
+     - 0
+     - 0 after detailed route; drc fails M9.W.5 (8 um M9 straps)
+     - 34,339 um2 of cells at placement, 53%

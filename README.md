@@ -2,15 +2,15 @@
 
 Bago-RTE is the PCIe-to-RDMA tunnel engine of a composable storage-fabric adapter, one instance per 200G fabric port. Host writes that hit a BAR window leave the block as RDMA WRITEs, host reads leave as RDMA READs, and READ responses return to the host as completions. The block is one flat level, `bago_rte`, in ASAP7 at 900 MHz, with 22 SRAM macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![routed layout](runs/route_base.png)
+![routed layout](runs/route_v6.png)
 
-The picture is the routed block of run r06 (signal wires on M3 to M7): replay columns at the west end, the send context macros at the south middle, ORT and ctx1 in the shared zone, the fabric FIFOs under the north edge.
+The picture is the routed block of run r12 (variant v6, signal wires on M3 to M7, drawn by `scripts/layout_picture.py`): the replay columns at the west end under a dense layer of M6, the send context macros at the south middle, ORT and ctx1 in the shared zone, the fabric FIFOs under the north edge.
 
 The specification is `doc/plan.rst` (structure, clocks, resets, floorplan, budgets) and `doc/interface.rst` (ports, formats, registers, and the outcome wherever requests meet). `doc/integration.rst` is for the adapter's top-level owner, `doc/design_review.rst` keeps the review table and `doc/checks.rst` describes the project's own checks.
 
 ## Status
 
-Not signed off. The RTL was frozen at commit cefbba6; the changes after freeze are listed below, each with the report that called for it. The first full pass (r06) reached GDS and a whole `signoff run`. The second (r09, variant v3, the RTL and flow of commit 607c448) carries the fixes of every class of r06's misses and reached global route without overflow, but its detailed route was stopped at 20% of the first iteration at 35.6 GB. The cause was found in r10: the clock tree's non-default rule of double width and spacing doubles the detailed router's memory and time by its presence in the block alone. The tree now uses default wires with its upper nets on M6 and M7 (commits 0a34800, cc8e26c), which costs insertion delay and skew. The third pass (r10, variant v4: r09's placement with that tree, on 12 threads) reached global route without overflow at +5.5 ps setup, with core_clk at 312 to 456 ps (global-route parasitics, SS) against the 350 ps target and 8,130 hold buffers; its detailed route then finished clean in 101 minutes at 29.1 GB, so the block routes again; the steps after it and a signoff run were not reached. Every miss stands in `signoff/pending` with its figure. Bench figures come from commit 276ddb9, layout figures from the runs named in each row.
+Not signed off. The RTL was frozen at commit cefbba6; the changes after freeze are listed below, each with the report that called for it. The fourth pass (run record r12, variant v6) took the synthesis that keeps every flop (r11) and the flow of commit 1e5aa3b, whose core clock tree runs its trunk along a spine under the replay columns, to GDS and through a whole `signoff run` (`make signoff FLOW_VARIANT=v6`). It routed clean (0 violations, 89 minutes on twelve threads, 29.8 GB) and passes rtl (the routed netlist proved against the RTL), equiv, lvs, grid, macros, crossings, gatesim, power, IR drop (1.32% VDD, 1.40% VSS), setup at every corner in both modes (func SS +3.2 ps) and the bench, coverage and mutant checks. It misses hold at FF in func by 3.3 ps (2 endpoints) and in shift by 57 to 64 ps (68 to 70 endpoints, crossings between the mac and core trees on scan_clk), slew on 126 pins (the test pins drove their loads unbuffered; fixed in commit dfcf356, not yet routed) and the deck's 2 um maximum width of M9 (the grid's 8 um straps). Every miss stands in `signoff/pending` with its figure and cause. Bench figures come from commit 276ddb9, layout figures from the runs named in each row.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -19,22 +19,22 @@ Not signed off. The RTL was frozen at commit cefbba6; the changes after freeze a
 | bench runs passing | 12 of 12 | 12 of 12 (about 30 s together); both netlists in r06 | `make bench`, commit 276ddb9 |
 | scan flush, 16 chains | every chain | 16 of 16, 28,193 flops | `make scan-flush` on r06 |
 | four-state reset check | no control output unknown | 10 of 10 outputs in 4 runs, every module read by Icarus | `make reset-check`, commit 164b0ae |
-| final netlist against the RTL (rtl check) | proved equal | synthesized netlist proved: 28,583 registers (87 of them on the random runs), 3,140 macro inputs, 0 differences; not yet run on a routed database of this synthesis | `signoff run --only rtl` on the synthesis of r11 |
-| power at the workload | (figure) | 194 mW, estimate (typical-only macro views) | signoff run on r06 |
-| routing and layout | clean | detailed route 0 violations; equiv, structure, crossings, placement, grid, macros, lvs pass | signoff run on r06 |
+| final netlist against the RTL (rtl check) | proved equal | routed netlist of r12 proved, 7 of 7 items; 83 of 89,537 compare points rest on 20,000 random cycles | signoff run on r12 |
+| power at the workload | (figure) | 201 mW, estimate (typical-only macro views) | signoff run on r12 |
+| routing and layout | clean | detailed route 0 violations; equiv, structure, crossings, placement, grid, macros, lvs pass; drc fails M9.W.5 (8 um M9 straps against a 2 um maximum, 44 markers on the 146 windows checked) | signoff run on r12 |
 | line and branch coverage | 90% each | 98.47% lines, 98.23% branches | `signoff run --only coverage`, tb of 0889421 |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `signoff run --only mutants`, commit 276ddb9 |
-| cells after synthesis, buffers and ties aside | 150,000 (1.5 x the planned 100,000) | 113,540 (124,985 in all) | synthesis of r09 |
-| die area | <= 67,938 um2 | 67,938 um2 (514.56 x 132.03 um, fixed in the flow settings) | r09 |
-| setup at SS with OCV, func and shift | WNS >= 0 | func -16.4 ps (19 endpoints), shift met | signoff run on r06 |
-| hold at SS and FF | >= 0 | func -42.2 ps at FF (133 endpoints), shift -286 ps at SS (88 endpoints, DR20) | signoff run on r06 |
+| cells after synthesis, buffers and ties aside | 150,000 (1.5 x the planned 100,000) | 113,540 (124,985 in all) in r09; the synthesis of r11, which keeps every flop, has 125,782 in all and 28,574 flops (not counted without buffers) | synthesis of r09 and r11 |
+| die area | <= 67,938 um2 | 67,938 um2 (514.56 x 132.03 um, fixed in the flow settings) | r12 |
+| setup at SS with OCV, func and shift | WNS >= 0 | met at every corner in both modes; func SS +3.2 ps, shift SS +248.8 ps | signoff run on r12 |
+| hold at SS and FF | >= 0 | func: SS +19.3 ps, FF -3.3 ps (2 endpoints); shift: -57.3 ps SS, -64.4 ps FF (68 and 70 endpoints, crossings between the mac and core trees on scan_clk) | signoff run on r12 |
 | SLVT share of cells | <= 32% | 1.18% | own cell check on r06 |
 | insertion delay per domain | <= 350 ps | routed r06: core_clk 410 ps func, 448 ps shift, ring_clk 646 ps shift at SS; r10 at global route (default wires): core_clk 312 to 456 ps, mac_clk 174 to 232 ps, ring_clk 149 to 167 ps (func, SS, global-route parasitics) | own clock tree check on r06; r10 |
 | skew per domain | <= 80 ps | routed r06: 139 ps core_clk; r10 at global route: 144 ps core_clk (default wires; 89 ps with the wide rule, which could not be routed) | own clock tree check on r06; r10 |
-| clock-pin slew at TT (kit limit) | <= 60 ps | 161 ps, 392 of 28,202 clock pins over | signoff run on r06 |
+| clock-pin slew at TT (kit limit) | <= 60 ps | met in both modes | signoff run on r12 |
 | skew schedule offsets | within 120 ps, routed within 15 ps | none scheduled; the table lists each macro clock pin (`make skew-schedule`) | r06 |
 | hold buffers | < 10% of standard-cell area | 2.64% routed (r06); 3.39% at global route (r10, 8,130 buffers) | own cell check on r06; r10 |
-| static IR drop per rail | <= 3% | r06: 9.96% VDD, 10.19% VSS; grid of bf21658 on r06's routed database: 1.53% VDD, 1.71% VSS (estimate with the flow's grid analysis at signoff's resistances, typical-only macro views) | signoff run on r06; flow analysis |
+| static IR drop per rail | <= 3% | 1.32% VDD, 1.40% VSS at the adapter's 20 feed points per rail (estimate: typical-only macro views) | signoff run on r12 |
 
 ## RTL freeze and changes after it
 

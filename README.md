@@ -28,12 +28,12 @@ Not signed off. The RTL was frozen at commit cefbba6; the changes after freeze a
 | die area | <= 67,938 um2 | 67,938 um2 (514.56 x 132.03 um, fixed in the flow settings) | r12 |
 | setup at SS with OCV, func and shift | WNS >= 0 | met at every corner in both modes; func SS +3.2 ps, shift SS +248.8 ps | signoff run on r12 |
 | hold at SS and FF | >= 0 | func: SS +19.3 ps, FF -3.3 ps (2 endpoints); shift: -57.3 ps SS, -64.4 ps FF (68 and 70 endpoints, crossings between the mac and core trees on scan_clk) | signoff run on r12 |
-| SLVT share of cells | <= 32% | 1.18% | own cell check on r06 |
-| insertion delay per domain | <= 350 ps | routed r06: core_clk 410 ps func, 448 ps shift, ring_clk 646 ps shift at SS; r10 at global route (default wires): core_clk 312 to 456 ps, mac_clk 174 to 232 ps, ring_clk 149 to 167 ps (func, SS, global-route parasitics) | own clock tree check on r06; r10 |
-| skew per domain | <= 80 ps | routed r06: 139 ps core_clk; r10 at global route: 144 ps core_clk (default wires; 89 ps with the wide rule, which could not be routed) | own clock tree check on r06; r10 |
+| SLVT share of cells | <= 32% | 2.27% (2,943 of 129,907 cells) | own cell check on r12 |
+| insertion delay per domain | <= 350 ps | routed r12 at SS: core_clk 357.2 ps func, 364.4 ps shift (over); mac_clk 192.2 ps, ring_clk 332.3 ps func; at FF core_clk 259.9 ps | own clock tree check on r12 |
+| skew per domain | <= 80 ps | routed r12: core_clk 74.1 ps at SS and 64.3 ps at FF in func, 74.1 ps at SS in shift; mac_clk 38.0 ps, ring_clk 48.6 ps (SS, func); the three trees in shift spread 124 ps together (not a domain) | own clock tree check on r12 |
 | clock-pin slew at TT (kit limit) | <= 60 ps | met in both modes | signoff run on r12 |
 | skew schedule offsets | within 120 ps, routed within 15 ps | none scheduled; the table lists each macro clock pin (`make skew-schedule`) | r06 |
-| hold buffers | < 10% of standard-cell area | 2.64% routed (r06); 3.39% at global route (r10, 8,130 buffers) | own cell check on r06; r10 |
+| hold buffers | < 10% of standard-cell area | 2.28% (4,728 buffers, 468 um2) | own cell check on r12 |
 | static IR drop per rail | <= 3% | 1.32% VDD, 1.40% VSS at the adapter's 20 feed points per rail (estimate: typical-only macro views) | signoff run on r12 |
 
 ## RTL freeze and changes after it

@@ -190,3 +190,42 @@ Causes and fixes
 - M9: groups of 2 um straps 1 um apart (the deck's spacing for wide metal),
   with the middle strap of each group centred where the feed points are,
   keep three quarters of the metal. Not yet built.
+
+The routed trees
+================
+
+The own clock tree check (``make own-checks`` inside ``make signoff``) on
+v6's final database with its extracted SPEF, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - core_clk min / mean / max, skew
+     - mac_clk max, skew
+     - ring_clk max, skew
+   * - func, SS
+     - 283.2 / 311.8 / 357.2, 74.1
+     - 192.2, 38.0
+     - 332.3, 48.6
+   * - func, FF
+     - 195.6 / 218.3 / 259.9, 64.3
+     - 130.1, 29.4
+     - 269.1, 41.7
+   * - shift, SS
+     - 290.3 / 319.0 / 364.4, 74.1
+     - 278.3, 38.0
+     - 297.4, 48.6
+   * - shift, FF
+     - 200.7 / 223.4 / 265.0, 64.3
+     - 192.4, 29.4
+     - 225.1, 41.7
+
+Routed, the core tree reads about 50 ps below the global-route estimate.
+Its skew meets the 80 ps target in every mode and corner; its insertion
+misses 350 ps by 7.2 ps in func and 14.4 ps in shift at SS. In shift the
+three trees together spread 124 ps at SS (mac_clk's tree 240 to 278 ps,
+the core's 290 to 364 ps), which is the hold miss on the crossings from
+the mac tree into the core tree: a later scan_clk to the mac mux would
+close it without touching func. The cell check reads 2.27% SLVT cells and
+4,728 hold buffers, 2.28% of the cell area.

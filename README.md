@@ -17,8 +17,8 @@ Not signed off. The RTL was frozen at commit cefbba6; the changes after freeze a
 | TX beats per 1000 core cycles (workload run) | 1000 | 1000 | bench `test=workload`, commit 276ddb9 |
 | RX beats per 1000 core cycles (workload run) | 1000 | 1000 (was 992, DR22) | bench `test=workload`, commit 276ddb9 |
 | bench runs passing | 12 of 12 | 12 of 12 (about 30 s together); both netlists in r06 | `make bench`, commit 276ddb9 |
-| scan flush, 16 chains | every chain | 16 of 16, 28,193 flops | `make scan-flush` on r06 |
-| four-state reset check | no control output unknown | 10 of 10 outputs in 4 runs, every module read by Icarus | `make reset-check`, commit 164b0ae |
+| scan flush, 16 chains | every chain | 16 of 16, 28,574 flops | `make scan-flush` on r12 |
+| four-state reset check | no control output unknown | 10 of 10 outputs in 4 runs, every module read by Icarus | `make reset-check` inside `make signoff` of r12 |
 | final netlist against the RTL (rtl check) | proved equal | routed netlist of r12 proved, 7 of 7 items; 83 of 89,537 compare points rest on 20,000 random cycles | signoff run on r12 |
 | power at the workload | (figure) | 201 mW, estimate (typical-only macro views) | signoff run on r12 |
 | routing and layout | clean | detailed route 0 violations; equiv, structure, crossings, placement, grid, macros, lvs pass; drc fails M9.W.5 (8 um M9 straps against a 2 um maximum, 44 markers on the 146 windows checked) | signoff run on r12 |

@@ -46,15 +46,17 @@ The RTL was frozen at commit cefbba6, with an outline of 510.19 x 127.71 um core
 
 ## Known weaknesses
 
-- The rtl check proves the synthesized netlist since synthesis keeps every flop (r11: `-keepdc` and no memory widening), but it has not yet run on a routed database of that synthesis. Before, Yosys had merged the four zone reset pipes into one flop, against the plan's one stage per zone, and other flops with equal inputs, which the check could not pair.
+- The rtl check proves the routed netlist of r12, whose synthesis keeps every flop (r11: `-keepdc` and no memory widening); 83 of 89,537 compare points rest on random runs. Before, Yosys had merged the four zone reset pipes into one flop, against the plan's one stage per zone, and other flops with equal inputs, which the check could not pair.
 - The synthesized size is 124,985 cells, 113,540 without buffers and ties, more than twice the requirements' estimate of 50,000 cells at the smallest window count. Most of it is 28,158 flops: boundaries registered on both sides of each unit, 256-bit staging registers on the PCIe and MAC paths (pkt_data, rxf_data, pcie_tx_tdata and the completion builder's beat store), the replay free walker's shadow (1,664 flops), the per-QP read counts and the 1,024 start-of-packet bits. Recovering that area would take registering each boundary once, moving the start-of-packet bits and the free walker's shadow into a register file macro, and sharing one beat store between the completion builder and the RX path.
-- A post-route hold ECO (`flow/eco.tcl`) repairs the r06 database to zero hold at both corners before routing, but its detailed route of the whole block grew past 29 GB in the first iteration and was stopped; it is not part of the flow yet, and hold is repaired at global route with the libraries sign-off reads.
+- The post-route hold ECO (`make eco`, `flow/eco.tcl`) is not a flow stage yet. On r12 its functional round took hold at FF from -3.3 to +5.0 ps with 191 buffers, but its detailed route needs a full route's memory (killed at 34 GB beside a signoff run), so it has to run alone, with both modes repaired before one detailed route. Hold in shift (-64 ps on crossings from the mac tree into the core tree) waits for it or for a later scan_clk at the mac mux.
 - Mutant 100 (a term of tx_merge redundant with replay_busy) survives; `make proof` proves with SymbiYosys that the term never decides the grant, while signoff's mutant analysis cuts the link between the two modules.
 - The exact figures that the bench checks at the ports (TX intake under back-pressure, the RX FIFO capacity at mac_rx_tready, the edges after a TX FIFO clear, the window of the QP-error race) follow the present pipeline depths; a change of depth must update the interface note and the bench together.
 - The LEF abstract obstructs the whole of M1 to M9 over the block, M9 included, so the adapter's grid must connect at the shapes of the VDD and VSS pins.
 - r09's detailed route ran about twice as slowly as r06's and needed more than twice the memory. Probes in r10 put this on the clock tree's non-default rule of double width and spacing: defined in r06's block on no net it raised the router's memory at 20% of the first iteration from 14.4 to 27.5 GB, and r09 written without it routed at 18.6 GB. A rule of double width only costs nothing, but the kit's width tables forbid 0.048 um on M4 and M5. The tree is on default wires now, and the detailed route of a tree with wide wires stays out of reach on this machine's 47 GB.
-- On default wires the core tree reads 310 to 430 ps with global-route parasitics on r09's placement (r10's t17), against 275 to 364 ps with the wide rule: the level-two, level-one and gate-copy stages in the west zone take 68 to 82 ps each, against 33 to 43 ps elsewhere. Bounding the upper levels' span (t19 to t21) or eight zones (t18) did not help; balancing the branches after the tree is built is the next step.
-- Setup is set by counters built as ripple carries (u_window_table byte_count at +5.0 ps after repair in r09), since synthesis maps adders without a lookahead structure.
+- The core tree's insertion delay misses 350 ps by 7 ps in func and 14 ps in shift at SS (r12, routed); its skew meets 80 ps. It has default wires (the wide rule doubled the router's memory) and seven buffer stages from the mux to the flops. The trunk's spine under the replay columns and the barriers at macros took the spread at global route from 172 to 77 ps (r12).
+- The M9 straps of the power grid are 8 um wide, over the deck's 2 um maximum (drc M9.W.5 in r12); the fix, groups of 2 um straps centred on the feed points, needs a new floorplan and pass.
+- Setup is set by counters built as ripple carries (u_window_table byte_count at +5.0 ps after repair in r09), since synthesis maps adders without a lookahead structure; r12 meets setup by 3.2 ps at SS.
+- The integration notes (`doc/integration.rst`) and the hand-off views still give r06's figures; `make views` has not been run on r12's database.
 - CI takes about 20 minutes: a clean clone of commit 5c68466 ran `make ci` in 20.2 minutes with four threads for the flow and four signoff jobs, while a detailed route ran on twelve threads beside it (17.4 minutes for commit 136ec07 on a quieter machine).
 
 ## Build and test
@@ -85,6 +87,7 @@ Other targets:
 | `make proof` | the SymbiYosys proof that tx_merge's replay term never decides the grant, with a run on free inputs that must fail |
 | `make skew-schedule` | the skew schedule table and its check on the final database |
 | `make lint` | Verilator lint of the RTL |
+| `make picture` | a small PNG of the routed block's signal wires (`scripts/layout_picture.py`) |
 
 The design has one flat level, so flat timing across a hierarchy does not apply.
 

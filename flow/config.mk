@@ -70,9 +70,12 @@ export PLACE_DENSITY = 0.60
 # tree. SDC_FILE is unset by then, so the path goes under a name of our own.
 export BAGO_SDC_FILE = $(FLOW_ROOT)/constraints/func.sdc
 
-# Repair from the tree on. Hold gets a small margin above the SDC's 8 ps, since
-# extraction after routing moves hold by a few ps either way.
-export HOLD_SLACK_MARGIN = 5
+# Repair from the tree on. Hold gets a margin above the SDC's 8 ps of
+# uncertainty: extraction after routing moves hold by a few ps either way (at
+# 5 ps, the routed block of r12 read -3.3 ps at FF in sign-off on endpoints
+# that the flow had left at +5), and hold inside a block reads a few ps worse
+# in flat timing at the top than in the block alone.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 5
 
 # GLOBAL ROUTE

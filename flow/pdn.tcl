@@ -25,11 +25,16 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.706 -pitch 2.5 -offs
 # mesh
 # M8 is at its maximum width of 2 um.
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
-# The M9 straps keep their centres, because the feed points sit on them. The
-# first VSS strap would cross the core edge at full width, so it is drawn
-# narrow on its own.
-add_pdn_stripe -grid core -layer M9 -width 8.0 -spacing 2.0 -pitch 20.0 -offset 1.528
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 20.0 -offset 1.528 -nets VSS -number_of_straps 1
+# M9 may be at most 2 um wide (deck rule M9.W.5), so each M9 supply strap of
+# the old mesh (8 um, centres 10 um apart, VSS and VDD in turn) becomes a group
+# of three 2 um straps, 1.333 um apart (the deck and the technology LEF ask
+# 1 um between wide M9 edges). The middle strap of each group keeps the old
+# centre, since the feed points sit there. pdngen keeps only the first
+# statement's straps on a layer where several would lie this close, so one
+# statement draws all six straps of a pitch; the list starts at the middle
+# VSS strap, whose group's west strap would lie outside the core.
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.333 -pitch 20.0 -offset 1.528 \
+  -nets {VSS VSS VDD VDD VDD VSS}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -3,10 +3,7 @@ FLOW_VARIANT ?= base
 FLOW_THREADS ?= 8
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/bago_rte/$(FLOW_VARIANT)
 
-# The platform sets DONT_USE_CELLS itself, so the list goes on make's command
-# line. DFFHQx4 has no scan twin. SDFH is allowed, so that timing repair can
-# size the scan flops.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+include $(ROOT)/flow/dont_use.mk
 
 # ORFS's makefile is not safe in parallel (2_1_floorplan.sdc has no rule),
 # so it always runs serially, also under make ci's -j2.

@@ -30,16 +30,16 @@ STAGES = [
     ("place", ["PLACEMENT"], ["3_"], "3_place.odb"),
     ("cts", ["CLOCK TREE"], ["4_"], "4_cts.odb"),
     ("grt", ["ROUTING LAYERS", "GLOBAL ROUTE"], ["5_1_"], "5_1_grt.odb"),
-    ("route", ["DETAILED ROUTE"], ["5_2_", "5_route"], "5_route.odb"),
-    ("finish", ["FINISH"], ["5_3_", "6_"], "6_final.odb"),
+    ("route", ["DETAILED ROUTE"], ["5_2_", "5_3_", "5_route"], "5_route.odb"),
+    ("finish", ["FINISH"], ["6_"], "6_final.odb"),
 ]
 
 # Inputs that no section names
 EXTRA = {
-    "synth": ["rtl/*.sv", "constraints/func.sdc", "mk/flow.mk"],
+    "synth": ["rtl/*.sv", "constraints/func.sdc", "flow/dont_use.mk"],
     "floorplan": ["flow/scan_enable.tcl"],
     "place": ["flow/scan_enable.tcl", "flow/parasitics.tcl"],
-    "cts": ["flow/cts.tcl", "flow/cts_pre.tcl", "flow/clock_tree.tcl", "flow/cts_post.tcl", "flow/scan_enable.tcl"],
+    "cts": ["flow/cts.tcl", "flow/cts_pre.tcl", "flow/clock_tree.tcl", "flow/cts_post.tcl", "flow/test_clock.tcl", "flow/scan_enable.tcl"],
 }
 
 

@@ -1,0 +1,20 @@
+# FLOW ADDITION TO THE FUNCTIONAL SDC: scan_clk beside the functional clocks
+# Sign-off times shift mode on constraints/shift.sdc, where scan_clk reaches
+# every tree through the clock muxes, so registers of different functional
+# domains share one clock there. The paths between them, such as a
+# synchronizer's first stage and the register before it, then need hold: on
+# the routed block of r12 the mac tree ran about 90 ps ahead of the core tree
+# at FF in shift, and 70 such paths missed hold by up to 64 ps. The functional
+# SDC leaves them untimed (the domains are asynchronous), and the flow repairs
+# on one SDC, so for the flow's repair from the tree on scan_clk also passes
+# the clock muxes. It is exclusive with the functional clocks, since test_mode
+# selects one or the other at each mux. scan_en stays at 0, as in functional
+# mode: the scan flops' data and scan input checks do not depend on it. The
+# period and uncertainties are shift.sdc's. Sourced after constraints/func.sdc
+# by flow/cts_post.tcl; the SDC that the stage writes carries it on.
+unset_case_analysis [get_ports test_mode]
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 150 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+set_clock_groups -physically_exclusive -group [get_clocks scan_clk] \
+  -group [get_clocks {core_clk mac_clk ring_clk}]

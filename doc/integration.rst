@@ -404,8 +404,11 @@ Power
 
 The block routes signals on M2 to M7 and uses M8 and M9 for its own mesh,
 so no adapter wiring crosses it. The supply pins are the M9 straps of the
-mesh, 8.0 um wide and 127.7 um long (y from 2.15 to 129.88 um), every 20 um
-for each rail. The first VSS strap, at the west core edge, is 1.6 um wide.
+mesh, 2.0 um wide (the layer's maximum) and 127.7 um long (y from 2.15 to
+129.88 um). They come in groups of three, 1.333 um apart, one group every
+20 um for each rail, VSS and VDD in turn. At the west core edge the first
+VSS group has only its middle and east straps, and at the east edge a
+single VDD strap stands alone.
 
 .. list-table::
    :header-rows: 1
@@ -415,17 +418,19 @@ for each rail. The first VSS strap, at the west core edge, is 1.6 um wide.
      - straps
      - strap centres, x in um
    * - VDD
-     - 25
-     - 13.688 + 20k, k = 0 to 24
+     - 76
+     - 13.687 + 20k + {-3.333, 0, +3.333}, k = 0 to 24, and 510.354
    * - VSS
-     - 26
-     - 3.688 + 20k, k = 0 to 25
+     - 77
+     - 23.688 + 20k + {-3.333, 0, +3.333}, k = 0 to 24, and 3.688, 7.021
 
 The static IR analysis sources current only at the feed points of the
 adapter's grid. We take the adapter's bumps on a 50 um grid for each rail,
 with VSS offset by 25 um along the strip, which gives two rows of points per
 rail at y = 41.015 and 91.015 um. Each point is moved along x to the centre
-of the nearest M9 strap of its rail, so each rail has 20 points.
+of the nearest M9 strap of its rail, so each rail has 20 points
+(signoff/feed_points.toml, written by scripts/feed_points.tcl from the
+floorplan).
 
 .. list-table::
    :header-rows: 1
@@ -434,11 +439,11 @@ of the nearest M9 strap of its rail, so each rail has 20 points.
    * - rail
      - feed points, x in um, in both rows
    * - VDD
-     - 33.688, 73.688, 133.688, 173.688, 233.688, 273.688, 333.688,
-       373.688, 433.688, 473.688
+     - 30.354, 73.687, 130.354, 173.687, 230.354, 273.687, 330.354,
+       373.687, 430.354, 473.687
    * - VSS
-     - 43.688, 103.688, 143.688, 203.688, 243.688, 303.688, 343.688,
-       403.688, 443.688, 503.688
+     - 47.021, 100.353, 147.021, 200.353, 247.021, 300.353, 347.021,
+       400.353, 447.021, 500.353
 
 The bump pitch and offsets must be confirmed by the adapter, and the
 analysis is repeated if they change.

@@ -9,19 +9,26 @@ its north long edge. These notes give what the adapter must provide and
 what it gets back. The port formats and registers are in the interface
 note, and the derivation of the clocks, resets and floorplan in the plan.
 
-Layout figures come from run r06, the first full pass on the RTL of commit
-cefbba6 (the run record "r06 First full pass" and the signoff figures of
-that run). The block is not signed off, and the misses of r06 are listed
-under Open items. Figures that rest on the typical-only SRAM views are
-marked as estimates.
+Layout figures come from run r12, the fourth full pass (variant v6), unless
+a figure names another run. r12 took the synthesis of commit 5c68466 (run
+r11, which keeps every flop) through the flow of commit 1e5aa3b to GDS and
+a whole signoff run (the run record "r12 Fourth pass: the trunk's detour
+and the new netlist"). It has no routing violations and meets setup at
+every corner in both modes, but the block is not signed off, and the misses
+of r12 are listed under Open items. The grid of M9 strap groups under Power
+replaces the grid of r12 and has not been through a run yet. Figures that
+rest on the typical-only SRAM views are marked as estimates.
 
 Pins
 ====
 
-Signal pins on the long edges are 0.024 x 0.24 um on M5, and those on the
-west edge 0.084 x 0.024 um on M4. Positions are the pin centres in um, from
-the west edge along the long edges and from the south edge along the west
-edge.
+Signal pins on the long edges are 0.024 x 0.084 um on M5, except the clock
+and reset pins there, which are 0.024 x 0.24 um. Those on the west edge are
+0.084 x 0.024 um on M4. Positions are the pin centres in um in the routed
+database of r12, from the west edge along the long edges and from the south
+edge along the west edge. The clock and reset pins are fixed by the
+floorplan, and the others are placed by the flow within their edge ranges,
+so they can move from run to run.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +45,7 @@ edge.
      - in
      - south
      - M5
-     - 197.0 to 224.7
+     - 197.0 to 306.7
      - core_clk
    * - pcie_rx_tready
      - out
@@ -51,7 +58,7 @@ edge.
      - out
      - south
      - M5
-     - 408.7 to 512.3
+     - 415.7 to 512.3
      - core_clk
    * - pcie_tx_tready
      - in
@@ -70,7 +77,7 @@ edge.
      - out
      - north
      - M5
-     - 197.0 to 332.8
+     - 239.7 to 331.6
      - mac_clk
    * - mac_tx_tready
      - in
@@ -83,13 +90,13 @@ edge.
      - in
      - north
      - M5
-     - 424.9 to 508.7
+     - 430.4 to 504.7
      - mac_clk
    * - mac_rx_tready
      - out
      - north
      - M5
-     - 337.2
+     - 371.0
      - mac_clk
    * - mac_clk, mac_rst_n
      - in
@@ -101,19 +108,19 @@ edge.
      - in
      - west
      - M4
-     - 30.9 to 38.0
+     - 49.4 to 56.2
      - ring_clk
    * - ring_out_valid, ring_out_data[31:0]
      - out
      - west
      - M4
-     - 31.0 to 37.9
+     - 49.5 to 56.5
      - ring_clk
    * - ring_rst_n, ring_clk, test_mode, scan_en
      - in
      - west
      - M4
-     - 37.4, 80.2, 80.4, 89.7
+     - 56.3, 86.1, 86.3, 74.8
      -
    * - scan_in[15:0]
      - in
@@ -125,7 +132,7 @@ edge.
      - out
      - west
      - M4
-     - 6.6 to 22.2
+     - 4.2 to 14.9
      - scan_clk
    * - VDD, VSS
      - supply
@@ -166,10 +173,10 @@ its tree straight. In shift mode (test_mode high) every mux passes
 scan_clk. The requirements hold the insertion delay of each domain to
 350 ps and the skew within it to 80 ps.
 
-The routed trees of r06, measured by the own clock tree check with the
-signed-off SDC (so with a BUFx2 driving each clock pin), give the earliest
-and latest sink in ps and the skew between them. A domain in shift is one
-tree of scan_clk.
+The routed trees of r12, measured by the own clock tree check on the final
+database with its extracted parasitics and the signed-off SDC (so with a
+BUFx2 driving each clock pin), give the earliest and latest sink in ps and
+the skew between them. A domain in shift is one tree of scan_clk.
 
 .. list-table::
    :header-rows: 1
@@ -181,31 +188,40 @@ tree of scan_clk.
      - FF
    * - core_clk
      - func
-     - 271 to 410, skew 139
-     - 176 to 299, skew 123
+     - 283.2 to 357.2, skew 74.1
+     - 195.6 to 259.9, skew 64.3
    * - mac_clk
      - func
-     - 149 to 181, skew 33
-     - 97 to 123, skew 27
+     - 154.1 to 192.2, skew 38.0
+     - 100.7 to 130.1, skew 29.4
    * - ring_clk
      - func
-     - 247 to 328, skew 82
-     - 191 to 265, skew 73
+     - 283.7 to 332.3, skew 48.6
+     - 227.4 to 269.1, skew 41.7
    * - core tree
      - shift
-     - 310 to 448, skew 139
-     - 193 to 316, skew 123
+     - 290.3 to 364.4, skew 74.1
+     - 200.7 to 265.0, skew 64.3
    * - mac tree
      - shift
-     - 318 to 351, skew 33
-     - 196 to 223, skew 27
+     - 240.3 to 278.3, skew 38.0
+     - 162.9 to 192.4, skew 29.4
    * - ring tree
      - shift
-     - 564 to 646, skew 82
-     - 401 to 475, skew 73
+     - 248.8 to 297.4, skew 48.6
+     - 183.4 to 225.1, skew 41.7
+   * - all three trees
+     - shift
+     - 240.3 to 364.4, spread 124.1
+     - 162.9 to 265.0, spread 102.1
+
+Every skew meets 80 ps in r12. core_clk misses the 350 ps insertion at SS
+by 7.2 ps in func and 14.4 ps in shift. In shift the mac and ring trees
+arrive earlier than the core tree (the three spread 124.1 ps at SS), and
+this causes the shift hold misses under Open items.
 
 The mean arrival over all registers of a clock, as signoff measures it in
-r06, is the reference of the port budgets below.
+r12, is the reference of the port budgets below.
 
 .. list-table::
    :header-rows: 1
@@ -216,28 +232,29 @@ r06, is the reference of the port budgets below.
      - TT (ps)
      - FF (ps)
    * - core_clk (func)
-     - 315
-     - 246
-     - 210
+     - 311.8
+     - 250.0
+     - 218.3
    * - mac_clk (func)
-     - 162
-     - 126
-     - 108
+     - 180.2
+     - 141.2
+     - 121.2
    * - ring_clk (func)
-     - 298
-     - 259
-     - 240
+     - 302.8
+     - 262.7
+     - 242.0
    * - scan_clk (shift)
-     - 354
-     - 272
-     - 229
+     - 315.7
+     - 253.2
+     - 221.1
 
 The timing models carry the insertion of each clock pin as its
 min_clock_tree_path and max_clock_tree_path, without the BUFx2 at the pin,
-since the adapter's own tree drives it. Their latest insertion, with the
-late derate, is 416, 342 and 304 ps on core_clk at SS, TT and FF, 187, 147
-and 126 ps on mac_clk, 333, 290 and 268 ps on ring_clk, and 651, 540 and
-478 ps on scan_clk in shift.
+since the adapter's own tree drives it. The views have not been rebuilt on
+r12, so the timing models are still those of r06. Their latest
+insertion, with the late derate, is 416, 342 and 304 ps on core_clk at SS,
+TT and FF, 187, 147 and 126 ps on mac_clk, 333, 290 and 268 ps on ring_clk,
+and 651, 540 and 478 ps on scan_clk in shift.
 
 Port timing
 ===========
@@ -287,11 +304,13 @@ of the tree.
      - BUFx2_ASAP7_75t_L, 5 fF
 
 The port registers of each stream hang on one balanced branch of the tree.
-In r06 at SS the latest of them lies 41 ps from the mean on core_clk (551
-registers), 19 ps on mac_clk (618), 51 ps on ring_clk (74) and 291 ps on
-scan_clk in shift (1,268). Every output meets its budget in r06. In shift,
-hold from scan_in[15] into the ring node misses by 286 ps at SS, on the
-scan_clk path to the ring mux that the tree of r07 replaces.
+In r12 at SS the one farthest from the mean lies 33.7 ps after it on
+core_clk (551 registers), 26.0 ps before it on mac_clk (618), 29.5 ps after
+it on ring_clk (74) and 75.3 ps before it on scan_clk in shift (1,266).
+Every input and output path meets setup and hold in r12, in both modes at
+every corner. The least hold margin at a port is 3.8 ps at an input
+(pcie_rx_tdata[200], shift, FF) and 4.0 ps at an output (mac_rx_tready,
+shift, FF).
 
 Resets and static inputs
 ========================
@@ -341,11 +360,12 @@ every register runs on scan_clk and every scan flop takes its scan input.
 Only these two modes are timed. Capture with scan_en low in test mode is
 not a signed-off mode.
 
-Scan is full scan with muxed-D flops in 16 chains of 28,193 flops in all.
-Each chain lies inside one clock domain, so no chain needs a lockup latch.
-ASAP7 scan flops have only a QN output, and each flop inverts, so scan_out
-shows scan_in inverted on a chain of odd length. The scan flush simulation
-shifts every chain of the r06 netlist through end to end.
+Scan is full scan with muxed-D flops in 16 chains of 28,574 flops in all
+(r12). Each chain lies inside one clock domain, so no chain needs a lockup
+latch. ASAP7 scan flops have only a QN output, and each flop inverts, so
+scan_out shows scan_in inverted on a chain of odd length. The scan flush
+simulation shifts every chain of the r12 netlist through end to end, and
+all 16 chains pass.
 
 .. list-table::
    :header-rows: 1
@@ -355,22 +375,18 @@ shifts every chain of the r06 netlist through end to end.
      - domain
      - flops each
      - scan_out against scan_in
-   * - 0 to 11
+   * - 0, 3, 6, 9
      - core_clk
-     - 2,032
+     - 2,062
      - true
-   * - 12
+   * - 1, 2, 4, 5, 7, 8, 10 to 12
      - core_clk
-     - 2,031
+     - 2,061
      - inverted
-   * - 13
+   * - 13, 14
      - mac_clk
-     - 757
+     - 755
      - inverted
-   * - 14
-     - mac_clk
-     - 754
-     - true
    * - 15
      - ring_clk
      - 267
@@ -452,18 +468,22 @@ The requirements allow 3% of static drop per rail, and in a hierarchy that
 budget is shared, since the drop in the adapter's grid up to the feed
 points adds to the drop inside the block. The block's signoff limit is set
 at the whole 3%, measured from the feed points, so the adapter's share is
-zero until the split is agreed. In r06 the block alone reads 9.96% on VDD
-(69.7 mV, worst at the send context macro u_send_context.u_ctx3) and
-10.19% on VSS (71.4 mV, worst at the RX FIFO macro
-u_rx_fifo.g_ram[1]), an estimate with the macros' currents from their
-typical views. The mesh is not yet sized for feed points at this pitch.
+zero until the split is agreed. In r12 the block alone reads 1.32% on VDD
+(9.21 mV, worst at the TX FIFO macro u_tx_fifo.g_ram[3] at (305.152,
+105.792) um) and 1.40% on VSS (9.81 mV, worst at the TX FIFO macro
+u_tx_fifo.g_ram[1] at (278.432, 105.792) um), an estimate with the macros'
+currents from their typical views. r12 has the previous grid, with 8 um M9
+straps, so these figures were measured with the feed points at the old
+strap centres in the same two rows (VDD at x = 33.688 + 100j and 73.688 +
+100j um, VSS at x = 43.688 + 100j and 103.688 + 100j um, j = 0 to 4). The
+grid of strap groups above has not been analysed yet.
 
-Power at the workload is 194 mW in r06 (signoff power check, func at TT,
-with the activity of the bench run test=workload). It is an estimate,
-since the SRAM and register file macros have typical-only views. For the
-grid the requirements take 5 mW per 256x128, 3 mW per 128x64 and 2.5 mW per
-64x64 macro at full activity, 78 mW in all, densest in the replay group at
-the west end.
+Power at the workload is 201.5 mW in r12 (signoff power check, func at TT,
+with the activity of the bench run test=workload), 167.0 mW of it in the
+SRAM and register file macros. It is an estimate, since those macros have
+typical-only views. For the grid the requirements take 5 mW per 256x128,
+3 mW per 128x64 and 2.5 mW per 64x64 macro at full activity, 78 mW in all,
+densest in the replay group at the west end.
 
 Skew schedule
 =============
@@ -473,11 +493,11 @@ borrow time on a path at a macro. Each offset must stay within 120 ps of
 nominal, and the routed arrival within 15 ps of its target. Offsets are
 scheduled in ``flow/skew_schedule.offsets``, and ``make skew-table``
 writes the table below from the routed database. No offset is scheduled in
-r06. Every path at a macro meets setup, and hold at FF misses by up to
-20 ps at three replay banks and one RX FIFO macro. Whether an offset or hold
-repair fixes those is open. The schedule check (``make skew-schedule``)
-also fails on r06, because the core_clk and ring_clk domains spread over
-more than 80 ps (see Clocks).
+r12. Every path at a macro meets setup, by 20 ps at the least (the send
+context macro u_send_context.u_ctx0), and hold misses at one macro only,
+the TX FIFO macro u_tx_fifo.g_ram[1], by 2.9 ps in func at FF. That miss is
+left to the post-route hold repair (see Open items). The schedule check
+(``make skew-schedule``) passes on r12, with every domain within 80 ps.
 
 .. include:: ../scripts/skew_schedule.rst
 
@@ -534,15 +554,36 @@ bago_rte.
 Open items
 ==========
 
-- r06 misses the clock targets. core_clk reaches 410 ps in func and 448 ps
-  in shift at SS with a skew of 139 ps, and the ring tree reaches 646 ps in
-  shift. The tree of run r07 is not routed yet.
-- r06 misses setup by 16.4 ps in func at SS (19 endpoints) and hold by
-  42 ps in func at FF and 286 ps in shift at SS. The timing models are
-  written from this database and carry these paths.
-- Static drop reads about 10% per rail against 3%, and the split of the 3%
-  between the adapter and the block is not agreed.
+- r12 misses hold in func at FF on 2 endpoints, by 3.3 ps at the scan input
+  of u_send_context.read_count[538] and by 2.9 ps at the TX FIFO macro
+  u_tx_fifo.g_ram[1]. The post-route hold repair is not yet a flow stage.
+- r12 misses hold in shift by 57.3 ps at SS, 58.5 ps at TT and 64.4 ps at
+  FF. The 68 endpoints at SS and TT are crossings into the core tree, 50
+  from the ring tree and 18 from the mac tree, all clocked by scan_clk, and
+  the worst are the first stages of the RX FIFO's packet_seen
+  synchronizers. At FF the same 68 miss, with the two functional endpoints
+  above.
+- r12 misses the slew limit of 0.32 ns on 126 pins at SS, 73 at TT and 96
+  at FF, in both modes. scan_en and test_mode drive their loads from the
+  pin, which gives 1.43 ns at the top of the scan enable tree and 1.30 ns
+  at the clock muxes' selects, and data nets reach 0.38 ns. The flow now
+  buffers both pins and repairs to 20% under the limits, not yet routed.
+- r12 fails drc rule M9.W.5 with 44 markers on the 146 windows checked,
+  because its M9 straps are 8 um wide against the deck's 2 um maximum. The
+  grid has since been changed to the groups of 2 um straps given under
+  Power, not yet routed or signed off.
+- The core_clk insertion delay at SS is 357.2 ps in func and 364.4 ps in
+  shift in r12, against 350 ps.
+- Static drop in r12 is within 3% on the previous grid. The grid of strap
+  groups is not analysed yet, and the split of the 3% between the adapter
+  and the block is not agreed.
 - The feed point pitch and offsets are assumed and must be confirmed.
+- The signal pins are placed by the flow within their edge ranges, so they
+  move between runs. They must be frozen at the positions of the released
+  database before the adapter routes to them.
+- The hand-off views have not been built from the database of r12. Views
+  built from r06 have r06's pin positions, which differ from the Pins
+  table, and timing models with r06's trees and misses.
 - The LEF obstructs the whole of M1 to M9 over the block, M9 included, so
   the adapter's grid must connect at the shapes of the VDD and VSS pins.
 - The SRAM and register file macros have typical-only views, derated by

@@ -3,8 +3,9 @@
 # every tree through the clock muxes, so registers of different functional
 # domains share one clock there. The paths between them, such as a
 # synchronizer's first stage and the register before it, then need hold: on
-# the routed block of r12 the mac tree ran about 90 ps ahead of the core tree
-# at FF in shift, and 70 such paths missed hold by up to 64 ps. The functional
+# the routed block of r12 the mac and ring trees ran ahead of the core tree in
+# shift, and 68 such paths into the core tree (50 from the ring tree, 18 from
+# the mac tree) missed hold by up to 64 ps. The functional
 # SDC leaves them untimed (the domains are asynchronous), and the flow repairs
 # on one SDC, so for the flow's repair from the tree on scan_clk also passes
 # the clock muxes. It is exclusive with the functional clocks, since test_mode

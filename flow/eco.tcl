@@ -49,19 +49,20 @@ foreach corner {slow fast} {
 }
 
 # CONSTRAINTS
-# One mode a round (ECO_MODE func or shift). A second mode made by set_mode
-# in this OpenSTA takes over the first one's scenes and leaves them untimed,
-# so the shift round runs on the functional round's result, and functional
-# timing is checked again after it.
-set mode $::env(ECO_MODE)
+# One round repairs both modes: the functional SDC with scan_clk beside the
+# functional clocks (flow/test_clock.tcl), as in the flow from the tree on.
+# A second mode made by set_mode in this OpenSTA takes over the first one's
+# scenes and leaves them untimed, and each round costs a detailed route of
+# the whole block.
 set ::clock_tree_built 1
-read_sdc $constraints/$mode.sdc
+read_sdc $constraints/func.sdc
+source [file dirname [info script]]/test_clock.tcl
 set_propagated_clock [all_clocks]
 
 proc report_scenes {label} {
   foreach name {slow fast} {
     set scene [sta::find_scene $name]
-    utl::report [format "%-7s %-5s %-5s hold %8.1f ps  tns %9.1f ps   setup %8.1f ps  tns %9.1f ps" $label $::mode $name \
+    utl::report [format "%-7s %-5s hold %8.1f ps  tns %9.1f ps   setup %8.1f ps  tns %9.1f ps" $label $name \
       [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
       [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]] \
       [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \

@@ -113,16 +113,14 @@ place-timing: place
 	done
 
 # POST-ROUTE ECO
-# Hold and leftover setup repair on the routed database, one mode a round,
-# the shift round on the functional one's result. Not yet a stage between
-# route and finish: on r06 its detailed route of the whole block passed
-# 29 GB in the first iteration and was stopped.
+# Hold and leftover setup repair on the routed database, both modes in one
+# round (flow/eco.tcl). Not a stage between route and finish: its detailed
+# route covers the whole block, about a full route's time and memory (on
+# r12 it passed 28 GB at a fifth of the first iteration), so it runs alone
+# when the routed block needs it.
 .PHONY: eco
 eco:
-	rm -f $(FLOW_RESULTS)/5_4_eco_*.odb
-	ECO_MODE=func ECO_INPUT_ODB=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_OUTPUT_ODB=$(FLOW_RESULTS)/5_4_eco_func.odb \
-	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func
-	test -f $(FLOW_RESULTS)/5_4_eco_func.odb
-	ECO_MODE=shift ECO_INPUT_ODB=$(FLOW_RESULTS)/5_4_eco_func.odb ECO_OUTPUT_ODB=$(FLOW_RESULTS)/5_4_eco_shift.odb \
-	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift
-	test -f $(FLOW_RESULTS)/5_4_eco_shift.odb
+	rm -f $(FLOW_RESULTS)/5_4_eco.odb
+	ECO_INPUT_ODB=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_OUTPUT_ODB=$(FLOW_RESULTS)/5_4_eco.odb \
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(FLOW_RESULTS)/5_4_eco.odb

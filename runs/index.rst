@@ -119,3 +119,15 @@ Runs
      - 0
      - 0 after detailed route; drc fails M9.W.5 (8 um M9 straps)
      - 34,339 um2 of cells at placement, 53%
+   * - r13 fifth pass, variant v8 (synthesis of r11, M9 strap groups,
+       scan_clk beside the functional clocks in the flow's repair, hold
+       margin 10 ps, commit 232c338)
+     - GDS, whole signoff run
+     - +15.9 (signoff, func, SS); met at every corner in both modes
+     - 0
+     - -1.5 (func, FF, 4 endpoints); -4.3 (shift, FF, 7 endpoints); shift
+       SS and TT met; 2,350 hold buffers in the flow (1,337 after the tree,
+       1,013 at global route)
+     - 0
+     - 0 after detailed route; drc passes
+     - 34,339 um2 of cells at placement, 53%

@@ -2,15 +2,15 @@
 
 Bago-RTE is the PCIe-to-RDMA tunnel engine of a composable storage-fabric adapter, one instance per 200G fabric port. Host writes that hit a BAR window leave the block as RDMA WRITEs, host reads leave as RDMA READs, and READ responses return to the host as completions. The block is one flat level, `bago_rte`, in ASAP7 at 900 MHz, with 22 SRAM macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![routed layout](runs/route_v6.png)
+![routed layout](runs/route_v8.png)
 
-The picture is the routed block of run r12 (variant v6, signal wires on M3 to M7, drawn by `scripts/layout_picture.py`): the replay columns at the west end under a dense layer of M6, the send context macros at the south middle, ORT and ctx1 in the shared zone, the fabric FIFOs under the north edge.
+The picture is the routed block of run r13 (variant v8, signal wires on M3 to M7, drawn by `scripts/layout_picture.py`): the replay columns at the west end under a dense layer of M6, the send context macros at the south middle, ORT and ctx1 in the shared zone, the fabric FIFOs under the north edge.
 
 The specification is `doc/plan.rst` (structure, clocks, resets, floorplan, budgets) and `doc/interface.rst` (ports, formats, registers, and the outcome wherever requests meet). `doc/integration.rst` is for the adapter's top-level owner, `doc/design_review.rst` keeps the review table and `doc/checks.rst` describes the project's own checks.
 
 ## Status
 
-Not signed off. The RTL was frozen at commit cefbba6; the changes after freeze are listed below, each with the report that called for it. The fourth pass (run record r12, variant v6) took the synthesis that keeps every flop (r11) and the flow of commit 1e5aa3b, whose core clock tree runs its trunk along a spine under the replay columns, to GDS and through a whole `signoff run` (`make signoff FLOW_VARIANT=v6`). It routed clean (0 violations, 89 minutes on twelve threads, 29.8 GB) and passes rtl (the routed netlist proved against the RTL), equiv, lvs, grid, macros, crossings, gatesim, power, IR drop (1.32% VDD, 1.40% VSS), setup at every corner in both modes (func SS +3.2 ps) and the bench, coverage and mutant checks. It misses hold at FF in func by 3.3 ps (2 endpoints) and in shift by 57 to 64 ps (68 to 70 endpoints, crossings between the mac and core trees on scan_clk), slew on 126 pins (the test pins drove their loads unbuffered; fixed in commit dfcf356, not yet routed) and the deck's 2 um maximum width of M9 (the grid's 8 um straps). Every miss stands in `signoff/pending` with its figure and cause. Bench figures come from commit 276ddb9, layout figures from the runs named in each row.
+Not signed off. The RTL was frozen at commit cefbba6; the changes after freeze are listed below, each with the report that called for it. The fifth pass (run record r13, variant v8, flow of commit 232c338 on the synthesis of r11) rebuilt the floorplan with the M9 straps in groups of three 2 um straps, let the flow's hold repair see the shift-mode crossings (scan_clk beside the functional clocks, `flow/test_clock.tcl`) with a 10 ps margin, and buffered the test pins. It routed clean (0 violations, 99 minutes on twelve threads, 29.4 GB) and a whole `signoff run` (`make signoff FLOW_VARIANT=v8`) passes 25 checks: rtl, equiv, lvs, drc (M9.W.5 closed), grid, macros, crossings, routing, gatesim, power, IR drop (2.40% on the worse rail), setup at every corner in both modes (func SS +15.9 ps), hold in both modes at SS and TT, and the bench, coverage and mutant checks. It misses hold at FF by 1.5 ps in func (4 endpoints) and 4.3 ps in shift (7 endpoints, port inputs), slew at the top of the scan enable tree (8 pins at SS, 0.68 ns), and the own clock tree check (core_clk 369.7 ps insertion and 88.1 ps skew at SS). Every miss stands in `signoff/pending`. The post-route ECO is now a stage between route and finish; its first run, on a copy of r13 (variant v9), had not finished when these figures were written. Bench figures come from commit 276ddb9, layout figures from the runs named in each row.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -20,21 +20,21 @@ Not signed off. The RTL was frozen at commit cefbba6; the changes after freeze a
 | scan flush, 16 chains | every chain | 16 of 16, 28,574 flops | `make scan-flush` on r12 |
 | four-state reset check | no control output unknown | 10 of 10 outputs in 4 runs, every module read by Icarus | `make reset-check` inside `make signoff` of r12 |
 | final netlist against the RTL (rtl check) | proved equal | routed netlist of r12 proved, 7 of 7 items; 83 of 89,537 compare points rest on 20,000 random cycles | signoff run on r12 |
-| power at the workload | (figure) | 201 mW, estimate (typical-only macro views) | signoff run on r12 |
-| routing and layout | clean | detailed route 0 violations; equiv, structure, crossings, placement, grid, macros, lvs pass; drc fails M9.W.5 (8 um M9 straps against a 2 um maximum, 44 markers on the 146 windows checked) | signoff run on r12 |
+| power at the workload | (figure) | 201.5 mW, estimate (typical-only macro views) | signoff run on r13 |
+| routing and layout | clean | detailed route 0 violations; equiv, structure, crossings, placement, grid, macros, routing, lvs and drc pass (drc on 146 of 728 windows) | signoff run on r13 |
 | line and branch coverage | 90% each | 98.47% lines, 98.23% branches | `signoff run --only coverage`, tb of 0889421 |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `signoff run --only mutants`, commit 276ddb9 |
 | cells after synthesis, buffers and ties aside | 150,000 (1.5 x the planned 100,000) | 113,540 (124,985 in all) in r09; the synthesis of r11, which keeps every flop, has 125,782 in all and 28,574 flops (not counted without buffers) | synthesis of r09 and r11 |
 | die area | <= 67,938 um2 | 67,938 um2 (514.56 x 132.03 um, fixed in the flow settings) | r12 |
-| setup at SS with OCV, func and shift | WNS >= 0 | met at every corner in both modes; func SS +3.2 ps, shift SS +248.8 ps | signoff run on r12 |
-| hold at SS and FF | >= 0 | func: SS +19.3 ps, FF -3.3 ps (2 endpoints); shift: -57.3 ps SS, -64.4 ps FF (68 and 70 endpoints, crossings between the mac and core trees on scan_clk) | signoff run on r12 |
+| setup at SS with OCV, func and shift | WNS >= 0 | met at every corner in both modes; func SS +15.9 ps, shift SS +288.7 ps | signoff run on r13 |
+| hold at SS and FF | >= 0 | func: SS +22.8 ps, FF -1.5 ps (4 endpoints); shift: SS +22.8 ps, FF -4.3 ps (7 endpoints, port inputs); r12 missed shift by 64 ps on 70 crossings | signoff run on r13 |
 | SLVT share of cells | <= 32% | 2.27% (2,943 of 129,907 cells) | own cell check on r12 |
-| insertion delay per domain | <= 350 ps | routed r12 at SS: core_clk 357.2 ps func, 364.4 ps shift (over); mac_clk 192.2 ps, ring_clk 332.3 ps func; at FF core_clk 259.9 ps | own clock tree check on r12 |
-| skew per domain | <= 80 ps | routed r12: core_clk 74.1 ps at SS and 64.3 ps at FF in func, 74.1 ps at SS in shift; mac_clk 38.0 ps, ring_clk 48.6 ps (SS, func); the three trees in shift spread 124 ps together (not a domain) | own clock tree check on r12 |
-| clock-pin slew at TT (kit limit) | <= 60 ps | met in both modes | signoff run on r12 |
+| insertion delay per domain | <= 350 ps | routed r13 at SS: core_clk 369.7 ps func (over; r12 357.2 ps); mac_clk 187.9 ps, ring_clk 329.9 ps func | own clock tree check on r13 (func, SS) |
+| skew per domain | <= 80 ps | routed r13 at SS in func: core_clk 88.1 ps (over; r12 74.1 ps), mac_clk 38.2 ps, ring_clk 78.8 ps | own clock tree check on r13 (func, SS) |
+| clock-pin slew at TT (kit limit) | <= 60 ps | met in both modes | signoff run on r13 |
 | skew schedule offsets | within 120 ps, routed within 15 ps | none scheduled, none needed at the macros; every domain within 80 ps, 12 of 12 items pass; the table lists each macro clock pin (`make skew-schedule`) | r12 |
 | hold buffers | < 10% of standard-cell area | 2.28% (4,728 buffers, 468 um2) | own cell check on r12 |
-| static IR drop per rail | <= 3% | 1.32% VDD, 1.40% VSS at the adapter's 20 feed points per rail (estimate: typical-only macro views) | signoff run on r12 |
+| static IR drop per rail | <= 3% | 2.40% (16.8 mV) on the worse rail at the adapter's 20 feed points per rail, with the M9 strap groups (estimate: typical-only macro views); r12 with 8 um straps 1.40% | signoff run on r13 |
 
 ## RTL freeze and changes after it
 
@@ -48,16 +48,16 @@ The RTL was frozen at commit cefbba6, with an outline of 510.19 x 127.71 um core
 
 - The rtl check proves the routed netlist of r12, whose synthesis keeps every flop (r11: `-keepdc` and no memory widening); 83 of 89,537 compare points rest on random runs. Before, Yosys had merged the four zone reset pipes into one flop, against the plan's one stage per zone, and other flops with equal inputs, which the check could not pair.
 - The synthesized size is 124,985 cells, 113,540 without buffers and ties, more than twice the requirements' estimate of 50,000 cells at the smallest window count. Most of it is 28,158 flops: boundaries registered on both sides of each unit, 256-bit staging registers on the PCIe and MAC paths (pkt_data, rxf_data, pcie_tx_tdata and the completion builder's beat store), the replay free walker's shadow (1,664 flops), the per-QP read counts and the 1,024 start-of-packet bits. Recovering that area would take registering each boundary once, moving the start-of-packet bits and the free walker's shadow into a register file macro, and sharing one beat store between the completion builder and the RX path.
-- The post-route hold ECO (`make eco`, `flow/eco.tcl`) is not a flow stage yet. On r12 its functional round took hold at FF from -3.3 to +5.0 ps with 191 buffers, but its detailed route needs a full route's memory (killed at 34 GB beside a signoff run), so it has to run alone, with both modes repaired before one detailed route. Hold in shift (-64 ps on crossings from the mac tree into the core tree) waits for it or for a later scan_clk at the mac mux.
+- The post-route ECO (`make eco`, `flow/eco.tcl`) is a stage between route and finish since this pass, one round for both modes; its detailed route covers the whole block (about a full route's time and 30 GB), so it runs alone. Its first run, on a copy of r13, is not yet signed off. The flow leaves hold at its 10 ps margin at global route, and the routed block of r13 still read up to 4.3 ps under zero at FF.
 - Mutant 100 (a term of tx_merge redundant with replay_busy) survives; `make proof` proves with SymbiYosys that the term never decides the grant, while signoff's mutant analysis cuts the link between the two modules.
 - The exact figures that the bench checks at the ports (TX intake under back-pressure, the RX FIFO capacity at mac_rx_tready, the edges after a TX FIFO clear, the window of the QP-error race) follow the present pipeline depths; a change of depth must update the interface note and the bench together.
 - The LEF abstract obstructs the whole of M1 to M9 over the block, M9 included, so the adapter's grid must connect at the shapes of the VDD and VSS pins.
 - r09's detailed route ran about twice as slowly as r06's and needed more than twice the memory. Probes in r10 put this on the clock tree's non-default rule of double width and spacing: defined in r06's block on no net it raised the router's memory at 20% of the first iteration from 14.4 to 27.5 GB, and r09 written without it routed at 18.6 GB. A rule of double width only costs nothing, but the kit's width tables forbid 0.048 um on M4 and M5. The tree is on default wires now, and the detailed route of a tree with wide wires stays out of reach on this machine's 47 GB.
-- The core tree's insertion delay misses 350 ps by 7 ps in func and 14 ps in shift at SS (r12, routed); its skew meets 80 ps. It has default wires (the wide rule doubled the router's memory) and seven buffer stages from the mux to the flops. The trunk's spine under the replay columns and the barriers at macros took the spread at global route from 172 to 77 ps (r12).
-- The M9 straps of the power grid are 8 um wide, over the deck's 2 um maximum (drc M9.W.5 in r12); the fix, groups of 2 um straps centred on the feed points, needs a new floorplan and pass.
+- The core tree misses 350 ps of insertion delay (369.7 ps) and 80 ps of skew (88.1 ps) at SS in r13, on the same tree script and placement that gave 357.2 and 74.1 ps in r12: the latest branch runs through a second-level buffer that drives 16 first-level buffers over an unbounded span, and its routed wires came later this time. The tree has default wires (the wide rule doubled the router's memory) and seven buffer stages from the mux to the flops. The trunk's spine under the replay columns and the barriers at macros took the spread at global route from 172 to 77 ps (r12).
+- The signal pins are placed by the flow within their edge ranges and move between runs; they must be frozen for the release. The M9 supply straps are groups of three 2 um straps (r13), and the feed points follow the nearest strap of each bump.
 - Setup is set by counters built as ripple carries (u_window_table byte_count at +5.0 ps after repair in r09), since synthesis maps adders without a lookahead structure; r12 meets setup by 3.2 ps at SS.
-- The integration notes (`doc/integration.rst`) and the hand-off views still give r06's figures; `make views` has not been run on r12's database.
-- CI takes about 20 minutes: a clean clone of commit 5c68466 ran `make ci` in 20.2 minutes with four threads for the flow and four signoff jobs, while a detailed route ran on twelve threads beside it (17.4 minutes for commit 136ec07 on a quieter machine).
+- The integration notes give r12's figures, except the grid. `make views` ran on r13's database (every view read back) but the views are not released.
+- CI takes about 20 minutes: a clean clone of commit 232c338 ran `make ci` in 22.2 minutes with four threads for the flow and four signoff jobs, while the placement of r13 ran beside it on eight threads (20.2 minutes for commit 5c68466 beside a detailed route).
 
 ## Build and test
 
@@ -67,7 +67,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/bago_rte.toml --only lock,design,bench,coverage,mutants` beside a short flow of its own. Synthesis is the full flow's. The floorplan is built again in the variant folder base-ci without the metric reports, which gives the same database, and the placement there is one global placement without the timing-driven and routability passes, legalized without repair. No target of the full flow reads base-ci. The floorplan and scan check, the supply check and `signoff run --early` then run side by side on the legalized database. On a clean clone of commit 5c68466, with four threads for the flow and four signoff jobs on a machine shared with a detailed route, `make ci` took 20.2 minutes and passed; its longest signoff check, mutants, took 704 s of it.
+It runs `signoff run signoff/bago_rte.toml --only lock,design,bench,coverage,mutants` beside a short flow of its own. Synthesis is the full flow's. The floorplan is built again in the variant folder base-ci without the metric reports, which gives the same database, and the placement there is one global placement without the timing-driven and routability passes, legalized without repair. No target of the full flow reads base-ci. The floorplan and scan check, the supply check and `signoff run --early` then run side by side on the legalized database. On a clean clone of commit 232c338, with four threads for the flow and four signoff jobs on a machine shared with a placement run, `make ci` took 22.2 minutes and passed; its longest signoff check, mutants, took 544 s of it.
 
 Other targets:
 
@@ -77,7 +77,7 @@ Other targets:
 | `make own-scripts` | scan flush, four-state reset check, and the clock tree and cell checks on the final database |
 | `make views` | hand-off views in build/views: GDS, netlist, SPEF, SDC, LEF abstract and a timing model for each corner |
 | `make bench` | every bench run, logs in build/bench/ |
-| `make synth` ... `make finish` | ORFS stages into build/flow/ (synth, floorplan, place, cts, grt, route, finish); a stage is rebuilt when its inputs' content changes |
+| `make synth` ... `make finish` | ORFS stages into build/flow/ (synth, floorplan, place, cts, grt, route, eco, finish); a stage is rebuilt when its inputs' content changes |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-flush`, `make reset-check` | the scan shift simulation and the four-state reset check alone |

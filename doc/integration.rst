@@ -9,15 +9,16 @@ its north long edge. These notes give what the adapter must provide and
 what it gets back. The port formats and registers are in the interface
 note, and the derivation of the clocks, resets and floorplan in the plan.
 
-Layout figures come from run r12, the fourth full pass (variant v6), unless
-a figure names another run. r12 took the synthesis of commit 5c68466 (run
-r11, which keeps every flop) through the flow of commit 1e5aa3b to GDS and
-a whole signoff run (the run record "r12 Fourth pass: the trunk's detour
-and the new netlist"). It has no routing violations and meets setup at
-every corner in both modes, but the block is not signed off, and the misses
-of r12 are listed under Open items. The grid of M9 strap groups under Power
-replaces the grid of r12 and has not been through a run yet. Figures that
-rest on the typical-only SRAM views are marked as estimates.
+Layout figures come from run r13, the fifth full pass (variant v8), unless
+a figure names another run. r13 took the synthesis of commit 5c68466 (run
+r11, which keeps every flop) through the flow of commit 232c338 to GDS and
+a whole signoff run (the run record "r13 Fifth pass: M9 strap groups and
+shift hold in the flow's repair"). It routed with no violations, 25 signoff
+checks pass, and setup is met at every corner in both modes, by 15.9 ps at
+the least (func at SS). The block is not signed off, and the misses of r13
+are listed under Open items. r13 is built on the grid of M9 strap groups
+given under Power, so the IR figures there are measured on that grid.
+Figures that rest on the typical-only SRAM views are marked as estimates.
 
 Pins
 ====
@@ -25,10 +26,10 @@ Pins
 Signal pins on the long edges are 0.024 x 0.084 um on M5, except the clock
 and reset pins there, which are 0.024 x 0.24 um. Those on the west edge are
 0.084 x 0.024 um on M4. Positions are the pin centres in um in the routed
-database of r12, from the west edge along the long edges and from the south
-edge along the west edge. The clock and reset pins are fixed by the
-floorplan, and the others are placed by the flow within their edge ranges,
-so they can move from run to run.
+database of r13, from the west edge along the long edges and from the south
+edge along the west edge, and are the same as in r12. The clock and reset
+pins are fixed by the floorplan, and the others are placed by the flow
+within their edge ranges, so they can move from run to run.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +174,7 @@ its tree straight. In shift mode (test_mode high) every mux passes
 scan_clk. The requirements hold the insertion delay of each domain to
 350 ps and the skew within it to 80 ps.
 
-The routed trees of r12, measured by the own clock tree check on the final
+The routed trees of r13, measured by the own clock tree check on the final
 database with its extracted parasitics and the signed-off SDC (so with a
 BUFx2 driving each clock pin), give the earliest and latest sink in ps and
 the skew between them. A domain in shift is one tree of scan_clk.
@@ -188,40 +189,43 @@ the skew between them. A domain in shift is one tree of scan_clk.
      - FF
    * - core_clk
      - func
-     - 283.2 to 357.2, skew 74.1
-     - 195.6 to 259.9, skew 64.3
+     - 281.6 to 369.7, skew 88.1
+     - 195.4 to 271.8, skew 76.4
    * - mac_clk
      - func
-     - 154.1 to 192.2, skew 38.0
-     - 100.7 to 130.1, skew 29.4
+     - 149.7 to 187.9, skew 38.2
+     - 98.4 to 128.0, skew 29.6
    * - ring_clk
      - func
-     - 283.7 to 332.3, skew 48.6
-     - 227.4 to 269.1, skew 41.7
+     - 251.1 to 329.9, skew 78.8
+     - 197.7 to 267.9, skew 70.3
    * - core tree
      - shift
-     - 290.3 to 364.4, skew 74.1
-     - 200.7 to 265.0, skew 64.3
+     - 289.1 to 377.2, skew 88.1
+     - 200.8 to 277.2, skew 76.4
    * - mac tree
      - shift
-     - 240.3 to 278.3, skew 38.0
-     - 162.9 to 192.4, skew 29.4
+     - 239.2 to 277.4, skew 38.2
+     - 163.5 to 193.0, skew 29.6
    * - ring tree
      - shift
-     - 248.8 to 297.4, skew 48.6
-     - 183.4 to 225.1, skew 41.7
+     - 227.8 to 306.6, skew 78.8
+     - 164.9 to 235.1, skew 70.3
    * - all three trees
      - shift
-     - 240.3 to 364.4, spread 124.1
-     - 162.9 to 265.0, spread 102.1
+     - 227.8 to 377.2, spread 149.4
+     - 163.5 to 277.2, spread 113.7
 
-Every skew meets 80 ps in r12. core_clk misses the 350 ps insertion at SS
-by 7.2 ps in func and 14.4 ps in shift. In shift the mac and ring trees
-arrive earlier than the core tree (the three spread 124.1 ps at SS), and
-this causes the shift hold misses under Open items.
+At SS the core tree misses both limits in r13. Its insertion is 19.7 ps
+over in func and 27.2 ps over in shift, and its skew is 88.1 ps in both
+modes. Every other domain meets both limits at SS, and every domain meets
+them at FF. In shift the mac and ring trees arrive earlier than the core
+tree (the three spread 149.4 ps at SS). Since r13 the flow's hold repair
+times scan_clk beside the functional clocks, so it sees these crossings,
+and none of them misses hold.
 
 The mean arrival over all registers of a clock, as signoff measures it in
-r12, is the reference of the port budgets below.
+r13, is the reference of the port budgets below.
 
 .. list-table::
    :header-rows: 1
@@ -232,29 +236,28 @@ r12, is the reference of the port budgets below.
      - TT (ps)
      - FF (ps)
    * - core_clk (func)
-     - 311.8
-     - 250.0
-     - 218.3
+     - 314.4
+     - 253.5
+     - 221.9
    * - mac_clk (func)
-     - 180.2
-     - 141.2
-     - 121.2
+     - 175.7
+     - 138.3
+     - 118.8
    * - ring_clk (func)
-     - 302.8
-     - 262.7
-     - 242.0
+     - 273.3
+     - 235.3
+     - 215.2
    * - scan_clk (shift)
-     - 315.7
-     - 253.2
-     - 221.1
+     - 318.3
+     - 256.6
+     - 224.6
 
 The timing models carry the insertion of each clock pin as its
 min_clock_tree_path and max_clock_tree_path, without the BUFx2 at the pin,
-since the adapter's own tree drives it. The views have not been rebuilt on
-r12, so the timing models are still those of r06. Their latest
-insertion, with the late derate, is 416, 342 and 304 ps on core_clk at SS,
-TT and FF, 187, 147 and 126 ps on mac_clk, 333, 290 and 268 ps on ring_clk,
-and 651, 540 and 478 ps on scan_clk in shift.
+since the adapter's own tree drives it. In the models built from r13's
+database the latest insertion, with the late derate, is 367, 304 and 272 ps
+on core_clk at SS, TT and FF, 182, 145 and 126 ps on mac_clk, 326, 287 and
+268 ps on ring_clk, and 375, 310 and 277 ps on scan_clk in shift.
 
 Port timing
 ===========
@@ -304,13 +307,37 @@ of the tree.
      - BUFx2_ASAP7_75t_L, 5 fF
 
 The port registers of each stream hang on one balanced branch of the tree.
-In r12 at SS the one farthest from the mean lies 33.7 ps after it on
-core_clk (551 registers), 26.0 ps before it on mac_clk (618), 29.5 ps after
-it on ring_clk (74) and 75.3 ps before it on scan_clk in shift (1,266).
-Every input and output path meets setup and hold in r12, in both modes at
-every corner. The least hold margin at a port is 3.8 ps at an input
-(pcie_rx_tdata[200], shift, FF) and 4.0 ps at an output (mac_rx_tready,
-shift, FF).
+In r13 at SS the one farthest from the mean lies 46.0 ps after it on
+core_clk (551 registers), 25.8 ps before it on mac_clk (618), 56.6 ps after
+it on ring_clk (74) and 90.5 ps before it on scan_clk in shift (1,266).
+
+Every output meets setup and hold in r13, in both modes at every corner,
+with 1.0 ps of hold margin at the least (mac_rx_tready, shift, FF). Every
+input meets setup, and meets hold at SS and TT. At FF a few pcie_rx_tdata
+bits miss hold into u_tlp_parser.port_data:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - input
+     - mode
+     - hold slack at FF (ps)
+   * - pcie_rx_tdata[188]
+     - func
+     - -0.6
+   * - pcie_rx_tdata[188]
+     - shift
+     - -4.3
+   * - pcie_rx_tdata[211]
+     - shift
+     - -3.1
+   * - pcie_rx_tdata[190]
+     - shift
+     - -2.1
+   * - pcie_rx_tdata[209]
+     - shift
+     - -0.01
 
 Resets and static inputs
 ========================
@@ -361,10 +388,10 @@ Only these two modes are timed. Capture with scan_en low in test mode is
 not a signed-off mode.
 
 Scan is full scan with muxed-D flops in 16 chains of 28,574 flops in all
-(r12). Each chain lies inside one clock domain, so no chain needs a lockup
+(r13). Each chain lies inside one clock domain, so no chain needs a lockup
 latch. ASAP7 scan flops have only a QN output, and each flop inverts, so
 scan_out shows scan_in inverted on a chain of odd length. The scan flush
-simulation shifts every chain of the r12 netlist through end to end, and
+simulation shifts every chain of the r13 netlist through end to end, and
 all 16 chains pass.
 
 .. list-table::
@@ -468,17 +495,32 @@ The requirements allow 3% of static drop per rail, and in a hierarchy that
 budget is shared, since the drop in the adapter's grid up to the feed
 points adds to the drop inside the block. The block's signoff limit is set
 at the whole 3%, measured from the feed points, so the adapter's share is
-zero until the split is agreed. In r12 the block alone reads 1.32% on VDD
-(9.21 mV, worst at the TX FIFO macro u_tx_fifo.g_ram[3] at (305.152,
-105.792) um) and 1.40% on VSS (9.81 mV, worst at the TX FIFO macro
-u_tx_fifo.g_ram[1] at (278.432, 105.792) um), an estimate with the macros'
-currents from their typical views. r12 has the previous grid, with 8 um M9
-straps, so these figures were measured with the feed points at the old
-strap centres in the same two rows (VDD at x = 33.688 + 100j and 73.688 +
-100j um, VSS at x = 43.688 + 100j and 103.688 + 100j um, j = 0 to 4). The
-grid of strap groups above has not been analysed yet.
+zero until the split is agreed. In r13, on the grid and feed points above,
+the block alone reads:
 
-Power at the workload is 201.5 mW in r12 (signoff power check, func at TT,
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 36 30
+
+   * - rail
+     - static drop
+     - worst at
+     - location (um)
+   * - VDD
+     - 1.85% (12.9 mV)
+     - TX FIFO macro u_tx_fifo.g_ram[2]
+     - (289.792, 105.792)
+   * - VSS
+     - 2.40% (16.8 mV)
+     - TX FIFO macro u_tx_fifo.g_ram[1]
+     - (278.432, 105.792)
+
+These are estimates, with the macros' currents from their typical views.
+The drop is higher than in r12 (1.32% on VDD and 1.40% on VSS), whose M9
+straps were single 8 um straps. A group of three 2 um straps carries 6 um
+of M9, and the feed points moved by up to 3.3 um to the nearest strap.
+
+Power at the workload is 201.5 mW in r13 (signoff power check, func at TT,
 with the activity of the bench run test=workload), 167.0 mW of it in the
 SRAM and register file macros. It is an estimate, since those macros have
 typical-only views. For the grid the requirements take 5 mW per 256x128,
@@ -493,11 +535,12 @@ borrow time on a path at a macro. Each offset must stay within 120 ps of
 nominal, and the routed arrival within 15 ps of its target. Offsets are
 scheduled in ``flow/skew_schedule.offsets``, and ``make skew-table``
 writes the table below from the routed database. No offset is scheduled in
-r12. Every path at a macro meets setup, by 20 ps at the least (the send
-context macro u_send_context.u_ctx0), and hold misses at one macro only,
-the TX FIFO macro u_tx_fifo.g_ram[1], by 2.9 ps in func at FF. That miss is
-left to the post-route hold repair (see Open items). The schedule check
-(``make skew-schedule``) passes on r12, with every domain within 80 ps.
+r13. Every path at a macro meets setup and hold in r13, setup by 108.3 ps
+at the least (the send context macro u_send_context.u_ctx0, func at SS) and
+hold by 1.2 ps (the send context macro u_send_context.u_ctx2, at FF in both
+modes). The table and the schedule check (``make skew-schedule``) are
+those of r12, on which the check passes with every domain within 80 ps.
+They have not been run on r13.
 
 .. include:: ../scripts/skew_schedule.rst
 
@@ -554,36 +597,32 @@ bago_rte.
 Open items
 ==========
 
-- r12 misses hold in func at FF on 2 endpoints, by 3.3 ps at the scan input
-  of u_send_context.read_count[538] and by 2.9 ps at the TX FIFO macro
-  u_tx_fifo.g_ram[1]. The post-route hold repair is not yet a flow stage.
-- r12 misses hold in shift by 57.3 ps at SS, 58.5 ps at TT and 64.4 ps at
-  FF. The 68 endpoints at SS and TT are crossings into the core tree, 50
-  from the ring tree and 18 from the mac tree, all clocked by scan_clk, and
-  the worst are the first stages of the RX FIFO's packet_seen
-  synchronizers. At FF the same 68 miss, with the two functional endpoints
-  above.
-- r12 misses the slew limit of 0.32 ns on 126 pins at SS, 73 at TT and 96
-  at FF, in both modes. scan_en and test_mode drive their loads from the
-  pin, which gives 1.43 ns at the top of the scan enable tree and 1.30 ns
-  at the clock muxes' selects, and data nets reach 0.38 ns. The flow now
-  buffers both pins and repairs to 20% under the limits, not yet routed.
-- r12 fails drc rule M9.W.5 with 44 markers on the 146 windows checked,
-  because its M9 straps are 8 um wide against the deck's 2 um maximum. The
-  grid has since been changed to the groups of 2 um straps given under
-  Power, not yet routed or signed off.
-- The core_clk insertion delay at SS is 357.2 ps in func and 364.4 ps in
-  shift in r12, against 350 ps.
-- Static drop in r12 is within 3% on the previous grid. The grid of strap
-  groups is not analysed yet, and the split of the 3% between the adapter
-  and the block is not agreed.
+- r13 misses hold in func at FF by 1.5 ps on 4 endpoints, the worst from
+  queue_header[74] to u_tlp_parser.stage1_data[74]. One of them is the input
+  pcie_rx_tdata[188] (see Port timing).
+- r13 misses hold in shift at FF by 4.3 ps on 7 endpoints. Four are the
+  inputs pcie_rx_tdata[188], [211], [190] and [209] into
+  u_tlp_parser.port_data, and three are the core paths that miss in func.
+  The flow left the core paths at its 10 ps margin at global route, and
+  they read lower once routed. The inputs are captured on late leaves of
+  the core tree.
+- r13 misses the slew limit of 0.32 ns on 8 pins at SS, 6 at TT and 13 at
+  FF, in both modes. The worst is 0.68 ns at scan_enable_3_1/A, the top of
+  the scan enable tree.
+- The post-route ECO, a flow stage between route and finish, is to repair
+  the hold and slew misses above. It is running on a copy of r13 and is not
+  signed off.
+- The core_clk insertion delay at SS is 369.7 ps in func and 377.2 ps in
+  shift in r13, against 350 ps, and its skew is 88.1 ps against 80 ps.
+- Static drop in r13 is within 3%, as an estimate. The split of the 3%
+  between the adapter and the block is not agreed.
 - The feed point pitch and offsets are assumed and must be confirmed.
 - The signal pins are placed by the flow within their edge ranges, so they
   move between runs. They must be frozen at the positions of the released
   database before the adapter routes to them.
-- The hand-off views have not been built from the database of r12. Views
-  built from r06 have r06's pin positions, which differ from the Pins
-  table, and timing models with r06's trees and misses.
+- The hand-off views have been built from the database of r13 by
+  ``make views``, and every view read back, but they are not released.
+  Their timing models carry r13's trees and misses.
 - The LEF obstructs the whole of M1 to M9 over the block, M9 included, so
   the adapter's grid must connect at the shapes of the VDD and VSS pins.
 - The SRAM and register file macros have typical-only views, derated by

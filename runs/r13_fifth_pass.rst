@@ -90,14 +90,16 @@ fail (M9.W.5, hold in shift at SS and TT), which this record removes.
    * - hold/func/FF
      - -3.3 ps, 2 endpoints
      - -1.5 ps, 4 endpoints (queue_header[74] to
-       u_tlp_parser.stage1_data[74]/D)
+       u_tlp_parser.stage1_data[74]/D the worst; one is the input
+       pcie_rx_tdata[188])
    * - hold/shift/SS, TT
      - -57.3, -58.5 ps, 68 endpoints
      - +22.8, +11.2 ps
    * - hold/shift/FF
      - -64.4 ps, 70 endpoints
      - -4.3 ps, 7 endpoints (pcie_rx_tdata[188] to
-       u_tlp_parser.port_data[188]/D, port inputs)
+       u_tlp_parser.port_data[188]/D the worst; four port inputs and the
+       three core paths that also miss in func)
    * - electrical slew, SS / TT / FF
      - 126 / 73 / 96 pins, worst 1.43 ns
      - 8 / 6 / 13 pins, worst 0.68 ns at scan_enable_3_1/A

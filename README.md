@@ -10,15 +10,15 @@ The specification is `doc/plan.rst` (structure, clocks, resets, floorplan, budge
 
 ## Status
 
-Not signed off. The RTL was frozen at commit cefbba6; the changes after freeze are listed below, each with the report that called for it. The fifth pass (run record r13, variant v8, flow of commit 232c338 on the synthesis of r11) rebuilt the floorplan with the M9 straps in groups of three 2 um straps, let the flow's hold repair see the shift-mode crossings (scan_clk beside the functional clocks, `flow/test_clock.tcl`) with a 10 ps margin, and buffered the test pins. It routed clean (0 violations, 99 minutes on twelve threads, 29.4 GB) and a whole `signoff run` (`make signoff FLOW_VARIANT=v8`) passes 25 checks: rtl, equiv, lvs, drc (M9.W.5 closed), grid, macros, crossings, routing, gatesim, power, IR drop (2.40% on the worse rail), setup at every corner in both modes (func SS +15.9 ps), hold in both modes at SS and TT, and the bench, coverage and mutant checks. It misses hold at FF by 1.5 ps in func (4 endpoints) and 4.3 ps in shift (7 endpoints, port inputs), slew at the top of the scan enable tree (8 pins at SS, 0.68 ns), and the own clock tree check (core_clk 369.7 ps insertion and 88.1 ps skew at SS). Every miss stands in `signoff/pending`. The post-route ECO is now a stage between route and finish; its first run, on a copy of r13 (variant v9), had not finished when these figures were written. Bench figures come from commit 276ddb9, layout figures from the runs named in each row.
+Not signed off. The RTL was frozen at commit cefbba6; the changes after freeze are listed below, each with the report that called for it. The fifth pass (run record r13, variant v8, flow of commit 232c338 on the synthesis of r11) rebuilt the floorplan with the M9 straps in groups of three 2 um straps, let the flow's hold repair see the shift-mode crossings (scan_clk beside the functional clocks, `flow/test_clock.tcl`) with a 10 ps margin, and buffered the test pins. It routed clean (0 violations, 99 minutes on twelve threads, 29.4 GB) and a whole `signoff run` (`make signoff FLOW_VARIANT=v8`) passes 25 checks: rtl, equiv, lvs, drc (M9.W.5 closed), grid, macros, crossings, routing, gatesim, power, IR drop (2.40% on the worse rail), setup at every corner in both modes (func SS +15.9 ps), hold in both modes at SS and TT, and the bench, coverage and mutant checks. It misses hold at FF by 1.5 ps in func (4 endpoints) and 4.3 ps in shift (7 endpoints: 4 pcie_rx_tdata inputs and the 3 core paths that also miss in func), slew at the top of the scan enable tree (8 pins at SS, 0.68 ns), and the own clock tree check (core_clk 369.7 ps insertion and 88.1 ps skew at SS). Every miss stands in `signoff/pending`. The post-route ECO is now a stage between route and finish; its first run, on a copy of r13 (variant v9), had not finished when these figures were written. Bench figures come from commit 276ddb9, layout figures from the runs named in each row.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | TX beats per 1000 core cycles (workload run) | 1000 | 1000 | bench `test=workload`, commit 276ddb9 |
 | RX beats per 1000 core cycles (workload run) | 1000 | 1000 (was 992, DR22) | bench `test=workload`, commit 276ddb9 |
 | bench runs passing | 12 of 12 | 12 of 12 (about 30 s together); both netlists in r06 | `make bench`, commit 276ddb9 |
-| scan flush, 16 chains | every chain | 16 of 16, 28,574 flops | `make scan-flush` on r12 |
-| four-state reset check | no control output unknown | 10 of 10 outputs in 4 runs, every module read by Icarus | `make reset-check` inside `make signoff` of r12 |
+| scan flush, 16 chains | every chain | 16 of 16, 28,574 flops | `make scan-flush` inside `make signoff` of r13 |
+| four-state reset check | no control output unknown | 10 of 10 outputs in 4 runs, every module read by Icarus | `make reset-check` inside `make signoff` of r13 |
 | final netlist against the RTL (rtl check) | proved equal | routed netlist of r12 proved, 7 of 7 items; 83 of 89,537 compare points rest on 20,000 random cycles | signoff run on r12 |
 | power at the workload | (figure) | 201.5 mW, estimate (typical-only macro views) | signoff run on r13 |
 | routing and layout | clean | detailed route 0 violations; equiv, structure, crossings, placement, grid, macros, routing, lvs and drc pass (drc on 146 of 728 windows) | signoff run on r13 |
@@ -27,13 +27,13 @@ Not signed off. The RTL was frozen at commit cefbba6; the changes after freeze a
 | cells after synthesis, buffers and ties aside | 150,000 (1.5 x the planned 100,000) | 113,540 (124,985 in all) in r09; the synthesis of r11, which keeps every flop, has 125,782 in all and 28,574 flops (not counted without buffers) | synthesis of r09 and r11 |
 | die area | <= 67,938 um2 | 67,938 um2 (514.56 x 132.03 um, fixed in the flow settings) | r12 |
 | setup at SS with OCV, func and shift | WNS >= 0 | met at every corner in both modes; func SS +15.9 ps, shift SS +288.7 ps | signoff run on r13 |
-| hold at SS and FF | >= 0 | func: SS +22.8 ps, FF -1.5 ps (4 endpoints); shift: SS +22.8 ps, FF -4.3 ps (7 endpoints, port inputs); r12 missed shift by 64 ps on 70 crossings | signoff run on r13 |
-| SLVT share of cells | <= 32% | 2.27% (2,943 of 129,907 cells) | own cell check on r12 |
-| insertion delay per domain | <= 350 ps | routed r13 at SS: core_clk 369.7 ps func (over; r12 357.2 ps); mac_clk 187.9 ps, ring_clk 329.9 ps func | own clock tree check on r13 (func, SS) |
+| hold at SS and FF | >= 0 | func: SS +22.8 ps, FF -1.5 ps (4 endpoints); shift: SS +22.8 ps, FF -4.3 ps (7 endpoints: 4 pcie_rx_tdata inputs, 3 core paths); r12 missed shift by 64 ps on 70 crossings | signoff run on r13 |
+| SLVT share of cells | <= 32% | 2.21% (2,973 of 134,745 cells) | own cell check on r13 |
+| insertion delay per domain | <= 350 ps | routed r13 at SS: core_clk 369.7 ps func and 377.2 ps shift (over; r12 357.2 and 364.4 ps); mac_clk 187.9 ps, ring_clk 329.9 ps func; at FF core_clk 271.8 ps | own clock tree check on r13 |
 | skew per domain | <= 80 ps | routed r13 at SS in func: core_clk 88.1 ps (over; r12 74.1 ps), mac_clk 38.2 ps, ring_clk 78.8 ps | own clock tree check on r13 (func, SS) |
 | clock-pin slew at TT (kit limit) | <= 60 ps | met in both modes | signoff run on r13 |
 | skew schedule offsets | within 120 ps, routed within 15 ps | none scheduled, none needed at the macros; every domain within 80 ps, 12 of 12 items pass; the table lists each macro clock pin (`make skew-schedule`) | r12 |
-| hold buffers | < 10% of standard-cell area | 2.28% (4,728 buffers, 468 um2) | own cell check on r12 |
+| hold buffers | < 10% of standard-cell area | 4.40% (9,360 buffers, 925 um2; r12 2.28%) | own cell check on r13 |
 | static IR drop per rail | <= 3% | 2.40% (16.8 mV) on the worse rail at the adapter's 20 feed points per rail, with the M9 strap groups (estimate: typical-only macro views); r12 with 8 um straps 1.40% | signoff run on r13 |
 
 ## RTL freeze and changes after it

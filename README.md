@@ -32,7 +32,7 @@ Not signed off. The RTL was frozen at commit cefbba6; the changes after freeze a
 | insertion delay per domain | <= 350 ps | routed r13 at SS: core_clk 369.7 ps func and 377.2 ps shift (over; r12 357.2 and 364.4 ps); mac_clk 187.9 ps, ring_clk 329.9 ps func; at FF core_clk 271.8 ps | own clock tree check on r13 |
 | skew per domain | <= 80 ps | routed r13 at SS in func: core_clk 88.1 ps (over; r12 74.1 ps), mac_clk 38.2 ps, ring_clk 78.8 ps | own clock tree check on r13 (func, SS) |
 | clock-pin slew at TT (kit limit) | <= 60 ps | met in both modes | signoff run on r13 |
-| skew schedule offsets | within 120 ps, routed within 15 ps | none scheduled, none needed at the macros; every domain within 80 ps, 12 of 12 items pass; the table lists each macro clock pin (`make skew-schedule`) | r12 |
+| skew schedule offsets | within 120 ps, routed within 15 ps | none scheduled, none needed at the macros; 10 of 12 items pass, core_clk outside 80 ps at SS in both modes (88.1 ps, the tree's skew); the table lists each macro clock pin (`make skew-schedule`) | r13 |
 | hold buffers | < 10% of standard-cell area | 4.40% (9,360 buffers, 925 um2; r12 2.28%) | own cell check on r13 |
 | static IR drop per rail | <= 3% | 2.40% (16.8 mV) on the worse rail at the adapter's 20 feed points per rail, with the M9 strap groups (estimate: typical-only macro views); r12 with 8 um straps 1.40% | signoff run on r13 |
 

@@ -609,9 +609,9 @@ Open items
 - r13 misses the slew limit of 0.32 ns on 8 pins at SS, 6 at TT and 13 at
   FF, in both modes. The worst is 0.68 ns at scan_enable_3_1/A, the top of
   the scan enable tree.
-- The post-route ECO, a flow stage between route and finish, is to repair
-  the hold and slew misses above. It is running on a copy of r13 and is not
-  signed off.
+- A post-route ECO is to repair the hold and slew misses above. Its first
+  run on a copy of r13 failed in detailed routing, so it is not yet part of
+  the flow.
 - The core_clk insertion delay at SS is 369.7 ps in func and 377.2 ps in
   shift in r13, against 350 ps, and its skew is 88.1 ps against 80 ps.
 - Static drop in r13 is within 3%, as an estimate. The split of the 3%

@@ -12,7 +12,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts grt route eco finish early check-floorplan place-timing
+.PHONY: synth floorplan place cts grt route finish early check-floorplan place-timing
 
 # A stage is built again only when its inputs' content changed, whatever the
 # dates of a fresh checkout say (scripts/flow_stamps.py).
@@ -45,7 +45,7 @@ grt: cts
 $(eval $(call flow-stage,grt,grt))
 route: grt
 $(eval $(call flow-stage,route,route))
-finish: eco
+finish: route
 $(eval $(call flow-stage,finish,finish))
 
 # Any ORFS target, for restarting at one stage: make orfs-do-cts
@@ -114,18 +114,13 @@ place-timing: place
 
 # POST-ROUTE ECO
 # Hold and leftover setup repair on the routed database, both modes in one
-# round (flow/eco.tcl), with the parasitics extracted from the routed wires.
-# Its result takes the place of 5_route.odb, which the finishing stage
-# reads; its input stays 5_3_fillcell.odb, so that a new round starts from
-# the route again. Its detailed route covers the whole block, about a full
-# route's time and memory.
-eco: route
-	$(STAMPS) refresh $(FLOW_RESULTS)
-	if [ ! -f $(FLOW_RESULTS)/stamps/eco ]; then \
-	  rm -f $(FLOW_RESULTS)/5_4_eco.odb && \
-	  ECO_INPUT_ODB=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_OUTPUT_ODB=$(FLOW_RESULTS)/5_4_eco.odb \
-	    $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-	  test -f $(FLOW_RESULTS)/5_4_eco.odb && \
-	  cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb; \
-	fi
-	$(STAMPS) record $(FLOW_RESULTS) eco
+# round (flow/eco.tcl), with the parasitics extracted from the routed wires,
+# into 5_4_eco.odb. Not a stage between route and finish: on r13 its
+# detailed route reported 3.2 million violations at 60% of the first
+# iteration and was killed out of memory at 37 GB.
+.PHONY: eco
+eco:
+	rm -f $(FLOW_RESULTS)/5_4_eco.odb
+	ECO_INPUT_ODB=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_OUTPUT_ODB=$(FLOW_RESULTS)/5_4_eco.odb \
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(FLOW_RESULTS)/5_4_eco.odb

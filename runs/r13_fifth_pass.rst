@@ -136,9 +136,14 @@ What is still open
 ==================
 
 - Hold at FF (4 and 7 endpoints, within 5 ps) and the slew at the top of
-  the scan enable tree: the post-route ECO, now a stage between route and
-  finish (flow/eco.tcl, both modes in one round), runs on a copy of v8 as
-  variant v9. Not yet signed off.
+  the scan enable tree. The post-route ECO (flow/eco.tcl, both modes in one
+  round) ran on a copy of v8 as variant v9. Before its edits it read hold
+  -2.2 ps at FF and +22.8 ps at SS, setup +15.9 ps; 535 hold buffers took
+  FF to +10.0 ps, and 1,067 nets lost their wires. Its detailed route then
+  reported no violation at 10% and 20% of the first iteration, 1,957,195 at
+  30% and 3,186,187 at 60%, and was killed out of memory at 37 GB (two
+  tree experiments of about 6 GB each ran beside it). The cause is not yet
+  read, so the ECO stays outside the chain to finish.
 - core_clk insertion and skew: the second level's span is unbounded.
 - The IR figure rose from 1.40% to 2.40% with the thinner M9 and is within
   the 3% limit.

@@ -10,7 +10,7 @@ The specification is `doc/plan.rst` (structure, clocks, resets, floorplan, budge
 
 ## Status
 
-Not signed off. The RTL was frozen at commit cefbba6; the changes after freeze are listed below, each with the report that called for it. The fifth pass (run record r13, variant v8, flow of commit 232c338 on the synthesis of r11) rebuilt the floorplan with the M9 straps in groups of three 2 um straps, let the flow's hold repair see the shift-mode crossings (scan_clk beside the functional clocks, `flow/test_clock.tcl`) with a 10 ps margin, and buffered the test pins. It routed clean (0 violations, 99 minutes on twelve threads, 29.4 GB) and a whole `signoff run` (`make signoff FLOW_VARIANT=v8`) passes 25 checks: rtl, equiv, lvs, drc (M9.W.5 closed), grid, macros, crossings, routing, gatesim, power, IR drop (2.40% on the worse rail), setup at every corner in both modes (func SS +15.9 ps), hold in both modes at SS and TT, and the bench, coverage and mutant checks. It misses hold at FF by 1.5 ps in func (4 endpoints) and 4.3 ps in shift (7 endpoints: 4 pcie_rx_tdata inputs and the 3 core paths that also miss in func), slew at the top of the scan enable tree (8 pins at SS, 0.68 ns), and the own clock tree check (core_clk 369.7 ps insertion and 88.1 ps skew at SS). Every miss stands in `signoff/pending`. The post-route ECO is now a stage between route and finish; its first run, on a copy of r13 (variant v9), had not finished when these figures were written. Bench figures come from commit 276ddb9, layout figures from the runs named in each row.
+Not signed off. The RTL was frozen at commit cefbba6; the changes after freeze are listed below, each with the report that called for it. The fifth pass (run record r13, variant v8, flow of commit 232c338 on the synthesis of r11) rebuilt the floorplan with the M9 straps in groups of three 2 um straps, let the flow's hold repair see the shift-mode crossings (scan_clk beside the functional clocks, `flow/test_clock.tcl`) with a 10 ps margin, and buffered the test pins. It routed clean (0 violations, 99 minutes on twelve threads, 29.4 GB) and a whole `signoff run` (`make signoff FLOW_VARIANT=v8`) passes 25 checks: rtl, equiv, lvs, drc (M9.W.5 closed), grid, macros, crossings, routing, gatesim, power, IR drop (2.40% on the worse rail), setup at every corner in both modes (func SS +15.9 ps), hold in both modes at SS and TT, and the bench, coverage and mutant checks. It misses hold at FF by 1.5 ps in func (4 endpoints) and 4.3 ps in shift (7 endpoints: 4 pcie_rx_tdata inputs and the 3 core paths that also miss in func), slew at the top of the scan enable tree (8 pins at SS, 0.68 ns), and the own clock tree check (core_clk 369.7 ps insertion and 88.1 ps skew at SS). Every miss stands in `signoff/pending`. The post-route ECO, tried on a copy of r13, failed in its detailed route (see Known weaknesses). Bench figures come from commit 276ddb9, layout figures from the runs named in each row.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -48,7 +48,7 @@ The RTL was frozen at commit cefbba6, with an outline of 510.19 x 127.71 um core
 
 - The rtl check proves the routed netlist of r12, whose synthesis keeps every flop (r11: `-keepdc` and no memory widening); 83 of 89,537 compare points rest on random runs. Before, Yosys had merged the four zone reset pipes into one flop, against the plan's one stage per zone, and other flops with equal inputs, which the check could not pair.
 - The synthesized size is 124,985 cells, 113,540 without buffers and ties, more than twice the requirements' estimate of 50,000 cells at the smallest window count. Most of it is 28,158 flops: boundaries registered on both sides of each unit, 256-bit staging registers on the PCIe and MAC paths (pkt_data, rxf_data, pcie_tx_tdata and the completion builder's beat store), the replay free walker's shadow (1,664 flops), the per-QP read counts and the 1,024 start-of-packet bits. Recovering that area would take registering each boundary once, moving the start-of-packet bits and the free walker's shadow into a register file macro, and sharing one beat store between the completion builder and the RX path.
-- The post-route ECO (`make eco`, `flow/eco.tcl`) is a stage between route and finish since this pass, one round for both modes; its detailed route covers the whole block (about a full route's time and 30 GB), so it runs alone. Its first run, on a copy of r13, is not yet signed off. The flow leaves hold at its 10 ps margin at global route, and the routed block of r13 still read up to 4.3 ps under zero at FF.
+- The post-route ECO (`make eco`, `flow/eco.tcl`, one round for both modes) is not a flow stage. On a copy of r13 (variant v9) its repair took hold at FF from -2.2 to +10.0 ps with 535 buffers (the flow's extraction, which matched sign-off within 1 ps on r12), but its detailed route of the 1,067 changed nets reported 3.2 million violations at 60% of the first iteration and was killed out of memory at 37 GB (r12's round had shown none at 20%). Until the cause is found the flow closes hold by its margin at global route, and the routed block of r13 still read up to 4.3 ps under zero at FF.
 - Mutant 100 (a term of tx_merge redundant with replay_busy) survives; `make proof` proves with SymbiYosys that the term never decides the grant, while signoff's mutant analysis cuts the link between the two modules.
 - The exact figures that the bench checks at the ports (TX intake under back-pressure, the RX FIFO capacity at mac_rx_tready, the edges after a TX FIFO clear, the window of the QP-error race) follow the present pipeline depths; a change of depth must update the interface note and the bench together.
 - The LEF abstract obstructs the whole of M1 to M9 over the block, M9 included, so the adapter's grid must connect at the shapes of the VDD and VSS pins.
@@ -77,7 +77,7 @@ Other targets:
 | `make own-scripts` | scan flush, four-state reset check, and the clock tree and cell checks on the final database |
 | `make views` | hand-off views in build/views: GDS, netlist, SPEF, SDC, LEF abstract and a timing model for each corner |
 | `make bench` | every bench run, logs in build/bench/ |
-| `make synth` ... `make finish` | ORFS stages into build/flow/ (synth, floorplan, place, cts, grt, route, eco, finish); a stage is rebuilt when its inputs' content changes |
+| `make synth` ... `make finish` | ORFS stages into build/flow/ (synth, floorplan, place, cts, grt, route, finish); a stage is rebuilt when its inputs' content changes |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-flush`, `make reset-check` | the scan shift simulation and the four-state reset check alone |

@@ -177,9 +177,21 @@ foreach net [$block getNets] {
     incr changed
   }
 }
-utl::info FLW 961 "$changed nets are routed again."
+utl::info FLW 961 "$changed nets changed."
 global_route -end_incremental
 set route_needed [expr {$changed > 0}]
+
+# detailed_route routes every net that global route holds, on top of the
+# wires that the unchanged nets keep: on r13 that gave 3.2 million
+# violations at 60% of the first iteration. So every signal net loses its
+# wires and keeps its guide, and the route is a full one.
+if {$route_needed} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 
 # An ECO route can stop on a pin without access point (DRT-1231) on a net
 # that was not touched. That net loses its wires too and the route runs

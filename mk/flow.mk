@@ -116,8 +116,9 @@ place-timing: place
 # Hold and leftover setup repair on the routed database, both modes in one
 # round (flow/eco.tcl), with the parasitics extracted from the routed wires,
 # into 5_4_eco.odb. Not a stage between route and finish: on r13 its
-# detailed route reported 3.2 million violations at 60% of the first
-# iteration and was killed out of memory at 37 GB.
+# detailed route, which kept the unchanged nets' wires, reported 3.2 million
+# violations at 60% of the first iteration and was killed out of memory at
+# 37 GB. It now routes every signal net again, a full route's time.
 .PHONY: eco
 eco:
 	rm -f $(FLOW_RESULTS)/5_4_eco.odb

@@ -18,6 +18,12 @@ set upper_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 # their drivers on one side, 22 um from half of the sinks.
 set leaf_span 20000
 set level_span 60000
+# A second-level buffer that drove 16 first-level buffers over an unbounded
+# span set the latest core sink in r13 (369.7 ps at SS, routed). Bounded to
+# 100 um, the latest core sink at global route came 22 ps earlier; at 75 um
+# the clusters outnumbered the zones' inputs and a level was added. The
+# small trees keep an unbounded second level, which the bound would deepen.
+set level2_span 100000
 
 # Leaf drivers by their load, counted in sinks with 3 um of wire as one more,
 # so that a small cluster is not much faster than a full one. Routed, the
@@ -226,12 +232,13 @@ foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock 
   set top_limit [expr {$zones > 0 ? $trunk_fanout * $zones : 1}]
   while {[llength $inputs] > $top_limit} {
     set level_barriers [expr {$level <= 2 ? $barriers : {}}]
-    set clusters [split_pins $inputs [expr {$level == 1 ? 10 : 8}] [expr {$level == 1 ? $level_span : "inf"}] $level_barriers]
+    set span [expr {$level == 1 ? $level_span : ($level == 2 && $zones > 0 ? $level2_span : "inf")}]
+    set clusters [split_pins $inputs [expr {$level == 1 ? 10 : 8}] $span $level_barriers]
     # Median splits give clusters in powers of two, so a few more leaves can
     # double the count and add a level. Sixteen are taken instead where that
     # ends the levels here.
     if {$level > 1 && [llength $clusters] > $top_limit} {
-      set wider [split_pins $inputs 16 inf $level_barriers]
+      set wider [split_pins $inputs 16 $span $level_barriers]
       if {[llength $wider] <= $top_limit} {
         set clusters $wider
       }

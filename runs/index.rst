@@ -131,3 +131,12 @@ Runs
      - 0
      - 0 after detailed route; drc passes
      - 34,339 um2 of cells at placement, 53%
+   * - r14 second-level span of the core tree, on r13's placement
+       (tree stage and global route only, no repair; commit of this record)
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - latest core sink at global route 412.1 -> 395.0 ps

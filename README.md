@@ -53,7 +53,7 @@ The RTL was frozen at commit cefbba6, with an outline of 510.19 x 127.71 um core
 - The exact figures that the bench checks at the ports (TX intake under back-pressure, the RX FIFO capacity at mac_rx_tready, the edges after a TX FIFO clear, the window of the QP-error race) follow the present pipeline depths; a change of depth must update the interface note and the bench together.
 - The LEF abstract obstructs the whole of M1 to M9 over the block, M9 included, so the adapter's grid must connect at the shapes of the VDD and VSS pins.
 - r09's detailed route ran about twice as slowly as r06's and needed more than twice the memory. Probes in r10 put this on the clock tree's non-default rule of double width and spacing: defined in r06's block on no net it raised the router's memory at 20% of the first iteration from 14.4 to 27.5 GB, and r09 written without it routed at 18.6 GB. A rule of double width only costs nothing, but the kit's width tables forbid 0.048 um on M4 and M5. The tree is on default wires now, and the detailed route of a tree with wide wires stays out of reach on this machine's 47 GB.
-- The core tree misses 350 ps of insertion delay (369.7 ps) and 80 ps of skew (88.1 ps) at SS in r13, on the same tree script and placement that gave 357.2 and 74.1 ps in r12: the latest branch runs through a second-level buffer that drives 16 first-level buffers over an unbounded span, and its routed wires came later this time. The tree has default wires (the wide rule doubled the router's memory) and seven buffer stages from the mux to the flops. The trunk's spine under the replay columns and the barriers at macros took the spread at global route from 172 to 77 ps (r12).
+- The core tree misses 350 ps of insertion delay (369.7 ps) and 80 ps of skew (88.1 ps) at SS in r13, on the same tree script and placement that gave 357.2 and 74.1 ps in r12: the latest branch runs through a second-level buffer that drives 16 first-level buffers over an unbounded span, and its routed wires came later this time. The tree has default wires (the wide rule doubled the router's memory) and seven buffer stages from the mux to the flops. The trunk's spine under the replay columns and the barriers at macros took the spread at global route from 172 to 77 ps (r12). Since r14 the core tree's second level spans at most 100 um, which took the latest core sink at global route from 412.1 to 395.0 ps on r13's placement; not yet routed.
 - The signal pins are placed by the flow within their edge ranges and move between runs; they must be frozen for the release. The M9 supply straps are groups of three 2 um straps (r13), and the feed points follow the nearest strap of each bump.
 - Setup is set by counters built as ripple carries (u_window_table byte_count at +5.0 ps after repair in r09), since synthesis maps adders without a lookahead structure; r12 meets setup by 3.2 ps at SS.
 - The integration notes give r12's figures, except the grid. `make views` ran on r13's database (every view read back) but the views are not released.

@@ -48,7 +48,7 @@ The RTL was frozen at commit cefbba6, with an outline of 510.19 x 127.71 um core
 
 - The rtl check proves the routed netlist of r12, whose synthesis keeps every flop (r11: `-keepdc` and no memory widening); 83 of 89,537 compare points rest on random runs. Before, Yosys had merged the four zone reset pipes into one flop, against the plan's one stage per zone, and other flops with equal inputs, which the check could not pair.
 - The synthesized size is 124,985 cells, 113,540 without buffers and ties, more than twice the requirements' estimate of 50,000 cells at the smallest window count. Most of it is 28,158 flops: boundaries registered on both sides of each unit, 256-bit staging registers on the PCIe and MAC paths (pkt_data, rxf_data, pcie_tx_tdata and the completion builder's beat store), the replay free walker's shadow (1,664 flops), the per-QP read counts and the 1,024 start-of-packet bits. Recovering that area would take registering each boundary once, moving the start-of-packet bits and the free walker's shadow into a register file macro, and sharing one beat store between the completion builder and the RX path.
-- The post-route ECO (`make eco`, `flow/eco.tcl`, one round for both modes) is not a flow stage. On a copy of r13 (variant v9) its repair took hold at FF from -2.2 to +10.0 ps with 535 buffers (the flow's extraction, which matched sign-off within 1 ps on r12), but its detailed route of the 1,067 changed nets reported 3.2 million violations at 60% of the first iteration and was killed out of memory at 37 GB (r12's round had shown none at 20%). Until the cause is found the flow closes hold by its margin at global route, and the routed block of r13 still read up to 4.3 ps under zero at FF.
+- The post-route ECO (`make eco`, `flow/eco.tcl`, one round for both modes) is not a flow stage. On a copy of r13 (variant v9) its repair took hold at FF from -2.2 to +10.0 ps with 535 buffers (the flow's extraction, which matched sign-off within 1 ps on r12), but its detailed route of the 1,067 changed nets reported 3.2 million violations at 60% of the first iteration and was killed out of memory at 37 GB (r12's round had shown none at 20%). The router had assigned tracks to every net, as in a full route, while the unchanged nets kept their wires; `flow/eco.tcl` now takes every signal net's wires off after the edits and routes the block in full, and that run had not finished when this was written. Until it works, the flow closes hold by its margin at global route, and the routed block of r13 still read up to 4.3 ps under zero at FF.
 - Mutant 100 (a term of tx_merge redundant with replay_busy) survives; `make proof` proves with SymbiYosys that the term never decides the grant, while signoff's mutant analysis cuts the link between the two modules.
 - The exact figures that the bench checks at the ports (TX intake under back-pressure, the RX FIFO capacity at mac_rx_tready, the edges after a TX FIFO clear, the window of the QP-error race) follow the present pipeline depths; a change of depth must update the interface note and the bench together.
 - The LEF abstract obstructs the whole of M1 to M9 over the block, M9 included, so the adapter's grid must connect at the shapes of the VDD and VSS pins.

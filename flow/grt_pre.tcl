@@ -3,9 +3,18 @@
 # no gain in worst slack.
 set ::env(TNS_END_PERCENT) 10
 
-# Repair of slew and capacitance after global routing aims 20% under the
-# limits. At 0% the routed block of r12 had data nets at up to 0.37 ns of
-# slew at SS against the 0.32 ns limit, since the extracted wires load
-# more than the global-route estimate.
-set ::env(SLEW_MARGIN) 20
+# Repair of slew and capacitance after global routing aims under the
+# limits, since the extracted wires load more than the global-route
+# estimate. At 0% the routed block of r12 had data nets at up to 0.37 ns of
+# slew at SS against the 0.32 ns limit; at 20% r13 still had two data nets
+# at 0.322 to 0.325 ns (a BUFx10 with 119 loads among them), 26% over the
+# flow's target of 0.256 ns. The slew margin is 30%.
+set ::env(SLEW_MARGIN) 30
 set ::env(CAP_MARGIN) 20
+
+# Hold repair after global routing aims 20 ps over the limit (10 ps from
+# the tree on, HOLD_SLACK_MARGIN in flow/config.mk). r13 was repaired to
+# +10.0 ps at FF here and signed off at -1.5 ps in functional mode and
+# -4.3 ps in shift after detailed routing: the extracted wires took 11.5 to
+# 14.3 ps off the shortest paths.
+set ::env(HOLD_SLACK_MARGIN) 20

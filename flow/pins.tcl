@@ -70,19 +70,54 @@ place_pin -pin_name mac_clk -layer M5 -location [list [on_track $mac_middle] $di
 place_pin -pin_name mac_rst_n -layer M5 -location [list [on_track [expr {$mac_middle + 1.92}]] $die_top] \
   -pin_size $pin_size -force_to_die_boundary
 
-# PCIE (south)
-set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $replay_right $shared_left] \
-  -pin_names [port_names pcie_rx_tdata* pcie_rx_tkeep* pcie_rx_tlast pcie_rx_tvalid pcie_tx_tready]
-set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $shared_right $core_right] \
-  -pin_names [port_names pcie_tx_tdata* pcie_tx_tkeep* pcie_tx_tlast pcie_tx_tvalid pcie_rx_tready]
+# DATA, SCAN AND TEST PINS
+# Every other pin stands where the io placement of run r13 put it within the
+# regions below, as frozen in flow/pins.tsv (written by
+# scripts/freeze_pins.py), so that the top level's floorplan holds from one
+# run to the next. With BAGO_PIN_REGIONS=1 the io placer places them within
+# the regions again, to draw a new table after a port change; without it a
+# port missing from the table, or a table row without its port, stops the
+# stage.
+if {[info exists ::env(BAGO_PIN_REGIONS)] && $::env(BAGO_PIN_REGIONS) == 1} {
+  # PCIE (south)
+  set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $replay_right $shared_left] \
+    -pin_names [port_names pcie_rx_tdata* pcie_rx_tkeep* pcie_rx_tlast pcie_rx_tvalid pcie_tx_tready]
+  set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $shared_right $core_right] \
+    -pin_names [port_names pcie_tx_tdata* pcie_tx_tkeep* pcie_tx_tlast pcie_tx_tvalid pcie_rx_tready]
 
-# MAC (north)
-set_io_pin_constraint -region [format "top:%.3f-%.3f" $replay_right $shared_left] \
-  -pin_names [port_names mac_tx_tdata* mac_tx_tkeep* mac_tx_tlast mac_tx_tvalid mac_tx_crc* mac_tx_error \
-    mac_rx_tready]
-set_io_pin_constraint -region [format "top:%.3f-%.3f" $shared_right $core_right] \
-  -pin_names [port_names mac_rx_tdata* mac_rx_tkeep* mac_rx_tlast mac_rx_tvalid mac_rx_error mac_tx_tready]
+  # MAC (north)
+  set_io_pin_constraint -region [format "top:%.3f-%.3f" $replay_right $shared_left] \
+    -pin_names [port_names mac_tx_tdata* mac_tx_tkeep* mac_tx_tlast mac_tx_tvalid mac_tx_crc* mac_tx_error \
+      mac_rx_tready]
+  set_io_pin_constraint -region [format "top:%.3f-%.3f" $shared_right $core_right] \
+    -pin_names [port_names mac_rx_tdata* mac_rx_tkeep* mac_rx_tlast mac_rx_tvalid mac_rx_error mac_tx_tready]
 
-# RING, SCAN AND TEST CONTROL (west)
-set_io_pin_constraint -region left:* \
-  -pin_names [port_names ring_* scan_in* scan_out* scan_en test_mode]
+  # RING, SCAN AND TEST CONTROL (west)
+  set_io_pin_constraint -region left:* \
+    -pin_names [port_names ring_* scan_in* scan_out* scan_en test_mode]
+} else {
+  set table [open [file join [file dirname [info script]] pins.tsv]]
+  set frozen [dict create]
+  foreach line [split [read $table] "\n"] {
+    if {$line eq "" || [string match "#*" $line] || [string match "pin\t*" $line]} {
+      continue
+    }
+    lassign [split $line "\t"] name layer x y
+    if {[$block findBTerm $name] eq "NULL"} {
+      utl::error FLW 921 "flow/pins.tsv places $name, which is no port"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+    dict set frozen $name 1
+  }
+  close $table
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $frozen $name] && $name ni {core_clk scan_clk core_rst_n mac_clk mac_rst_n}} {
+      utl::error FLW 922 "Port $name has no row in flow/pins.tsv"
+    }
+  }
+  utl::info FLW 923 "[dict size $frozen] pins placed from flow/pins.tsv"
+}

@@ -125,8 +125,13 @@ proc mend_hold {margin} {
       return
     }
     utl::info FLW 960 "Round $round: [llength $pins] hold endpoints under the margin get a buffer."
+    # Without names of its own, insert_buffer crashed on r13 (a segmentation
+    # fault in odb's name making).
+    set index 0
     foreach pin $pins {
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin] \
+        -buffer_name eco_hold_${round}_$index -net_name eco_hold_${round}_${index}_net
+      incr index
     }
   }
 }

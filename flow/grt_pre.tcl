@@ -12,9 +12,11 @@ set ::env(TNS_END_PERCENT) 10
 set ::env(SLEW_MARGIN) 30
 set ::env(CAP_MARGIN) 20
 
-# Hold repair after global routing aims 20 ps over the limit (10 ps from
-# the tree on, HOLD_SLACK_MARGIN in flow/config.mk). r13 was repaired to
-# +10.0 ps at FF here and signed off at -1.5 ps in functional mode and
-# -4.3 ps in shift after detailed routing: the extracted wires took 11.5 to
-# 14.3 ps off the shortest paths.
-set ::env(HOLD_SLACK_MARGIN) 20
+# Hold repair after global routing keeps the 10 ps margin of the tree stage
+# (HOLD_SLACK_MARGIN in flow/config.mk). r13 was repaired to +10.0 ps at FF
+# here and signed off at -1.5 ps in functional mode and -4.3 ps in shift
+# after detailed routing, since the extracted wires took 11.5 to 14.3 ps
+# off the shortest paths. A 20 ps margin was tried on the release run's
+# placement: 18,794 endpoints under it (r13: 905 at 10 ps), repaired at
+# about 47 endpoints a minute (six hours), so it was stopped. The last
+# picoseconds are left to the post-route ECO.

@@ -160,7 +160,9 @@ foreach inst $locked {
 check_placement -verbose
 
 # REROUTE
-set changed 0
+# Each net whose pins changed or whose cells moved loses its wires and is
+# routed again; every other net keeps its wires.
+set changed {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -179,56 +181,95 @@ foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    incr changed
+    lappend changed $net
   }
 }
-utl::info FLW 961 "$changed nets changed."
+utl::info FLW 961 "[llength $changed] nets changed."
 global_route -end_incremental
-set route_needed [expr {$changed > 0}]
 
-# detailed_route routes every net that global route holds, on top of the
-# wires that the unchanged nets keep: on r13 that gave 3.2 million
-# violations at 60% of the first iteration. So every signal net loses its
-# wires and keeps its guide, and the route is a full one.
-if {$route_needed} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+# detailed_route routes every net that has a guide, and the routed database
+# keeps the guides of the whole block: on r13, with them, the router
+# assigned tracks to all 612k vertical wires on top of the kept ones and
+# reported 3.2 million violations at 60% of its first iteration. The nets
+# that keep their wires lose their guides, so only the changed nets are
+# routed (on a copy of r13 with 47 new buffers: 414 vertical wires).
+set rerouted [dict create]
+foreach net $changed {
+  dict set rerouted [$net getName] 1
+}
+foreach net [$block getNets] {
+  if {![dict exists $rerouted [$net getName]]} {
+    $net clearGuides
   }
 }
 
-# An ECO route can stop on a pin without access point (DRT-1231) on a net
-# that was not touched. That net loses its wires too and the route runs
-# again.
+# The route can stop on a pin without access point (DRT-1231) on a net that
+# was not touched. On a copy of r13 with 47 test buffers (94 nets changed,
+# and 1,420 nets beside them rerouted as well, ten threads), the first
+# attempt stopped on
+# u_replay_buffer.start_bits[67]/SE after 18 minutes, 13 of them pin access,
+# and the second on three more scan enable pins after 27 minutes, at 40% of
+# its first iteration; a third was not reached. Whether the attempts end is
+# not yet shown. The error names the pin only
+# in the log, so the log is read. Each such pin's net loses its wires too
+# and gets a new guide (the pin is taken off its net and put back inside an
+# incremental global route, which routes the nets whose pins changed), and
+# the route runs again.
+set route_log $::env(LOG_DIR)/5_4_eco.log
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-for {set attempt 0} {$route_needed} {incr attempt} {
+set done_pins {}
+for {set attempt 0} {[llength $changed]} {incr attempt} {
   if {![catch {detailed_route {*}$route_args} message]} {
     break
   }
   if {$attempt == 2} {
     error $message
   }
-  set nets {}
-  foreach {match name} [regexp -all -inline {on net (\S+)} $message] {
-    lappend nets [$block findNet $name]
+  set text $message
+  if {[file exists $route_log]} {
+    set handle [open $route_log]
+    append text " " [read $handle]
+    close $handle
   }
-  foreach {match pin} [regexp -all -inline {Pin (\S+) does not} $message] {
-    set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL"} {
-      lappend nets [$iterm getNet]
+  set iterms {}
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    if {$pin in $done_pins} {
+      continue
     }
+    lappend done_pins $pin
+    set slash [string last / $pin]
+    set inst_name [string range $pin 0 $slash-1]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {"\\" ""} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "$message; no instance for $pin"
+    }
+    lappend iterms [$inst findITerm [string range $pin $slash+1 end]]
   }
-  set nets [lsearch -all -inline -not -exact $nets NULL]
-  if {![llength $nets]} {
+  if {![llength $iterms]} {
     error $message
   }
-  foreach net $nets {
-    utl::warn FLW 962 "Routing [$net getName] again after: $message"
+  global_route -start_incremental
+  foreach iterm $iterms {
+    set net [$iterm getNet]
+    utl::warn FLW 962 "Routing [$net getName] again after DRT-1231."
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    $iterm disconnect
+    $iterm connect $net
   }
+  global_route -end_incremental
+  foreach iterm $iterms {
+    if {![llength [[$iterm getNet] getGuides]]} {
+      error "[[$iterm getNet] getName] has no guide after the incremental global route"
+    }
+  }
+}
+if {![design_is_routed]} {
+  error "The ECO left nets without a complete route."
 }
 
 # FINISH

@@ -115,10 +115,11 @@ place-timing: place
 # POST-ROUTE ECO
 # Hold and leftover setup repair on the routed database, both modes in one
 # round (flow/eco.tcl), with the parasitics extracted from the routed wires,
-# into 5_4_eco.odb. Not a stage between route and finish: on r13 its
-# detailed route, which kept the unchanged nets' wires, reported 3.2 million
-# violations at 60% of the first iteration and was killed out of memory at
-# 37 GB. It now routes every signal net again, a full route's time.
+# into 5_4_eco.odb. Not yet a stage between route and finish. Its detailed
+# route keeps the unchanged nets' wires and routes only the changed nets
+# (the others lose the guides that the routed database keeps), but on a
+# copy of r13 it stopped on scan enable pins of kept nets without an access
+# point (DRT-1231): one pin in the first attempt, three more in the second.
 .PHONY: eco
 eco:
 	rm -f $(FLOW_RESULTS)/5_4_eco.odb

@@ -140,3 +140,15 @@ Runs
      - not routed
      - not routed
      - latest core sink at global route 412.1 -> 395.0 ps
+   * - r15 release run: make signoff from a clean checkout (flow of
+       commit 7a60881: frozen pins, scan_en free for slew repair, slew
+       margin 30%, level-2 span bound)
+     - GDS, whole signoff run
+     - +0.04 (signoff, func, SS); met at every corner in both modes
+     - 0
+     - -0.04 (func and shift, FF, 1 endpoint); output hold -4.1 (shift,
+       FF, mac_rx_tready); 8,954 hold buffers in the flow (8,030 after
+       the tree, 924 at global route)
+     - 0
+     - 0 after detailed route; drc passes
+     - 52.6% at floorplan, 54.9% final

@@ -159,6 +159,18 @@ core tree is 7.5 ps later, since scan_clk reaches the core clock mux from
 its own driver beside the pin, and misses the limit by 6.6 ps.
 
 
+After the run
+=============
+
+signoff/pending was rewritten from r15 (the six slew rows removed, the
+three slack rows and the own clock tree row with r15's figures), and
+``signoff run --only slack,electrical`` on r15's database with the new list
+gave SIGNOFF PARTIAL with electrical passing and slack open: every failure
+stands on the list. ``make views`` built every hand-off view from r15's
+database in about 10 minutes and read each back, and ``make skew-table``
+wrote the schedule table from r15 (no offset; the check passes 12 of 12).
+
+
 What is still open
 ==================
 

@@ -16,7 +16,7 @@ The verdict is SIGNOFF FAIL with 25 groups passing: rtl, equiv, lvs, drc, grid, 
 
 - hold at FF by 0.04 ps in func and in shift, on one endpoint (u_replay_buffer.u_bank0_lo.wdata[83] into a replay macro input with its 50 ps hold time), which the flow left at its 10 ps margin at global route;
 - output hold in shift at FF by 4.1 ps at mac_rx_tready: shift mode counts every port budget from scan_clk's mean arrival, which the core tree sets, the mac tree delivers scan_clk about 60 ps earlier, and the flow times the ports against the functional clocks only;
-- six rows of `signoff/pending` for slew, which r15 no longer fails (signoff fails a row with nothing under it); they are removed after the run.
+- six rows of `signoff/pending` for slew, which r15 no longer fails (signoff fails a row with nothing under it). They were removed after the run, and `signoff run --only slack,electrical` on r15 with the new list leaves no failure outside it (SIGNOFF PARTIAL, slack open).
 
 The own clock tree check passes in func at SS and FF (core_clk 349.1 ps insertion and 64.9 ps skew at SS) and misses the insertion limit in shift at SS by 6.6 ps (356.6 ps on the core tree, where scan_clk reaches the mux through its own driver). The post-route ECO that would close the hold misses is not yet a flow stage (see Known weaknesses). Every miss stands in `signoff/pending`. Bench figures come from commit 276ddb9, layout figures from the runs named in each row.
 
@@ -40,7 +40,7 @@ The own clock tree check passes in func at SS and FF (core_clk 349.1 ps insertio
 | insertion delay per domain | <= 350 ps | routed r15 at SS: core_clk 349.1 ps func, 356.6 ps shift (over; r13 369.7 and 377.2 ps); mac_clk 187.8 ps, ring_clk 295.2 ps func; at FF core_clk 254.4 ps func, 259.7 ps shift | own clock tree check on r15 |
 | skew per domain | <= 80 ps | routed r15 at SS in func: core_clk 64.9 ps (r13 88.1 ps), mac_clk 38.2 ps, ring_clk 26.5 ps | own clock tree check on r15 (func, SS) |
 | clock-pin slew at TT (kit limit) | <= 60 ps | 29.1 ps worst, both modes | signoff run on r15 |
-| skew schedule offsets | within 120 ps, routed within 15 ps | none scheduled, none needed at the macros; 10 of 12 items pass, core_clk outside 80 ps at SS in both modes (88.1 ps, the tree's skew); the table lists each macro clock pin (`make skew-schedule`) | r13 |
+| skew schedule offsets | within 120 ps, routed within 15 ps | none scheduled, none needed at the macros; 12 of 12 items pass; the table lists each macro clock pin (`make skew-table`, scripts/skew_schedule.rst) | own skew schedule check on r15 |
 | hold buffers | < 10% of standard-cell area | 4.22% (8,954 buffers, 886.8 um2) | own cell check on r15 |
 | static IR drop per rail | <= 3% | 2.40% (16.8 mV) on VSS, 1.85% on VDD, at the adapter's 20 feed points per rail (estimate: typical-only macro views) | signoff run on r15 |
 

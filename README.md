@@ -10,7 +10,7 @@ The specification is `doc/plan.rst` (structure, clocks, resets, floorplan, budge
 
 ## Status
 
-Release 1.0 is not signed off. It is this commit; its run, r15, is a `make signoff` from a clean checkout with an empty build folder, twelve threads, which built the flow from synthesis to GDS at commit 7a60881 and then ran `signoff run --record` and the own scripts. Later commits up to the release change only the post-route ECO script and its `make eco` target, which `make signoff` does not run, the documents and the run records. The run was started at commit 2654579, stopped in global route (a 20 ps hold margin there would have taken six hours) and restarted at 7a60881 in the same checkout, whose content stamps kept synthesis, floorplan, placement and the tree; the run record r15 gives the details.
+Release 1.0 is commit 6fba2a5, and it is not signed off. Its run, r15, is a `make signoff` from a clean checkout with an empty build folder, twelve threads, which built the flow from synthesis to GDS at commit 7a60881 and then ran `signoff run --record` and the own scripts. The commits between 7a60881 and the release change only the post-route ECO script and its `make eco` target, which `make signoff` does not run, the documents, the run records, the generated schedule table and `signoff/pending` (rewritten from r15, see below). The run was started at commit 2654579, stopped in global route (a 20 ps hold margin there would have taken six hours) and restarted at 7a60881 in the same checkout, whose content stamps kept synthesis, floorplan, placement and the tree; the run record r15 gives the details.
 
 The verdict is SIGNOFF FAIL with 25 groups passing: rtl, equiv, lvs, drc, grid, macros, crossings, routing, gatesim, power (201.5 mW), IR drop (2.40% on the worse rail), clocks, setup at every corner in both modes (worst +0.04 ps at SS, at a clock gate's enable), hold at SS and TT in both modes, slew and capacitance everywhere, and the bench, coverage and mutant checks. It misses:
 

@@ -54,7 +54,7 @@ The RTL was frozen at commit cefbba6, with an outline of 510.19 x 127.71 um core
 
 ## Known weaknesses
 
-- The rtl check proves the routed netlist of r12, whose synthesis keeps every flop (r11: `-keepdc` and no memory widening); 83 of 89,537 compare points rest on random runs. Before, Yosys had merged the four zone reset pipes into one flop, against the plan's one stage per zone, and other flops with equal inputs, which the check could not pair.
+- The rtl check proves the routed netlist of r15, whose synthesis keeps every flop (r11: `-keepdc` and no memory widening); the next states of 83 of 28,583 registers rest on random runs. Before, Yosys had merged the four zone reset pipes into one flop, against the plan's one stage per zone, and other flops with equal inputs, which the check could not pair.
 - The synthesized size is 124,985 cells, 113,540 without buffers and ties, more than twice the requirements' estimate of 50,000 cells at the smallest window count. Most of it is 28,158 flops: boundaries registered on both sides of each unit, 256-bit staging registers on the PCIe and MAC paths (pkt_data, rxf_data, pcie_tx_tdata and the completion builder's beat store), the replay free walker's shadow (1,664 flops), the per-QP read counts and the 1,024 start-of-packet bits. Recovering that area would take registering each boundary once, moving the start-of-packet bits and the free walker's shadow into a register file macro, and sharing one beat store between the completion builder and the RX path.
 - The post-route ECO (`make eco`, `flow/eco.tcl`, one round for both modes) is not a flow stage, and the release misses that it exists for stay open. On a copy of r13 its repair took hold at FF from -2.2 to +10.0 ps with 535 buffers (the flow's extraction, which matched sign-off within 1 ps on r12). Its detailed route first reported 3.2 million violations: the routed database keeps the global-route guides of all 137,198 nets, and the router routes every net that has one, on top of the kept wires. The kept nets now lose their guides, so that only the changed nets are routed (on a copy of r13 with 47 test buffers, track assignment took 414 vertical wires instead of 612,318), but the router then stops on scan enable pins of kept nets without an access point (DRT-1231): one pin in the first attempt, three more in the second, none up to 90% of the first iteration in the third, which was stopped for the release run's detailed route. Each attempt repeats the pin access of the whole block (13 minutes on ten threads), and the router's memory is that of a full route (22 GB at 20% of the first iteration). `flow/eco.tcl` retries up to three times, taking each such pin's net off its wires; that it ends is not yet shown.
 - Mutant 100 (a term of tx_merge redundant with replay_busy) survives; `make proof` proves with SymbiYosys that the term never decides the grant, while signoff's mutant analysis cuts the link between the two modules.

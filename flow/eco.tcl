@@ -57,6 +57,7 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_sdc $constraints/func.sdc
 source [file dirname [info script]]/test_clock.tcl
+source [file dirname [info script]]/test_ports.tcl
 set_propagated_clock [all_clocks]
 
 proc report_scenes {label} {
@@ -97,11 +98,12 @@ remove_fillers
 global_route -start_incremental
 
 # REPAIR
-# The margins are the flow's own. A 10 ps hold margin took 4,400 buffers and
-# 8,800 nets to reroute on r06, against 690 and 1,400 at 5 ps.
-set hold_margin $::env(HOLD_SLACK_MARGIN)
+# Every resized or new cell costs its nets a new route, so setup and the
+# electrical limits are repaired only where they fail. Hold gets the margin
+# of the ECO section in flow/config.mk.
+set hold_margin $::env(ECO_HOLD_MARGIN)
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_gate_cloning -verbose
+repair_timing -setup -setup_margin 0 -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
 
 # repair_timing -hold can give up on a few endpoints (RSZ-0064). Each one

@@ -12,7 +12,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts grt route finish early check-floorplan place-timing
+.PHONY: synth floorplan place cts grt route eco finish early check-floorplan place-timing
 
 # A stage is built again only when its inputs' content changed, whatever the
 # dates of a fresh checkout say (scripts/flow_stamps.py).
@@ -45,7 +45,24 @@ grt: cts
 $(eval $(call flow-stage,grt,grt))
 route: grt
 $(eval $(call flow-stage,route,route))
-finish: route
+
+# POST-ROUTE ECO
+# Hold repair on the routed database with the extracted wires, both modes in
+# one round (flow/eco.tcl), from 5_3_fillcell.odb into 5_4_eco.odb. Only the
+# changed nets are routed again. Its result then stands in for 5_route.odb,
+# which finish reads.
+eco: route
+	$(STAMPS) refresh $(FLOW_RESULTS)
+	if [ ! -f $(FLOW_RESULTS)/stamps/eco ] || [ $(FLOW_RESULTS)/5_3_fillcell.odb -nt $(FLOW_RESULTS)/5_4_eco.odb ]; then \
+	  rm -f $(FLOW_RESULTS)/5_4_* && \
+	  ECO_INPUT_ODB=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_OUTPUT_ODB=$(FLOW_RESULTS)/5_4_eco.odb \
+	    $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  test -f $(FLOW_RESULTS)/5_4_eco.odb && \
+	  cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb; \
+	fi
+	$(STAMPS) record $(FLOW_RESULTS) eco
+
+finish: eco
 $(eval $(call flow-stage,finish,finish))
 
 # Any ORFS target, for restarting at one stage: make orfs-do-cts
@@ -111,18 +128,3 @@ place-timing: place
 	  $(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/place_timing.tcl RUN_LOG_NAME_STEM=place_timing_$$mode \
 	    TIMING_MODE=$$mode CONSTRAINTS_DIR=$(ROOT)/constraints || exit 1; \
 	done
-
-# POST-ROUTE ECO
-# Hold and leftover setup repair on the routed database, both modes in one
-# round (flow/eco.tcl), with the parasitics extracted from the routed wires,
-# into 5_4_eco.odb. Not yet a stage between route and finish. Its detailed
-# route keeps the unchanged nets' wires and routes only the changed nets
-# (the others lose the guides that the routed database keeps), but on a
-# copy of r13 it stopped on scan enable pins of kept nets without an access
-# point (DRT-1231): one pin in the first attempt, three more in the second.
-.PHONY: eco
-eco:
-	rm -f $(FLOW_RESULTS)/5_4_eco.odb
-	ECO_INPUT_ODB=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_OUTPUT_ODB=$(FLOW_RESULTS)/5_4_eco.odb \
-	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	test -f $(FLOW_RESULTS)/5_4_eco.odb

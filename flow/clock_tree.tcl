@@ -324,8 +324,13 @@ foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock 
   utl::info FLW 961 "$domain: $leaves leaf drivers, [expr {$level - 1}] levels above them."
 }
 # SCAN CLOCK
-# scan_clk enters beside core_clk, and its driver there feeds each mux,
-# through repeaters 60 um apart where the mux is further away.
+# scan_clk enters beside core_clk, where the core mux has a driver of its
+# own and a smaller one feeds the other muxes, through repeaters 60 um apart
+# where a mux is further away. With one driver for the three muxes, r15's
+# scan_clk reached the core mux 7.9 ps after core_clk (a 22 fF load against
+# 3 fF), and the core tree missed the insertion limit in shift only (356.6 ps
+# at SS against 349.1 in func). The mac and ring trees had 57 to 77 ps to
+# spare.
 set repeat_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set repeat_step 60000
 set scan_net [[$block findBTerm scan_clk] getNet]
@@ -353,18 +358,23 @@ while {$removed} {
 }
 lassign [pin_site scan_clk] pin_x pin_y
 set scan_loads [placed_loads $scan_net]
-set scan_driver [odb::dbInst_create $block $upper_master clock_scan_driver]
-set scan_tree [odb::dbNet_create $block clock_scan_driver_clk]
-$scan_tree setSigType CLOCK
-[$scan_driver findITerm A] connect $scan_net
-[$scan_driver findITerm Y] connect $scan_tree
-$scan_driver setLocation $pin_x $pin_y
-$scan_driver setPlacementStatus PLACED
+set scan_trees {}
+foreach {name master} {core BUFx24_ASAP7_75t_SL other BUFx4_ASAP7_75t_SL} {
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_scan_$name]
+  set net [odb::dbNet_create $block clock_scan_${name}_clk]
+  $net setSigType CLOCK
+  [$driver findITerm A] connect $scan_net
+  [$driver findITerm Y] connect $net
+  $driver setLocation $pin_x $pin_y
+  $driver setPlacementStatus PLACED
+  dict set scan_trees $name $net
+}
 set chain 0
 foreach load $scan_loads {
   lassign $load x y iterm
+  set tree [expr {[string match u_core_clock_mux* [[$iterm getInst] getName]] ? "core" : "other"}]
+  set net [dict get $scan_trees $tree]
   set steps [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $repeat_step}]
-  set net $scan_tree
   for {set step 1} {$step <= $steps} {incr step} {
     set name clock_scan_chain${chain}_$step
     set repeater [odb::dbInst_create $block $repeat_master $name]

@@ -40,7 +40,8 @@ EXTRA = {
     "synth": ["rtl/*.sv", "constraints/func.sdc", "flow/dont_use.mk"],
     "floorplan": ["flow/scan_enable.tcl"],
     "place": ["flow/scan_enable.tcl", "flow/parasitics.tcl", "flow/pins.tsv"],
-    "cts": ["flow/cts.tcl", "flow/cts_pre.tcl", "flow/clock_tree.tcl", "flow/cts_post.tcl", "flow/test_clock.tcl", "flow/scan_enable.tcl"],
+    "cts": ["flow/cts.tcl", "flow/cts_pre.tcl", "flow/clock_tree.tcl", "flow/cts_post.tcl", "flow/test_clock.tcl", "flow/test_ports.tcl",
+            "flow/scan_enable.tcl"],
     "eco": ["flow/eco.tcl", "flow/test_clock.tcl", "flow/test_ports.tcl"],
 }
 

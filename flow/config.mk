@@ -87,11 +87,4 @@ export MIN_CLK_ROUTING_LAYER = M6
 
 # DETAILED ROUTE
 
-# ECO
-# Hold after routing, repaired on the extracted wires (flow/eco.tcl). In r15
-# sign-off read 10 func and 22 shift endpoints under 5 ps at FF and 481 and
-# 700 under 10 ps; each repaired endpoint is a new buffer and two nets to
-# route again, so the margin is 5 ps.
-export ECO_HOLD_MARGIN = 5
-
 # FINISH

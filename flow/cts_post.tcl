@@ -117,11 +117,13 @@ utl::info FLW 954 "Hung $hung macro clock pins on the register tree."
 # Timing with the tree: propagated clocks, and the SDC again so that the port
 # budgets are taken against the mean arrival of the built tree, with scan_clk
 # added for the shift-mode paths and ports (flow/test_clock.tcl and
-# flow/test_ports.tcl).
+# flow/test_ports.tcl), and a margin for hold at the macro inputs
+# (flow/macro_hold.tcl).
 set ::clock_tree_built 1
 read_sdc $::env(BAGO_SDC_FILE)
 source $flow_dir/test_clock.tcl
 source $flow_dir/test_ports.tcl
+source $flow_dir/macro_hold.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20

@@ -152,3 +152,15 @@ Runs
      - 0
      - 0 after detailed route; drc passes
      - 52.6% at floorplan, 54.9% final
+   * - r16 post-route ECO as a stage on r15's database (commits 5f5b69f,
+       92498e7); tree probe v10 on r15's placement (commit 671dc4a)
+     - ECO stopped in detailed route; v10 tree stage only
+     - setup met before and after the ECO's repair (flow's extraction)
+     - 0
+     - ECO repair: FF -3.7 -> +5.0 ps with 13 buffers (26 nets); its
+       detailed route read 1,953,046 violations at 30% of the first
+       iteration and was stopped
+     - not routed
+     - not routed
+     - core tree in shift at SS 357.9 -> 351.5 ps at the tree stage
+       (estimate)

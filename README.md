@@ -10,6 +10,8 @@ The specification is `doc/plan.rst` (structure, clocks, resets, floorplan, budge
 
 ## Status
 
+Since release 1.0 the flow has three changes for its misses, none yet signed off: the core clock mux has a scan_clk driver of its own (commit 671dc4a), the flow's repair from the tree on also takes shift.sdc's port budgets (`flow/test_ports.tcl`), and the macro inputs get 15 ps more hold margin in the flow (`flow/macro_hold.tcl`, commit 4c3fe99). Their `make signoff` from a clean checkout, run r17, has not finished; the figures below are release 1.0's.
+
 Release 1.0 is commit 6fba2a5, and it is not signed off. Its run, r15, is a `make signoff` from a clean checkout with an empty build folder, twelve threads, which built the flow from synthesis to GDS at commit 7a60881 and then ran `signoff run --record` and the own scripts. The commits between 7a60881 and the release change only the post-route ECO script and its `make eco` target, which `make signoff` does not run, the documents, the run records, the generated schedule table and `signoff/pending` (rewritten from r15, see below). The run was started at commit 2654579, stopped in global route (a 20 ps hold margin there would have taken six hours) and restarted at 7a60881 in the same checkout, whose content stamps kept synthesis, floorplan, placement and the tree; the run record r15 gives the details.
 
 The verdict is SIGNOFF FAIL with 25 groups passing: rtl, equiv, lvs, drc, grid, macros, crossings, routing, gatesim, power (201.5 mW), IR drop (2.40% on the worse rail), clocks, setup at every corner in both modes (worst +0.04 ps at SS, at a clock gate's enable), hold at SS and TT in both modes, slew and capacitance everywhere, and the bench, coverage and mutant checks. It misses:
@@ -56,7 +58,7 @@ The RTL was frozen at commit cefbba6, with an outline of 510.19 x 127.71 um core
 
 - The rtl check proves the routed netlist of r15, whose synthesis keeps every flop (r11: `-keepdc` and no memory widening); the next states of 83 of 28,583 registers rest on random runs. Before, Yosys had merged the four zone reset pipes into one flop, against the plan's one stage per zone, and other flops with equal inputs, which the check could not pair.
 - The synthesized size is 124,985 cells, 113,540 without buffers and ties, more than twice the requirements' estimate of 50,000 cells at the smallest window count. Most of it is 28,158 flops: boundaries registered on both sides of each unit, 256-bit staging registers on the PCIe and MAC paths (pkt_data, rxf_data, pcie_tx_tdata and the completion builder's beat store), the replay free walker's shadow (1,664 flops), the per-QP read counts and the 1,024 start-of-packet bits. Recovering that area would take registering each boundary once, moving the start-of-packet bits and the free walker's shadow into a register file macro, and sharing one beat store between the completion builder and the RX path.
-- The post-route ECO (`make eco`, `flow/eco.tcl`, one round for both modes) is not a flow stage, and the release misses that it exists for stay open. On a copy of r13 its repair took hold at FF from -2.2 to +10.0 ps with 535 buffers (the flow's extraction, which matched sign-off within 1 ps on r12). Its detailed route first reported 3.2 million violations: the routed database keeps the global-route guides of all 137,198 nets, and the router routes every net that has one, on top of the kept wires. The kept nets now lose their guides, so that only the changed nets are routed (on a copy of r13 with 47 test buffers, track assignment took 414 vertical wires instead of 612,318), but the router then stops on scan enable pins of kept nets without an access point (DRT-1231): one pin in the first attempt, three more in the second, none up to 90% of the first iteration in the third, which was stopped for the release run's detailed route. Each attempt repeats the pin access of the whole block (13 minutes on ten threads), and the router's memory is that of a full route (22 GB at 20% of the first iteration). `flow/eco.tcl` retries up to three times, taking each such pin's net off its wires; that it ends is not yet shown.
+- The post-route ECO (`make eco`, `flow/eco.tcl`, one round for both modes) is not a flow stage. On r15's database (run record r16) its repair was right: 14 endpoints under its 5 ps margin, 13 buffers, hold at FF from -3.7 to +5.0 ps with the flow's extraction, 26 nets to route again. Its detailed route, which keeps every other net's wires and routes only the changed nets, then read 0 violations at 10% and 20% of the first iteration and 1,953,046 at 30%, at 34 GB, on M3 segments of kept scan enable nets; r13's copy had read 1,957,195 at the same point with every guide kept. The router reads a routed block that sign-off finds clean as violating once a fresh session loads it, and the cause is not found. The flow instead repairs the macro inputs, the worst hold endpoints after routing, with 15 ps more margin (`flow/macro_hold.tcl`).
 - Mutant 100 (a term of tx_merge redundant with replay_busy) survives; `make proof` proves with SymbiYosys that the term never decides the grant, while signoff's mutant analysis cuts the link between the two modules.
 - The exact figures that the bench checks at the ports (TX intake under back-pressure, the RX FIFO capacity at mac_rx_tready, the edges after a TX FIFO clear, the window of the QP-error race) follow the present pipeline depths; a change of depth must update the interface note and the bench together.
 - The LEF abstract obstructs the whole of M1 to M9 over the block, M9 included, so the adapter's grid must connect at the shapes of the VDD and VSS pins.
@@ -86,6 +88,7 @@ Other targets:
 | `make views` | hand-off views in build/views: GDS, netlist, SPEF, SDC, LEF abstract and a timing model for each corner |
 | `make bench` | every bench run, logs in build/bench/ |
 | `make synth` ... `make finish` | ORFS stages into build/flow/ (synth, floorplan, place, cts, grt, route, finish); a stage is rebuilt when its inputs' content changes |
+| `make eco` | the post-route hold ECO (`flow/eco.tcl`) on the routed database, into 5_4_eco.odb; not part of `make signoff`, since its detailed route does not yet converge (run record r16) |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-flush`, `make reset-check` | the scan shift simulation and the four-state reset check alone |

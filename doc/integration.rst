@@ -625,12 +625,11 @@ Open items
   because slew is met at every corner. They were removed after the run,
   and the slack and electrical checks run again on r15 with the new list
   leave no failure outside it.
-- A post-route ECO is to repair hold after routing. It is not yet a stage
-  of the flow. On a copy of r13 with 47 test buffers its detailed
-  route stopped on scan enable pins without access point (DRT-1231), on
-  nets that keep their wires, one pin in the first attempt and three more
-  in the second. The ECO reads such pins from the log, routes their nets
-  again from an incremental global route and retries.
+- A post-route ECO is to repair hold after routing. It is not a stage of
+  the flow: on r15's database its repair took 13 buffers, but its detailed
+  route, which keeps the other nets' wires, read nearly two million
+  violations on kept wires at 30% of its first iteration (run record r16).
+  The flow gives the macro inputs 15 ps more hold margin instead.
 - Static drop in r15 is within 3%, as an estimate. The split of the 3%
   between the adapter and the block is not agreed.
 - The feed point pitch and offsets are assumed and must be confirmed.

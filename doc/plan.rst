@@ -907,11 +907,13 @@ the spine and the barriers the core sinks read 326 to 403 ps at global route
 before repair (run record r12): the spread meets its target at that
 estimate, the insertion delay does not.
 
-scan_clk enters beside core_clk. A driver at its pin feeds the core mux, and
-a second one feeds a chain of repeaters, 60 um apart, to the mac and ring
-muxes (DR20). Shift insertion of the core tree is therefore about 20 ps above
-func, and the mac and ring trees take 90 to 100 ps more in shift than in
-func, which they can afford.
+scan_clk enters beside core_clk. A BUFx24 at its pin feeds the core mux
+alone, as the port buffer of core_clk does, and a BUFx4 beside it feeds a
+chain of repeaters, 60 um apart, to the mac and ring muxes (DR20). Shift
+insertion of the core tree is then within about 1 ps of func, and the mac
+and ring trees take 90 to 120 ps more in shift than in func, which they can
+afford. With one driver for the three muxes, the core mux saw scan_clk
+7.9 ps after core_clk (run record r16).
 
 The skew schedule starts with the replay bank read registers and the context
 read registers. Offsets stay within 120 ps of nominal and are never put on

@@ -1,0 +1,103 @@
+=====================================================
+r17 Second release run: make signoff, clean checkout
+=====================================================
+
+A clean clone of main with an empty build folder, ``make finish`` and then
+``make signoff`` on twelve threads. The flow carries three changes over r15:
+
+- The core clock mux has a scan_clk driver of its own beside the pin (a
+  BUFx24), and a BUFx4 feeds the repeater chains to the mac and ring muxes
+  (run record r16).
+- The tree stage and global route also repair against shift.sdc's port
+  budgets on scan_clk (flow/test_ports.tcl), scan ports aside.
+- The macros' hold check counts 30% more in the flow's repair (50 to 65 ps,
+  flow/macro_hold.tcl), since the replay macro inputs lost 14 to 18 ps of
+  hold slack between the tree stage's estimate and r15's sign-off.
+
+The run was started at commit 671dc4a. The macro hold margin (commit
+4c3fe99) was pulled into the checkout during placement, before the tree
+stage, which therefore ran with it. The make process was then stopped at
+the start of global route and started again, because the makefile that it
+had read still chained the ECO stage that 4c3fe99 took out; the content
+stamps kept synthesis, floorplan, placement and the tree. Synthesis,
+floorplan and placement came out with r15's database checksums. The
+pending list was rewritten after ``make finish`` and pulled in before
+``make signoff`` (commit 534a60a); it is no stage input.
+
+
+The flow
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis, floorplan, placement
+     - 6, 5 and 42 min
+     - database checksums equal to r15's
+   * - clock tree
+     - about 19 min
+     - scan_clk: 3 muxes, the core mux on its own driver; 8,009 endpoints
+       under the hold margin; 8,491 hold buffers (r15: 7,796 and 8,030)
+   * - global route
+     - 62 min
+     - no overflow, no antenna violation; setup -51.0 ps at a gate copy's
+       enable before repair, +6.3 ps after; 927 endpoints under the hold
+       margin, 1,055 hold buffers, hold +10.0 ps (macro hold derated)
+   * - detailed route
+     - 113 min on twelve threads
+     - 0 violations after six iterations (54,976 after the first, 8,177,
+       6,332, 170, 4, 0); peak 29.5 GB
+   * - finish
+     - 27 min
+     - flow's report at FF, with the flow's constraints: -4.42 ps at a
+       replay macro input whose hold time counts 65 ps (+10.6 ps against
+       the macro's 50 ps), -6.84 ps in shift from ring_result_rdata[11] on
+       the core tree to u_ring_node.held_data[11] on the ring tree
+
+The detailed route took 27 minutes more than r15's. A clean-clone CI run
+shared the machine with its first iteration.
+
+The shift path at -6.84 ps crosses from the core tree to the ring tree,
+which scan_clk now reaches through the BUFx4 and two repeaters: the ring
+mux sees scan_clk at 75.6 ps at FF against 18.1 ps for the core mux, and
+the ring tree's second level adds 73.5 ps of wire to the sink's branch.
+Global route had repaired hold to +10.0 ps with its own wire estimate.
+
+
+Own scripts
+===========
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r15
+     - r17
+   * - core tree at SS, func: insertion, skew
+     - 349.1 ps, 64.9 ps
+     - 350.0 ps (fail by under 0.1 ps), 74.3 ps
+   * - core tree at SS, shift: insertion
+     - 356.6 ps
+     - 351.3 ps (fail)
+   * - core tree at FF, func
+     - 254.4 ps, skew 54.8 ps
+     - 255.3 ps, skew 64.0 ps
+   * - mac tree at SS, func and shift
+     - 187.8 ps, 273.5 ps
+     - 188.4 ps, 295.3 ps
+   * - ring tree at SS, func and shift
+     - 295.2 ps, 293.5 ps
+     - 327.8 ps, 337.2 ps
+
+The scan driver took 5.3 ps off the core tree's shift insertion, which is
+now 1.3 ps above its func insertion. The latest core sink is
+u_replay_buffer.u_resend.beat_data[141] in both modes, as in r15.
+
+
+Sign-off
+========
+
+The signoff run had not finished when this record was first written.

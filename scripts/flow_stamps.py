@@ -4,9 +4,9 @@
 ORFS decides by file dates, and a fresh checkout makes every source newer than
 the results that build/ kept from an earlier one. Each stage gets a key, the
 hash of the previous stage's key and of its own inputs (the hook files and
-its section of flow/config.mk). refresh touches the results of every leading
-stage whose key is unchanged, in build order, and drops the keys from the
-first changed stage on. record writes the keys of the stages built up to the
+its section of flow/config.mk). refresh gives the results and logs of every
+leading stage whose key is unchanged one new time, and drops the keys from
+the first changed stage on. record writes the keys of the stages built up to the
 one named.
 
     flow_stamps.py refresh RESULTS_DIR
@@ -18,6 +18,7 @@ import hashlib
 import os
 import re
 import sys
+import time
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 CONFIG = os.path.join(ROOT, "flow", "config.mk")
@@ -97,6 +98,8 @@ def outputs(results, prefixes):
 
 def refresh(results):
     stamps = os.path.join(results, "stamps")
+    logs = results.replace(os.sep + "results" + os.sep, os.sep + "logs" + os.sep)
+    now = time.time_ns()
     current = keys()
     kept = []
     changed = False
@@ -105,8 +108,11 @@ def refresh(results):
         valid = (not changed and os.path.isfile(stamp) and open(stamp).read().strip() == current[name]
                  and os.path.isfile(os.path.join(results, done)))
         if valid:
-            for path in outputs(results, prefixes):
-                os.utime(path)
+            # One time for every kept result and log: ORFS's finish target is
+            # its report's log, which lies between results in the make graph,
+            # and make rebuilds only what is strictly older than an input
+            for path in outputs(results, prefixes) + outputs(logs, prefixes):
+                os.utime(path, ns=(now, now))
             kept.append(name)
             continue
         changed = True

@@ -10,7 +10,7 @@ The specification is `doc/plan.rst` (structure, clocks, resets, floorplan, budge
 
 ## Status
 
-Since release 1.0 the flow has three changes for its misses, none yet signed off: the core clock mux has a scan_clk driver of its own (commit 671dc4a), the flow's repair from the tree on also takes shift.sdc's port budgets (`flow/test_ports.tcl`), and the macro inputs get 15 ps more hold margin in the flow (`flow/macro_hold.tcl`, commit 4c3fe99). Their `make signoff` from a clean checkout, run r17, has not finished; the figures below are release 1.0's.
+Release 1.0 (commit 6fba2a5, run r15) is the release, and it is not signed off. Since then the flow has three changes for its misses (commits 671dc4a and 4c3fe99): the core clock mux has a scan_clk driver of its own, the flow's repair from the tree on also takes shift.sdc's port budgets (`flow/test_ports.tcl`), and the macro inputs get 15 ps more hold margin in the flow (`flow/macro_hold.tcl`). Their `make signoff` from a clean checkout, run r17, closes r15's misses at the replay macro input and at mac_rx_tready, meets setup at every corner in both modes (func SS +6.5 ps, r15 +0.04 ps) and takes the core tree's shift insertion from 356.6 to 351.3 ps. It misses new endpoints, though: hold at FF by 2.5 ps in func at one flop, and by 6.2 ps in shift on 11 crossings from the core tree to the ring tree, whose mux now gets scan_clk through a small driver; and slew at two ring tree buffers (0.331 ns against 0.32 ns at SS), whose second-level net routed longer than in r15. Its signoff run fails on that slew, with both hold misses on the pending list, and the own clock tree check misses 350 ps by under 0.1 ps in func and by 1.3 ps in shift. r17 is therefore no release. Its figures are in run record r17; the rest of this section and the table give release 1.0's, with r17's beside them where a row names it.
 
 Release 1.0 is commit 6fba2a5, and it is not signed off. Its run, r15, is a `make signoff` from a clean checkout with an empty build folder, twelve threads, which built the flow from synthesis to GDS at commit 7a60881 and then ran `signoff run --record` and the own scripts. The commits between 7a60881 and the release change only the post-route ECO script and its `make eco` target, which `make signoff` does not run, the documents, the run records, the generated schedule table and `signoff/pending` (rewritten from r15, see below). The run was started at commit 2654579, stopped in global route (a 20 ps hold margin there would have taken six hours) and restarted at 7a60881 in the same checkout, whose content stamps kept synthesis, floorplan, placement and the tree; the run record r15 gives the details.
 
@@ -36,11 +36,11 @@ The own clock tree check passes in func at SS and FF (core_clk 349.1 ps insertio
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `signoff run --only mutants`, commit 276ddb9 |
 | cells after synthesis, buffers and ties aside | 150,000 (1.5 x the planned 100,000) | 113,540 (124,985 in all) in r09; the synthesis of r11, which keeps every flop, has 125,782 in all and 28,574 flops (not counted without buffers) | synthesis of r09 and r11 |
 | die area | <= 67,938 um2 | 67,938 um2 (514.56 x 132.03 um, fixed in the flow settings) | r15 |
-| setup at SS with OCV, func and shift | WNS >= 0 | met at every corner in both modes; func SS +0.04 ps (a clock gate's enable), shift SS +285.2 ps | signoff run on r15 |
-| hold at SS and FF | >= 0 | func: SS +27.2 ps, FF -0.04 ps (1 endpoint, a replay macro input); shift: SS +27.2 ps, FF -0.04 ps (same endpoint) and -4.1 ps at the output mac_rx_tready; r13 -1.5 and -4.3 ps | signoff run on r15 |
+| setup at SS with OCV, func and shift | WNS >= 0 | met at every corner in both modes; func SS +0.04 ps (a clock gate's enable), shift SS +285.2 ps; r17: func SS +6.5 ps, shift SS +286.8 ps | signoff runs on r15 and r17 |
+| hold at SS and FF | >= 0 | func: SS +27.2 ps, FF -0.04 ps (1 endpoint, a replay macro input); shift: SS +27.2 ps, FF -0.04 ps (same endpoint) and -4.1 ps at the output mac_rx_tready; r17: func FF -2.5 ps (1 flop), shift FF -6.2 ps (12 endpoints, 11 of them core-to-ring crossings), SS +26.1 and +25.1 ps | signoff runs on r15 and r17 |
 | SLVT share of cells | <= 32% | 2.26% (3,035 of 134,520 cells) | own cell check on r15 |
-| insertion delay per domain | <= 350 ps | routed r15 at SS: core_clk 349.1 ps func, 356.6 ps shift (over; r13 369.7 and 377.2 ps); mac_clk 187.8 ps, ring_clk 295.2 ps func; at FF core_clk 254.4 ps func, 259.7 ps shift | own clock tree check on r15 |
-| skew per domain | <= 80 ps | routed r15 at SS in func: core_clk 64.9 ps (r13 88.1 ps), mac_clk 38.2 ps, ring_clk 26.5 ps | own clock tree check on r15 (func, SS) |
+| insertion delay per domain | <= 350 ps | routed r15 at SS: core_clk 349.1 ps func, 356.6 ps shift (over; r13 369.7 and 377.2 ps); mac_clk 187.8 ps, ring_clk 295.2 ps func; at FF core_clk 254.4 ps func, 259.7 ps shift; r17 at SS: core_clk 350.0 ps func and 351.3 ps shift (both over, func by under 0.1 ps), mac_clk 188.4 ps, ring_clk 327.8 ps | own clock tree check on r15 and r17 |
+| skew per domain | <= 80 ps | routed r15 at SS in func: core_clk 64.9 ps (r13 88.1 ps), mac_clk 38.2 ps, ring_clk 26.5 ps; r17: 74.3, 38.7 and 57.6 ps | own clock tree check on r15 and r17 (func, SS) |
 | clock-pin slew at TT (kit limit) | <= 60 ps | 29.1 ps worst, both modes | signoff run on r15 |
 | skew schedule offsets | within 120 ps, routed within 15 ps | none scheduled, none needed at the macros; 12 of 12 items pass; the table lists each macro clock pin (`make skew-table`, scripts/skew_schedule.rst) | own skew schedule check on r15 |
 | hold buffers | < 10% of standard-cell area | 4.22% (8,954 buffers, 886.8 um2) | own cell check on r15 |
@@ -63,9 +63,10 @@ The RTL was frozen at commit cefbba6, with an outline of 510.19 x 127.71 um core
 - The exact figures that the bench checks at the ports (TX intake under back-pressure, the RX FIFO capacity at mac_rx_tready, the edges after a TX FIFO clear, the window of the QP-error race) follow the present pipeline depths; a change of depth must update the interface note and the bench together.
 - The LEF abstract obstructs the whole of M1 to M9 over the block, M9 included, so the adapter's grid must connect at the shapes of the VDD and VSS pins.
 - r09's detailed route ran about twice as slowly as r06's and needed more than twice the memory. Probes in r10 put this on the clock tree's non-default rule of double width and spacing: defined in r06's block on no net it raised the router's memory at 20% of the first iteration from 14.4 to 27.5 GB, and r09 written without it routed at 18.6 GB. A rule of double width only costs nothing, but the kit's width tables forbid 0.048 um on M4 and M5. The tree is on default wires now, and the detailed route of a tree with wide wires stays out of reach on this machine's 47 GB.
-- The core tree meets 350 ps of insertion and 80 ps of skew in func (349.1 and 64.9 ps at SS in r15, against 369.7 and 88.1 ps in r13) since its second level spans at most 100 um (r14), but in shift it reaches 356.6 ps at SS, since scan_clk enters the core clock mux from its own driver, 7.5 ps later than core_clk. The tree has default wires (the wide rule doubled the router's memory) and seven buffer stages from the mux to the flops, and its insertion at SS in func leaves 0.9 ps.
+- The core tree sits at the insertion limit. In r15 it met 350 ps in func (349.1 ps at SS) and reached 356.6 ps in shift, since scan_clk entered the core mux through one driver loaded by all three muxes. With a driver of its own for the core mux, r17 reads 350.0 ps in func and 351.3 ps in shift, with 74.3 ps of skew. The tree has default wires (the wide rule doubled the router's memory) and seven buffer stages from the mux to the flops, and the trunk's second stage (trunk5 to trunk4) takes about 25 ps of wire at SS.
+- In r17 the mac and ring muxes get scan_clk through a BUFx4 (0.54 fF of input, to keep the core mux's port load low), 57 ps after the core mux at FF. Eleven crossings from the core tree into the ring node (held_data) then miss hold in shift at FF by up to 6.2 ps, which global route had repaired to 10 ps. The ring tree's second-level net also routed longer than in r15 (insertion 295.2 to 327.8 ps at SS) and breaks the slew limit at two first-level buffers (0.331 ns against 0.32 ns). A stronger driver for those chains (BUFx12, 1.2 fF of input) is the next step.
 - The signal pins are frozen at the places that the io placement of r13 gave them (`flow/pins.tsv`, generated by `scripts/freeze_pins.py`; `BAGO_PIN_REGIONS=1` draws a new table within the edge ranges after a port change). The M9 supply straps are groups of three 2 um straps (r13), and the feed points follow the nearest strap of each bump.
-- Setup margin is thin: r15 meets setup at SS by 0.04 ps, at the enable of a clock gate copy (_212763__copy_0/ENA) through a chain of buffers that repair added at global route, where the path read -65.7 ps before repair. Counters built as ripple carries set other near-critical paths (u_window_table byte_count at +5.0 ps after repair in r09), since synthesis maps adders without a lookahead structure.
+- Setup margin is thin: r15 met setup at SS by 0.04 ps, at the enable of a clock gate copy (_212763__copy_0/ENA) through a chain of buffers that repair added at global route, where the path read -65.7 ps before repair; r17 by 6.5 ps, at u_read_tracker.fetch_entry_q[0]. Counters built as ripple carries set other near-critical paths (u_window_table byte_count at +5.0 ps after repair in r09), since synthesis maps adders without a lookahead structure.
 - `make views` builds the hand-off views from the release database; the integration notes give r15's figures where they were recomputed, and say so where a figure is older.
 - CI takes about 20 minutes: a clean clone of commit 36daa40 ran `make ci` in 19.9 minutes with four threads for the flow and four signoff jobs, while the release run's detailed route ran beside it on twelve threads.
 

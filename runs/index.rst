@@ -164,3 +164,17 @@ Runs
      - not routed
      - core tree in shift at SS 357.9 -> 351.5 ps at the tree stage
        (estimate)
+   * - r17 second release run: make signoff from a clean checkout (flow
+       of commit 4c3fe99: core mux scan driver, shift port budgets in the
+       flow, macro hold margin; pending list of b714cd0 read by the
+       partial run)
+     - GDS, whole signoff run
+     - +6.5 (signoff, func, SS); met at every corner in both modes
+     - 0
+     - -2.5 (func, FF, 1 flop); -6.2 (shift, FF, 12 endpoints, 11 of them
+       core-to-ring crossings); no macro input under 0; 9,546 hold
+       buffers in the flow (8,491 after the tree, 1,055 at global route)
+     - 0
+     - 0 after detailed route; drc passes; slew 0.331 ns at two ring tree
+       buffers (limit 0.32)
+     - 52.6% at floorplan, 55.0% final

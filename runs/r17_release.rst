@@ -91,6 +91,12 @@ Own scripts
    * - ring tree at SS, func and shift
      - 295.2 ps, 293.5 ps
      - 327.8 ps, 337.2 ps
+   * - SLVT share, hold buffer area
+     - 2.26%, 4.22% (8,954 buffers)
+     - 2.22%, 4.48% (9,546 buffers)
+   * - utilization at floorplan, final
+     - 52.6%, 54.9%
+     - 52.6%, 55.0%
 
 The scan driver took 5.3 ps off the core tree's shift insertion, which is
 now 1.3 ps above its func insertion. The latest core sink is
@@ -100,4 +106,81 @@ u_replay_buffer.u_resend.beat_data[141] in both modes, as in r15.
 Sign-off
 ========
 
-The signoff run had not finished when this record was first written.
+``signoff run --record`` (twelve jobs, 61 minutes) ends in SIGNOFF FAIL
+with 25 groups passing, electrical failing and slack open. The ORFS final
+report ran a second time at the start of ``make signoff`` (26 minutes),
+since the stamps touched the results but not the report's log; the
+stamps now give both one time (commit e3d7a8a).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - r15
+     - r17
+   * - setup, worst (func SS)
+     - +0.04 ps at _212763__copy_0/ENA
+     - +6.5 ps at u_read_tracker.fetch_entry_q[0]; met at every corner in
+       both modes (shift SS +286.8 ps)
+   * - hold/func/FF
+     - -0.04 ps at a replay macro input (wd_in[83])
+     - -2.5 ps, 1 endpoint: req_data[64] to
+       u_replay_buffer.u_bank0_lo.wdata[64]/D; no macro input under 0
+   * - hold/shift/FF
+     - -0.04 ps (same macro input)
+     - -6.2 ps, 12 endpoints (30.5 ps in all): 11 of
+       u_ring_node.held_data[*] from ring_result_rdata[*], and the
+       wdata[64] flop
+   * - output_hold/shift/FF
+     - -4.1 ps at mac_rx_tready
+     - met
+   * - hold at SS and TT, both modes
+     - met
+     - met (func SS +26.1 ps, TT +13.7 ps; shift TT +5.3 ps)
+   * - electrical slew
+     - 0 pins
+     - 2 pins at every corner in both modes: clock_ring_level1_0/A and
+       clock_ring_level1_1/A, 0.331 ns at SS and TT, 0.335 ns at FF
+       (limit 0.32 ns)
+   * - clock-pin slew at TT, clocks
+     - pass
+     - pass
+   * - ir
+     - 2.40% VSS, 1.85% VDD
+     - 2.40% (16.8 mV) on the worse rail, estimate
+   * - power
+     - 201.5 mW
+     - 201.5 mW (estimate)
+   * - drc, lvs, rtl, equiv, gatesim, crossings, macros, routing
+     - pass
+     - pass; rtl proves all but 83 of 89,537 compare points, which rest
+       on 20,000 random cycles
+
+Both hold misses were on the pending list, written from own timing of the
+routed database with the mode SDCs before the signoff run; signoff's
+figures match it (-2.47 and -6.25 ps). The slew misses were not listed
+and fail the run.
+
+The macro hold margin did what it was for: no macro input is under 0 at
+FF, where r15's worst endpoint was one. The shift port budgets in the flow
+closed mac_rx_tready. The flop wdata[64] had +6.6 ps in r15 and is a
+random casualty of the route.
+
+The slew misses and the ring crossings share a cause on the ring tree. Its
+second-level buffer drives six first-level buffers over 72 fF, and that
+net routed longer than in r15: the flow's report shows 73.5 ps of wire and
+224 ps of slew at FF into clock_ring_level1_5, and the ring tree's
+insertion at SS rose from 295.2 to 327.8 ps. In shift the ring mux also
+sees scan_clk 57 ps after the core mux at FF, through the BUFx4.
+
+
+What is still open
+==================
+
+- The ring tree: a stronger driver than the BUFx4 for the mac and ring
+  chains (a BUFx12 has 1.2 fF of input), and a second level that does not
+  span the ring node's loads with one net.
+- Hold at FF on single flops after the route (wdata[64], -2.5 ps), which
+  needs the post-route ECO or more margin.
+- The core tree's insertion at SS (350.0 ps func, 351.3 ps shift).
+- The ECO's detailed route (run record r16).

@@ -166,8 +166,7 @@ Runs
        (estimate)
    * - r17 second release run: make signoff from a clean checkout (flow
        of commit 4c3fe99: core mux scan driver, shift port budgets in the
-       flow, macro hold margin; pending list of b714cd0 read by the
-       partial run)
+       flow, macro hold margin)
      - GDS, whole signoff run
      - +6.5 (signoff, func, SS); met at every corner in both modes
      - 0

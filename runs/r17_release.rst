@@ -97,6 +97,10 @@ Own scripts
    * - utilization at floorplan, final
      - 52.6%, 54.9%
      - 52.6%, 55.0%
+   * - scan flush, reset check, skew schedule
+     - pass, pass, 12 of 12
+     - pass (16 of 16 chains, 28,574 flops), pass (10 of 10 outputs),
+       12 of 12 (no offset)
 
 The scan driver took 5.3 ps off the core tree's shift insertion, which is
 now 1.3 ps above its func insertion. The latest core sink is

@@ -10,7 +10,7 @@ The specification is `doc/plan.rst` (structure, clocks, resets, floorplan, budge
 
 ## Status
 
-Release 1.0 (commit 6fba2a5, run r15) is the release, and it is not signed off. Since then the flow has three changes for its misses (commits 671dc4a and 4c3fe99): the core clock mux has a scan_clk driver of its own, the flow's repair from the tree on also takes shift.sdc's port budgets (`flow/test_ports.tcl`), and the macro inputs get 15 ps more hold margin in the flow (`flow/macro_hold.tcl`). Their `make signoff` from a clean checkout, run r17, closes r15's misses at the replay macro input and at mac_rx_tready, meets setup at every corner in both modes (func SS +6.5 ps, r15 +0.04 ps) and takes the core tree's shift insertion from 356.6 to 351.3 ps. It misses new endpoints, though: hold at FF by 2.5 ps in func at one flop, and by 6.2 ps in shift on 11 crossings from the core tree to the ring tree, whose mux now gets scan_clk through a small driver; and slew at two ring tree buffers (0.331 ns against 0.32 ns at SS), whose second-level net routed longer than in r15. Its signoff run (SIGNOFF FAIL, 25 groups passing) fails on that slew, with both hold misses on the pending list; with the slew rows added afterwards, `signoff run --only slack,electrical` on r17 leaves no failure outside the list (SIGNOFF PARTIAL, both open). Of the own scripts, scan flush (16 of 16 chains), the reset check and the cell checks (SLVT 2.22%, hold buffers 4.48%, 55.0% utilization) pass, and the clock tree check misses 350 ps by under 0.1 ps in func and by 1.3 ps in shift. r17 is therefore no release. Its figures are in run record r17; the rest of this section and the table give release 1.0's, with r17's beside them where a row names it.
+Release 1.0 (commit 6fba2a5, run r15) is the release, and it is not signed off. Since then the flow has three changes for its misses (commits 671dc4a and 4c3fe99): the core clock mux has a scan_clk driver of its own, the flow's repair from the tree on also takes shift.sdc's port budgets (`flow/test_ports.tcl`), and the macro inputs get 15 ps more hold margin in the flow (`flow/macro_hold.tcl`). Their `make signoff` from a clean checkout, run r17, closes r15's misses at the replay macro input and at mac_rx_tready, meets setup at every corner in both modes (func SS +6.5 ps, r15 +0.04 ps) and takes the core tree's shift insertion from 356.6 to 351.3 ps. It misses new endpoints, though: hold at FF by 2.5 ps in func at one flop, and by 6.2 ps in shift on 11 crossings from the core tree to the ring tree, whose mux now gets scan_clk through a small driver; and slew at two ring tree buffers (0.331 ns against 0.32 ns at SS), whose second-level net routed longer than in r15. Its signoff run (SIGNOFF FAIL, 25 groups passing) fails on that slew, with both hold misses on the pending list; with the slew rows added afterwards, `signoff run --only slack,electrical` on r17 leaves no failure outside the list (SIGNOFF PARTIAL, both open). Of the own scripts, scan flush (16 of 16 chains), the reset check, the skew schedule check (12 of 12, no offset) and the cell checks (SLVT 2.22%, hold buffers 4.48%, 55.0% utilization) pass, and the clock tree check misses 350 ps by under 0.1 ps in func and by 1.3 ps in shift. r17 is therefore no release. Its figures are in run record r17; the rest of this section and the table give release 1.0's, with r17's beside them where a row names it.
 
 Release 1.0 is commit 6fba2a5, and it is not signed off. Its run, r15, is a `make signoff` from a clean checkout with an empty build folder, twelve threads, which built the flow from synthesis to GDS at commit 7a60881 and then ran `signoff run --record` and the own scripts. The commits between 7a60881 and the release change only the post-route ECO script and its `make eco` target, which `make signoff` does not run, the documents, the run records, the generated schedule table and `signoff/pending` (rewritten from r15, see below). The run was started at commit 2654579, stopped in global route (a 20 ps hold margin there would have taken six hours) and restarted at 7a60881 in the same checkout, whose content stamps kept synthesis, floorplan, placement and the tree; the run record r15 gives the details.
 

@@ -24,6 +24,7 @@ set level_span 60000
 # the clusters outnumbered the zones' inputs and a level was added. The
 # small trees keep an unbounded second level, which the bound would deepen.
 set level2_span 100000
+set top_span 200000
 
 # Leaf drivers by their load, counted in sinks with 3 um of wire as one more,
 # so that a small cluster is not much faster than a full one. Routed, the
@@ -313,9 +314,60 @@ foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock 
     }
   }
 
+  # SPLIT TOP
+  # The ring registers sit in two groups 170 um apart, partly in the channels
+  # of the replay columns. In r17 the ring's single top buffer drove both
+  # over 343 um of wire, 113 um of it on M4 under the columns, and its far
+  # loads saw 110 ps of wire delay and 0.33 ns of slew at SS. A small tree
+  # whose top net spans more than 200 um is cut at the widest gap between its
+  # loads, and each side gets a repeater halfway between the root and the
+  # side's centre, the root going midway between the two centres.
+  set root_input [lindex $inputs 0 2]
+  set top [$root_input getInst]
+  set top_net [[$top findITerm Y] getNet]
+  set top_box [$top_net getTermBBox]
+  if {$zones == 0 && [$top_box dx] + [$top_box dy] > $top_span} {
+    set loads [lsort -integer -index 0 [placed_loads $top_net]]
+    set cut 1
+    set widest -1
+    for {set index 1} {$index < [llength $loads]} {incr index} {
+      set gap [expr {[lindex $loads $index 0] - [lindex $loads $index-1 0]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $index
+      }
+    }
+    set centres {}
+    foreach side [list [lrange $loads 0 $cut-1] [lrange $loads $cut end]] {
+      set xs [lmap pin $side {lindex $pin 0}]
+      set ys [lmap pin $side {lindex $pin 1}]
+      lappend centres [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    }
+    lassign $centres west east
+    set root_x [expr {([lindex $west 0] + [lindex $east 0]) / 2}]
+    set root_y [expr {([lindex $west 1] + [lindex $east 1]) / 2}]
+    set index 0
+    foreach side [list [lrange $loads 0 $cut-1] [lrange $loads $cut end]] centre $centres {
+      set name clock_${domain}_split_$index
+      set repeater [odb::dbInst_create $block $upper_master $name]
+      set net [odb::dbNet_create $block ${name}_clk]
+      $net setSigType CLOCK
+      foreach pin $side {
+        [lindex $pin 2] disconnect
+        [lindex $pin 2] connect $net
+      }
+      [$repeater findITerm Y] connect $net
+      [$repeater findITerm A] connect $top_net
+      $repeater setLocation [expr {($root_x + [lindex $centre 0]) / 2}] [expr {($root_y + [lindex $centre 1]) / 2}]
+      $repeater setPlacementStatus PLACED
+      incr index
+    }
+    $top setLocation $root_x $root_y
+    utl::info FLW 964 "$domain: top net of [expr {([$top_box dx] + [$top_box dy]) / 1000}] um split at a gap of [expr {$widest / 1000}] um."
+  }
+
   # The root stays at the centre of what it drives, so that its branches are
   # alike, and the mux goes beside it in SLVT.
-  set root_input [lindex $inputs 0 2]
   $root_input connect $root
   lassign [[$root_input getInst] getLocation] x y
   $mux setLocation [expr {$x + 1000}] $y
@@ -330,7 +382,9 @@ foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock 
 # scan_clk reached the core mux 7.9 ps after core_clk (a 22 fF load against
 # 3 fF), and the core tree missed the insertion limit in shift only (356.6 ps
 # at SS against 349.1 in func). The mac and ring trees had 57 to 77 ps to
-# spare.
+# spare. The other muxes' driver is a BUFx12: with a BUFx4 on 83 um of net
+# in r17, the ring mux got scan_clk 57 ps after the core mux at FF, and
+# eleven core-to-ring crossings missed hold in shift by up to 6.2 ps.
 set repeat_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set repeat_step 60000
 set scan_net [[$block findBTerm scan_clk] getNet]
@@ -359,7 +413,7 @@ while {$removed} {
 lassign [pin_site scan_clk] pin_x pin_y
 set scan_loads [placed_loads $scan_net]
 set scan_trees {}
-foreach {name master} {core BUFx24_ASAP7_75t_SL other BUFx4_ASAP7_75t_SL} {
+foreach {name master} {core BUFx24_ASAP7_75t_SL other BUFx12_ASAP7_75t_SL} {
   set driver [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_scan_$name]
   set net [odb::dbNet_create $block clock_scan_${name}_clk]
   $net setSigType CLOCK

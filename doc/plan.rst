@@ -867,7 +867,11 @@ then pairs up to one root. The pairs run along a spine in the free row under
 the replay columns (midway between the core's south edge and the lowest
 macro that straddles the strip's middle), because along the middle the
 global router took the trunk's west half round the columns (run record
-r12). mac_clk and ring_clk are small local trees. Every clock net has
+r12). mac_clk and ring_clk are small local trees. The ring registers lie in
+two groups 170 um apart, partly in the channels of the replay columns, so
+the top net of a small tree that spans more than 200 um is cut at its
+widest gap, with a repeater halfway between the root and each side (run
+record r18). Every clock net has
 default width and spacing: a non-default rule of double width and spacing,
 defined in the block, doubled the detailed router's memory even on no net
 (run record r10). The nets above the leaves are routed on M6 and M7, whose
@@ -908,12 +912,14 @@ before repair (run record r12): the spread meets its target at that
 estimate, the insertion delay does not.
 
 scan_clk enters beside core_clk. A BUFx24 at its pin feeds the core mux
-alone, as the port buffer of core_clk does, and a BUFx4 beside it feeds a
+alone, as the port buffer of core_clk does, and a BUFx12 beside it feeds a
 chain of repeaters, 60 um apart, to the mac and ring muxes (DR20). Shift
 insertion of the core tree is then within about 1 ps of func, and the mac
 and ring trees take 90 to 120 ps more in shift than in func, which they can
 afford. With one driver for the three muxes, the core mux saw scan_clk
-7.9 ps after core_clk (run record r16).
+7.9 ps after core_clk (run record r16). A BUFx4 in place of the BUFx12 put
+the ring mux 57 ps behind the core mux at FF, and crossings from the core
+tree into the ring node then missed hold in shift (run record r17).
 
 The skew schedule starts with the replay bank read registers and the context
 read registers. Offsets stay within 120 ps of nominal and are never put on

@@ -87,4 +87,11 @@ export MIN_CLK_ROUTING_LAYER = M6
 
 # DETAILED ROUTE
 
+# ECO
+# Hold after routing, repaired on the extracted wires (flow/eco.tcl), and the
+# block routed again from its guides. The new route moves hold by a few ps
+# on a path, and r15's sign-off read 481 func and 700 shift endpoints under
+# 10 ps at FF, so the margin is 10 ps.
+export ECO_HOLD_MARGIN = 10
+
 # FINISH

@@ -99,9 +99,9 @@ remove_fillers
 global_route -start_incremental
 
 # REPAIR
-# Every resized or new cell costs its nets a new route, so setup and the
-# electrical limits are repaired only where they fail. Hold gets the margin
-# of the ECO section in flow/config.mk.
+# Setup and the electrical limits are repaired only where they fail, so that
+# the block changes little ahead of its new route. Hold gets the margin of
+# the ECO section in flow/config.mk.
 set hold_margin $::env(ECO_HOLD_MARGIN)
 repair_design
 repair_timing -setup -setup_margin 0 -skip_gate_cloning -verbose
@@ -163,8 +163,14 @@ foreach inst $locked {
 check_placement -verbose
 
 # REROUTE
-# Each net whose pins changed or whose cells moved loses its wires and is
-# routed again; every other net keeps its wires.
+# The nets whose pins changed or whose cells moved get guides from an
+# incremental global route. Then every signal net loses its wires and the
+# block is routed again from its guides. A fresh session's detailed_route
+# on a routed block plans new tracks for every net that has a guide on top
+# of the kept wires (3.2 million violations at 60% of the first iteration
+# on r13), and a net without a guide is torn up and left open: on a small
+# block 19 hold buffers left 4,352 violations and open nets either way,
+# and routed clean from guides alone (run record r18).
 set changed {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -190,87 +196,12 @@ foreach net [$block getNets] {
 utl::info FLW 961 "[llength $changed] nets changed."
 global_route -end_incremental
 
-# detailed_route routes every net that has a guide, and the routed database
-# keeps the guides of the whole block: on r13, with them, the router
-# assigned tracks to all 612k vertical wires on top of the kept ones and
-# reported 3.2 million violations at 60% of its first iteration. The nets
-# that keep their wires lose their guides, so only the changed nets are
-# routed (on a copy of r13 with 47 new buffers: 414 vertical wires).
-set rerouted [dict create]
-foreach net $changed {
-  dict set rerouted [$net getName] 1
-}
 foreach net [$block getNets] {
-  if {![dict exists $rerouted [$net getName]]} {
-    $net clearGuides
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-
-# The route can stop on a pin without access point (DRT-1231) on a net that
-# was not touched. On a copy of r13 with 47 test buffers (94 nets changed,
-# and 1,420 nets beside them rerouted as well, ten threads), the first
-# attempt stopped on
-# u_replay_buffer.start_bits[67]/SE after 18 minutes, 13 of them pin access,
-# and the second on three more scan enable pins after 27 minutes, at 40% of
-# its first iteration; a third was not reached. Whether the attempts end is
-# not yet shown. The error names the pin only
-# in the log, so the log is read. Each such pin's net loses its wires too
-# and gets a new guide (the pin is taken off its net and put back inside an
-# incremental global route, which routes the nets whose pins changed), and
-# the route runs again.
-set route_log $::env(LOG_DIR)/5_4_eco.log
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-set done_pins {}
-for {set attempt 0} {[llength $changed]} {incr attempt} {
-  if {![catch {detailed_route {*}$route_args} message]} {
-    break
-  }
-  if {$attempt == 2} {
-    error $message
-  }
-  set text $message
-  if {[file exists $route_log]} {
-    set handle [open $route_log]
-    append text " " [read $handle]
-    close $handle
-  }
-  set iterms {}
-  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-    if {$pin in $done_pins} {
-      continue
-    }
-    lappend done_pins $pin
-    set slash [string last / $pin]
-    set inst_name [string range $pin 0 $slash-1]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {"\\" ""} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "$message; no instance for $pin"
-    }
-    lappend iterms [$inst findITerm [string range $pin $slash+1 end]]
-  }
-  if {![llength $iterms]} {
-    error $message
-  }
-  global_route -start_incremental
-  foreach iterm $iterms {
-    set net [$iterm getNet]
-    utl::warn FLW 962 "Routing [$net getName] again after DRT-1231."
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    $iterm disconnect
-    $iterm connect $net
-  }
-  global_route -end_incremental
-  foreach iterm $iterms {
-    if {![llength [[$iterm getNet] getGuides]]} {
-      error "[[$iterm getNet] getName] has no guide after the incremental global route"
-    }
-  }
-}
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
 if {![design_is_routed]} {
   error "The ECO left nets without a complete route."
 }

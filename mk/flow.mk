@@ -12,7 +12,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts grt route finish early check-floorplan place-timing
+.PHONY: synth floorplan place cts grt route eco finish early check-floorplan place-timing
 
 # A stage is built again only when its inputs' content changed, whatever the
 # dates of a fresh checkout say (scripts/flow_stamps.py).
@@ -48,22 +48,20 @@ $(eval $(call flow-stage,route,route))
 
 # POST-ROUTE ECO
 # Hold repair on the routed database with the extracted wires, both modes in
-# one round (flow/eco.tcl), from 5_3_fillcell.odb into 5_4_eco.odb. Not a
-# stage: on r15's database its repair was right (13 buffers, hold at FF from
-# -3.7 to +5.0 ps, 26 nets changed), but its detailed route, which keeps
-# every other net's wires, reported 1,953,046 violations at 30% of the first
-# iteration (0 at 20%) at 34 GB, as on r13's. In r15 sign-off read 10 func
-# and 22 shift endpoints under 5 ps of hold at FF, and 481 and 700 under
-# 10 ps, so the ECO's margin is 5 ps.
-ECO_HOLD_MARGIN ?= 5
-.PHONY: eco
-eco:
-	rm -f $(FLOW_RESULTS)/5_4_eco.odb
-	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_INPUT_ODB=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_OUTPUT_ODB=$(FLOW_RESULTS)/5_4_eco.odb \
-	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	test -f $(FLOW_RESULTS)/5_4_eco.odb
+# one round (flow/eco.tcl), from 5_3_fillcell.odb into 5_4_eco.odb, which
+# then stands in for 5_route.odb. The ECO routes the whole block again.
+eco: route
+	$(STAMPS) refresh $(FLOW_RESULTS)
+	if [ ! -f $(FLOW_RESULTS)/stamps/eco ] || [ $(FLOW_RESULTS)/5_3_fillcell.odb -nt $(FLOW_RESULTS)/5_4_eco.odb ]; then \
+	  rm -f $(FLOW_RESULTS)/5_4_* && \
+	  ECO_INPUT_ODB=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_OUTPUT_ODB=$(FLOW_RESULTS)/5_4_eco.odb \
+	    $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  test -f $(FLOW_RESULTS)/5_4_eco.odb && \
+	  cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb; \
+	fi
+	$(STAMPS) record $(FLOW_RESULTS) eco
 
-finish: route
+finish: eco
 $(eval $(call flow-stage,finish,finish))
 
 # Any ORFS target, for restarting at one stage: make orfs-do-cts

@@ -31,7 +31,8 @@ STAGES = [
     ("place", ["PLACEMENT"], ["3_"], "3_place.odb"),
     ("cts", ["CLOCK TREE"], ["4_"], "4_cts.odb"),
     ("grt", ["ROUTING LAYERS", "GLOBAL ROUTE"], ["5_1_"], "5_1_grt.odb"),
-    ("route", ["DETAILED ROUTE"], ["5_2_", "5_3_", "5_route"], "5_route.odb"),
+    ("route", ["DETAILED ROUTE"], ["5_2_", "5_3_", "5_route"], "5_3_fillcell.odb"),
+    ("eco", ["ECO"], ["5_4_"], "5_4_eco.odb"),
     ("finish", ["FINISH"], ["6_"], "6_final.odb"),
 ]
 
@@ -42,6 +43,7 @@ EXTRA = {
     "place": ["flow/scan_enable.tcl", "flow/parasitics.tcl", "flow/pins.tsv"],
     "cts": ["flow/cts.tcl", "flow/cts_pre.tcl", "flow/clock_tree.tcl", "flow/cts_post.tcl", "flow/test_clock.tcl", "flow/test_ports.tcl",
             "flow/macro_hold.tcl", "flow/scan_enable.tcl"],
+    "eco": ["flow/eco.tcl", "flow/test_clock.tcl", "flow/test_ports.tcl", "flow/macro_hold.tcl"],
 }
 
 

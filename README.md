@@ -88,8 +88,8 @@ Other targets:
 | `make own-scripts` | scan flush, four-state reset check, and the clock tree and cell checks on the final database |
 | `make views` | hand-off views in build/views: GDS, netlist, SPEF, SDC, LEF abstract and a timing model for each corner |
 | `make bench` | every bench run, logs in build/bench/ |
-| `make synth` ... `make finish` | ORFS stages into build/flow/ (synth, floorplan, place, cts, grt, route, finish); a stage is rebuilt when its inputs' content changes |
-| `make eco` | the post-route hold ECO (`flow/eco.tcl`) on the routed database, into 5_4_eco.odb; not part of `make signoff`, since its detailed route does not yet converge (run record r16) |
+| `make synth` ... `make finish` | ORFS stages into build/flow/ (synth, floorplan, place, cts, grt, route, eco, finish); a stage is rebuilt when its inputs' content changes |
+| `make eco` | the post-route hold ECO (`flow/eco.tcl`): hold repair on the extracted wires of 5_3_fillcell.odb and a new detailed route of the whole block, into 5_4_eco.odb, which stands in for 5_route.odb; a stage between route and finish |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-flush`, `make reset-check` | the scan shift simulation and the four-state reset check alone |

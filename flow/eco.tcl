@@ -74,8 +74,8 @@ proc report_scenes {label} {
 report_scenes before
 
 # STATE BEFORE THE EDITS
-# Each net whose pins change or move loses its wires, so that it is routed
-# again. Pins and places are taken down here and compared after placement.
+# Each net whose pins change or move gets a new guide. Pins and places are
+# taken down here and compared after placement.
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] { $iterm getName }]
 }

@@ -625,11 +625,10 @@ Open items
   because slew is met at every corner. They were removed after the run,
   and the slack and electrical checks run again on r15 with the new list
   leave no failure outside it.
-- A post-route ECO is to repair hold after routing. It is not a stage of
-  the flow: on r15's database its repair took 13 buffers, but its detailed
-  route, which keeps the other nets' wires, read nearly two million
-  violations on kept wires at 30% of its first iteration (run record r16).
-  The flow gives the macro inputs 15 ps more hold margin instead.
+- A post-route ECO repairs hold on the extracted wires of the routed
+  block at a 10 ps margin and routes the block again from its guides. It
+  is a stage of the flow since commit 34e7edb and was not part of the
+  release run r15.
 - Static drop in r15 is within 3%, as an estimate. The split of the 3%
   between the adapter and the block is not agreed.
 - The feed point pitch and offsets are assumed and must be confirmed.

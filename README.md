@@ -58,13 +58,13 @@ The RTL was frozen at commit cefbba6, with an outline of 510.19 x 127.71 um core
 
 - The rtl check proves the routed netlist of r15, whose synthesis keeps every flop (r11: `-keepdc` and no memory widening); the next states of 83 of 28,583 registers rest on random runs. Before, Yosys had merged the four zone reset pipes into one flop, against the plan's one stage per zone, and other flops with equal inputs, which the check could not pair.
 - The synthesized size is 124,985 cells, 113,540 without buffers and ties, more than twice the requirements' estimate of 50,000 cells at the smallest window count. Most of it is 28,158 flops: boundaries registered on both sides of each unit, 256-bit staging registers on the PCIe and MAC paths (pkt_data, rxf_data, pcie_tx_tdata and the completion builder's beat store), the replay free walker's shadow (1,664 flops), the per-QP read counts and the 1,024 start-of-packet bits. Recovering that area would take registering each boundary once, moving the start-of-packet bits and the free walker's shadow into a register file macro, and sharing one beat store between the completion builder and the RX path.
-- The post-route ECO (`make eco`, `flow/eco.tcl`, one round for both modes) is not a flow stage. On r15's database (run record r16) its repair was right: 14 endpoints under its 5 ps margin, 13 buffers, hold at FF from -3.7 to +5.0 ps with the flow's extraction, 26 nets to route again. Its detailed route, which keeps every other net's wires and routes only the changed nets, then read 0 violations at 10% and 20% of the first iteration and 1,953,046 at 30%, at 34 GB, on M3 segments of kept scan enable nets; r13's copy had read 1,957,195 at the same point with every guide kept. The router reads a routed block that sign-off finds clean as violating once a fresh session loads it, and the cause is not found. The flow instead repairs the macro inputs, the worst hold endpoints after routing, with 15 ps more margin (`flow/macro_hold.tcl`).
+- The post-route ECO (`make eco`, `flow/eco.tcl`, one round for both modes) is a stage between route and finish since commit 34e7edb, and it routes the whole block again from its guides, which doubles the detailed routing time. Its earlier form rerouted only the changed nets and kept every other net's wires; on r13 and r15 its detailed route then read about two million violations in the first iteration (run record r16). On ORFS's gcd example the same round showed why: a detailed route in a fresh session plans every net that has a guide on top of the kept wires and leaves a net without a guide open, and it routed clean only once every signal wire was destroyed (run record r18).
 - Mutant 100 (a term of tx_merge redundant with replay_busy) survives; `make proof` proves with SymbiYosys that the term never decides the grant, while signoff's mutant analysis cuts the link between the two modules.
 - The exact figures that the bench checks at the ports (TX intake under back-pressure, the RX FIFO capacity at mac_rx_tready, the edges after a TX FIFO clear, the window of the QP-error race) follow the present pipeline depths; a change of depth must update the interface note and the bench together.
 - The LEF abstract obstructs the whole of M1 to M9 over the block, M9 included, so the adapter's grid must connect at the shapes of the VDD and VSS pins.
 - r09's detailed route ran about twice as slowly as r06's and needed more than twice the memory. Probes in r10 put this on the clock tree's non-default rule of double width and spacing: defined in r06's block on no net it raised the router's memory at 20% of the first iteration from 14.4 to 27.5 GB, and r09 written without it routed at 18.6 GB. A rule of double width only costs nothing, but the kit's width tables forbid 0.048 um on M4 and M5. The tree is on default wires now, and the detailed route of a tree with wide wires stays out of reach on this machine's 47 GB.
 - The core tree sits at the insertion limit. In r15 it met 350 ps in func (349.1 ps at SS) and reached 356.6 ps in shift, since scan_clk entered the core mux through one driver loaded by all three muxes. With a driver of its own for the core mux, r17 reads 350.0 ps in func and 351.3 ps in shift, with 74.3 ps of skew. The tree has default wires (the wide rule doubled the router's memory) and seven buffer stages from the mux to the flops, and the trunk's second stage (trunk5 to trunk4) takes about 25 ps of wire at SS.
-- In r17 the mac and ring muxes get scan_clk through a BUFx4 (0.54 fF of input, to keep the core mux's port load low), 57 ps after the core mux at FF. Eleven crossings from the core tree into the ring node (held_data) then miss hold in shift at FF by up to 6.2 ps, which global route had repaired to 10 ps. The ring tree's second-level net also routed longer than in r15 (insertion 295.2 to 327.8 ps at SS) and breaks the slew limit at two first-level buffers (0.331 ns against 0.32 ns). A stronger driver for those chains (BUFx12, 1.2 fF of input) is the next step.
+- In r17 the mac and ring muxes got scan_clk through a BUFx4, 57 ps after the core mux at FF, and eleven crossings from the core tree into the ring node (held_data) missed hold in shift at FF by up to 6.2 ps, which global route had repaired to 10 ps. The ring tree's single top net, 343 um of wire between two groups of ring registers 170 um apart, also broke the slew limit at two first-level buffers (0.331 ns against 0.32 ns). Commit 0529bc0 drives those chains from a BUFx12 and splits the ring's top net with a repeater on each side (run record r18).
 - The signal pins are frozen at the places that the io placement of r13 gave them (`flow/pins.tsv`, generated by `scripts/freeze_pins.py`; `BAGO_PIN_REGIONS=1` draws a new table within the edge ranges after a port change). The M9 supply straps are groups of three 2 um straps (r13), and the feed points follow the nearest strap of each bump.
 - Setup margin is thin: r15 met setup at SS by 0.04 ps, at the enable of a clock gate copy (_212763__copy_0/ENA) through a chain of buffers that repair added at global route, where the path read -65.7 ps before repair; r17 by 6.5 ps, at u_read_tracker.fetch_entry_q[0]. Counters built as ripple carries set other near-critical paths (u_window_table byte_count at +5.0 ps after repair in r09), since synthesis maps adders without a lookahead structure.
 - `make views` builds the hand-off views from the release database; the integration notes give r15's figures where they were recomputed, and say so where a figure is older.

@@ -23,6 +23,16 @@ listed under Open items. r15 is built on the grid of M9 strap groups given
 under Power. Figures that rest on the typical-only SRAM views are marked
 as estimates.
 
+Run r18 (run record "r18 Third release run: ring tree, scan driver and
+ECO") is the candidate for the next release. Its flow splits the ring
+tree's top net, drives the mac and ring muxes' scan_clk from a BUFx12 and
+repairs hold after routing with a new route of the whole block. It meets
+setup at SS by 12.3 ps and hold at FF by 8.1 ps in func and 5.9 ps in
+shift, with slew met everywhere. The core tree reaches 352.8 ps at SS in
+func and 356.2 ps in shift, and the ring tree 311.2 and 334.4 ps. Pins,
+outline, grid and feed points are the same as in r15. The tables below
+give r15's figures unless they name r18.
+
 Pins
 ====
 

@@ -177,3 +177,16 @@ Runs
      - 0 after detailed route; drc passes; slew 0.331 ns at two ring tree
        buffers (limit 0.32)
      - 52.6% at floorplan, 55.0% final
+   * - r18 third release run: make signoff from a clean checkout (flow
+       of commit 37c75eb: ring tree top net split, BUFx12 scan driver,
+       post-route ECO stage with a new route of the whole block)
+     - GDS, whole signoff run
+     - +12.3 (signoff, func, SS); met at every corner in both modes
+     - 0
+     - func FF +8.1, shift FF +5.9 (mac_rx_tready); 10,053 hold buffers
+       (8,526 after the tree, 998 at global route, 529 in the ECO; the
+       ECO's repair before its route: -6.5 -> +10.0 ps)
+     - 0
+     - 0 after the detailed route and after the ECO's route; drc passes;
+       slew met everywhere
+     - 52.6% at floorplan, 55.1% final

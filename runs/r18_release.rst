@@ -102,6 +102,124 @@ The flow
    * - ECO, repair
      - about 15 min
      - before: hold -6.5 ps at FF (worst u_ring_node.node_id[1]/D), setup
-       +11.1 ps at SS; 515 endpoints under 10 ps, 95 hold buffers, hold
-       +10.0 ps; legalization moved 529 cells, at most 2.9 um; 1,055 nets
-       changed
+       +11.1 ps at SS; 515 endpoints under 10 ps, 529 hold buffers
+       (BUFx2; the repair's own message counts 95), hold +10.0 ps;
+       legalization placed them within 2.9 um, every other cell locked;
+       1,055 nets changed
+   * - ECO, detailed route of the whole block
+     - 84 min (pin access 10 min)
+     - 0 violations after six iterations (55,409 after the first, 8,228,
+       6,182, 156, 3, 0); peak 33.6 GB
+   * - ECO, after the route (flow's extraction, both modes in one SDC)
+     - 
+     - hold +5.9 ps at FF, +26.0 ps at SS; setup +12.3 ps at SS
+
+The new route took 4.1 ps off the ECO's 10 ps of hold margin. Before the
+ECO, the mode SDCs on the routed database with the ECO's extraction read
+hold at FF +4.7 ps in func and -3.5 ps in shift (4 endpoints: three ring
+node held_data flops on core-to-ring crossings, -3.5 to -1.7 ps, and the
+output mac_rx_tready at -2.2 ps). The BUFx12 halved the ring crossings'
+miss of r17 (-6.2 ps); the ECO closed the rest.
+   * - finish
+     - 22 min
+     - fill, GDS merge and the final report (20.9 min)
+
+From the restart at the end of global route to the end of finish the run
+took 3 h 33 min, of which the two detailed routes took 2 h 56 min.
+
+
+Sign-off
+========
+
+``signoff run --record`` on twelve jobs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - r17
+     - r18
+   * - setup, worst (func SS)
+     - +6.5 ps at u_read_tracker.fetch_entry_q[0]
+     - +12.3 ps at u_read_tracker.fetch_entry_q[3]; shift SS +287.9 ps
+   * - hold/func/FF
+     - -2.5 ps, 1 flop
+     - +8.1 ps at u_tlp_parser.stage1_data[174]
+   * - hold/shift/FF
+     - -6.2 ps, 12 endpoints
+     - +5.9 ps at the output mac_rx_tready
+   * - hold at SS and TT, both modes
+     - met
+     - SS +26.0 ps, TT +14.7 ps in both modes
+   * - electrical slew
+     - 2 pins at 0.331 ns (ring tree)
+     - met at every corner in both modes
+
+Groups of the signoff run that passed, in the order they finished: size,
+structure, design, bench, equiv, coverage, mutants, lvs, placement,
+crossings, gatesim, rtl, drc, parasitics, electrical, slack (42 of 42
+items), corners, grid, power, macros, exceptions, constrained, clocks, sdc
+and ir (2.40% on VSS, 1.85% on VDD, estimate); antenna is not applicable
+(the kit has no antenna rules). The shift and func timing audits at SS
+took about 30 minutes each, and the run lasted more than 2 h 20 min.
+
+
+Own scripts
+===========
+
+``make own-scripts`` on r18's final database with signoff's parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r17
+     - r18
+   * - core tree at SS, func: insertion, skew
+     - 350.0 ps (fail), 74.3 ps
+     - 352.8 ps (fail), 69.4 ps
+   * - core tree at SS, shift: insertion
+     - 351.3 ps (fail)
+     - 356.2 ps (fail)
+   * - core tree at FF, func and shift
+     - 255.3 ps, skew 64.0 ps
+     - 256.8 and 258.1 ps, skew 58.9 ps
+   * - mac tree at SS, func and shift
+     - 188.4 ps, 295.3 ps
+     - 188.4 ps, 283.3 ps
+   * - ring tree at SS, func and shift
+     - 327.8 ps, 337.2 ps
+     - 311.2 ps, 334.4 ps; skew 31.2 ps
+   * - SLVT share, hold buffer area
+     - 2.22%, 4.48% (9,546 buffers)
+     - 2.20%, 4.65% (10,053 buffers)
+   * - utilization at floorplan, final
+     - 52.6%, 55.0%
+     - 52.6%, 55.1%
+   * - scan flush, reset check
+     - pass, pass
+     - pass (16 of 16 chains, 28,574 flops), pass (10 of 10 outputs)
+
+The latest core sink is u_replay_buffer.u_resend.beat_data[204], below
+the zone buffer of zone 1's upper half. In r17 that buffer's net took 38
+ps of wire at SS to its second-level loads west of the replay bank 3
+columns (the route climbs over the columns on M5 and M6), against 14 to 18
+ps in the other zones. The ECO's new route left the core tree 2.8 ps later
+in func than r17's route.
+
+A probe on r18's placement (tree stage without repair, global route,
+SS, func, three threads) placed each zone buffer at its loads' centre
+instead of the zone's centre. Zones 2 and 3 came earlier (zone 3's upper
+half: latest sink 381.7 -> 367.2 ps), but zone 1's upper half came later
+(396.8 -> 410.7 ps), since its trunk wire grew longer. It was not
+adopted.
+
+
+What is still open
+==================
+
+- The core tree's insertion at SS (352.8 ps func, 356.2 ps shift), set by
+  zone 1's upper half.
+- The ECO doubles the detailed routing time (84 min more on twelve
+  threads). A route that keeps the unchanged nets' wires would need the
+  router to take them over, which a fresh session does not.

@@ -2,49 +2,45 @@
 
 Bago-RTE is the PCIe-to-RDMA tunnel engine of a composable storage-fabric adapter, one instance per 200G fabric port. Host writes that hit a BAR window leave the block as RDMA WRITEs, host reads leave as RDMA READs, and READ responses return to the host as completions. The block is one flat level, `bago_rte`, in ASAP7 at 900 MHz, with 22 SRAM macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![routed layout](runs/route_r15.png)
+![routed layout](runs/route_r18.png)
 
-The picture is the routed block of run r15 (the release run, signal wires on M3 to M7, drawn by `scripts/layout_picture.py`): the replay columns at the west end under a dense layer of M6, the send context macros at the south middle, ORT and ctx1 in the shared zone, the fabric FIFOs under the north edge.
+The picture is the routed block of run r18 (signal wires on M3 to M7, drawn by `scripts/layout_picture.py`): the replay columns at the west end under a dense layer of M6, the send context macros at the south middle, ORT and ctx1 in the shared zone, the fabric FIFOs under the north edge.
 
 The specification is `doc/plan.rst` (structure, clocks, resets, floorplan, budgets) and `doc/interface.rst` (ports, formats, registers, and the outcome wherever requests meet). `doc/integration.rst` is for the adapter's top-level owner, `doc/design_review.rst` keeps the review table and `doc/checks.rst` describes the project's own checks.
 
 ## Status
 
-Release 1.0 (commit 6fba2a5, run r15) is the release, and it is not signed off. Since then the flow has three changes for its misses (commits 671dc4a and 4c3fe99): the core clock mux has a scan_clk driver of its own, the flow's repair from the tree on also takes shift.sdc's port budgets (`flow/test_ports.tcl`), and the macro inputs get 15 ps more hold margin in the flow (`flow/macro_hold.tcl`). Their `make signoff` from a clean checkout, run r17, closes r15's misses at the replay macro input and at mac_rx_tready, meets setup at every corner in both modes (func SS +6.5 ps, r15 +0.04 ps) and takes the core tree's shift insertion from 356.6 to 351.3 ps. It misses new endpoints, though: hold at FF by 2.5 ps in func at one flop, and by 6.2 ps in shift on 11 crossings from the core tree to the ring tree, whose mux now gets scan_clk through a small driver; and slew at two ring tree buffers (0.331 ns against 0.32 ns at SS), whose second-level net routed longer than in r15. Its signoff run (SIGNOFF FAIL, 25 groups passing) fails on that slew, with both hold misses on the pending list; with the slew rows added afterwards, `signoff run --only slack,electrical` on r17 leaves no failure outside the list (SIGNOFF PARTIAL, both open). Of the own scripts, scan flush (16 of 16 chains), the reset check, the skew schedule check (12 of 12, no offset) and the cell checks (SLVT 2.22%, hold buffers 4.48%, 55.0% utilization) pass, and the clock tree check misses 350 ps by under 0.1 ps in func and by 1.3 ps in shift. r17 is therefore no release. Its figures are in run record r17; the rest of this section and the table give release 1.0's, with r17's beside them where a row names it.
+Run r18 is a `make signoff` from a clean checkout on twelve threads with the flow of commit 37c75eb, and every group of its signoff run that had finished when this was written passes (listed in run record r18); the verdict line was not yet written. It is the candidate for release 1.1. Synthesis, floorplan and placement were copied from r17's build, whose content stamps equal this checkout's, and `make signoff` kept them. The run was stopped once at the end of global route to take in the ECO stage (37c75eb), and started again in the same checkout, whose stamps kept the tree and global route. The pending list was rewritten from own timing of the ECO's database and pulled in before the signoff run (commit 1c87a46); it is no stage input. The run record r18 gives the details.
 
-Release 1.0 is commit 6fba2a5, and it is not signed off. Its run, r15, is a `make signoff` from a clean checkout with an empty build folder, twelve threads, which built the flow from synthesis to GDS at commit 7a60881 and then ran `signoff run --record` and the own scripts. The commits between 7a60881 and the release change only the post-route ECO script and its `make eco` target, which `make signoff` does not run, the documents, the run records, the generated schedule table and `signoff/pending` (rewritten from r15, see below). The run was started at commit 2654579, stopped in global route (a 20 ps hold margin there would have taken six hours) and restarted at 7a60881 in the same checkout, whose content stamps kept synthesis, floorplan, placement and the tree; the run record r15 gives the details.
+Against r17 the flow has three changes. The ring tree's top net, which spanned both groups of ring registers, is cut at its widest gap with a repeater on each side, and the mac and ring muxes get scan_clk from a BUFx12 in place of a BUFx4 (commit 0529bc0). The post-route ECO is a stage between route and finish (commit 34e7edb): it repairs hold on the extracted wires of the routed block at a 10 ps margin, in both modes at once, and then routes the whole block again from its guides. Before the ECO, r18's routed database missed hold at FF in shift by 3.5 ps (three ring node crossings and mac_rx_tready, own timing). The ECO added 529 hold buffers, and its new route took 4.1 ps off its margin.
 
-The verdict is SIGNOFF FAIL with 25 groups passing: rtl, equiv, lvs, drc, grid, macros, crossings, routing, gatesim, power (201.5 mW), IR drop (2.40% on the worse rail), clocks, setup at every corner in both modes (worst +0.04 ps at SS, at a clock gate's enable), hold at SS and TT in both modes, slew and capacitance everywhere, and the bench, coverage and mutant checks. It misses:
+signoff reads setup +12.3 ps at SS (func, u_read_tracker.fetch_entry_q[3]), hold +8.1 ps in func and +5.9 ps in shift at FF, +26.0 ps at SS and +14.7 ps at TT in both modes, slew and capacitance met at every corner in both modes, and static IR drop 2.40% on VSS and 1.85% on VDD (estimate: typical-only macro views). Of the own scripts, scan flush (16 of 16 chains), the reset check, the skew schedule check (12 of 12, no offset) and the cell checks (SLVT 2.20%, hold buffers 4.65%, 55.1% utilization) pass; the clock tree check fails, whose core tree misses the 350 ps insertion limit at SS by 2.8 ps in func (352.8 ps) and by 6.2 ps in shift (356.2 ps), with 69.4 ps of skew; the mac and ring trees meet both limits in both modes. That miss stands in `signoff/pending` with its cause (see Known weaknesses).
 
-- hold at FF by 0.04 ps in func and in shift, on one endpoint (u_replay_buffer.u_bank0_lo.wdata[83] into a replay macro input with its 50 ps hold time), which the flow left at its 10 ps margin at global route;
-- output hold in shift at FF by 4.1 ps at mac_rx_tready: shift mode counts every port budget from scan_clk's mean arrival, which the core tree sets, the mac tree delivers scan_clk about 60 ps earlier, and the flow times the ports against the functional clocks only;
-- six rows of `signoff/pending` for slew, which r15 no longer fails (signoff fails a row with nothing under it). They were removed after the run, and `signoff run --only slack,electrical` on r15 with the new list leaves no failure outside it (SIGNOFF PARTIAL, slack open).
-
-The own clock tree check passes in func at SS and FF (core_clk 349.1 ps insertion and 64.9 ps skew at SS) and misses the insertion limit in shift at SS by 6.6 ps (356.6 ps on the core tree, where scan_clk reaches the mux through its own driver). The post-route ECO that would close the hold misses is not yet a flow stage (see Known weaknesses). Every miss stands in `signoff/pending`. Bench figures come from commit 276ddb9, layout figures from the runs named in each row.
+Release 1.0 (commit 6fba2a5, run r15) missed hold at FF by 0.04 ps and output hold in shift by 4.1 ps; r17 (run record r17) missed hold at FF by 2.5 and 6.2 ps and slew at two ring tree buffers. Bench figures come from commit 276ddb9, layout figures from the runs named in each row.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | TX beats per 1000 core cycles (workload run) | 1000 | 1000 | bench `test=workload`, commit 276ddb9 |
 | RX beats per 1000 core cycles (workload run) | 1000 | 1000 (was 992, DR22) | bench `test=workload`, commit 276ddb9 |
 | bench runs passing | 12 of 12 | 12 of 12 (about 30 s together); both netlists in r06 | `make bench`, commit 276ddb9 |
-| scan flush, 16 chains | every chain | 16 of 16, 28,574 flops | `make scan-flush` inside `make signoff` of r15 |
-| four-state reset check | no control output unknown | 10 of 10 outputs in 4 runs, every module read by Icarus | `make reset-check` inside `make signoff` of r15 |
-| final netlist against the RTL (rtl check) | proved equal | routed netlist of r15 proved, 7 of 7 items; 83 of 28,583 registers' next states rest on 64 random runs of 20,000 cycles (0 differences) | signoff run on r15 |
+| scan flush, 16 chains | every chain | 16 of 16, 28,574 flops, 4,140 cycles of scan_clk | `make scan-flush` in the own scripts of r18 |
+| four-state reset check | no control output unknown | 10 of 10 outputs in 4 runs, every module read by Icarus | `make reset-check` in the own scripts of r18 |
+| final netlist against the RTL (rtl check) | proved equal | routed netlist of r18 proved, 7 of 7 items; 83 of 89,537 compare points rest on 20,000 random cycles | signoff run on r18 |
 | power at the workload | (figure) | 201.5 mW, estimate (typical-only macro views) | signoff run on r15 |
-| routing and layout | clean | detailed route 0 violations; equiv, structure, crossings, placement, grid, macros, routing, lvs and drc pass (drc on 146 of 728 windows) | signoff run on r15 |
+| routing and layout | clean | detailed route and the ECO's route 0 violations; equiv, structure, crossings, placement, grid, macros, lvs and drc pass (drc on 146 of 728 windows) | signoff run on r18 |
 | line and branch coverage | 90% each | 98.47% lines, 98.23% branches | `signoff run --only coverage`, tb of 0889421 |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `signoff run --only mutants`, commit 276ddb9 |
 | cells after synthesis, buffers and ties aside | 150,000 (1.5 x the planned 100,000) | 113,540 (124,985 in all) in r09; the synthesis of r11, which keeps every flop, has 125,782 in all and 28,574 flops (not counted without buffers) | synthesis of r09 and r11 |
-| die area | <= 67,938 um2 | 67,938 um2 (514.56 x 132.03 um, fixed in the flow settings) | r15 |
-| setup at SS with OCV, func and shift | WNS >= 0 | met at every corner in both modes; func SS +0.04 ps (a clock gate's enable), shift SS +285.2 ps; r17: func SS +6.5 ps, shift SS +286.8 ps | signoff runs on r15 and r17 |
-| hold at SS and FF | >= 0 | func: SS +27.2 ps, FF -0.04 ps (1 endpoint, a replay macro input); shift: SS +27.2 ps, FF -0.04 ps (same endpoint) and -4.1 ps at the output mac_rx_tready; r17: func FF -2.5 ps (1 flop), shift FF -6.2 ps (12 endpoints, 11 of them core-to-ring crossings), SS +26.1 and +25.1 ps | signoff runs on r15 and r17 |
-| SLVT share of cells | <= 32% | 2.26% (3,035 of 134,520 cells) | own cell check on r15 |
-| insertion delay per domain | <= 350 ps | routed r15 at SS: core_clk 349.1 ps func, 356.6 ps shift (over; r13 369.7 and 377.2 ps); mac_clk 187.8 ps, ring_clk 295.2 ps func; at FF core_clk 254.4 ps func, 259.7 ps shift; r17 at SS: core_clk 350.0 ps func and 351.3 ps shift (both over, func by under 0.1 ps), mac_clk 188.4 ps, ring_clk 327.8 ps | own clock tree check on r15 and r17 |
-| skew per domain | <= 80 ps | routed r15 at SS in func: core_clk 64.9 ps (r13 88.1 ps), mac_clk 38.2 ps, ring_clk 26.5 ps; r17: 74.3, 38.7 and 57.6 ps | own clock tree check on r15 and r17 (func, SS) |
+| die area | <= 67,938 um2 | 67,938 um2 (514.56 x 132.03 um, fixed in the flow settings) | r18 |
+| setup at SS with OCV, func and shift | WNS >= 0 | met at every corner in both modes; func SS +12.3 ps (u_read_tracker.fetch_entry_q[3]), shift SS +287.9 ps; r15 +0.04 ps, r17 +6.5 ps | signoff run on r18 |
+| hold at SS and FF | >= 0 | func: SS +26.0 ps, FF +8.1 ps; shift: SS +26.0 ps, FF +5.9 ps (the output mac_rx_tready); TT +14.7 ps in both modes; r15 FF -0.04 ps, r17 FF -2.5 and -6.2 ps | signoff run on r18 |
+| SLVT share of cells | <= 32% | 2.20% (2,984 of 135,694 cells) | own cell check on r18 |
+| insertion delay per domain | <= 350 ps | routed r18 at SS: core_clk 352.8 ps func and 356.2 ps shift (over), mac_clk 188.4 and 283.3 ps, ring_clk 311.2 and 334.4 ps; at FF core_clk 256.8 and 258.1 ps; r15 349.1 and 356.6 ps, r17 350.0 and 351.3 ps on the core tree | own clock tree check on r18 |
+| skew per domain | <= 80 ps | routed r18 at SS: core_clk 69.4 ps, mac_clk 38.8 ps, ring_clk 31.2 ps (both modes); at FF 58.9, 29.8 and 25.0 ps | own clock tree check on r18 |
 | clock-pin slew at TT (kit limit) | <= 60 ps | 29.1 ps worst, both modes | signoff run on r15 |
 | skew schedule offsets | within 120 ps, routed within 15 ps | none scheduled, none needed at the macros; 12 of 12 items pass; the table lists each macro clock pin (`make skew-table`, scripts/skew_schedule.rst) | own skew schedule check on r15 |
-| hold buffers | < 10% of standard-cell area | 4.22% (8,954 buffers, 886.8 um2) | own cell check on r15 |
-| static IR drop per rail | <= 3% | 2.40% (16.8 mV) on VSS, 1.85% on VDD, at the adapter's 20 feed points per rail (estimate: typical-only macro views) | signoff run on r15 |
+| hold buffers | < 10% of standard-cell area | 4.65% (10,053 buffers, 980.7 um2; 529 of them from the ECO) | own cell check on r18 |
+| static IR drop per rail | <= 3% | 2.40% on VSS, 1.85% on VDD, at the adapter's 20 feed points per rail (estimate: typical-only macro views) | signoff run on r18 |
 
 ## RTL freeze and changes after it
 
@@ -58,16 +54,16 @@ The RTL was frozen at commit cefbba6, with an outline of 510.19 x 127.71 um core
 
 - The rtl check proves the routed netlist of r15, whose synthesis keeps every flop (r11: `-keepdc` and no memory widening); the next states of 83 of 28,583 registers rest on random runs. Before, Yosys had merged the four zone reset pipes into one flop, against the plan's one stage per zone, and other flops with equal inputs, which the check could not pair.
 - The synthesized size is 124,985 cells, 113,540 without buffers and ties, more than twice the requirements' estimate of 50,000 cells at the smallest window count. Most of it is 28,158 flops: boundaries registered on both sides of each unit, 256-bit staging registers on the PCIe and MAC paths (pkt_data, rxf_data, pcie_tx_tdata and the completion builder's beat store), the replay free walker's shadow (1,664 flops), the per-QP read counts and the 1,024 start-of-packet bits. Recovering that area would take registering each boundary once, moving the start-of-packet bits and the free walker's shadow into a register file macro, and sharing one beat store between the completion builder and the RX path.
-- The post-route ECO (`make eco`, `flow/eco.tcl`, one round for both modes) is a stage between route and finish since commit 34e7edb, and it routes the whole block again from its guides, which doubles the detailed routing time. Its earlier form rerouted only the changed nets and kept every other net's wires; on r13 and r15 its detailed route then read about two million violations in the first iteration (run record r16). On ORFS's gcd example the same round showed why: a detailed route in a fresh session plans every net that has a guide on top of the kept wires and leaves a net without a guide open, and it routed clean only once every signal wire was destroyed (run record r18).
+- The post-route ECO (`make eco`, `flow/eco.tcl`, one round for both modes) is a stage between route and finish since commit 34e7edb, and it routes the whole block again from its guides, which doubles the detailed routing time (r18: 92 min for the route, 84 min for the ECO's route, twelve threads). Its earlier form rerouted only the changed nets and kept every other net's wires; on r13 and r15 its detailed route then read about two million violations in the first iteration (run record r16). On ORFS's gcd example the same round showed why: a detailed route in a fresh session plans every net that has a guide on top of the kept wires and leaves a net without a guide open, and it routed clean only once every signal wire was destroyed (run record r18). The new route moves hold slack by a few ps (r18: the ECO's +10.0 ps became +5.9 ps), which the ECO's 10 ps margin covers.
 - Mutant 100 (a term of tx_merge redundant with replay_busy) survives; `make proof` proves with SymbiYosys that the term never decides the grant, while signoff's mutant analysis cuts the link between the two modules.
 - The exact figures that the bench checks at the ports (TX intake under back-pressure, the RX FIFO capacity at mac_rx_tready, the edges after a TX FIFO clear, the window of the QP-error race) follow the present pipeline depths; a change of depth must update the interface note and the bench together.
 - The LEF abstract obstructs the whole of M1 to M9 over the block, M9 included, so the adapter's grid must connect at the shapes of the VDD and VSS pins.
 - r09's detailed route ran about twice as slowly as r06's and needed more than twice the memory. Probes in r10 put this on the clock tree's non-default rule of double width and spacing: defined in r06's block on no net it raised the router's memory at 20% of the first iteration from 14.4 to 27.5 GB, and r09 written without it routed at 18.6 GB. A rule of double width only costs nothing, but the kit's width tables forbid 0.048 um on M4 and M5. The tree is on default wires now, and the detailed route of a tree with wide wires stays out of reach on this machine's 47 GB.
-- The core tree sits at the insertion limit. In r15 it met 350 ps in func (349.1 ps at SS) and reached 356.6 ps in shift, since scan_clk entered the core mux through one driver loaded by all three muxes. With a driver of its own for the core mux, r17 reads 350.0 ps in func and 351.3 ps in shift, with 74.3 ps of skew. The tree has default wires (the wide rule doubled the router's memory) and seven buffer stages from the mux to the flops, and the trunk's second stage (trunk5 to trunk4) takes about 25 ps of wire at SS.
-- In r17 the mac and ring muxes got scan_clk through a BUFx4, 57 ps after the core mux at FF, and eleven crossings from the core tree into the ring node (held_data) missed hold in shift at FF by up to 6.2 ps, which global route had repaired to 10 ps. The ring tree's single top net, 343 um of wire between two groups of ring registers 170 um apart, also broke the slew limit at two first-level buffers (0.331 ns against 0.32 ns). Commit 0529bc0 drives those chains from a BUFx12 and splits the ring's top net with a repeater on each side (run record r18).
+- The core tree misses the insertion limit at SS: 352.8 ps in func and 356.2 ps in shift in r18 (r15 349.1 and 356.6 ps, r17 350.0 and 351.3 ps), with 69.4 ps of skew. The latest sinks hang below the zone buffer of zone 1's upper half, whose second-level loads lie west of the replay bank 3 columns; its net climbs over the columns on M5 and M6 and took 38 ps of wire at SS in r17, against 14 to 18 ps in the other zones. The tree has default wires (the wide rule doubled the router's memory) and seven buffer stages from the mux to the flops. A zone buffer at its loads' centre made that zone 14 ps later at global route (run record r18); the miss stands in `signoff/pending`.
+- In r17 the mac and ring muxes got scan_clk through a BUFx4, 57 ps after the core mux at FF, and the ring tree's single top net, 343 um of wire between two groups of ring registers 170 um apart, broke the slew limit at two first-level buffers (0.331 ns). With a BUFx12 and the top net split (commit 0529bc0), r18 meets slew everywhere and the ring tree's insertion at SS fell from 327.8 to 311.2 ps. The ring crossings in shift still came out of the route 3.5 ps short of hold at FF (own timing before the ECO), which the ECO closed. The ring tree's top net is still routed on M2 to M4 under the replay columns, where M6 is full.
 - The signal pins are frozen at the places that the io placement of r13 gave them (`flow/pins.tsv`, generated by `scripts/freeze_pins.py`; `BAGO_PIN_REGIONS=1` draws a new table within the edge ranges after a port change). The M9 supply straps are groups of three 2 um straps (r13), and the feed points follow the nearest strap of each bump.
-- Setup margin is thin: r15 met setup at SS by 0.04 ps, at the enable of a clock gate copy (_212763__copy_0/ENA) through a chain of buffers that repair added at global route, where the path read -65.7 ps before repair; r17 by 6.5 ps, at u_read_tracker.fetch_entry_q[0]. Counters built as ripple carries set other near-critical paths (u_window_table byte_count at +5.0 ps after repair in r09), since synthesis maps adders without a lookahead structure.
-- `make views` builds the hand-off views from the release database; the integration notes give r15's figures where they were recomputed, and say so where a figure is older.
+- Setup margin is thin: r18 meets setup at SS by 12.3 ps, at u_read_tracker.fetch_entry_q[3] (r15 by 0.04 ps at a clock gate copy's enable, r17 by 6.5 ps). Counters built as ripple carries set other near-critical paths (u_window_table byte_count at +5.0 ps after repair in r09), since synthesis maps adders without a lookahead structure.
+- `make views` builds the hand-off views from the release database. On r18's database every view was built and read back (GDS, LEF abstract, netlist, SPEF per corner from the signoff run, SDC per mode, timing models for func and shift at SS, TT and FF). The integration notes give r15's figures where they were recomputed, and r18's where they name it.
 - CI takes about 16 to 20 minutes: a clean clone of commit 98b992a ran `.ci/run` (`make ci` with its default eight flow threads and six signoff jobs) in 15.5 minutes on an otherwise idle machine, and passed.
 
 ## Build and test

@@ -24,7 +24,7 @@ under Power. Figures that rest on the typical-only SRAM views are marked
 as estimates.
 
 Run r18 (run record "r18 Third release run: ring tree, scan driver and
-ECO") is the candidate for the next release. Its flow splits the ring
+ECO") is release 1.1, and signoff passes on it. Its flow splits the ring
 tree's top net, drives the mac and ring muxes' scan_clk from a BUFx12 and
 repairs hold after routing with a new route of the whole block. It meets
 setup at SS by 12.3 ps and hold at FF by 8.1 ps in func and 5.9 ps in

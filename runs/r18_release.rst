@@ -159,9 +159,19 @@ Groups of the signoff run that passed, in the order they finished: size,
 structure, design, bench, equiv, coverage, mutants, lvs, placement,
 crossings, gatesim, rtl, drc, parasitics, electrical, slack (42 of 42
 items), corners, grid, power, macros, exceptions, constrained, clocks, sdc
-and ir (2.40% on VSS, 1.85% on VDD, estimate); antenna is not applicable
-(the kit has no antenna rules). The shift and func timing audits at SS
-took about 30 minutes each, and the run lasted more than 2 h 20 min.
+ir (2.40% on VSS, 1.85% on VDD, estimate), routing and goals. The verdict:
+
+.. code-block:: text
+
+   SIGNOFF PASS bago_rte: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+lock is not applicable because no lock folder sits beside the release
+checkout, and the kit has no antenna rules. Power reads 201.5 mW
+(estimate). The shift and func timing audits at SS took about 30 minutes
+each, and the signoff run took 2 h 34 min. The own scripts ran once beside
+the end of the signoff run, from the same database and parasitics, and
+again after it inside ``make signoff``, which then fails on the clock tree
+check.
 
 
 Own scripts

@@ -10,11 +10,11 @@ The specification is `doc/plan.rst` (structure, clocks, resets, floorplan, budge
 
 ## Status
 
-Run r18 is a `make signoff` from a clean checkout on twelve threads with the flow of commit 37c75eb, and every group of its signoff run that had finished when this was written passes (listed in run record r18); the verdict line was not yet written. It is the candidate for release 1.1. Synthesis, floorplan and placement were copied from r17's build, whose content stamps equal this checkout's, and `make signoff` kept them. The run was stopped once at the end of global route to take in the ECO stage (37c75eb), and started again in the same checkout, whose stamps kept the tree and global route. The pending list was rewritten from own timing of the ECO's database and pulled in before the signoff run (commit 1c87a46); it is no stage input. The run record r18 gives the details.
+Run r18 is a `make signoff` from a clean checkout on twelve threads with the flow of commit 37c75eb, and its signoff run ends in SIGNOFF PASS: 27 groups pass, and lock, frozen, antenna, rebuilt, levels, faults and record are not applicable (the lock folder does not sit beside a release checkout, and the kit has no antenna rules). It is release 1.1, signed off: the flow of commit 37c75eb, where the commits after it change only documents, run records, runs/signoff.csv and the pending list. Synthesis, floorplan and placement were copied from r17's build, whose content stamps equal this checkout's, and `make signoff` kept them. The run was stopped once at the end of global route to take in the ECO stage (37c75eb), and started again in the same checkout, whose stamps kept the tree and global route. The pending list was rewritten from own timing of the ECO's database and pulled in before the signoff run (commit 1c87a46); it is no stage input. The run record r18 gives the details.
 
 Against r17 the flow has three changes. The ring tree's top net, which spanned both groups of ring registers, is cut at its widest gap with a repeater on each side, and the mac and ring muxes get scan_clk from a BUFx12 in place of a BUFx4 (commit 0529bc0). The post-route ECO is a stage between route and finish (commit 34e7edb): it repairs hold on the extracted wires of the routed block at a 10 ps margin, in both modes at once, and then routes the whole block again from its guides. Before the ECO, r18's routed database missed hold at FF in shift by 3.5 ps (three ring node crossings and mac_rx_tready, own timing). The ECO added 529 hold buffers, and its new route took 4.1 ps off its margin.
 
-signoff reads setup +12.3 ps at SS (func, u_read_tracker.fetch_entry_q[3]), hold +8.1 ps in func and +5.9 ps in shift at FF, +26.0 ps at SS and +14.7 ps at TT in both modes, slew and capacitance met at every corner in both modes, and static IR drop 2.40% on VSS and 1.85% on VDD (estimate: typical-only macro views). Of the own scripts, scan flush (16 of 16 chains), the reset check, the skew schedule check (12 of 12, no offset) and the cell checks (SLVT 2.20%, hold buffers 4.65%, 55.1% utilization) pass; the clock tree check fails, whose core tree misses the 350 ps insertion limit at SS by 2.8 ps in func (352.8 ps) and by 6.2 ps in shift (356.2 ps), with 69.4 ps of skew; the mac and ring trees meet both limits in both modes. That miss stands in `signoff/pending` with its cause (see Known weaknesses).
+signoff reads setup +12.3 ps at SS (func, u_read_tracker.fetch_entry_q[3]), hold +8.1 ps in func and +5.9 ps in shift at FF, +26.0 ps at SS and +14.7 ps at TT in both modes, slew and capacitance met at every corner in both modes, static IR drop 2.40% on VSS and 1.85% on VDD and power 201.5 mW (both estimates: typical-only macro views). Of the own scripts, scan flush (16 of 16 chains), the reset check, the skew schedule check (12 of 12, no offset) and the cell checks (SLVT 2.20%, hold buffers 4.65%, 55.1% utilization) pass; the clock tree check fails, whose core tree misses the 350 ps insertion limit at SS by 2.8 ps in func (352.8 ps) and by 6.2 ps in shift (356.2 ps), with 69.4 ps of skew; the mac and ring trees meet both limits in both modes. That miss stands in `signoff/pending` with its cause (see Known weaknesses).
 
 Release 1.0 (commit 6fba2a5, run r15) missed hold at FF by 0.04 ps and output hold in shift by 4.1 ps; r17 (run record r17) missed hold at FF by 2.5 and 6.2 ps and slew at two ring tree buffers. Bench figures come from commit 276ddb9, layout figures from the runs named in each row.
 
@@ -26,7 +26,7 @@ Release 1.0 (commit 6fba2a5, run r15) missed hold at FF by 0.04 ps and output ho
 | scan flush, 16 chains | every chain | 16 of 16, 28,574 flops, 4,140 cycles of scan_clk | `make scan-flush` in the own scripts of r18 |
 | four-state reset check | no control output unknown | 10 of 10 outputs in 4 runs, every module read by Icarus | `make reset-check` in the own scripts of r18 |
 | final netlist against the RTL (rtl check) | proved equal | routed netlist of r18 proved, 7 of 7 items; 83 of 89,537 compare points rest on 20,000 random cycles | signoff run on r18 |
-| power at the workload | (figure) | 201.5 mW, estimate (typical-only macro views) | signoff run on r15 |
+| power at the workload | (figure) | 201.5 mW, estimate (typical-only macro views) | signoff run on r18 |
 | routing and layout | clean | detailed route and the ECO's route 0 violations; equiv, structure, crossings, placement, grid, macros, lvs and drc pass (drc on 146 of 728 windows) | signoff run on r18 |
 | line and branch coverage | 90% each | 98.47% lines, 98.23% branches | `signoff run --only coverage`, tb of 0889421 |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `signoff run --only mutants`, commit 276ddb9 |
@@ -37,8 +37,8 @@ Release 1.0 (commit 6fba2a5, run r15) missed hold at FF by 0.04 ps and output ho
 | SLVT share of cells | <= 32% | 2.20% (2,984 of 135,694 cells) | own cell check on r18 |
 | insertion delay per domain | <= 350 ps | routed r18 at SS: core_clk 352.8 ps func and 356.2 ps shift (over), mac_clk 188.4 and 283.3 ps, ring_clk 311.2 and 334.4 ps; at FF core_clk 256.8 and 258.1 ps; r15 349.1 and 356.6 ps, r17 350.0 and 351.3 ps on the core tree | own clock tree check on r18 |
 | skew per domain | <= 80 ps | routed r18 at SS: core_clk 69.4 ps, mac_clk 38.8 ps, ring_clk 31.2 ps (both modes); at FF 58.9, 29.8 and 25.0 ps | own clock tree check on r18 |
-| clock-pin slew at TT (kit limit) | <= 60 ps | 29.1 ps worst, both modes | signoff run on r15 |
-| skew schedule offsets | within 120 ps, routed within 15 ps | none scheduled, none needed at the macros; 12 of 12 items pass; the table lists each macro clock pin (`make skew-table`, scripts/skew_schedule.rst) | own skew schedule check on r15 |
+| clock-pin slew at TT (kit limit) | <= 60 ps | met: clocks group passes in r18 (16 of 16 items); 29.1 ps worst in r15 | signoff runs on r18 and r15 |
+| skew schedule offsets | within 120 ps, routed within 15 ps | none scheduled, none needed at the macros; 12 of 12 items pass; the table lists each macro clock pin (`make skew-table`, scripts/skew_schedule.rst) | own skew schedule check on r18 |
 | hold buffers | < 10% of standard-cell area | 4.65% (10,053 buffers, 980.7 um2; 529 of them from the ECO) | own cell check on r18 |
 | static IR drop per rail | <= 3% | 2.40% on VSS, 1.85% on VDD, at the adapter's 20 feed points per rail (estimate: typical-only macro views) | signoff run on r18 |
 

@@ -867,7 +867,11 @@ then pairs up to one root. The pairs run along a spine in the free row under
 the replay columns (midway between the core's south edge and the lowest
 macro that straddles the strip's middle), because along the middle the
 global router took the trunk's west half round the columns (run record
-r12). mac_clk and ring_clk are small local trees. The ring registers lie in
+r12). Where a zone half's second-level buffers lie on both sides of a
+replay column, they are split at the column, and each part away from the
+zone's centre gets a zone buffer of its own on the spine under its loads,
+fed by the zone's trunk buffer, so that no net below the trunk crosses a
+column on M6 (run record r19). mac_clk and ring_clk are small local trees. The ring registers lie in
 two groups 170 um apart, partly in the channels of the replay columns, so
 the top net of a small tree that spans more than 200 um is cut at its
 widest gap, with a repeater halfway between the root and each side (run

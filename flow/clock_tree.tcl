@@ -262,13 +262,29 @@ foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock 
     set start [tcl::mathfunc::min {*}$xs]
     set zone_width [expr {([tcl::mathfunc::max {*}$xs] - $start) / $zones + 1}]
     set middle [expr {([$core_area yMin] + [$core_area yMax]) / 2}]
-    set zone_inputs {}
+    # A zone half's second-level buffers on both sides of a replay column
+    # (a macro taller than half the core) are split at the column, and each
+    # part away from the zone's centre gets its own zone buffer on the spine
+    # under its loads, from where its net climbs the channels. In r18 zone
+    # 1's upper buffer, east of bank 3, fed three second-level buffers
+    # west of it over 205 um of net, half of it on M6 across the columns:
+    # 35 ps of wire and a 42 ps second level at SS after routing, and the
+    # latest core sink (352.8 ps). On r18's placement at global route (SS,
+    # func, no repair) the latest core sink came 18 ps earlier (397.0 to
+    # 379.1 ps); with those buffers at the columns' ends instead of on the
+    # spine, 9 ps.
+    set columns [join [lmap box $macro_boxes {
+      expr {[lindex $box 3] - [lindex $box 1] > ([$core_area yMax] - [$core_area yMin]) / 2 ? [list $box] : [continue]}
+    }]]
+    set zone_sets {}
     for {set zone 0} {$zone < $zones} {incr zone} {
       set low [expr {$start + $zone * $zone_width}]
       set members [lmap input $inputs {
         expr {[lindex $input 0] >= $low && [lindex $input 0] < $low + $zone_width ? [list $input] : [continue]}
       }]
       set quarter [expr {([$core_area yMax] - [$core_area yMin]) / 4}]
+      set centre [expr {$low + $zone_width / 2}]
+      set this_zone {}
       foreach half {0 1} {
         set part [lmap input [join $members] {
           expr {($half == 0) == ([lindex $input 1] < $middle) ? [list $input] : [continue]}
@@ -276,15 +292,37 @@ foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock 
         if {[llength $part] == 0} {
           continue
         }
-        set centre [expr {$low + $zone_width / 2}]
         set height [expr {$half == 0 ? $middle - $quarter : $middle + $quarter}]
-        lappend zone_inputs {*}[drive_clusters [list [join $part]] $upper_master clock_${domain}_zone${zone}_$half]
-        lset zone_inputs end 0 $centre
-        lset zone_inputs end 1 $height
-        [[lindex $zone_inputs end 2] getInst] setLocation $centre $height
+        set groups [split_pins [join $part] inf inf $columns]
+        # The group nearest the zone's centre keeps the centre
+        set home 0
+        set nearest inf
+        set index 0
+        foreach group $groups {
+          set xs [lmap pin $group {lindex $pin 0}]
+          set distance [expr {max(0, [tcl::mathfunc::min {*}$xs] - $centre, $centre - [tcl::mathfunc::max {*}$xs])}]
+          if {$distance < $nearest} {
+            set nearest $distance
+            set home $index
+          }
+          incr index
+        }
+        set made [drive_clusters $groups $upper_master clock_${domain}_zone${zone}_$half]
+        set index 0
+        foreach input $made group $groups {
+          # {centre and height of the zone half, input, x, on the spine}
+          if {$index == $home} {
+            lappend this_zone [list $centre $height [lindex $input 2] $centre 0]
+          } else {
+            set xs [lmap pin $group {lindex $pin 0}]
+            lappend this_zone [list $centre $height [lindex $input 2] [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] 1]
+            utl::info FLW 965 "$domain: zone $zone half $half: [llength $group] of [llength [join $part]] loads beyond a column get a zone buffer on the spine."
+          }
+          incr index
+        }
       }
+      lappend zone_sets $this_zone
     }
-    set inputs $zone_inputs
     # The pairs above the zone buffers run along a spine in the free row
     # under the replay columns, midway between the core's south edge and the
     # lowest macro that straddles the strip's middle. Along the middle, the
@@ -303,6 +341,21 @@ foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock 
       }
     }
     set spine [expr {([$core_area yMin] + $lowest) / 2}]
+    foreach zone_set $zone_sets {
+      foreach entry $zone_set {
+        lassign $entry centre height iterm x on_spine
+        [$iterm getInst] setLocation $x [expr {$on_spine ? $spine : $height}]
+      }
+    }
+    # One trunk buffer for each zone, at the zone's centre, however many zone
+    # buffers the columns gave it
+    set inputs [drive_clusters [lmap zone_set $zone_sets {lmap entry $zone_set {lrange $entry 0 2}}] $upper_master \
+      clock_${domain}_trunk$level]
+    set inputs [lmap input $inputs {
+      [[lindex $input 2] getInst] setLocation [lindex $input 0] $spine
+      lset input 1 $spine
+    }]
+    incr level
     while {[llength $inputs] > 1} {
       set clusters [split_pins $inputs 2 inf]
       set inputs [drive_clusters $clusters $upper_master clock_${domain}_trunk$level]

@@ -112,8 +112,11 @@ view-read-gds:
 	sys.exit(0 if ok else 1)' $(VIEW_DIR)/bago_rte.gds
 
 # LAYOUT PICTURE
-# A small PNG of the routed block's signal wires, for the README and the run
-# records (runs/route_v6.png came from it)
+# A small PNG of the routed block's signal wires with the macros' outlines,
+# for the README and the run records (runs/route_r18.png came from it)
 .PHONY: picture
 picture:
-	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_RESULTS)/6_final.gds $(BUILD)/route_$(FLOW_VARIANT).png
+	MACRO_ODB=$(FLOW_RESULTS)/6_final.odb MACRO_OUTLINES=$(BUILD)/macros_$(FLOW_VARIANT).txt \
+	  openroad -no_splash -exit scripts/macro_outlines.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_RESULTS)/6_final.gds $(BUILD)/route_$(FLOW_VARIANT).png 1200 \
+	  $(BUILD)/macros_$(FLOW_VARIANT).txt

@@ -190,3 +190,12 @@ Runs
      - 0 after the detailed route and after the ECO's route; drc passes;
        slew met everywhere
      - 52.6% at floorplan, 55.1% final
+   * - r19 core tree breakdown and zone split (probe on r18's placement,
+       global route, no repair)
+     - global route
+     - not timed (tree probe)
+     - not timed
+     - not timed
+     - not read
+     - not routed
+     - r18's placement

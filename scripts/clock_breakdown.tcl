@@ -342,7 +342,7 @@ proc ancestors {sink_pin} {
       break
     }
     set inst [$driver getInst]
-    if {[regexp {^clock_\w+_(zone|level2)_} [$inst getName] -> level]} {
+    if {[regexp {^clock_[a-z]+_(zone|level2)[0-9]*_} [$inst getName] -> level]} {
       dict set found $level [$inst getName]
     }
     set iterm [$inst findITerm A]

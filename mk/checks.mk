@@ -153,3 +153,35 @@ SELFTEST_CASES += skew
 checks-selftest-skew: selftest_run = $(MAKE) --no-print-directory skew-schedule \
   SKEW_SCHEDULE=tests/cases/skew/impossible_offset.offsets SKEW_RST=$(abspath $(CHECK_SCRATCH))/skew_schedule.rst
 checks-selftest-skew: selftest_line = ^FAIL offset/u_replay_buffer.u_bank0_hi.u_macro/clk: +300 ps from nominal
+
+# REPORTS FOR THE INTEGRATION NOTES
+# Port slacks and port register latencies (scripts/port_report.tcl), one
+# session for each mode and corner, and the clock path breakdown of the core
+# tree at SS in both modes (scripts/clock_breakdown.tcl), on the final
+# database with signoff's parasitics. They judge nothing: signoff times the
+# ports, and the clock tree check judges the tree.
+REPORT_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+REPORT_BUILD = $(CHECK_BUILD)/reports
+PORT_REPORTS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)-$(corner)))
+
+.PHONY: port-report clock-breakdown
+port-report: $(addprefix port-report-,$(PORT_REPORTS))
+clock-breakdown: clock-breakdown-func clock-breakdown-shift
+
+port-report-%:
+	@mkdir -p $(REPORT_BUILD)
+	@mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
+	CHECK_ODB=$(CHECK_ODB) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SPEF=$(REPORT_SPEF_DIR)/$$corner.spef \
+	  CHECK_BUILD=$(abspath $(CHECK_BUILD)) PORT_REPORT=$(abspath $(REPORT_BUILD))/ports_$*.txt \
+	  openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/port_report.tcl > $(REPORT_BUILD)/ports_$*.log 2>&1 \
+	  || { grep '^FAIL' $(REPORT_BUILD)/ports_$*.log || tail -20 $(REPORT_BUILD)/ports_$*.log; exit 1; }
+	@cat $(REPORT_BUILD)/ports_$*.txt
+
+clock-breakdown-%:
+	@mkdir -p $(REPORT_BUILD)
+	@clock=$$([ $* = shift ] && echo scan_clk || echo core_clk); \
+	CHECK_ODB=$(CHECK_ODB) CHECK_MODE=$* CHECK_CORNER=slow CHECK_SPEF_SLOW=$(REPORT_SPEF_DIR)/SS.spef \
+	  BREAKDOWN_CLOCK=$$clock CHECK_BUILD=$(abspath $(CHECK_BUILD)) BREAKDOWN_REPORT=$(abspath $(REPORT_BUILD))/breakdown_$*.txt \
+	  openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_breakdown.tcl > $(REPORT_BUILD)/breakdown_$*.log 2>&1 \
+	  || { grep '^FAIL' $(REPORT_BUILD)/breakdown_$*.log || tail -20 $(REPORT_BUILD)/breakdown_$*.log; exit 1; }
+	@cat $(REPORT_BUILD)/breakdown_$*.txt

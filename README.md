@@ -95,7 +95,8 @@ Other targets:
 | `make proof` | the SymbiYosys proof that tx_merge's replay term never decides the grant, with a run on free inputs that must fail |
 | `make skew-schedule` | the skew schedule table and its check on the final database |
 | `make lint` | Verilator lint of the RTL |
-| `make picture` | a small PNG of the routed block's signal wires (`scripts/layout_picture.py`) |
+| `make picture` | a small PNG of the routed block's signal wires with the macros' outlines and names (`scripts/layout_picture.py`, `scripts/macro_outlines.tcl`) |
+| `make port-report`, `make clock-breakdown` | reports for the integration notes on the final database with signoff's parasitics: port slacks and port register latencies for each mode and corner, and the core clock path to its latest and a mean sink, cell by cell and net by net, at SS in both modes |
 
 The design has one flat level, so flat timing across a hierarchy does not apply.
 

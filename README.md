@@ -22,6 +22,7 @@ Release 1.0 (commit 6fba2a5, run r15) missed hold at FF by 0.04 ps and output ho
 |---|---|---|---|
 | TX beats per 1000 core cycles (workload run) | 1000 | 1000 | bench `test=workload`, commit 276ddb9 |
 | RX beats per 1000 core cycles (workload run) | 1000 | 1000 (was 992, DR22) | bench `test=workload`, commit 276ddb9 |
+| TLP accepted to first request beat written into the fabric FIFO, without contention | 12 core cycles | 17,968 ps for a 64-byte MRd, 18,968 ps for a 4-byte and a 256-byte MWr, timed by the bench from the TLP's acceptance to the first beat at mac_tx, after the FIFO crossing; its bound of 21,499 ps is 12 core cycles to the FIFO write plus the crossing (one core cycle for the write pointer, then mac cycles to synchronize it, read the macro and register the port: 13 core and 6 mac cycles in all). The FIFO write itself is not timed by the bench | bench `test=stream`, commit 7b20b5e |
 | bench runs passing | 12 of 12 | 12 of 12 (about 30 s together); both netlists in r06 | `make bench`, commit 276ddb9 |
 | scan flush, 16 chains | every chain | 16 of 16, 28,574 flops, 4,140 cycles of scan_clk | `make scan-flush` in the own scripts of r18 |
 | four-state reset check | no control output unknown | 10 of 10 outputs in 4 runs, every module read by Icarus | `make reset-check` in the own scripts of r18 |

@@ -9,39 +9,32 @@ its north long edge. These notes give what the adapter must provide and
 what it gets back. The port formats and registers are in the interface
 note, and the derivation of the clocks, resets and floorplan in the plan.
 
-Layout figures come from run r15, the release run, unless a figure names
-another run. r15 ran ``make signoff`` from a clean checkout with an empty
-build folder. It was started at commit 2654579, stopped in global route and
-started again at commit 7a60881 in the same checkout, where the content
-stamps kept synthesis, floorplan, placement and the clock tree (the run
-record "r15 Release run: make signoff from a clean checkout"). It routed
-with no violations, 25 signoff checks pass, and setup is met at every
-corner in both modes, by 0.04 ps at the least (func at SS). Signoff fails
-on three hold misses at FF and on six pending slew rows that have nothing
-left under them, so the block is not signed off. The misses of r15 are
-listed under Open items. r15 is built on the grid of M9 strap groups given
-under Power. Figures that rest on the typical-only SRAM views are marked
+Layout figures come from run r18, release 1.1, unless a figure names
+another run. r18 ran ``make signoff`` from a clean checkout on twelve
+threads (the run record "r18 Third release run: ring tree, scan driver and
+ECO"): it routed with no violations, repaired hold after routing with a
+new route of the whole block, and signoff passes on it. It meets setup at
+every corner in both modes, by 12.3 ps at the least (func at SS), and hold
+by 8.1 ps in func and 5.9 ps in shift (both at FF), with slew and
+capacitance met everywhere. The core tree misses the requirements' 350 ps
+of insertion at SS (352.8 ps in func, 356.2 ps in shift; see Clocks and
+Open items). Figures that rest on the typical-only SRAM views are marked
 as estimates.
 
-Run r18 (run record "r18 Third release run: ring tree, scan driver and
-ECO") is release 1.1, and signoff passes on it. Its flow splits the ring
-tree's top net, drives the mac and ring muxes' scan_clk from a BUFx12 and
-repairs hold after routing with a new route of the whole block. It meets
-setup at SS by 12.3 ps and hold at FF by 8.1 ps in func and 5.9 ps in
-shift, with slew met everywhere. The core tree reaches 352.8 ps at SS in
-func and 356.2 ps in shift, and the ring tree 311.2 and 334.4 ps. Pins,
-outline, grid and feed points are the same as in r15. The tables below
-give r15's figures unless they name r18.
+The flow after r18 splits the core tree's zone halves at the replay
+columns (the run record "r19 Core tree: where the insertion goes, and zone
+splitting"). Its release run, r20, is release 1.2 once signed off; until
+then the figures below are r18's.
 
 Pins
 ====
 
 Signal pins on the long edges are 0.024 x 0.084 um on M5, except the clock
 and reset pins there, which are 0.024 x 0.24 um. Those on the west edge are
-0.084 x 0.024 um on M4. Positions are the pin centres in um in the routed
-database of r15, from the west edge along the long edges and from the south
-edge along the west edge, and are the same as in r13 and r12. The clock and
-reset pins are fixed by the floorplan. Every other pin is frozen at the
+0.084 x 0.024 um on M4. Positions are the pin centres in um, from the west
+edge along the long edges and from the south edge along the west edge;
+they are the same in every run since r12. The clock and reset pins are
+fixed by the floorplan. Every other pin is frozen at the
 place that the flow's io placement gave it in r13 (flow/pins.tsv, generated
 by scripts/freeze_pins.py), and every later run places it there.
 
@@ -188,7 +181,7 @@ its tree straight. In shift mode (test_mode high) every mux passes
 scan_clk. The requirements hold the insertion delay of each domain to
 350 ps and the skew within it to 80 ps.
 
-The routed trees of r15, measured by the own clock tree check on the final
+The routed trees of r18, measured by the own clock tree check on the final
 database with its extracted parasitics and the signed-off SDC (so with a
 BUFx2 driving each clock pin), give the earliest and latest sink in ps and
 the skew between them. A domain in shift is one tree of scan_clk.
@@ -203,46 +196,47 @@ the skew between them. A domain in shift is one tree of scan_clk.
      - FF
    * - core_clk
      - func
-     - 284.2 to 349.1, skew 64.9
-     - 199.6 to 254.4, skew 54.8
+     - 283.4 to 352.8, skew 69.4
+     - 197.8 to 256.8, skew 58.9
    * - mac_clk
      - func
-     - 149.6 to 187.8, skew 38.2
-     - 98.4 to 127.9, skew 29.6
+     - 149.6 to 188.4, skew 38.8
+     - 98.3 to 128.1, skew 29.8
    * - ring_clk
      - func
-     - 268.7 to 295.2, skew 26.5
-     - 215.6 to 236.5, skew 20.9
+     - 279.9 to 311.2, skew 31.2
+     - 217.1 to 242.1, skew 25.0
    * - core tree
      - shift
-     - 291.7 to 356.6, skew 64.9
-     - 204.9 to 259.7, skew 54.8
+     - 286.8 to 356.2, skew 69.4
+     - 199.2 to 258.1, skew 58.9
    * - mac tree
      - shift
-     - 235.3 to 273.5, skew 38.2
-     - 159.8 to 189.3, skew 29.6
+     - 244.5 to 283.3, skew 38.8
+     - 162.5 to 192.3, skew 29.8
    * - ring tree
      - shift
-     - 267.1 to 293.5, skew 26.5
-     - 202.9 to 223.8, skew 20.9
+     - 303.2 to 334.4, skew 31.2
+     - 220.1 to 245.0, skew 25.0
    * - all three trees
      - shift
-     - 235.3 to 356.6, spread 121.3
-     - 159.8 to 259.7, spread 99.9
+     - 244.5 to 356.2, spread 111.8
+     - 162.5 to 258.1, spread 95.6
 
-Every domain meets both limits in func at both corners in r15, the core
-tree with 0.9 ps to spare on insertion at SS. In shift at SS the core tree
-misses the insertion limit by 6.6 ps (356.6 ps), because scan_clk reaches
-the core clock mux 7.5 ps later than core_clk does. Its skew is 64.9 ps in
-both modes, and the mac and ring trees meet both limits in shift. The mac
-and ring trees arrive earlier than the core tree in shift (the three spread
-121.3 ps at SS). The flow's hold repair times scan_clk beside the
-functional clocks, so it sees these crossings between registers, and none
-of them misses hold. It does not time the ports in shift (see Port
-timing).
+Every skew meets its 80 ps limit in both modes at both corners in r18, and
+every insertion but the core tree's at SS meets 350 ps: the core tree
+reaches 352.8 ps in func and 356.2 ps in shift, where scan_clk reaches the
+core clock mux 3.4 ps later than core_clk does. The latest core sinks hang
+below the zone buffer of zone 1's upper half, whose net crosses the replay
+bank 3 columns (the run record r19 breaks the path down). The mac and ring
+trees arrive earlier than the core tree in shift (the three spread
+111.8 ps at SS). The flow's hold repair times scan_clk beside the
+functional clocks, so it sees these crossings between registers, and the
+post-route ECO repairs them on the extracted wires; none misses hold. The
+flow does not time the ports in shift (see Port timing).
 
 The mean arrival over all registers of a clock, as signoff measures it in
-r15, is the reference of the port budgets below.
+r18, is the reference of the port budgets below.
 
 .. list-table::
    :header-rows: 1
@@ -253,28 +247,29 @@ r15, is the reference of the port budgets below.
      - TT (ps)
      - FF (ps)
    * - core_clk (func)
-     - 316.1
-     - 255.6
-     - 224.1
+     - 311.9
+     - 251.0
+     - 219.3
    * - mac_clk (func)
-     - 175.6
-     - 138.2
-     - 118.7
+     - 175.7
+     - 138.4
+     - 118.8
    * - ring_clk (func)
-     - 286.3
-     - 248.4
-     - 228.8
+     - 298.4
+     - 254.3
+     - 230.7
    * - scan_clk (shift)
-     - 320.0
-     - 258.6
-     - 226.7
+     - 313.0
+     - 251.2
+     - 218.8
 
 The timing models carry the insertion of each clock pin as its
 min_clock_tree_path and max_clock_tree_path, without the BUFx2 at the pin,
-since the adapter's own tree drives it. In the models built from r15's
-database the latest insertion, with the late derate, is 346, 285 and 254 ps
-on core_clk at SS, TT and FF, 182, 145 and 126 ps on mac_clk, 290, 254 and
-236 ps on ring_clk, and 353, 291 and 259 ps on scan_clk in shift.
+since the adapter's own tree drives it. In the models built from r18's
+database the latest insertion of a rising edge, with the late derate, is
+349.6, 288.0 and 256.5 ps on core_clk at SS, TT and FF, 182.7, 145.0 and
+125.6 ps on mac_clk, 305.3, 262.6 and 240.3 ps on ring_clk, and 348.0,
+286.6 and 255.1 ps on scan_clk in shift.
 
 Port timing
 ===========
@@ -324,38 +319,74 @@ of the tree.
      - BUFx2_ASAP7_75t_L, 5 fF
 
 The port registers of each stream hang on one balanced branch of the tree.
-In r15 at SS the one farthest from the mean lies 32.0 ps before it on
-core_clk (551 registers), 25.8 ps before it on mac_clk (618), 17.6 ps
-before it on ring_clk (74) and 84.5 ps before it on scan_clk in shift
-(1,266).
+In r18 at SS the one farthest from the mean lies 28.5 ps before it on
+core_clk (549 registers), 26.0 ps before it on mac_clk (615), 18.4 ps
+before it on ring_clk (74) and 68.4 ps before it on scan_clk in shift
+(1,238), from ``make port-report`` on r18's database with signoff's
+parasitics.
 
-Every input meets setup and hold in r15, in both modes at every corner,
-with 7.2 ps of hold margin at the least (pcie_rx_tdata[86], shift, FF).
-Every output meets setup, and meets hold in func at every corner and in
-shift at SS and TT. In shift at FF mac_rx_tready misses hold by 4.1 ps.
-The shift budgets count from the mean arrival of scan_clk, which the core
-tree sets, and the mac tree delivers scan_clk about 60 ps earlier (its
-mean is 261.3 ps at SS against 320.0 ps). The mac outputs therefore leave
-their registers early against the reference edge. The flow times the
-ports against the functional clocks only, so its hold repair does not see
-them. The hold slack of the two closest outputs in shift is:
+Every input and every output meets setup and hold in r18, in both modes at
+every corner. The least margins from ``make port-report`` are:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 28 18 18 18 18
 
-   * - output
-     - SS (ps)
-     - TT (ps)
-     - FF (ps)
-   * - mac_rx_tready
-     - 41.4
-     - 13.1
-     - -4.1
-   * - mac_tx_tdata[174]
-     - 42.1
-     - 18.5
-     - 3.6
+   * - ports (mode)
+     - setup, SS
+     - hold, SS
+     - hold, TT
+     - hold, FF
+   * - PCIe inputs (func)
+     - 100.1 (pcie_tx_tready)
+     - 43.5
+     - 26.8
+     - 14.9 (pcie_rx_tdata[181])
+   * - PCIe outputs (func)
+     - 437.1 (pcie_rx_tready)
+     - 71.1
+     - 45.5
+     - 29.3 (pcie_tx_tdata[158])
+   * - MAC inputs (func)
+     - 155.0 (mac_tx_tready)
+     - 40.2
+     - 23.5
+     - 10.4 (mac_rx_tkeep[0])
+   * - MAC outputs (func)
+     - 427.6 (mac_tx_tdata[146])
+     - 94.9
+     - 59.8
+     - 38.9 (mac_rx_tready)
+   * - ring inputs (func)
+     - 2,023.7 (ring_in_data[18])
+     - 77.5
+     - 47.3
+     - 26.3 (ring_in_data[21])
+   * - ring outputs (func)
+     - 1,941.1 (ring_out_data[28])
+     - 121.0
+     - 85.1
+     - 64.6 (ring_out_data[15])
+   * - every input (shift)
+     - 5,323.7 (pcie_tx_tready)
+     - 40.4
+     - 25.7
+     - 12.6 (ring_in_data[21])
+   * - every output (shift)
+     - 5,432.3 (ring_out_data[28])
+     - 56.3
+     - 24.2
+     - 5.9 (mac_rx_tready)
+
+The shift budgets count from the mean arrival of scan_clk, which the core
+tree sets, and the mac tree delivers scan_clk about 40 ps earlier (its
+mean is 270.7 ps at SS against 313.0 ps for all registers, own clock tree
+check). The mac outputs therefore leave their registers early against the
+reference edge, and mac_rx_tready has the least output hold margin in
+shift: 56.3, 24.2 and 5.9 ps at SS, TT and FF (mac_tx_tdata[174]: 14.2 ps
+at FF). The flow times the ports against the functional clocks only, so
+its hold repair does not see this path, and its margin follows the trees:
+in r15 it missed hold at FF by 4.1 ps.
 
 Resets and static inputs
 ========================
@@ -406,10 +437,10 @@ Only these two modes are timed. Capture with scan_en low in test mode is
 not a signed-off mode.
 
 Scan is full scan with muxed-D flops in 16 chains of 28,574 flops in all
-(r15). Each chain lies inside one clock domain, so no chain needs a lockup
+(r18). Each chain lies inside one clock domain, so no chain needs a lockup
 latch. ASAP7 scan flops have only a QN output, and each flop inverts, so
 scan_out shows scan_in inverted on a chain of odd length. The scan flush
-simulation shifts every chain of the r15 netlist through end to end, and
+simulation shifts every chain of the r18 netlist through end to end, and
 all 16 chains pass.
 
 .. list-table::
@@ -513,7 +544,7 @@ The requirements allow 3% of static drop per rail, and in a hierarchy that
 budget is shared, since the drop in the adapter's grid up to the feed
 points adds to the drop inside the block. The block's signoff limit is set
 at the whole 3%, measured from the feed points, so the adapter's share is
-zero until the split is agreed. In r15, on the grid and feed points above,
+zero until the split is agreed. In r18, on the grid and feed points above,
 the block alone reads:
 
 .. list-table::
@@ -534,12 +565,12 @@ the block alone reads:
      - (278.432, 105.792)
 
 These are estimates, with the macros' currents from their typical views.
-They equal those of r13. The drop is higher than in r12 (1.32% on VDD and
-1.40% on VSS), whose M9 straps were single 8 um straps. A group of three
+They equal those of r13 and r15. The drop is higher than in r12 (1.32% on
+VDD and 1.40% on VSS), whose M9 straps were single 8 um straps. A group of three
 2 um straps carries 6 um of M9, and the feed points moved by up to 3.3 um
 to the nearest strap.
 
-Power at the workload is 201.5 mW in r15 (signoff power check, func at TT,
+Power at the workload is 201.5 mW in r18 (signoff power check, func at TT,
 with the activity of the bench run test=workload), 167.0 mW of it in the
 SRAM and register file macros. It is an estimate, since those macros have
 typical-only views. For the grid the requirements take 5 mW per 256x128,
@@ -553,13 +584,12 @@ A clock pin may be given an offset from the mean arrival of its domain to
 borrow time on a path at a macro. Each offset must stay within 120 ps of
 nominal, and the routed arrival within 15 ps of its target. Offsets are
 scheduled in ``flow/skew_schedule.offsets``, and ``make skew-table`` writes
-the table below from the routed database. No offset is scheduled in r15.
-Every path at a macro meets setup in r15, by 27.4 ps at the least (the send
-context macro u_send_context.u_ctx0, func at SS). One misses hold at FF in
-both modes, by 0.04 ps, into the write data of the replay macro
-u_replay_buffer.u_bank3_lo (see Open items). The schedule check
-(``make skew-schedule``) passes on r15 with every domain within 80 ps, and
-the table below is written from r15.
+the table below from the routed database. No offset is scheduled in r18.
+Every path at a macro meets setup and hold in r18: setup by 17 ps at the
+least (the read clock of the send context macro u_send_context.u_ctx0),
+hold by 21 ps (the replay macro u_replay_buffer.u_bank2_hi). The schedule
+check (``make skew-schedule``) passes on r18 with every domain within
+80 ps, and the table below is written from r18.
 
 .. include:: ../scripts/skew_schedule.rst
 
@@ -616,35 +646,22 @@ bago_rte.
 Open items
 ==========
 
-- r15 misses hold at FF by 0.04 ps in both modes on one endpoint, from
-  u_replay_buffer.u_bank0_lo.wdata[83] to the write data wd_in[83] of the
-  replay macro u_replay_buffer.u_bank3_lo. The path carries a hold buffer
-  of the flow's repair, which leaves every endpoint at its 10 ps margin at
-  global route, and the extracted wires and the macro's 50 ps hold time
-  take the rest once routed.
-- r15 misses output hold in shift at FF by 4.1 ps at mac_rx_tready (see
-  Port timing). The shift budgets count from the mean arrival of scan_clk,
-  which the core tree sets, and the mac tree delivers scan_clk about 60 ps
-  earlier. The flow times the ports against the functional clocks only, so
-  its repair does not see this path.
-- The own clock tree check fails in r15 on the core tree in shift at SS,
-  whose insertion is 356.6 ps against 350 ps (see Clocks). Every other
-  insertion and every skew meets its limit.
-- The electrical check of r15 fails only on its six pending rows for slew
-  (func and shift at SS, TT and FF), which have nothing left under them
-  because slew is met at every corner. They were removed after the run,
-  and the slack and electrical checks run again on r15 with the new list
-  leave no failure outside it.
-- A post-route ECO repairs hold on the extracted wires of the routed
-  block at a 10 ps margin and routes the block again from its guides. It
-  is a stage of the flow since commit 34e7edb and was not part of the
-  release run r15.
-- Static drop in r15 is within 3%, as an estimate. The split of the 3%
+- The core tree misses the insertion limit at SS in r18: 352.8 ps in func
+  and 356.2 ps in shift against 350 ps (own clock tree check; see Clocks).
+  Every skew and every other insertion meets its limit. The flow after
+  r18 splits the zone halves at the replay columns (the run record r19:
+  18 ps earlier at global route on r18's placement); its release run r20
+  has not yet been signed off.
+- Output hold in shift at FF has the least margin of the ports:
+  mac_rx_tready meets it by 5.9 ps in r18 (it missed by 4.1 ps in r15).
+  The flow times the ports against the functional clocks only, so its
+  repair does not see this path (see Port timing).
+- Static drop in r18 is within 3%, as an estimate. The split of the 3%
   between the adapter and the block is not agreed.
 - The feed point pitch and offsets are assumed and must be confirmed.
-- The hand-off views have been built from the database of r15 by
-  ``make views``, and every view read back, but they are not released.
-  Their timing models carry r15's trees and misses.
+- The hand-off views of r18 have been built by ``make views`` and every
+  view read back. Their timing models carry r18's trees, with the core
+  tree's insertion miss.
 - The LEF obstructs the whole of M1 to M9 over the block, M9 included, so
   the adapter's grid must connect at the shapes of the VDD and VSS pins.
 - The SRAM and register file macros have typical-only views, derated by

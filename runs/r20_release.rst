@@ -91,3 +91,15 @@ register below zone 1's upper half), 17.3 ps earlier in func and 17.0 ps
 in shift; the mean moved by 0.9 ps, so the port budgets, which count from
 it, stay where they were. The ECO routes every signal net again, clock
 nets too, so the final figures can differ by a few ps.
+
+Still to run
+============
+
+At the time of this record the ECO's detailed route was in its first
+iteration. Finish, the signoff run and the own scripts had not run, so r20
+is not signed off and release 1.2 is not named. A session's end stops the
+run. It is restarted in a clean clone of main whose stage inputs equal
+a2c11de's, with the build link to the same build folder and the lock folder
+beside it; the content stamps keep every finished stage, and the stage that
+was stopped runs again from its start. The record will say where it was
+restarted.

@@ -82,8 +82,11 @@ At FF (``clock-tree-func-fast`` and ``clock-tree-shift-fast``) the core
 tree reads 194.4 to 235.5 ps in func and 196.0 to 237.1 ps in shift, skew
 41.1 ps (r18 final: 197.8 to 256.8 ps, skew 58.9 ps), mac 98.4 to
 128.5 ps and ring 191.8 to 211.1 ps in func. The ring tree arrives 25 to
-34 ps earlier than in r18's final database at both corners; its script did
-not change, and the cause has not been read yet.
+34 ps earlier than in r18's final database at both corners. Its buffers
+and the scan_clk repeaters stand where they stood in r18 (every ring and
+scan clock cell of ``4_cts.odb`` at the same place and size), so the
+difference comes from the routing of its nets, which has not been read
+yet.
 
 Every insertion and skew meets its limit at SS and FF in both modes. The latest
 core sink is now u_tlp_parser.queue_data[1][44] (r18: a replay resend

@@ -201,12 +201,13 @@ Runs
      - r18's placement
    * - r20 fourth release run, release 1.2 (flow of commit a2c11de: core
        zone halves split at the replay columns), under way
-     - post-route ECO (finish and signoff not yet run)
+     - post-route ECO and its new route (finish and signoff not yet run)
      - +6.9 at global route; ECO's extraction before its edits +18.7
        (func, SS)
      - 0
-     - FF -6.5 before the ECO, +10.0 after its repair; 9,966 hold
-       buffers (8,560 after the tree, 875 at global route, 531 in the ECO)
+     - FF -6.5 before the ECO, +10.0 after its repair, +8.7 after its
+       route; 9,966 hold buffers (8,560 after the tree, 875 at global
+       route, 531 in the ECO)
      - 0
-     - detailed route 0 violations
+     - detailed route and the ECO's route 0 violations
      - not read

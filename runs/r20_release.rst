@@ -49,6 +49,11 @@ Stages
        SS +18.7 ps (own extraction); 520 hold endpoints, 531 hold buffers
        (r18 529) and 2 slew buffers; after: hold at FF +10.0 ps; 1,060
        nets changed
+   * - post-route ECO, new route of the whole block
+     - about 1 h 45 min
+     - 55,068 violations after the first iteration, 0 at the end; 33.5 GB
+       at the most; own extraction after it: hold +8.7 ps at FF, +25.4 ps
+       at SS, setup +17.1 ps at SS
 
 The routed tree before the ECO
 ==============================
@@ -88,7 +93,14 @@ scan clock cell of ``4_cts.odb`` at the same place and size), so the
 difference comes from the routing of its nets, which has not been read
 yet.
 
-Every insertion and skew meets its limit at SS and FF in both modes. The latest
+Every insertion and skew meets its limit at SS and FF in both modes.
+
+After the ECO's new route, on ``5_4_eco.odb`` with the ECO's extraction of
+it (``eco/output.spef``), at SS: core 280.1 to 335.3 ps in func and 283.9
+to 339.1 ps in shift, mean 311.1 ps, skew 55.2 ps, latest at
+u_tlp_parser.queue_data[1][44]; mac 149.6 to 188.3 ps and 244.5 to
+283.1 ps; ring 252.0 to 277.5 ps and 296.1 to 321.6 ps. Every insertion
+and skew meets its limit. Finish adds only fill cells. The latest
 core sink is now u_tlp_parser.queue_data[1][44] (r18: a replay resend
 register below zone 1's upper half), 17.3 ps earlier in func and 17.0 ps
 in shift; the mean moved by 0.9 ps, so the port budgets, which count from
@@ -98,8 +110,8 @@ nets too, so the final figures can differ by a few ps.
 Still to run
 ============
 
-At the time of this record the ECO's detailed route was in its first
-iteration. Finish, the signoff run and the own scripts had not run, so r20
+At the time of this record the ECO had ended and finish was running.
+Finish, the signoff run and the own scripts had not ended, so r20
 is not signed off and release 1.2 is not named. A session's end stops the
 run. It is restarted in a clean clone of main whose stage inputs equal
 a2c11de's, with the build link to the same build folder and the lock folder

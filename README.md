@@ -10,7 +10,7 @@ The specification is `doc/plan.rst` (structure, clocks, resets, floorplan, budge
 
 ## Status
 
-Release 1.2 is under way: run r20, a `make signoff` from a clean clone of commit a2c11de on twelve threads, with an empty build folder and the lock folder beside the checkout, so that the lock check applies. Its flow splits the core tree's zone halves at the replay columns (run record r19, which breaks r18's latest clock path down and judges the change at global route: 397.0 to 379.1 ps there). At the time of this commit r20 had routed with 0 violations (detailed route 1 h 42 min) and was in the post-route ECO's new route; finish, signoff and the own scripts had not run, and a session's end stops the run, to be restarted in the same build folder, whose content stamps keep the finished stages. On r20's routed database before the ECO, with the ECO's extraction, the own clock tree check passes at SS in both modes: core_clk 280.0 to 335.5 ps in func and 283.7 to 339.2 ps in shift, skew 55.5 ps (r18: 352.8 and 356.2 ps, 69.4 ps), mean 311.0 ps (r18 311.9 ps). These are not release figures until r20's own scripts run on its final database. The run record r20 gives the stages so far.
+Release 1.2 is under way: run r20, a `make signoff` from a clean clone of commit a2c11de on twelve threads, with an empty build folder and the lock folder beside the checkout, so that the lock check applies. Its flow splits the core tree's zone halves at the replay columns (run record r19, which breaks r18's latest clock path down and judges the change at global route: 397.0 to 379.1 ps there). At the time of this commit r20 had routed with 0 violations (detailed route 1 h 42 min), and its post-route ECO had repaired hold at FF from -6.5 to +10.0 ps with 531 buffers and routed the whole block again with 0 violations (own extraction after it: hold +8.7 ps at FF, setup +17.1 ps at SS); finish, signoff and the own scripts had not run, and a session's end stops the run, to be restarted in the same build folder, whose content stamps keep the finished stages. On the ECO's database (`5_4_eco.odb`) with its extraction, the own clock tree check passes at SS in both modes: core_clk 280.1 to 335.3 ps in func and 283.9 to 339.1 ps in shift, skew 55.2 ps (r18: 352.8 and 356.2 ps, 69.4 ps), mean 311.1 ps (r18 311.9 ps); finish adds only fill cells. These are not release figures until r20's own scripts run on its final database. The run record r20 gives the stages so far.
 
 Run r18 is a `make signoff` from a clean checkout on twelve threads with the flow of commit 37c75eb, and its signoff run ends in SIGNOFF PASS: 27 groups pass, and lock, frozen, antenna, rebuilt, levels, faults and record are not applicable (the lock folder does not sit beside a release checkout, and the kit has no antenna rules). It is release 1.1, signed off: the flow of commit 37c75eb, where the commits after it change only documents, run records, runs/signoff.csv and the pending list. Synthesis, floorplan and placement were copied from r17's build, whose content stamps equal this checkout's, and `make signoff` kept them. The run was stopped once at the end of global route to take in the ECO stage (37c75eb), and started again in the same checkout, whose stamps kept the tree and global route. The pending list was rewritten from own timing of the ECO's database and pulled in before the signoff run (commit 1c87a46); it is no stage input. The run record r18 gives the details.
 
@@ -38,7 +38,7 @@ Release 1.0 (commit 6fba2a5, run r15) missed hold at FF by 0.04 ps and output ho
 | setup at SS with OCV, func and shift | WNS >= 0 | met at every corner in both modes; func SS +12.3 ps (u_read_tracker.fetch_entry_q[3]), shift SS +287.9 ps; r15 +0.04 ps, r17 +6.5 ps | signoff run on r18 |
 | hold at SS and FF | >= 0 | func: SS +26.0 ps, FF +8.1 ps; shift: SS +26.0 ps, FF +5.9 ps (the output mac_rx_tready); TT +14.7 ps in both modes; r15 FF -0.04 ps, r17 FF -2.5 and -6.2 ps | signoff run on r18 |
 | SLVT share of cells | <= 32% | 2.20% (2,984 of 135,694 cells) | own cell check on r18 |
-| insertion delay per domain | <= 350 ps | r20 routed, before the ECO, at SS: core_clk 335.5 ps func and 339.2 ps shift; routed r18 at SS: core_clk 352.8 ps func and 356.2 ps shift (over), mac_clk 188.4 and 283.3 ps, ring_clk 311.2 and 334.4 ps; at FF core_clk 256.8 and 258.1 ps; r15 349.1 and 356.6 ps, r17 350.0 and 351.3 ps on the core tree | own clock tree check on r18 |
+| insertion delay per domain | <= 350 ps | r20 after the ECO's route (not yet finished), at SS: core_clk 335.3 ps func and 339.1 ps shift; routed r18 at SS: core_clk 352.8 ps func and 356.2 ps shift (over), mac_clk 188.4 and 283.3 ps, ring_clk 311.2 and 334.4 ps; at FF core_clk 256.8 and 258.1 ps; r15 349.1 and 356.6 ps, r17 350.0 and 351.3 ps on the core tree | own clock tree check on r18 |
 | skew per domain | <= 80 ps | routed r18 at SS: core_clk 69.4 ps, mac_clk 38.8 ps, ring_clk 31.2 ps (both modes); at FF 58.9, 29.8 and 25.0 ps | own clock tree check on r18 |
 | clock-pin slew at TT (kit limit) | <= 60 ps | met: clocks group passes in r18 (16 of 16 items); 29.1 ps worst in r15 | signoff runs on r18 and r15 |
 | skew schedule offsets | within 120 ps, routed within 15 ps | none scheduled, none needed at the macros; 12 of 12 items pass; the table lists each macro clock pin (`make skew-table`, scripts/skew_schedule.rst) | own skew schedule check on r18 |
@@ -62,7 +62,7 @@ The RTL was frozen at commit cefbba6, with an outline of 510.19 x 127.71 um core
 - The exact figures that the bench checks at the ports (TX intake under back-pressure, the RX FIFO capacity at mac_rx_tready, the edges after a TX FIFO clear, the window of the QP-error race) follow the present pipeline depths; a change of depth must update the interface note and the bench together.
 - The LEF abstract obstructs the whole of M1 to M9 over the block, M9 included, so the adapter's grid must connect at the shapes of the VDD and VSS pins.
 - r09's detailed route ran about twice as slowly as r06's and needed more than twice the memory. Probes in r10 put this on the clock tree's non-default rule of double width and spacing: defined in r06's block on no net it raised the router's memory at 20% of the first iteration from 14.4 to 27.5 GB, and r09 written without it routed at 18.6 GB. A rule of double width only costs nothing, but the kit's width tables forbid 0.048 um on M4 and M5. The tree is on default wires now, and the detailed route of a tree with wide wires stays out of reach on this machine's 47 GB.
-- The core tree of release 1.1 (r18) misses the insertion limit at SS: 352.8 ps in func and 356.2 ps in shift (r15 349.1 and 356.6 ps, r17 350.0 and 351.3 ps), with 69.4 ps of skew. The breakdown of its latest path (run record r19) puts 27 ps of its 41 ps over the mean sink on one net: the zone buffer of zone 1's upper half, east of replay bank 3, fed three second-level buffers west of it over 205 um of wire, half of it on M6 across the columns, and the second level behind it was 6 ps slower from that net's slew; all 713 sinks over 340 ps hang below it. Earlier attempts: the spine under the columns (r12), the second level's 100 um bound (r14), a scan_clk driver of the core mux's own (r17), zone buffers at their loads' centre (14 ps later at global route). The zone split of a2c11de gives the parts beyond a column zone buffers of their own on the spine; r20 before its ECO reads 335.5 and 339.2 ps. Until r20 signs off, the miss stays in `signoff/pending`. The tree has default wires (the wide rule doubled the router's memory), and the port buffer and clock mux take 53.5 ps before the root at SS.
+- The core tree of release 1.1 (r18) misses the insertion limit at SS: 352.8 ps in func and 356.2 ps in shift (r15 349.1 and 356.6 ps, r17 350.0 and 351.3 ps), with 69.4 ps of skew. The breakdown of its latest path (run record r19) puts 27 ps of its 41 ps over the mean sink on one net: the zone buffer of zone 1's upper half, east of replay bank 3, fed three second-level buffers west of it over 205 um of wire, half of it on M6 across the columns, and the second level behind it was 6 ps slower from that net's slew; all 713 sinks over 340 ps hang below it. Earlier attempts: the spine under the columns (r12), the second level's 100 um bound (r14), a scan_clk driver of the core mux's own (r17), zone buffers at their loads' centre (14 ps later at global route). The zone split of a2c11de gives the parts beyond a column zone buffers of their own on the spine; r20 after its ECO's route reads 335.3 and 339.1 ps. Until r20 signs off, the miss stays in `signoff/pending`. The tree has default wires (the wide rule doubled the router's memory), and the port buffer and clock mux take 53.5 ps before the root at SS.
 - In r17 the mac and ring muxes got scan_clk through a BUFx4, 57 ps after the core mux at FF, and the ring tree's single top net, 343 um of wire between two groups of ring registers 170 um apart, broke the slew limit at two first-level buffers (0.331 ns). With a BUFx12 and the top net split (commit 0529bc0), r18 meets slew everywhere and the ring tree's insertion at SS fell from 327.8 to 311.2 ps. The ring crossings in shift still came out of the route 3.5 ps short of hold at FF (own timing before the ECO), which the ECO closed. The ring tree's top net is still routed on M2 to M4 under the replay columns, where M6 is full.
 - The signal pins are frozen at the places that the io placement of r13 gave them (`flow/pins.tsv`, generated by `scripts/freeze_pins.py`; `BAGO_PIN_REGIONS=1` draws a new table within the edge ranges after a port change). The M9 supply straps are groups of three 2 um straps (r13), and the feed points follow the nearest strap of each bump.
 - Setup margin is thin: r18 meets setup at SS by 12.3 ps, at u_read_tracker.fetch_entry_q[3] (r15 by 0.04 ps at a clock gate copy's enable, r17 by 6.5 ps). Counters built as ripple carries set other near-critical paths (u_window_table byte_count at +5.0 ps after repair in r09), since synthesis maps adders without a lookahead structure.

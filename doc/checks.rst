@@ -88,10 +88,13 @@ Cells
 The standard cells are every instance except the macros and the
 physical-only cells (fill, decap, taps and end caps). The flavour of a cell
 is the suffix of its master, so SLVT cells are those ending in ``_SL``.
-``repair_timing -hold`` names every buffer it inserts ``holdN``, and the
+Hold buffers are inserted in two places, and the check counts both.
+``repair_timing -hold``, in the flow and in the post-route ECO, names every
+buffer it inserts ``holdN``, and the ECO names the buffer that it puts in
+front of each endpoint left by repair ``eco_hold_ROUND_INDEX``. The
 hold-buffer area is the area of the instances named so over the total
-standard-cell area. The match is on the whole name, since RTL registers such
-as ``hold_ack_psn`` exist.
+standard-cell area, and the report gives the count of each kind. The match
+is on the whole name, since RTL registers such as ``hold_ack_psn`` exist.
 
 Utilization is the area of the standard cells and macros over the core, as
 the floorplan check takes it. It is held to 52% within 2 points on
@@ -183,8 +186,10 @@ passes only where the check fails with the expected FAIL line.
      - scratch copy with every other LVT cell swapped to SLVT
      - ``FAIL slvt_share``
    * - hold
-     - scratch copy with unconnected ``holdN`` buffers of 12% of the area
-     - ``FAIL hold_buffer_area``
+     - scratch copy with unconnected ``holdN`` buffers up to 8% of the
+       area and ``eco_hold_9_N`` buffers up to 12%, so that only a count
+       of both kinds fails
+     - ``FAIL hold_buffer_area`` with a non-zero ECO count
    * - utilization
      - scratch floorplan without the eight replay macros
      - ``FAIL utilization_floorplan``

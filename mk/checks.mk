@@ -93,7 +93,7 @@ checks-selftest-slvt: selftest_line = ^FAIL slvt_share:
 checks-selftest-hold: run_odb = $(CHECK_SCRATCH)/hold.odb
 checks-selftest-hold: selftest_edit = $(CHECK_CASES)/hold_buffers.tcl $(CHECK_ODB)
 checks-selftest-hold: selftest_run = $(CHECK_RUN) scripts/cell_checks.tcl
-checks-selftest-hold: selftest_line = ^FAIL hold_buffer_area:
+checks-selftest-hold: selftest_line = ^FAIL hold_buffer_area: [0-9]* buffers ([0-9]* from repair_timing, [1-9][0-9]* from the ECO)
 
 checks-selftest-utilization: run_floorplan = $(CHECK_SCRATCH)/utilization.odb
 checks-selftest-utilization: selftest_edit = $(CHECK_CASES)/floorplan_without_replay.tcl $(CHECK_FLOORPLAN_ODB)

@@ -112,6 +112,7 @@ set flavour_area {}
 set hold_buffers 0
 set hold_area 0.0
 set hold_masters {}
+set hold_sources {repair 0 eco 0}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [physical_only $master]} {
@@ -126,13 +127,21 @@ foreach inst [$block getInsts] {
   dict incr flavours $flavour
   dict set flavour_area $flavour [expr {([dict exists $flavour_area $flavour] ? [dict get $flavour_area $flavour] : 0.0) + $size}]
 
-  # repair_timing -hold names each buffer it inserts holdN. RTL registers
-  # such as hold_ack_psn must not match.
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
-    incr hold_buffers
-    set hold_area [expr {$hold_area + $size}]
-    dict incr hold_masters [$master getName]
+  # Hold buffers come from two places. repair_timing -hold, in the flow and
+  # in the ECO, names its own holdN, and the ECO names the buffer it gives
+  # each endpoint that repair left eco_hold_ROUND_INDEX. RTL registers such
+  # as hold_ack_psn must not match.
+  set name [$inst getName]
+  if {[regexp {^hold[0-9]+$} $name]} {
+    dict incr hold_sources repair
+  } elseif {[regexp {^eco_hold_[0-9]+_[0-9]+$} $name]} {
+    dict incr hold_sources eco
+  } else {
+    continue
   }
+  incr hold_buffers
+  set hold_area [expr {$hold_area + $size}]
+  dict incr hold_masters [$master getName]
 }
 if {!$cells} {
   unreadable "no standard cells in $::env(CHECK_ODB)"
@@ -158,7 +167,8 @@ verdict slvt_share [expr {$slvt_share <= [dict get $limits slvt_pct]}] \
 # HOLD BUFFERS
 set hold_share [expr {100.0 * $hold_area / $cell_area}]
 verdict hold_buffer_area [expr {$hold_share < [dict get $limits hold_buffer_pct]}] \
-  [format "%d buffers, %.1f of %.1f um2, %.2f%%, limit under %s%%" $hold_buffers $hold_area $cell_area \
+  [format "%d buffers (%d from repair_timing, %d from the ECO), %.1f of %.1f um2, %.2f%%, limit under %s%%" \
+    $hold_buffers [dict get $hold_sources repair] [dict get $hold_sources eco] $hold_area $cell_area \
     $hold_share [dict get $limits hold_buffer_pct]]
 
 # UTILIZATION

@@ -65,8 +65,8 @@ note, and the test or run that covers it.
      - A 512-byte MRd at an address ending in 0x20 gives a first CplD ending
        at 0x120, not on a 64-byte boundary.
      - medium
-     - A READ over 256 bytes starts at the 64-byte aligned address at or
-       below the request. The lead is kept in the ORT and dropped by the
+     - A READ whose bytes and lane offset (``A[1:0]`` + n) exceed 256
+       starts at the 64-byte aligned address at or below the request. The lead is kept in the ORT and dropped by the
        completion builder.
      - bench run test=parser, MRds of 1 to 512 bytes at several offsets
    * - DR7

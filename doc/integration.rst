@@ -468,6 +468,13 @@ all 16 chains pass.
      - 267
      - inverted
 
+PCIe link
+=========
+
+The PCIe link that the block serves must run a Max_Payload_Size of 256
+bytes or less. The block drops every MWr over 256 bytes (64 DWs), and no
+CplD that it sends carries more than 64 DWs.
+
 Ring
 ====
 

@@ -146,8 +146,8 @@ beats long.
      - bits
      - field
    * - 0
-     - [31:29], [28:24], [9:0]
-     - Fmt, Type, Length in DW (0 means 1024)
+     - [31:29], [28:24], [22:20], [13:12], [9:0]
+     - Fmt, Type, TC, Attr[1:0], Length in DW (0 means 1024)
    * - 1
      - [31:16], [15:8], [7:4], [3:0]
      - requester ID, tag, last BE, first BE
@@ -290,9 +290,9 @@ bytes long. A 256-byte WRITE is 284 bytes, or 9 beats.
 A READ Request is 28 bytes, one beat. Its DMA length D and lead are set from
 the byte length n and the first byte address A:
 
-- for n of 256 or less, lead = 0 and D = n
-- for n over 256, lead = ``A[5:0]`` and D = n + lead, so the READ starts at
-  the 64-byte aligned address at or below A
+- when ``A[1:0]`` + n is 256 or less, lead = 0 and D = n
+- otherwise lead = ``A[5:0]`` and D = n + lead, so the READ starts at the
+  64-byte aligned address at or below A
 
 The READ takes ceil(D / 256) PSNs, 1 to 3, and D is at most 575.
 
@@ -308,9 +308,9 @@ one-at-a-time processing.
 A READ is issued only while its QP has fewer READs outstanding than its limit
 (register 4, where 0 means 16), and only when the outstanding-read table
 (ORT, 128 entries) has a free entry. A READ is outstanding from its issue
-until its last CplD or its CA completion. The outstanding-read count
-(register 7) rises by 1 at each issue and falls by 1 at each such end, and
-nothing else but a ring write changes it. The TX path keeps the order of
+until its last response is accepted or its CA is sent. The outstanding-read
+count (register 7) rises by 1 at each issue and falls by 1 at each such end,
+and nothing else but a ring write changes it. The TX path keeps the order of
 pcie_rx, so a READ that waits holds all later TLPs of all QPs.
 
 CRC
@@ -417,7 +417,7 @@ these hold:
   syndrome that is neither ACK nor NAK
 - a READ response finds no outstanding READ of its QP
 - a READ response at the expected PSN has the wrong opcode for its place in
-  the READ, or a First or Middle response does not carry 256 bytes
+  the READ, or is a First or Middle that does not carry 256 bytes
 
 A Last or Only response must carry the rest of its READ. The block
 does not check that length, and the CplD of a response that breaks the rule
@@ -483,8 +483,10 @@ Resend and timeout
 
 There is one resend slot for the whole block. It is busy from the cycle in
 which it takes a request until that resend has finished its scan. A request
-that finds it busy is dropped and counted in 0x4802, and leaves the retry
-count and rewind PSN as they were. The timeout recovers such a request.
+that finds it busy is dropped and counted in 0x4802, raises no retry and
+leaves the rewind PSN as it was. Only the resend request is dropped. The
+message still moves last acked, which clears the retry count. The timeout
+recovers such a request.
 The ports do not show the end of a scan, but bit 16 of 0x1004 reads 1 while
 a resend runs or waits.
 
@@ -555,8 +557,9 @@ not listed are 0.
      - bits
      - field
    * - 0
-     - [31:29], [28:24], [9:0]
-     - Fmt 010 (CplD) or 000 (Cpl), Type 01010, Length in DW (0 for Cpl)
+     - [31:29], [28:24], [22:20], [13:12], [9:0]
+     - Fmt 010 (CplD) or 000 (Cpl), Type 01010, TC, Attr[1:0], Length in DW
+       (0 for Cpl)
    * - 1
      - [31:16], [15:13], [12], [11:0]
      - completer ID (0x1002), status (000 SC, 001 UR, 100 CA), BCM = 0,
@@ -565,9 +568,10 @@ not listed are 0.
      - [31:16], [15:8], [6:0]
      - requester ID, tag, lower address
 
-The requester ID and tag are those of the MRd. A Cpl is one beat of 12
-bytes. A CplD carries its data from byte 12 and its ``tkeep`` covers 12 + 4
-x Length bytes. Unused lanes of the data DWs are zero.
+The requester ID, tag, TC and Attr[1:0] are those of the MRd, in every
+CplD, Cpl UR and Cpl CA. A Cpl is one beat of 12 bytes. A CplD carries its
+data from byte 12 and its ``tkeep`` covers 12 + 4 x Length bytes. Unused
+lanes of the data DWs are zero.
 
 CplD from READ responses
 ------------------------
@@ -599,8 +603,12 @@ Every CplD of a READ with more than one response, except the last, ends on a
 64-byte boundary. For example, a 512-byte MRd at 0x1020 becomes a READ with
 lead 32, D = 544 and three PSNs. Its CplDs carry 224, 256 and 32 bytes, with
 byte counts 512, 288 and 32 and lower addresses 0x20, 0x00 and 0x00. A
-one-byte MRd at 0x1002 gets one CplD with Length 1, byte count 1, lower
-address 0x02 and its byte in lane 14.
+256-byte MRd at 0x2042 (Length 65, first BE 1100, last BE 0011) has
+``A[1:0]`` + n = 258, so it becomes a READ with lead 2, D = 258 and two
+PSNs. Its CplDs carry 254 and 2 bytes, with Lengths 64 and 1, byte counts
+256 and 2 and lower addresses 0x42 and 0x40. A one-byte MRd at 0x1002 gets
+one CplD with Length 1, byte count 1, lower address 0x02 and its byte in
+lane 14.
 
 Cpl without data
 ----------------
@@ -715,10 +723,12 @@ cycles, ends with an error. For a read the held result then gives ERROR,
 and a write with an error changes nothing and is not reported. An access
 that ends with this error is never executed later. A send-side access
 (0x3000 to 0x3FFF) can wait that long behind a READ held at its read limit
-(see Where requests meet). A write of offsets 2 to 6 is then still executed
-and answered OK as soon as it enters the send pipe, but a write of offset 0
-or 1, a read, and any access that has to wait for the pipe to move end with
-ERROR and leave the fields unchanged. A core reset
+(see Where requests meet). Behind a held READ the send pipe takes one
+send-side access, and only if no TLP waits behind the READ. The access keeps
+that place until the READ moves. A write of offsets 2 to 6 that it takes is
+executed and answered OK at once. Any other access, and every access that
+finds the place taken, ends with ERROR and leaves the fields unchanged.
+Offset 7 does not enter the send pipe and is answered at once. A core reset
 drops an access in flight and a held result. A ring reset drops a held
 result and forgets a pending read, but a core access already sent is still
 executed. The handshake toggles are not reset and only a core reset makes
@@ -733,9 +743,11 @@ Registers
 =========
 
 Addresses are 16-bit word addresses, and each register is one 32-bit word.
-Bits not listed read 0 and are ignored on write. Any address that is not in
-these tables answers ERROR. Counters are 32 bits, wrap, are cleared by a
-write of any value and by the core reset. Status bits marked W1C are
+Bits not listed read 0 and are ignored on write. A read of an address with
+no register ends with ERROR (a core address through the held result), and a
+write there changes nothing (a core write is still answered OK). Counters
+are 32 bits, wrap, are cleared by a write of any value and by the core
+reset. Status bits marked W1C are
 cleared by writing 1. A count or status bit that is set in the same cycle
 as its clear may be kept or lost (order free).
 
@@ -780,7 +792,7 @@ Core configuration (0x1000)
    * - 0x1000
      - RW
      - 4096
-     - [23:0] ack timeout in core cycles, 1 or more
+     - [23:0] ack timeout in core cycles, 5 or more
    * - 0x1001
      - RW
      - 7
@@ -916,9 +928,12 @@ Send-side QP fields (0x3000 + 16q)
      - [31:0] remote base[63:32]
    * - 7
      - RW
-     - [4:0] outstanding-read count, reset 0
+     - [4:0] outstanding-read count, reset 0, never goes below 0
 
-Offsets 0 to 6 are not reset.
+Offsets 0 to 6 are not reset. Next PSN is written only while the QP is
+disabled. The replay buffer frees stored packets by a 13-bit PSN compare, so
+a write that moves next PSN by 4096 or more while packets of the QP are
+stored leaves them stored and stops intake for good.
 
 Ack-side QP fields (0x4000 + 16q)
 ---------------------------------
@@ -996,11 +1011,15 @@ outcome of one order or the other.
    * - configuration write to a send-side field of a QP with traffic
      - Ordered with the TLPs of that QP. Each packet sees the register
        wholly before or wholly after the write, and the point in the TLP
-       stream is free.
+       stream is free. Next PSN is excepted, since it is written only while
+       the QP is disabled.
    * - configuration write to a window register with traffic
      - Each TLP sees the register before or after the write, and the point
        is free. A TLP between the two halves of a 64-bit field sees one half
        updated, so windows are changed while disabled.
+   * - configuration write to P_Key or the completer ID with traffic
+     - Each packet or completion sees the register before or after the
+       write, in stream order, and the point is free.
    * - configuration write to an ack-side field with messages
      - Ordered with the messages of that QP, and the point is free.
    * - ring write to the outstanding-read count in the cycle of an issue
@@ -1012,20 +1031,19 @@ outcome of one order or the other.
        rest, and the CA comes after the CplDs already sent. A response
        decided in the cycle of the CA sweep, or the cycle after, is dropped
        and counted in 0x4803, and the READ gets the CA. For a fatal NAK
-       taken between the First and a 9-beat Last of a 2-PSN READ, the Last
-       is still accepted when 0 to 3 idle mac_clk cycles separate its first
-       beat from the NAK. The MRd then gets both CplDs and no CA, and the last
-       acked PSN stays at the PSN of the First. With 4 or more idle cycles
-       the Last is dropped and counted, and the MRd gets the CplD of the
-       First and then a CA for the rest.
+       taken between the First and the Last of a READ, the order is free.
+       Either the Last is accepted (both CplDs, no CA), or it is dropped and
+       counted in 0x4803 and the MRd gets the CplD of the First and then a
+       CA for the rest. The last acked PSN stays at the PSN of the First.
    * - ACK, NAK or response against the send pipe
      - They do not contend or wait for each other, and messages do not
        stall pcie_rx.
    * - acknowledgement against freeing in the same cycle
      - The packet is freed in that cycle or a later one (order free).
    * - NAK, lost response or read fence while a resend runs or waits
-     - Dropped, counted in 0x4802, the retry count unchanged. The timeout
-       recovers it. This holds for the QP being resent too.
+     - Only the resend request is dropped, and it is counted in 0x4802. The
+       message still moves last acked, which clears the retry count. The
+       timeout recovers the resend. This holds for the QP being resent too.
    * - timeout while a resend runs or waits
      - No timeout is raised.
    * - ORT full
@@ -1033,8 +1051,8 @@ outcome of one order or the other.
        resumes when the oldest entry is freed.
    * - outstanding-read limit reached
      - The READ waits until a READ of its QP ends, and all later TLPs
-       wait with it. So does a send-side register access behind it, which
-       ends with ERROR after 256 core cycles and is then not executed.
+       wait with it. A send-side register access behind it is handled as
+       given under Ring.
    * - replay buffer full
      - A packet waits until the free beats cover all its beats, pcie_rx is
        held off, and no TLP is lost.

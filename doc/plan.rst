@@ -302,7 +302,7 @@ first edge at which each side can take or give a transfer again.
      - mac side works after
      - core side works after
    * - core alone
-     - 6T\ :sub:`m` (6 mac cycles)
+     - 4T\ :sub:`c` + 6T\ :sub:`m` (10 mac cycles)
      - 4T\ :sub:`m` + 5T\ :sub:`c` (10 core cycles)
    * - mac alone, or both
      - 4T\ :sub:`c` + 6T\ :sub:`m` (10 mac cycles)
@@ -507,7 +507,8 @@ therefore be sustained at
      - 32
      - 1, 1
      - 944
-   * - MRd
+   * - MRd, with READs outstanding enough to cover the round trip, at most
+       16 per QP
      - 12 or 16
      - 28
      - 1, 1
@@ -612,10 +613,11 @@ in flops, because the send pipe raises it and the end of a READ lowers it in
 the same cycle, and a macro has one write port. QP enable and error state are
 flops too. Both clocks of the context and ORT macros are core_clk.
 
-An ORT entry holds requester ID (16 bits), tag (8), first PSN (24), PSN count
-(2), byte length (10), lead (6) and lower address (7) in the macros, 73 of
-its 128 bits. Valid, done, QP, responses received, PSN count and the low 13
-bits of the first PSN are in flops, 26 bits per entry and 3,328 in all.
+An ORT entry holds requester ID (16 bits), tag (8), TC (3), Attr[1:0] (2),
+first PSN (24), PSN count (2), byte length (10), lead (6) and lower address
+(7) in the macros, 78 of its 128 bits. Valid, done, QP, responses
+received, PSN count and the low 13 bits of the first PSN are in flops, 26
+bits per entry and 3,328 in all.
 
 Each macro sits behind a wrapper (``sram_256x128``,
 ``regfile_128x64``, ``regfile_64x64``) with our own simulation model, since

@@ -276,6 +276,7 @@ module send_context (
 
     // CONTEXT MACROS
     logic        read_enable;
+    logic        ctx0_read_enable;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [63:0] ctx0_read_data;        // the macro words have spare bits above the fields
     logic [63:0] ctx2_read_data;
@@ -297,6 +298,11 @@ module send_context (
     assign entry_cfg_offset = entry.data[CFG_OFFSET_LSB +: 3];
     assign entry_cfg_wdata = entry.data[CFG_WDATA_LSB +: 32];
     assign read_enable = advance && entry_valid && (entry.header || (entry.config_slot && !entry.kind[0]));
+
+    // Every slot reads ctx0, because the update stage merges a written PSN
+    // or bytes sent into the word of its own QP and forwards that word whole.
+    // A write slot does not read ctx2 and ctx3, which it writes in that cycle.
+    assign ctx0_read_enable = advance && entry_valid && (entry.header || entry.config_slot);
 
     // ctx2 and ctx3 are written only by configuration, from the entry
     // register, in the first cycle of the slot there. The access answers in
@@ -339,7 +345,7 @@ module send_context (
 
     regfile_128x64 u_ctx0 (
         .clk          (clk),
-        .read_enable  (read_enable),
+        .read_enable  (ctx0_read_enable),
         .read_addr    (entry_qp),
         .read_data    (ctx0_read_data),
         .write_enable (ctx0_write_enable),

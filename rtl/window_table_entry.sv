@@ -24,6 +24,7 @@ module window_table_entry (
     logic [5:0]  size_log2;
     logic [63:0] base;
     logic [63:0] offset;
+    logic [6:0]  window_qp;
     logic [31:0] tlp_count;
     logic [31:0] byte_count;
 
@@ -49,7 +50,7 @@ module window_table_entry (
             case (cfg_offset)
                 3'd0: begin
                     size_log2 <= cfg_wdata[13:8];
-                    qp <= cfg_wdata[22:16];
+                    window_qp <= cfg_wdata[22:16];
                 end
                 3'd1: base[31:0] <= cfg_wdata;
                 3'd2: base[63:32] <= cfg_wdata;
@@ -81,7 +82,7 @@ module window_table_entry (
 
     always_comb begin
         case (cfg_offset)
-            3'd0: cfg_rdata = {9'd0, qp, 2'd0, size_log2, 7'd0, enable};
+            3'd0: cfg_rdata = {9'd0, window_qp, 2'd0, size_log2, 7'd0, enable};
             3'd1: cfg_rdata = base[31:0];
             3'd2: cfg_rdata = base[63:32];
             3'd3: cfg_rdata = offset[31:0];
@@ -95,12 +96,15 @@ module window_table_entry (
     // STAGE 1 COMPARE AND PARTIAL SUMS
     // The 64-bit sum is split into three parts without carries between
     // them, so that stage 1 holds only 16-bit adders; stage 2 resolves the
-    // carries in front of the window select.
+    // carries in front of the window select. The QP and offset[63:40] are
+    // taken at the same edge, so that a register write never reaches a TLP
+    // halfway through the two stages.
     logic [39:0] masked_address;
     logic        match;
     logic [16:0] sum_low;
     logic [16:0] sum_high;
     logic [8:0]  sum_top;
+    logic [63:40] offset_top;
 
     assign masked_address = lookup_address[39:0] & {keep_mask, 12'hfff};
     assign match = enable && (((lookup_address[63:12] ^ base[63:12]) & {24'hffffff, ~keep_mask}) == '0);
@@ -118,6 +122,8 @@ module window_table_entry (
             sum_low <= {1'b0, offset[15:0]} + {1'b0, masked_address[15:0]};
             sum_high <= {1'b0, offset[31:16]} + {1'b0, masked_address[31:16]};
             sum_top <= {1'b0, offset[39:32]} + {1'b0, masked_address[39:32]};
+            offset_top <= offset[63:40];
+            qp <= window_qp;
         end
     end
 
@@ -130,6 +136,6 @@ module window_table_entry (
     assign translation[15:0] = sum_low[15:0];
     assign translation[31:16] = high_total[15:0];
     assign translation[39:32] = top_total[7:0];
-    assign translation[63:40] = offset[63:40] + {23'd0, top_total[8]};
+    assign translation[63:40] = offset_top + {23'd0, top_total[8]};
 
 endmodule

@@ -53,6 +53,7 @@ module replay_resend (
     logic        retire_send;
     logic        retire_drop;
     logic        sweep_done;
+    logic        sweep_jump;
 
     assign sweep_done = (sweep_pointer == sweep_end) && (in_flight == 3'd0);
 
@@ -116,16 +117,28 @@ module replay_resend (
         if (state == PENDING) begin
             sweep_pointer <= free_pointer;
             sweep_end <= write_pointer;
+        end else if (sweep_jump) begin
+            sweep_pointer <= free_pointer;
         end else if (read_issue) begin
             sweep_pointer <= sweep_pointer + 11'd1;
         end
     end
 
     // READ RETURN
-    logic       issued_valid;
-    logic [1:0] issued_bank;
-    logic       access_valid;
-    logic [1:0] access_bank;
+    // Each read carries its address and whether freeing had passed it when it was issued.
+    logic        issued_valid;
+    logic [1:0]  issued_bank;
+    logic [10:0] issued_address;
+    logic        issued_freed;
+    logic        access_valid;
+    logic [1:0]  access_bank;
+    logic [10:0] access_address;
+    logic        access_freed;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [10:0] freed_distance;        // only the sign bit is used
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign freed_distance = free_pointer + ~sweep_pointer;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -136,7 +149,11 @@ module replay_resend (
             access_valid <= issued_valid;
         end
         issued_bank <= sweep_pointer[1:0];
+        issued_address <= sweep_pointer;
+        issued_freed <= !freed_distance[10];
         access_bank <= issued_bank;
+        access_address <= issued_address;
+        access_freed <= issued_freed;
     end
 
     assign return_bank = access_bank;
@@ -209,6 +226,42 @@ module replay_resend (
     assign psn_distance = header_psn + ~slot_psn + {22'd0, psn_count};
     assign header_keep = (header_qp == slot_qp) && slot_qp_usable && !psn_distance[23];
 
+    // FREED PACKETS
+    // A header read after freeing passed it is dropped, and so is every beat up to the free pointer of that moment.
+    // The sweep moves there too when freeing has also passed the sweep pointer.
+    // A packet whose header was read first is sent whole, because its first beats may already be in tx_merge.
+    logic [10:0] beat_address;
+    logic        beat_freed;
+    logic        skipping;
+    logic [10:0] skip_target;
+    logic        skip_drop;
+    logic        skip_begin;
+    logic        header_taken;
+
+    assign skip_drop = skipping && (beat_address != skip_target);
+    assign header_taken = !skip_drop && !beat_freed;
+    assign skip_begin = beat_leave && is_header && !skip_drop && beat_freed;
+    assign sweep_jump = skip_begin && !freed_distance[10];
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            skipping <= 1'b0;
+        end else if (state == PENDING) begin
+            skipping <= 1'b0;
+        end else if (skip_begin) begin
+            skipping <= 1'b1;
+        end else if (beat_leave && !skip_drop) begin
+            skipping <= 1'b0;
+        end
+        if (skip_begin) begin
+            skip_target <= free_pointer;
+        end
+        if (access_valid) begin
+            beat_address <= access_address;
+            beat_freed <= access_freed;
+        end
+    end
+
     always_comb begin
         cleared_data = beat_data;
         if (is_header) begin
@@ -232,8 +285,10 @@ module replay_resend (
             end else if (filter_leave) begin
                 filter_valid <= 1'b0;
             end
-            if (beat_leave) begin
-                remaining <= is_header ? header_beats - 4'd1 : remaining - 4'd1;
+            if (beat_leave && is_header) begin
+                remaining <= header_taken ? header_beats - 4'd1 : 4'd0;
+            end else if (beat_leave) begin
+                remaining <= remaining - 4'd1;
             end
         end
         if (access_valid) begin
@@ -242,11 +297,11 @@ module replay_resend (
         if (beat_leave) begin
             filter_data <= cleared_data;
             if (is_header) begin
-                filter_keep <= header_keep;
+                filter_keep <= header_keep && header_taken;
                 filter_last <= header_beats == 4'd1;
                 filter_bytes <= (header_beats == 4'd1) ? header_last_bytes : 6'd32;
                 filter_shift <= header_shift;
-                packet_keep <= header_keep;
+                packet_keep <= header_keep && header_taken;
                 packet_last_bytes <= header_last_bytes;
                 packet_shift <= header_shift;
             end else begin

@@ -324,6 +324,7 @@ module bago_rte #(
   logic [6:0]   tlp_lower_addr;
   logic [15:0]  tlp_req_id;
   logic [7:0]   tlp_tag;
+  logic [4:0]   tlp_class;
   logic [2:0]   tlp_shift;
   logic [1:0]   tlp_pad;
   logic [3:0]   tlp_req_beats;
@@ -360,6 +361,7 @@ module bago_rte #(
   logic [9:0]   ort_alloc_byte_len;
   logic [5:0]   ort_alloc_lead;
   logic [6:0]   ort_alloc_lower_addr;
+  logic [4:0]   ort_alloc_class;
 
   logic         errcpl_valid;
   logic         errcpl_ready;
@@ -368,6 +370,7 @@ module bago_rte #(
   logic [7:0]   errcpl_tag;
   logic [6:0]   errcpl_lower_addr;
   logic [11:0]  errcpl_byte_count;
+  logic [4:0]   errcpl_class;
 
   logic         pkt_valid;
   logic         pkt_ready;
@@ -425,6 +428,7 @@ module bago_rte #(
     .tlp_lower_addr    (tlp_lower_addr),
     .tlp_req_id        (tlp_req_id),
     .tlp_tag           (tlp_tag),
+    .tlp_class         (tlp_class),
     .tlp_shift         (tlp_shift),
     .tlp_pad           (tlp_pad),
     .tlp_req_beats     (tlp_req_beats),
@@ -498,6 +502,7 @@ module bago_rte #(
     .tlp_lower_addr       (tlp_lower_addr),
     .tlp_req_id           (tlp_req_id),
     .tlp_tag              (tlp_tag),
+    .tlp_class            (tlp_class),
     .tlp_shift            (tlp_shift),
     .tlp_pad              (tlp_pad),
     .tlp_req_beats        (tlp_req_beats),
@@ -519,6 +524,7 @@ module bago_rte #(
     .ort_alloc_byte_len   (ort_alloc_byte_len),
     .ort_alloc_lead       (ort_alloc_lead),
     .ort_alloc_lower_addr (ort_alloc_lower_addr),
+    .ort_alloc_class      (ort_alloc_class),
     .errcpl_valid         (errcpl_valid),
     .errcpl_ready         (errcpl_ready),
     .errcpl_status        (errcpl_status),
@@ -526,6 +532,7 @@ module bago_rte #(
     .errcpl_tag           (errcpl_tag),
     .errcpl_lower_addr    (errcpl_lower_addr),
     .errcpl_byte_count    (errcpl_byte_count),
+    .errcpl_class         (errcpl_class),
     .stat_write_dropped   (stat_write_dropped),
     .stat_ur_sent         (stat_ur_sent),
     .stat_ca_sent         (stat_ca_sent),
@@ -792,6 +799,8 @@ module bago_rte #(
   logic [1:0]   cpl_kind;
   logic [15:0]  cpl_requester_id;
   logic [7:0]   cpl_tag;
+  logic [2:0]   cpl_traffic_class;
+  logic [1:0]   cpl_attr;
   logic [6:0]   cpl_lower_addr;
   logic [11:0]  cpl_byte_count;
   logic [6:0]   cpl_dwords;
@@ -846,6 +855,7 @@ module bago_rte #(
     .ort_alloc_byte_len   (ort_alloc_byte_len),
     .ort_alloc_lead       (ort_alloc_lead),
     .ort_alloc_lower_addr (ort_alloc_lower_addr),
+    .ort_alloc_class      (ort_alloc_class),
     .message_valid        (message_valid),
     .message_kind         (message_kind),
     .message_qp           (message_qp),
@@ -870,6 +880,8 @@ module bago_rte #(
     .cpl_kind             (cpl_kind),
     .cpl_requester_id     (cpl_requester_id),
     .cpl_tag              (cpl_tag),
+    .cpl_traffic_class    (cpl_traffic_class),
+    .cpl_attr             (cpl_attr),
     .cpl_lower_addr       (cpl_lower_addr),
     .cpl_byte_count       (cpl_byte_count),
     .cpl_dwords           (cpl_dwords),
@@ -936,6 +948,8 @@ module bago_rte #(
     .cpl_kind          (cpl_kind),
     .cpl_requester_id  (cpl_requester_id),
     .cpl_tag           (cpl_tag),
+    .cpl_traffic_class (cpl_traffic_class),
+    .cpl_attr          (cpl_attr),
     .cpl_lower_addr    (cpl_lower_addr),
     .cpl_byte_count    (cpl_byte_count),
     .cpl_dwords        (cpl_dwords),
@@ -948,6 +962,7 @@ module bago_rte #(
     .errcpl_status     (errcpl_status),
     .errcpl_req_id     (errcpl_req_id),
     .errcpl_tag        (errcpl_tag),
+    .errcpl_class      (errcpl_class),
     .errcpl_lower_addr (errcpl_lower_addr),
     .errcpl_byte_count (errcpl_byte_count),
     .cfg_completer_id  (cfg_completer_id),

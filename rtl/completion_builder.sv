@@ -15,6 +15,8 @@ module completion_builder #(
     input  logic [1:0]   cpl_kind,       // 0 data, 1 drop the packet, 2 completer abort
     input  logic [15:0]  cpl_requester_id,
     input  logic [7:0]   cpl_tag,
+    input  logic [2:0]   cpl_traffic_class,
+    input  logic [1:0]   cpl_attr,
     input  logic [6:0]   cpl_lower_addr,
     input  logic [11:0]  cpl_byte_count,
     input  logic [6:0]   cpl_dwords,     // CplD length in DW
@@ -28,6 +30,7 @@ module completion_builder #(
     input  logic [2:0]   errcpl_status,
     input  logic [15:0]  errcpl_req_id,
     input  logic [7:0]   errcpl_tag,
+    input  logic [4:0]   errcpl_class,   // TC and Attr[1:0]
     input  logic [6:0]   errcpl_lower_addr,
     input  logic [11:0]  errcpl_byte_count,
 
@@ -78,13 +81,15 @@ module completion_builder #(
     logic        data_take;
     logic        data_ready_q;
     logic        data_valid;
-    logic [74:0] data_word;
-    logic [74:0] data_hold;
-    logic [74:0] data_in;
+    logic [79:0] data_word;
+    logic [79:0] data_hold;
+    logic [79:0] data_in;
 
     logic [1:0]  data_kind;
     logic [15:0] data_requester_id;
     logic [7:0]  data_tag;
+    logic [2:0]  data_traffic_class;
+    logic [1:0]  data_attr;
     logic [6:0]  data_lower_addr;
     logic [11:0] data_byte_count;
     logic [6:0]  data_dwords;
@@ -94,12 +99,12 @@ module completion_builder #(
     logic [6:0]  data_shift;
 
     assign cpl_ready = data_ready_q;
-    assign data_in = {cpl_kind, cpl_requester_id, cpl_tag, cpl_lower_addr, cpl_byte_count,
-                      cpl_dwords, cpl_beats, cpl_data_end, cpl_lane, cpl_shift};
+    assign data_in = {cpl_kind, cpl_requester_id, cpl_tag, cpl_traffic_class, cpl_attr, cpl_lower_addr,
+                      cpl_byte_count, cpl_dwords, cpl_beats, cpl_data_end, cpl_lane, cpl_shift};
     assign data_valid = data_held || (cpl_valid && data_ready_q);
     assign data_word = data_held ? data_hold : data_in;
-    assign {data_kind, data_requester_id, data_tag, data_lower_addr, data_byte_count,
-            data_dwords, data_beats, data_end, data_lane, data_shift} = data_word;
+    assign {data_kind, data_requester_id, data_tag, data_traffic_class, data_attr, data_lower_addr,
+            data_byte_count, data_dwords, data_beats, data_end, data_lane, data_shift} = data_word;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -121,21 +126,24 @@ module completion_builder #(
     logic        error_take;
     logic        error_ready_q;
     logic        error_valid;
-    logic [45:0] error_word;
-    logic [45:0] error_hold;
-    logic [45:0] error_in;
+    logic [50:0] error_word;
+    logic [50:0] error_hold;
+    logic [50:0] error_in;
 
     logic [2:0]  error_status;
     logic [15:0] error_requester_id;
     logic [7:0]  error_tag;
+    logic [2:0]  error_traffic_class;
+    logic [1:0]  error_attr;
     logic [6:0]  error_lower_addr;
     logic [11:0] error_byte_count;
 
     assign errcpl_ready = error_ready_q;
-    assign error_in = {errcpl_status, errcpl_req_id, errcpl_tag, errcpl_lower_addr, errcpl_byte_count};
+    assign error_in = {errcpl_status, errcpl_req_id, errcpl_tag, errcpl_class, errcpl_lower_addr, errcpl_byte_count};
     assign error_valid = error_held || (errcpl_valid && error_ready_q);
     assign error_word = error_held ? error_hold : error_in;
-    assign {error_status, error_requester_id, error_tag, error_lower_addr, error_byte_count} = error_word;
+    assign {error_status, error_requester_id, error_tag, error_traffic_class, error_attr, error_lower_addr,
+            error_byte_count} = error_word;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -199,17 +207,17 @@ module completion_builder #(
             start_kind = TLP_HEADER;
             start_header = {error_requester_id, error_tag, 1'b0, error_lower_addr,
                             cfg_completer_id, error_status, 1'b0, error_byte_count,
-                            3'b000, 5'b01010, 24'd0};
+                            3'b000, 5'b01010, 1'b0, error_traffic_class, 6'd0, error_attr, 12'd0};
         end else if (data_kind == 2'd0) begin
             start_kind = TLP_DATA;
             start_header = {data_requester_id, data_tag, 1'b0, data_lower_addr,
                             cfg_completer_id, data_status, 1'b0, data_byte_count,
-                            3'b010, 5'b01010, 14'd0, 3'd0, data_dwords};
+                            3'b010, 5'b01010, 1'b0, data_traffic_class, 6'd0, data_attr, 5'd0, data_dwords};
         end else begin
             start_kind = (data_kind == 2'd1) ? TLP_DROP : TLP_HEADER;
             start_header = {data_requester_id, data_tag, 1'b0, data_lower_addr,
                             cfg_completer_id, data_status, 1'b0, data_byte_count,
-                            3'b000, 5'b01010, 24'd0};
+                            3'b000, 5'b01010, 1'b0, data_traffic_class, 6'd0, data_attr, 12'd0};
         end
     end
 

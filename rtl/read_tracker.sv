@@ -15,6 +15,7 @@ module read_tracker #(
     input  logic [9:0]   ort_alloc_byte_len,
     input  logic [5:0]   ort_alloc_lead,
     input  logic [6:0]   ort_alloc_lower_addr,
+    input  logic [4:0]   ort_alloc_class,    // TC and Attr[1:0]
 
     input  logic         message_valid,
     input  logic [2:0]   message_kind,
@@ -44,6 +45,8 @@ module read_tracker #(
     output logic [1:0]   cpl_kind,       // 0 data, 1 drop the packet, 2 completer abort
     output logic [15:0]  cpl_requester_id,
     output logic [7:0]   cpl_tag,
+    output logic [2:0]   cpl_traffic_class,
+    output logic [1:0]   cpl_attr,
     output logic [6:0]   cpl_lower_addr,
     output logic [11:0]  cpl_byte_count,
     output logic [6:0]   cpl_dwords,     // CplD length in DW
@@ -136,7 +139,8 @@ module read_tracker #(
 
     always_ff @(posedge clk) begin
         alloc_address <= ort_head;
-        alloc_low <= {7'd0, ort_alloc_qp, ort_alloc_tag, ort_alloc_req_id, ort_alloc_psn_count, ort_alloc_first_psn};
+        alloc_low <= {2'd0, ort_alloc_class, ort_alloc_qp, ort_alloc_tag, ort_alloc_req_id, ort_alloc_psn_count,
+                      ort_alloc_first_psn};
         alloc_high <= {41'd0, ort_alloc_lower_addr, ort_alloc_lead, ort_alloc_byte_len};
     end
 
@@ -269,7 +273,7 @@ module read_tracker #(
     logic [23:0] readout_compare_psn;
     logic        readout_found;
     logic [6:0]  readout_entry;
-    logic [56:0] readout_low;
+    logic [61:0] readout_low;
     logic [22:0] readout_high;
 
     logic        decide_valid;
@@ -389,7 +393,7 @@ module read_tracker #(
             readout_compare_psn <= access_compare_psn;
             readout_found <= access_found;
             readout_entry <= access_entry;
-            readout_low <= ort_low_data[56:0];
+            readout_low <= ort_low_data[61:0];
             readout_high <= ort_high_data[22:0];
         end
     end
@@ -428,6 +432,7 @@ module read_tracker #(
     logic [1:0]  decide_count;
     logic [15:0] decide_requester_id;
     logic [7:0]  decide_tag;
+    logic [4:0]  decide_class;        // TC and Attr[1:0]
     logic [9:0]  decide_byte_len;
     logic [5:0]  decide_lead;
     logic [6:0]  decide_lower;
@@ -483,6 +488,7 @@ module read_tracker #(
             decide_count <= readout_count;
             decide_requester_id <= readout_low[41:26];
             decide_tag <= readout_low[49:42];
+            decide_class <= readout_low[61:57];
             decide_byte_len <= readout_byte_len;
             decide_lead <= readout_lead;
             decide_lower <= readout_lower;
@@ -797,8 +803,8 @@ module read_tracker #(
     // Two descriptor registers, the first one driving the outputs, so that a commit looks only at
     // registered state and never waits on cpl_ready in the same cycle.
     logic        spare_valid;
-    logic [74:0] spare_word;
-    logic [74:0] push_word;
+    logic [79:0] spare_word;
+    logic [79:0] push_word;
     logic        push;
     logic        pop;
 
@@ -808,6 +814,7 @@ module read_tracker #(
     assign push_word = {decide_abort ? 2'd2 : (accept ? 2'd0 : 2'd1),
                         decide_requester_id,
                         decide_tag,
+                        decide_class,
                         first_response ? decide_lower : decide_lower - 7'(decide_lead),
                         first_response ? 12'(decide_byte_len)
                                        : {1'b0, decide_sum[10:8] - {1'b0, index}, decide_sum[7:0]},
@@ -832,8 +839,8 @@ module read_tracker #(
 
     always_ff @(posedge clk) begin
         if (!cpl_valid || pop) begin
-            {cpl_kind, cpl_requester_id, cpl_tag, cpl_lower_addr, cpl_byte_count, cpl_dwords, cpl_beats,
-             cpl_data_end, cpl_lane, cpl_shift} <= spare_valid ? spare_word : push_word;
+            {cpl_kind, cpl_requester_id, cpl_tag, cpl_traffic_class, cpl_attr, cpl_lower_addr, cpl_byte_count,
+             cpl_dwords, cpl_beats, cpl_data_end, cpl_lane, cpl_shift} <= spare_valid ? spare_word : push_word;
         end
         if (!spare_valid || pop) begin
             spare_word <= push_word;

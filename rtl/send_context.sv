@@ -17,6 +17,7 @@ module send_context (
     input  logic [6:0]   tlp_lower_addr,
     input  logic [15:0]  tlp_req_id,
     input  logic [7:0]   tlp_tag,
+    input  logic [4:0]   tlp_class,
     input  logic [2:0]   tlp_shift,
     input  logic [1:0]   tlp_pad,
     input  logic [3:0]   tlp_req_beats,
@@ -40,6 +41,7 @@ module send_context (
     output logic [9:0]   ort_alloc_byte_len,
     output logic [5:0]   ort_alloc_lead,
     output logic [6:0]   ort_alloc_lower_addr,
+    output logic [4:0]   ort_alloc_class,        // TC and Attr[1:0]
 
     output logic         errcpl_valid,
     input  logic         errcpl_ready,
@@ -48,6 +50,7 @@ module send_context (
     output logic [7:0]   errcpl_tag,
     output logic [6:0]   errcpl_lower_addr,
     output logic [11:0]  errcpl_byte_count,
+    output logic [4:0]   errcpl_class,
 
     output logic         stat_write_dropped,
     output logic         stat_ur_sent,
@@ -105,6 +108,7 @@ module send_context (
     localparam int REQID_LSB = 114;
     localparam int TAG_LSB = 130;
     localparam int LOWER_LSB = 138;
+    localparam int CLASS_LSB = 145;
     localparam int CFG_OFFSET_LSB = 7;
     localparam int CFG_WDATA_LSB = 10;
 
@@ -214,6 +218,7 @@ module send_context (
                 in_data[REQID_LSB +: 16] = tlp_req_id;
                 in_data[TAG_LSB +: 8] = tlp_tag;
                 in_data[LOWER_LSB +: 7] = tlp_lower_addr;
+                in_data[CLASS_LSB +: 5] = tlp_class;
             end
         end
     end
@@ -377,7 +382,7 @@ module send_context (
     );
 
     // MACRO CYCLE
-    // A READ over 256 bytes starts lead bytes below its first byte, so the
+    // A READ of more than 64 DWs starts lead bytes below its first byte, so the
     // translation is lowered here, where the stage has no other work.
     logic         read_valid;
     logic         read_header;
@@ -684,6 +689,7 @@ module send_context (
             ort_alloc_byte_len <= update_byte_len[9:0];
             ort_alloc_lead <= update.data[LEAD_LSB +: 6];
             ort_alloc_lower_addr <= update.data[LOWER_LSB +: 7];
+            ort_alloc_class <= update.data[CLASS_LSB +: 5];
         end
         if (advance && update_valid && (send_ur || send_ca)) begin
             errcpl_status <= send_ur ? 3'b001 : 3'b100;
@@ -691,6 +697,7 @@ module send_context (
             errcpl_tag <= update.data[TAG_LSB +: 8];
             errcpl_lower_addr <= update.data[LOWER_LSB +: 7];
             errcpl_byte_count <= update_byte_len;
+            errcpl_class <= update.data[CLASS_LSB +: 5];
         end
     end
 

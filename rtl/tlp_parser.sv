@@ -32,6 +32,7 @@ module tlp_parser (
     output logic [6:0]   tlp_lower_addr,
     output logic [15:0]  tlp_req_id,
     output logic [7:0]   tlp_tag,
+    output logic [4:0]   tlp_class,          // TC and Attr[1:0]
     output logic [2:0]   tlp_shift,          // {4 DW header, start}
     output logic [1:0]   tlp_pad,
     output logic [3:0]   tlp_req_beats,
@@ -200,9 +201,10 @@ module tlp_parser (
         end
     end
 
-    // A READ over 256 bytes starts at the 64-byte aligned address, so its
-    // DMA length counts from address[5:2] and start cancels out.
-    assign aligned = length_dw > 11'd65 ? (length_dw <= 11'd128) : (length_dw == 11'd65 && last_high >= start);
+    // A READ whose bytes span more than 64 DWs starts at the 64-byte aligned
+    // address, so that no CplD carries more than 64 DWs. Its DMA length then
+    // counts from address[5:2] and start cancels out.
+    assign aligned = length_dw > 11'd64 && length_dw <= 11'd128;
     assign dma_aligned = 10'({length_dw[7:0] + {4'd0, address_dw}, 2'b00} - 10'd3 + {8'd0, last_high});
 
     // Packet length is 28 + byte length rounded up to a DW, which is one DW
@@ -323,6 +325,7 @@ module tlp_parser (
             tlp_lower_addr <= lower_addr;
             tlp_req_id <= stage1_data[63:48];
             tlp_tag <= stage1_data[47:40];
+            tlp_class <= {stage1_data[22:20], stage1_data[13:12]};
             tlp_shift <= {stage1_data[29], stage1_start};
             tlp_pad <= stage1_pad;
             tlp_req_beats <= stage1_packet_beats;

@@ -101,7 +101,13 @@
       "+test=reset_ring",
       "+test=reset_traffic",
       "+test=reset_sweep",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=context_write",
+      "+test=window_write",
+      "+test=window_offset",
+      "+test=resend_freed",
+      "+test=completion_class",
+      "+test=completion_size"
     ],
     "timescale": "1ns/1ps"
   },

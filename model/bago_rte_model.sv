@@ -229,6 +229,8 @@ package bago_rte_model;
     bit [3:0]  last_be;
     bit [15:0] requester_id;
     bit [7:0]  tag;
+    bit [2:0]  traffic_class;
+    bit [1:0]  attributes;   // No Snoop, Relaxed Ordering
     bit [63:0] dword_address;
     byte_list  payload;      // length_dw x 4 bytes from the DW-aligned address
     int        extra_beats;  // payload of a TLP that is not MWr or MRd
@@ -257,7 +259,7 @@ package bago_rte_model;
       byte_list result;
       bit [31:0] dword0;
       bit [31:0] dword1;
-      dword0 = {format, tlp_type, 14'h0, length_dw};
+      dword0 = {format, tlp_type, 1'b0, traffic_class, 6'h0, attributes, 2'b00, length_dw};
       dword1 = {requester_id, tag, last_be, first_be};
       repeat (header_bytes()) result.push_back(8'h00);
       put_dword_le(result, 0, dword0);
@@ -278,8 +280,9 @@ package bago_rte_model;
     endfunction
 
     function string describe();
-      return $sformatf("%s L=%0d fbe=%b lbe=%b addr=%h tag=%0d", is_write() ? "MWr" : is_read() ? "MRd" : "TLP",
-                       length_value(), first_be, last_be, dword_address, tag);
+      return $sformatf("%s L=%0d fbe=%b lbe=%b addr=%h tag=%0d tc=%0d attr=%b",
+                       is_write() ? "MWr" : is_read() ? "MRd" : "TLP", length_value(), first_be, last_be,
+                       dword_address, tag, traffic_class, attributes);
     endfunction
   endclass
 
@@ -386,6 +389,8 @@ package bago_rte_model;
     bit [11:0] byte_count;
     bit [15:0] requester_id;
     bit [7:0]  tag;
+    bit [2:0]  traffic_class;
+    bit [1:0]  attributes;
     bit [6:0]  lower_address;
     int        lane_offset;
     byte_list  data;
@@ -399,7 +404,8 @@ package bago_rte_model;
       bit [31:0] dword0;
       bit [31:0] dword1;
       bit [31:0] dword2;
-      dword0 = {with_data ? 3'b010 : 3'b000, 5'b01010, 14'h0, 10'(length_dw())};
+      dword0 = {with_data ? 3'b010 : 3'b000, 5'b01010, 1'b0, traffic_class, 6'h0, attributes, 2'b00,
+                10'(length_dw())};
       dword1 = {completer_id, status, 1'b0, byte_count};
       dword2 = {requester_id, tag, 1'b0, lower_address};
       repeat (12) result.push_back(8'h00);
@@ -415,8 +421,9 @@ package bago_rte_model;
     endfunction
 
     function string describe();
-      return $sformatf("%s status=%b tag=%0d rid=%h count=%0d lower=%h dw=%0d", with_data ? "CplD" : "Cpl", status,
-                       tag, requester_id, byte_count, lower_address, length_dw());
+      return $sformatf("%s status=%b tag=%0d rid=%h tc=%0d attr=%b count=%0d lower=%h dw=%0d",
+                       with_data ? "CplD" : "Cpl", status, tag, requester_id, traffic_class, attributes, byte_count,
+                       lower_address, length_dw());
     endfunction
   endclass
 
@@ -548,6 +555,8 @@ package bago_rte_model;
     int        received;
     bit [15:0] requester_id;
     bit [7:0]  tag;
+    bit [2:0]  traffic_class;
+    bit [1:0]  attributes;
     int        byte_length;
     int        lead;
     bit [6:0]  lower_address;
@@ -590,6 +599,8 @@ package bago_rte_model;
       result.completer_id = completer_id;
       result.requester_id = requester_id;
       result.tag = tag;
+      result.traffic_class = traffic_class;
+      result.attributes = attributes;
       result.byte_count = 12'(byte_length - delivered_before);
       result.lower_address = (response == 0) ? lower_address : 7'(lower_address - 7'(lead));
       result.lane_offset = (response == 0) ? int'(lower_address[1:0]) : 0;
@@ -608,6 +619,8 @@ package bago_rte_model;
       result.completer_id = completer_id;
       result.requester_id = requester_id;
       result.tag = tag;
+      result.traffic_class = traffic_class;
+      result.attributes = attributes;
       result.byte_count = 12'(byte_length - delivered_before);
       result.lower_address = (responses_before == 0) ? lower_address : 7'(lower_address - 7'(lead));
       result.lane_offset = 0;
@@ -1006,8 +1019,13 @@ package bago_rte_model;
         read.first_psn = entry.next_psn;
         read.requester_id = request.requester_id;
         read.tag = request.tag;
+        read.traffic_class = request.traffic_class;
+        read.attributes = request.attributes;
         read.byte_length = length;
-        read.lead = (length > 256) ? int'(address[5:0]) : 0;
+
+        // A READ whose bytes run past 256 from the DW start takes the
+        // 64-byte lead, which keeps every CplD within 64 DWs.
+        read.lead = (int'(address[1:0]) + length > 256) ? int'(address[5:0]) : 0;
         read.dma_length = length + read.lead;
         read.psn_count = (read.dma_length + 255) / 256;
         read.lower_address = address[6:0];
@@ -1038,6 +1056,8 @@ package bago_rte_model;
       result.completer_id = completer_id;
       result.requester_id = request.requester_id;
       result.tag = request.tag;
+      result.traffic_class = request.traffic_class;
+      result.attributes = request.attributes;
       result.byte_count = 12'(length);
       result.lower_address = address[6:0];
       result.lane_offset = 0;

@@ -133,6 +133,14 @@ module bago_rte_tb;
     $display("[%0.1f ns] %s: %s", $realtime, test_name, message);
   endfunction
 
+  // A longint'() cast of an expression with $realtime comes out in whole
+  // ns in this simulator, so the time goes through a real variable first.
+  function automatic longint now_ps();
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
+  endfunction
+
   // CLOCKS
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns))
@@ -263,6 +271,7 @@ module bago_rte_tb;
   `include "bench_protocol.svh"
   `include "bench_resets.svh"
   `include "bench_cases.svh"
+  `include "bench_corners.svh"
 
   // WATCHDOG
   initial begin

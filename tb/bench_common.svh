@@ -62,6 +62,19 @@
     if (cpl.length_dw() != 1 || cpl.byte_count != 1 || cpl.lower_address != 7'h02 || bytes.size() != 16 ||
         bytes[14] != result.read.data[0])
       fail($sformatf("model one-byte CplD example: %s", cpl.describe()));
+
+    // 256 bytes from A[1:0] = 2 take the lead of A[5:0] = 6.
+    result = sample.accept_tlp(make_read(64'h1006, 256, 0, 16'h0100, 8'd3));
+    if (result.read.lead != 6 || result.read.dma_length != 262 || result.read.psn_count != 2)
+      fail("model 256-byte READ at 0x1006: wrong lead, length or PSN count");
+    else begin
+      cpl = result.read.data_completion(0, 0, 16'h0);
+      if (cpl.length_dw() != 63 || cpl.byte_count != 256 || cpl.lower_address != 7'h06 || cpl.data.size() != 250)
+        fail($sformatf("model first CplD of the 256-byte example: %s", cpl.describe()));
+      cpl = result.read.data_completion(1, 250, 16'h0);
+      if (cpl.length_dw() != 2 || cpl.byte_count != 6 || cpl.lower_address != 7'h00 || cpl.data.size() != 6)
+        fail($sformatf("model second CplD of the 256-byte example: %s", cpl.describe()));
+    end
   endtask
 
   // RESETS
@@ -225,7 +238,7 @@
         mtx_open)
       return 0;
     for (int index = 0; index < 128; index++)
-      if (fabric_resend_wanted[index].size() != 0)
+      if (fabric_resend_wanted[index].size() != 0 && !fabric_wanted_freed(7'(index)))
         return 0;
     return 1;
   endfunction

@@ -19,6 +19,14 @@
   bit           fabric_optional_read[128]; // a READ of the QP may leave although its MRd was given a CA
   byte_list     fabric_optional_bytes[$];
   bit [31:0]    fabric_optional_crc[$];
+  int           fabric_resent_index[128][$]; // index of each resent packet of the QP, in order
+  bit           fabric_logging;
+  byte_list     fabric_log[$];            // packets seen on mac_tx while fabric_logging is set
+  bit           fabric_forward_strays;    // a READ that fails its check still reaches the responder
+  bit [6:0]     fabric_shift_qp;          // packets of this QP may carry VA + fabric_shift from a point on
+  bit [63:0]    fabric_shift;
+  bit           fabric_shift_seen;
+  int           fabric_unshifted;         // packets seen with the VA before the shift
 
   initial begin
     fabric_allow_timeouts = 0;
@@ -28,6 +36,11 @@
     fabric_new_packets = 0;
     fabric_error_ends = 0;
     resend_slot_busy = 0;
+    fabric_logging = 0;
+    fabric_forward_strays = 0;
+    fabric_shift = 0;
+    fabric_shift_seen = 0;
+    fabric_unshifted = 0;
     for (int index = 0; index < 128; index++) begin
       fabric_resend_next[index] = -1;
       fabric_resent_of[index] = 0;
@@ -69,12 +82,90 @@
     return -1;
   endfunction
 
+  // Freeing may pass the resend walker, which then goes on from T and sends
+  // none of the freed packets. A resend may therefore skip packets of its QP
+  // from index first up to index next, provided that all of them are
+  // acknowledged or their QP is down.
+  function automatic bit fabric_freed_between(bit [6:0] number, int first, int next);
+    if (first < 0 || next <= first || next > model.sent[number].size())
+      return 0;
+    for (int index = first; index < next; index++)
+      if (model.qp[number].active() &&
+          !psn_at_or_after(model.qp[number].last_acked, model.sent[number][index].last_psn()))
+        return 0;
+    return 1;
+  endfunction
+
+  // A resend whose packets were all freed before the walker reached them
+  // sends nothing.
+  function automatic bit fabric_wanted_freed(bit [6:0] number);
+    foreach (fabric_resend_wanted[number][position]) begin
+      int start;
+      start = fabric_resend_start(number, fabric_resend_wanted[number][position]);
+      if (start >= 0 && !fabric_freed_between(number, start, model.sent[number].size()))
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic byte_list fabric_shifted(byte_list bytes);
+    byte_list result;
+    result = bytes;
+    put_word_be(result, 12, get_word_be(bytes, 12, 8) + fabric_shift, 8);
+    return result;
+  endfunction
+
+  // Packets of the shifted QP carry the VA before or after a window offset
+  // write, and once one carries the later VA every following one must.
+  function automatic bit fabric_check_shift(byte_list bytes, bit [31:0] crc);
+    byte_list shifted;
+    if (fabric_shift == 0 || fabric_new.size() == 0 || fabric_new[0].local_qp != fabric_shift_qp)
+      return 0;
+    if (fabric_new[0].bytes == bytes && fabric_new[0].crc == crc) begin
+      if (fabric_shift_seen)
+        fail($sformatf("QP %0d PSN %h carries the VA before the offset write after one with the VA after it",
+                       fabric_shift_qp, fabric_new[0].psn));
+      fabric_unshifted++;
+      return 0;
+    end
+    shifted = fabric_shifted(fabric_new[0].bytes);
+    if (bytes.size() != shifted.size() || bytes[0:11] != shifted[0:11])
+      return 0;
+
+    // A packet in the place of the next one with any other VA is reported
+    // and passed on, so that the stream goes on.
+    if (shifted != bytes || crc_engine::packet(shifted) != crc) begin
+      fail($sformatf("QP %0d PSN %h carries VA %h, expected %h with the offset before the write or %h after it",
+                     fabric_shift_qp, fabric_new[0].psn, get_word_be(bytes, 12, 8),
+                     get_word_be(fabric_new[0].bytes, 12, 8), get_word_be(shifted, 12, 8)));
+      void'(fabric_new.pop_front());
+      fabric_new_packets++;
+      return 1;
+    end
+    fabric_shift_seen = 1;
+    fabric_new[0].bytes = shifted;
+    fabric_new[0].crc = crc;
+    if (!fabric_new[0].is_read) begin
+      byte_list payload;
+      int       length;
+      length = int'(get_word_be(bytes, 24, 4));
+      for (int index = 0; index < length; index++)
+        payload.push_back(bytes[28 + index]);
+      model.memory.write_range(get_word_be(bytes, 12, 8), payload);
+    end
+    void'(fabric_new.pop_front());
+    fabric_new_packets++;
+    return 1;
+  endfunction
+
   function automatic void fabric_apply(rx_reaction reaction);
     if (reaction.qp_failed)
       foreach (reaction.reads[index])
         host_allow_abort(reaction.reads[index]);
     // The slot took the request, so an earlier resend of the QP has ended.
     if (reaction.resend != null) begin
+      if (fabric_wanted_freed(reaction.resend.qp))
+        fabric_resend_wanted[reaction.resend.qp].delete();
       fabric_resend_next[reaction.resend.qp] = -1;
       fabric_resend_wanted[reaction.resend.qp].push_back(reaction.resend.psn);
       resend_slot_busy = 1;
@@ -92,6 +183,8 @@
     fabric_packet packet;
     rx_reaction   reaction;
 
+    if (fabric_check_shift(bytes, crc))
+      return 1;
     foreach (fabric_new[position]) begin
       if (fabric_new[position].bytes == bytes && fabric_new[position].crc == crc) begin
         for (int skipped = 0; skipped <= position; skipped++) begin
@@ -129,27 +222,28 @@
                        hex_bytes(fabric_new[0].bytes, 64), fabric_new[0].crc, hex_bytes(bytes, 64), crc));
       else
         fail($sformatf("unexpected mac_tx packet QP %0d PSN %h: %s", number, psn, hex_bytes(bytes)));
-      return 0;
+      return fabric_forward_strays && bytes[0] == OP_READ_REQUEST;
     end
     packet = model.sent[number][index];
     if (packet.bytes != bytes || packet.crc != crc) begin
       fail($sformatf("mac_tx packet QP %0d PSN %h differs from its first copy\n  expected %s crc %h\n  seen     %s crc %h",
                      number, psn, hex_bytes(packet.bytes, 64), packet.crc, hex_bytes(bytes, 64), crc));
-      return 0;
+      return fabric_forward_strays && bytes[0] == OP_READ_REQUEST;
     end
 
     // Loose mode does not check where a resend starts, so any resent copy
     // answers the resends the model asked for on this QP.
     if (fabric_loose) begin
       fabric_resend_wanted[number].delete();
-      fabric_count_resent(number);
+      fabric_count_resent(number, index);
       return 1;
     end
-    if (fabric_resend_next[number] == index) begin
+    if (fabric_resend_next[number] == index ||
+        fabric_freed_between(number, fabric_resend_next[number], index)) begin
       fabric_resend_next[number] = index + 1;
     end else if (fabric_resend_wanted[number].size() > 0) begin
       start = fabric_resend_start(number, fabric_resend_wanted[number].pop_front());
-      if (index != start) begin
+      if (index != start && !fabric_freed_between(number, start, index)) begin
         fail($sformatf("resend of QP %0d starts at PSN %h, expected the packet at index %0d", number, psn, start));
         return 0;
       end
@@ -163,7 +257,7 @@
         return 0;
       end
       start = fabric_resend_start(number, reaction.resend.psn);
-      if (index != start) begin
+      if (index != start && !fabric_freed_between(number, start, index)) begin
         fail($sformatf("timeout resend of QP %0d starts at PSN %h, expected PSN %h", number, psn, reaction.resend.psn));
         return 0;
       end
@@ -172,7 +266,7 @@
       fail($sformatf("unexpected resend of QP %0d PSN %h", number, psn));
       return 0;
     end
-    fabric_count_resent(number);
+    fabric_count_resent(number, index);
     resend_slot_busy = 1;
     resend_slot_mark = mac_cycle;
     return 1;
@@ -180,8 +274,9 @@
 
   // A test may stop the responder's output at a given resent packet, before
   // its answer can leave.
-  function automatic void fabric_count_resent(bit [6:0] number);
+  function automatic void fabric_count_resent(bit [6:0] number, int index);
     fabric_resent_packets++;
+    fabric_resent_index[number].push_back(index);
     fabric_resent_of[number]++;
     if (fabric_resent_packets == responder_pause_at_resent)
       responder_hold = 1;
@@ -276,7 +371,7 @@
     int count;
     count = 0;
     if (!mtx_open && latency_probe)
-      fabric_first_beat_ns.push_back(longint'($realtime * 1000.0));
+      fabric_first_beat_ns.push_back(now_ps());
     mtx_open = 1;
     for (int lane = 0; lane < 32; lane++) begin
       if (beat.keep[lane]) begin
@@ -305,6 +400,8 @@
       fabric_error_ends++;
       return;
     end
+    if (fabric_logging)
+      fabric_log.push_back(bytes);
     if (fabric_check(bytes, crc))
       responder_request(bytes);
   endfunction

@@ -20,6 +20,7 @@
   // Latency probe: accept cycle of the first beat of each TLP, in order
   longint   host_accept_time_ns[$];
   bit       latency_probe;
+  bit       host_random_class;        // MWrs and MRds get a random TC and Attr
 
   initial begin
     pcie_rx_tvalid = 0;
@@ -37,9 +38,14 @@
     host_measured_beats = 0;
     host_tlps_accepted = 0;
     latency_probe = 0;
+    host_random_class = 0;
   end
 
   function automatic void host_send(tlp request);
+    if (host_random_class && (request.is_read() || request.is_write())) begin
+      request.traffic_class = 3'(random.below(8));
+      request.attributes = 2'(random.below(4));
+    end
     host_queue.push_back(request);
     host_queue_gap.push_back(0);
   endfunction
@@ -74,7 +80,7 @@
         host_measured_beats++;
       end
       if (host_beat == 0 && latency_probe)
-        host_accept_time_ns.push_back(longint'($realtime * 1000.0));
+        host_accept_time_ns.push_back(now_ps());
       if (!core_rst_n)
         fail("pcie_rx took a beat while core_rst_n was low");
       accepted_last = pcie_rx_tlast;
@@ -127,15 +133,20 @@
   int         host_completions_seen;
   int         host_completion_beats;
   int         host_aborts_seen;
+  bit         host_unissue_allowed[256]; // the READ of this MRd may turn into a UR (window change)
+  bit         host_logging;
+  byte_list   host_log[$];              // completions seen while host_logging is set
 
   initial begin
     host_reads_open = 0;
     host_completions_seen = 0;
     host_completion_beats = 0;
     host_aborts_seen = 0;
+    host_logging = 0;
     for (int index = 0; index < 256; index++) begin
       host_tag_busy[index] = 0;
       host_record[index] = null;
+      host_unissue_allowed[index] = 0;
     end
   end
 
@@ -313,6 +324,17 @@
       fail($sformatf("pcie_tx TLP is not a completion: %s", hex_bytes(bytes)));
       return;
     end
+    if (host_logging)
+      host_log.push_back(bytes);
+    completion_seen(tag, dword0, get_dword_le(bytes, 4));
+
+    // The link runs a Max_Payload_Size of 256 bytes at most.
+    if (dword0[31:29] == 3'b010 && (dword0[9:0] == 0 || dword0[9:0] > 64))
+      fail($sformatf("CplD for tag %0d with Length %0d, over 64 DWs", tag, dword0[9:0]));
+
+    if (host_unissue_allowed[tag] && dword0[31:29] == 3'b000 && host_record[tag] != null &&
+        host_read_responses[tag] == 0)
+      unissue_read(tag, bytes);
 
     if (host_expected[tag].size() > 0) begin
       expected = host_expected[tag].pop_front();

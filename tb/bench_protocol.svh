@@ -48,8 +48,10 @@
     for (int index = 0; index < count; index++) begin
       bit [63:0] address;
       address = lane_base(lane) + 64'(random.below(1 << 20));
+      // Reads of 254 to 256 bytes take the lead when they start past the DW boundary.
       if (random.chance(read_percent))
-        host_read_now(address, random.between(1, random.chance(30) ? 512 : 64));
+        host_read_now(address, random.chance(10) ? 256 - random.below(3) :
+                               random.between(1, random.chance(30) ? 512 : 64));
       else
         host_write(address, random.between(1, random.chance(40) ? 256 : 16), random.chance(30));
     end
@@ -471,6 +473,7 @@
     find_windows();
     setup_lanes(80 + random.below(40), 24'(random.word()));
     fabric_allow_timeouts = 1;
+    host_random_class = 1;
     mtx_ready_percent = random.between(50, 100);
     cpl_ready_percent = random.between(50, 100);
     host_gap_percent = random.between(0, 30);
@@ -509,6 +512,11 @@
         @(negedge core_clk);
     end
     wait_quiet(80000);
+
+    // A packet whose last ACK was lost stays stored until its timeout.
+    for (int waited = 0; waited < 3 * 4096 && model.stored_beats(fabric_order) != 0; waited += 16)
+      wait_core(16);
+    wait_quiet();
     mtx_ready_percent = 100;
     cpl_ready_percent = 100;
     check_everything();

@@ -685,10 +685,10 @@
     configure_qp(9, 24'h00ABCD);
     ring_sync();
 
-    // 12 core cycles to the TX FIFO write, then the FIFO crossing: one core
-    // cycle for the write pointer, three mac cycles to synchronize it and two
-    // more for the macro read and the port register.
-    limit_ps = int'((13.0 * core_period_ns + 6.0 * mac_period_ns) * 1000.0);
+    // 12 core cycles to the TX FIFO write, then the FIFO crossing: the Gray
+    // write pointer changes at the write edge, three mac cycles synchronize
+    // it and two more read the macro and register the port.
+    limit_ps = int'((12.0 * core_period_ns + 6.0 * mac_period_ns) * 1000.0);
     measure_latency("read", limit_ps);
     measure_latency("short", limit_ps);
     measure_latency("long", limit_ps);
@@ -707,10 +707,17 @@
       fail($sformatf("4-byte MWr stream sustained %0d beats per 1000 core cycles, below 95%% of 944", figure));
     wait_quiet();
 
-    // One-beat MRd stream on one QP, held by the read limit
+    // One-beat MRd stream on one QP, held by the read limit, with every TC and Attr
+    host_random_class = 1;
     for (int index = 0; index < 200; index++)
       host_read(64'h0000_0000_9020_0000 + 64'(64 * index), 64);
     wait_quiet();
+
+    // MRds of 253 to 256 bytes at every DW offset, with and without the lead
+    for (int index = 0; index < 48; index++)
+      host_read(64'h0000_0000_9028_0000 + 64'(1024 * index) + 64'(index % 64), 256 - (index / 4) % 4);
+    wait_quiet();
+    host_random_class = 0;
 
     tx_held_intake();
     rx_fifo_fill();

@@ -296,7 +296,7 @@ module rx_path_tb;
         read.req_id = 16'h1000 + tag;
         read.byte_len = byte_len;
         read.host_addr = host_addr;
-        read.lead = (byte_len > 256) ? int'(host_addr % 64) : 0;
+        read.lead = (int'(host_addr % 4) + byte_len > 256) ? int'(host_addr % 64) : 0;
         read.dma_start = host_addr - read.lead;
         read.dma_len = byte_len + read.lead;
         read.count = (read.dma_len + 255) / 256;

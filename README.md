@@ -12,7 +12,7 @@ The specification is `doc/plan.rst` (structure, clocks, resets, floorplan, budge
 
 Release 1.2 is under way: run r20, a `make signoff` from a clean clone of commit a2c11de on twelve threads, with an empty build folder and the lock folder beside the checkout, so that the lock check applies. Its flow splits the core tree's zone halves at the replay columns (run record r19, which breaks r18's latest clock path down and judges the change at global route: 397.0 to 379.1 ps there). At the time of this commit r20 had routed with 0 violations (detailed route 1 h 42 min), and its post-route ECO had repaired hold at FF from -6.5 to +10.0 ps with 531 buffers and routed the whole block again with 0 violations (own extraction after it: hold +8.7 ps at FF, setup +17.1 ps at SS); finish, signoff and the own scripts had not run, and a session's end stops the run, to be restarted in the same build folder, whose content stamps keep the finished stages. On the ECO's database (`5_4_eco.odb`) with its extraction, the own clock tree check passes at SS in both modes: core_clk 280.1 to 335.3 ps in func and 283.9 to 339.1 ps in shift, skew 55.2 ps (r18: 352.8 and 356.2 ps, 69.4 ps), mean 311.1 ps (r18 311.9 ps); finish adds only fill cells. These are not release figures until r20's own scripts run on its final database. The run record r20 gives the stages so far.
 
-Run r18 is a `make signoff` from a clean checkout on twelve threads with the flow of commit 37c75eb, and its signoff run ends in SIGNOFF PASS: 27 groups pass, and lock, frozen, antenna, rebuilt, levels, faults and record are not applicable (the lock folder does not sit beside a release checkout, and the kit has no antenna rules). It is release 1.1, signed off: the flow of commit 37c75eb, where the commits after it change only documents, run records, runs/signoff.csv and the pending list. Synthesis, floorplan and placement were copied from r17's build, whose content stamps equal this checkout's, and `make signoff` kept them. The run was stopped once at the end of global route to take in the ECO stage (37c75eb), and started again in the same checkout, whose stamps kept the tree and global route. The pending list was rewritten from own timing of the ECO's database and pulled in before the signoff run (commit 1c87a46); it is no stage input. The run record r18 gives the details.
+Run r18 is a `make signoff` from a clean checkout on twelve threads with the flow of commit 37c75eb, and its signoff run ends in SIGNOFF PASS: 27 groups pass, and lock, frozen, antenna, rebuilt, levels, faults and record are not applicable (the lock folder does not sit beside a release checkout, and the kit has no antenna rules). It is release 1.1 (the flow of commit 37c75eb, where the commits after it change only documents, run records, runs/signoff.csv and the pending list), and it is not signed off, because its own clock tree check fails on it. A release is signed off only when SIGNOFF PASS and every own script pass on it. Synthesis, floorplan and placement were copied from r17's build, whose content stamps equal this checkout's, and `make signoff` kept them. The run was stopped once at the end of global route to take in the ECO stage (37c75eb), and started again in the same checkout, whose stamps kept the tree and global route. The pending list was rewritten from own timing of the ECO's database and pulled in before the signoff run (commit 1c87a46); it is no stage input. The run record r18 gives the details.
 
 Against r17 the flow has three changes. The ring tree's top net, which spanned both groups of ring registers, is cut at its widest gap with a repeater on each side, and the mac and ring muxes get scan_clk from a BUFx12 in place of a BUFx4 (commit 0529bc0). The post-route ECO is a stage between route and finish (commit 34e7edb): it repairs hold on the extracted wires of the routed block at a 10 ps margin, in both modes at once, and then routes the whole block again from its guides. Before the ECO, r18's routed database missed hold at FF in shift by 3.5 ps (three ring node crossings and mac_rx_tready, own timing). The ECO added 529 hold buffers, and its new route took 4.1 ps off its margin.
 
@@ -24,7 +24,7 @@ Release 1.0 (commit 6fba2a5, run r15) missed hold at FF by 0.04 ps and output ho
 |---|---|---|---|
 | TX beats per 1000 core cycles (workload run) | 1000 | 1000 | bench `test=workload`, commit 276ddb9 |
 | RX beats per 1000 core cycles (workload run) | 1000 | 1000 (was 992, DR22) | bench `test=workload`, commit 276ddb9 |
-| TLP accepted to first request beat written into the fabric FIFO, without contention | 12 core cycles | 17,968 ps for a 64-byte MRd, 18,968 ps for a 4-byte and a 256-byte MWr, timed by the bench from the TLP's acceptance to the first beat at mac_tx, after the FIFO crossing; its bound of 21,499 ps is 12 core cycles to the FIFO write plus the crossing (one core cycle for the write pointer, then mac cycles to synchronize it, read the macro and register the port: 13 core and 6 mac cycles in all). The FIFO write itself is not timed by the bench | bench `test=stream`, commit 7b20b5e |
+| TLP accepted to first request beat written into the fabric FIFO, without contention | 12 core cycles | 18,045 to 19,208 ps from the accepting edge on pcie_rx to the first beat on mac_tx (a 64-byte MRd, a 4-byte and a 256-byte MWr, at 37 mac_clk phases), against the plan's port bound of 12 core cycles plus 6 mac_clk cycles, 20,388 ps at 900 and 850 MHz. The Gray write pointer of the TX FIFO changes at the write edge, so the crossing adds only mac_clk cycles. The FIFO write itself is not timed by the bench | bench `test=stream` at seeds 0 to 36 (mac_clk starting 0.237 to 0.705 ns after core_clk), commit 32398f5 |
 | bench runs passing | 12 of 12 | 12 of 12 (about 30 s together); both netlists in r06 | `make bench`, commit 276ddb9 |
 | scan flush, 16 chains | every chain | 16 of 16, 28,574 flops, 4,140 cycles of scan_clk | `make scan-flush` in the own scripts of r18 |
 | four-state reset check | no control output unknown | 10 of 10 outputs in 4 runs, every module read by Icarus | `make reset-check` in the own scripts of r18 |

@@ -101,13 +101,7 @@
       "+test=reset_ring",
       "+test=reset_traffic",
       "+test=reset_sweep",
-      "+test=random +seed=3",
-      "+test=context_write",
-      "+test=window_write",
-      "+test=window_offset",
-      "+test=resend_freed",
-      "+test=completion_class",
-      "+test=completion_size"
+      "+test=random +seed=3"
     ],
     "timescale": "1ns/1ps"
   },

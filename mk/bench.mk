@@ -9,8 +9,7 @@ BENCH_INCLUDES := $(wildcard tb/*.svh)
 BENCH_BINARY := $(BENCH_DIR)/obj/Vbago_rte_tb
 
 # One entry per run; the plusargs of run NAME are +test=NAME plus BENCH_ARGS_NAME.
-BENCH_RUNS ?= workload parser ring stream psn replay lost qp_error reset_ring reset_traffic reset_sweep random \
-              context_write window_write window_offset resend_freed completion_class completion_size
+BENCH_RUNS ?= workload parser ring stream psn replay lost qp_error reset_ring reset_traffic reset_sweep random
 BENCH_ARGS_random ?= +seed=3
 
 $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_INCLUDES)

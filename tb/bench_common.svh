@@ -335,6 +335,8 @@
   // END OF A RUN
   task automatic finish_run();
     ring_wait();
+    if (part_name != "" && !part_known)
+      fail($sformatf("run %s has no part %s", test_name, part_name));
     if (!all_quiet())
       fail("run ended with traffic still expected");
     note($sformatf("%0d TLPs, %0d new packets, %0d resent, %0d timeouts, %0d completions, %0d ring frames",

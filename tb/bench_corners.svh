@@ -1,53 +1,5 @@
   // CONFIGURATION WRITES AGAINST TRAFFIC, RESEND PAST FREED PACKETS, COMPLETION FIELDS
 
-  initial begin
-    wait (test_started);
-    if (test_is("context_write")) begin
-      test_context_write();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (test_started);
-    if (test_is("window_write")) begin
-      test_window_write();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (test_started);
-    if (test_is("window_offset")) begin
-      test_window_offset();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (test_started);
-    if (test_is("resend_freed")) begin
-      test_resend_freed();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (test_started);
-    if (test_is("completion_class")) begin
-      test_completion_class();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (test_started);
-    if (test_is("completion_size")) begin
-      test_completion_size();
-      finish_run();
-    end
-  end
-
   // Mismatches printed in full before a sweep only counts them
   localparam int DETAIL_LIMIT = 8;
 

@@ -1,7 +1,7 @@
   // TESTS
 
-  // Each test runs in a process of its own once the power-on reset is over,
-  // which keeps the generated code of each process small.
+  // Each run executes in a process of its own once the power-on reset is
+  // over, which keeps the generated code of each process small.
   bit test_started;
   bit test_known;
   initial test_started = 0;
@@ -12,6 +12,98 @@
     test_known = 1;
     return 1;
   endfunction
+
+  // PARTS OF A RUN
+  // Some runs chain several tests. With +part=NAME a run executes only that
+  // part, straight after the power-on reset.
+  string part_name;
+  bit    part_known;
+  int    parts_begun;
+
+  initial begin
+    if (!$value$plusargs("part=%s", part_name))
+      part_name = "";
+    part_known = 0;
+    parts_begun = 0;
+  end
+
+  function automatic bit part_is(string name);
+    if (part_name != "" && part_name != name)
+      return 0;
+    if (part_name == name)
+      part_known = 1;
+    parts_begun++;
+    return 1;
+  endfunction
+
+  // A later part starts from the power-on state wherever its checks could
+  // tell the difference. Windows and QPs go down, the core configuration
+  // returns to its reset values and the bench settings to their defaults.
+  // Counters, unreset fields and the remote memory carry over, and the model
+  // follows them.
+  task automatic part_begin(string name);
+    if (parts_begun == 1)
+      return;
+    ring_wait();
+    if (!all_quiet())
+      fail($sformatf("part %s began with traffic still expected", name));
+    note($sformatf("part %s", name));
+
+    // Windows and QPs down
+    for (int index = 0; index < window_count; index++)
+      ring_post_write(16'h2000 + 16'(16 * index), model.read_register(16'h2000 + 16'(16 * index)) & ~32'h1);
+    for (int index = 0; index < 128; index++)
+      if (qp_used[index]) begin
+        ring_post_write(16'h5000 + 16'(index), 32'h2);
+        forget_qp(index);
+      end
+
+    // Core configuration
+    ring_post_write(16'h1000, 32'd4096);
+    ring_post_write(16'h1001, 32'd7);
+    ring_post_write(16'h1002, 32'h0);
+    ring_post_write(16'h1003, 32'hFFFF);
+    ring_sync();
+
+    // Bench settings
+    host_gap_percent = 0;
+    host_random_class = 0;
+    host_measuring = 0;
+    host_logging = 0;
+    latency_probe = 0;
+    cpl_ready_percent = 100;
+    cpl_hold = 0;
+    cpl_measuring = 0;
+    mtx_ready_percent = 100;
+    mtx_hold = 0;
+    fabric_allow_timeouts = 0;
+    fabric_loose = 0;
+    fabric_logging = 0;
+    fabric_forward_strays = 0;
+    fabric_shift = 0;
+    fabric_shift_seen = 0;
+    fabric_unshifted = 0;
+    responder_ack_every = 1;
+    responder_ack_flush = 1;
+    responder_ack_drop_percent = 0;
+    responder_delay_min = 0;
+    responder_delay_max = 0;
+    responder_gap_percent = 0;
+    responder_strict = 1;
+    responder_hold = 0;
+    responder_pass = 0;
+    responder_pause_at_resent = -1;
+    responder_reexecute = 0;
+    responder_ort_limit = 128;
+    exact_counters = 1;
+    class_checking = 0;
+    for (int index = 0; index < 128; index++) begin
+      responder_silent[index] = 0;
+      fabric_optional_read[index] = 0;
+    end
+    for (int index = 0; index < 256; index++)
+      host_unissue_allowed[index] = 0;
+  endtask
 
   initial begin
     wait (test_started);
@@ -24,7 +116,16 @@
   initial begin
     wait (test_started);
     if (test_is("parser")) begin
-      test_parser();
+      if (part_is("parser"))
+        test_parser();
+      if (part_is("completion_class")) begin
+        part_begin("completion_class");
+        test_completion_class();
+      end
+      if (part_is("completion_size")) begin
+        part_begin("completion_size");
+        test_completion_size();
+      end
       finish_run();
     end
   end
@@ -32,7 +133,20 @@
   initial begin
     wait (test_started);
     if (test_is("ring")) begin
-      test_ring();
+      if (part_is("ring"))
+        test_ring();
+      if (part_is("context_write")) begin
+        part_begin("context_write");
+        test_context_write();
+      end
+      if (part_is("window_write")) begin
+        part_begin("window_write");
+        test_window_write();
+      end
+      if (part_is("window_offset")) begin
+        part_begin("window_offset");
+        test_window_offset();
+      end
       finish_run();
     end
   end
@@ -56,7 +170,12 @@
   initial begin
     wait (test_started);
     if (test_is("replay")) begin
-      test_replay();
+      if (part_is("replay"))
+        test_replay();
+      if (part_is("resend_freed")) begin
+        part_begin("resend_freed");
+        test_resend_freed();
+      end
       finish_run();
     end
   end

@@ -287,18 +287,22 @@
     ring_offset = 0.013 * random.below(1500);
     if (core)
       host_abort();
-    if (mac) begin
-      foreach (fabric_new[index])
-        fabric_new[index].lossy = 1;
-    end
+
+    // The bench state follows each pin when it moves. Waiting for the join
+    // would let packets pass the core reset unseen by the model, and TLPs
+    // taken before a late mac reset would not be marked lossy.
     fork
       if (core) begin
         #(core_offset) core_rst_n = 0;
         host_abort();
         #(CORE_RESET_NS) core_rst_n = 1;
+        core_reset_forget();
       end
       if (mac) begin
-        #(mac_offset) mac_rst_n = 0;
+        #(mac_offset);
+        foreach (fabric_new[index])
+          fabric_new[index].lossy = 1;
+        mac_rst_n = 0;
         responder_abort();
         #(core ? MAC_WITH_CORE_RESET_NS : MAC_RESET_NS) mac_rst_n = 1;
       end
@@ -308,8 +312,6 @@
         #(RING_RESET_NS) ring_rst_n = 1;
       end
     join
-    if (core)
-      core_reset_release();
     if (ring) begin
       model.ring_reset();
       ring_maybe_busy = 1;

@@ -199,9 +199,10 @@ Runs
      - not read
      - not routed
      - r18's placement
-   * - r20 fourth release run, release 1.2 (flow of commit a2c11de: core
-       zone halves split at the replay columns), under way
-     - post-route ECO and its new route (finish and signoff not yet run)
+   * - r20 fourth release run (flow of commit a2c11de: core zone halves
+       split at the replay columns), not finished
+     - post-route ECO and its new route (finish and signoff never ran;
+       the build folder was lost with the machine)
      - +6.9 at global route; ECO's extraction before its edits +18.7
        (func, SS)
      - 0
@@ -211,3 +212,13 @@ Runs
      - 0
      - detailed route and the ECO's route 0 violations
      - not read
+   * - r21 release run of the repaired RTL (commit 80ee96a, flow of r20),
+       under way
+     - global route (detailed route running)
+     - +5.2 at global route (func, SS)
+     - 0
+     - 950 hold endpoints at global route, 946 buffers there, 5,607
+       after the tree
+     - 0
+     - not routed yet
+     - 136,259 cells at global route

@@ -107,14 +107,11 @@ in shift; the mean moved by 0.9 ps, so the port budgets, which count from
 it, stay where they were. The ECO routes every signal net again, clock
 nets too, so the final figures can differ by a few ps.
 
-Still to run
+Not finished
 ============
 
-At the time of this record the ECO had ended and finish was running.
-Finish, the signoff run and the own scripts had not ended, so r20
-is not signed off and release 1.2 is not named. A session's end stops the
-run. It is restarted in a clean clone of main whose stage inputs equal
-a2c11de's, with the build link to the same build folder and the lock folder
-beside it; the content stamps keep every finished stage, and the stage that
-was stopped runs again from its start. The record will say where it was
-restarted.
+Finish, the signoff run and the own scripts never ran. The run stopped
+with the session while finish was running, and the machine was then
+replaced, with its build folder. r20 is therefore not signed off and
+release 1.2 was not named. The next release run, r21, starts from the
+repaired RTL, with the flow of r20 unchanged.

@@ -10,39 +10,41 @@ The specification is `doc/plan.rst` (structure, clocks, resets, floorplan, budge
 
 ## Status
 
-Release 1.2 is under way: run r20, a `make signoff` from a clean clone of commit a2c11de on twelve threads, with an empty build folder and the lock folder beside the checkout, so that the lock check applies. Its flow splits the core tree's zone halves at the replay columns (run record r19, which breaks r18's latest clock path down and judges the change at global route: 397.0 to 379.1 ps there). At the time of this commit r20 had routed with 0 violations (detailed route 1 h 42 min), and its post-route ECO had repaired hold at FF from -6.5 to +10.0 ps with 531 buffers and routed the whole block again with 0 violations (own extraction after it: hold +8.7 ps at FF, setup +17.1 ps at SS); finish, signoff and the own scripts had not run, and a session's end stops the run, to be restarted in the same build folder, whose content stamps keep the finished stages. On the ECO's database (`5_4_eco.odb`) with its extraction, the own clock tree check passes at SS in both modes: core_clk 280.1 to 335.3 ps in func and 283.9 to 339.1 ps in shift, skew 55.2 ps (r18: 352.8 and 356.2 ps, 69.4 ps), mean 311.1 ps (r18 311.9 ps); finish adds only fill cells. These are not release figures until r20's own scripts run on its final database. The run record r20 gives the stages so far.
+The RTL carries five repairs over release 1.1, each with a directed test in the bench that fails on the RTL before it (commits 5cd19f6, 8c8dd47 and 80ee96a; the bench parts named in brackets):
 
-Run r18 is a `make signoff` from a clean checkout on twelve threads with the flow of commit 37c75eb, and its signoff run ends in SIGNOFF PASS: 27 groups pass, and lock, frozen, antenna, rebuilt, levels, faults and record are not applicable (the lock folder does not sit beside a release checkout, and the kit has no antenna rules). It is release 1.1 (the flow of commit 37c75eb, where the commits after it change only documents, run records, runs/signoff.csv and the pending list), and it is not signed off, because its own clock tree check fails on it. A release is signed off only when SIGNOFF PASS and every own script pass on it. Synthesis, floorplan and placement were copied from r17's build, whose content stamps equal this checkout's, and `make signoff` kept them. The run was stopped once at the end of global route to take in the ECO stage (37c75eb), and started again in the same checkout, whose stamps kept the tree and global route. The pending list was rewritten from own timing of the ECO's database and pulled in before the signoff run (commit 1c87a46); it is no stage input. The run record r18 gives the details.
+- a configuration write of next PSN or bytes sent reads its own QP's context, so the other field keeps its value (ring run, part context_write)
+- the window table registers the QP and offset[63:40] with the rest of its first stage, so a window write never tears a TLP (ring run, parts window_write and window_offset)
+- the resend sweep does not send packets freed while it waits, and moves to the free pointer (replay run, part resend_freed)
+- every completion carries the TC and Attr[1:0] of its MRd (parser run, part completion_class)
+- an MRd of more than 64 DWs gets the lead, so no CplD carries more than 64 DWs (parser run, part completion_size)
 
-Against r17 the flow has three changes. The ring tree's top net, which spanned both groups of ring registers, is cut at its widest gap with a repeater on each side, and the mac and ring muxes get scan_clk from a BUFx12 in place of a BUFx4 (commit 0529bc0). The post-route ECO is a stage between route and finish (commit 34e7edb): it repairs hold on the extracted wires of the routed block at a 10 ps margin, in both modes at once, and then routes the whole block again from its guides. Before the ECO, r18's routed database missed hold at FF in shift by 3.5 ps (three ring node crossings and mac_rx_tready, own timing). The ECO added 529 hold buffers, and its new route took 4.1 ps off its margin.
+The repaired block is laid out once, by run r21: `make signoff` in a clean clone of commit 80ee96a on twelve threads, with an empty build folder and the lock folder beside the checkout, so that the lock check applies. Its flow is r20's (commit a2c11de), whose core tree splits its zone halves at the replay columns. At the time of this commit r21 had ended global route with no overflow, +5.2 ps of setup slack and 946 hold buffers, and its detailed route was running. A session's end stops the run; it is then restarted in a clean clone whose stage inputs equal 80ee96a's, with the build link to the same build folder, and the content stamps keep every finished stage. The run record r21 gives its stages. Until r21's signoff run and own scripts pass, the repaired block is not signed off, and the layout figures in the table are r18's, on the RTL before the repairs.
 
-signoff reads setup +12.3 ps at SS (func, u_read_tracker.fetch_entry_q[3]), hold +8.1 ps in func and +5.9 ps in shift at FF, +26.0 ps at SS and +14.7 ps at TT in both modes, slew and capacitance met at every corner in both modes, static IR drop 2.40% on VSS and 1.85% on VDD and power 201.5 mW (both estimates: typical-only macro views). Of the own scripts, scan flush (16 of 16 chains), the reset check, the skew schedule check (12 of 12, no offset) and the cell checks (SLVT 2.20%, hold buffers 4.65%, 55.1% utilization) pass; the clock tree check fails, whose core tree misses the 350 ps insertion limit at SS by 2.8 ps in func (352.8 ps) and by 6.2 ps in shift (356.2 ps), with 69.4 ps of skew; the mac and ring trees meet both limits in both modes. That miss stands in `signoff/pending` with its cause (see Known weaknesses).
-
-Release 1.0 (commit 6fba2a5, run r15) missed hold at FF by 0.04 ps and output hold in shift by 4.1 ps; r17 (run record r17) missed hold at FF by 2.5 and 6.2 ps and slew at two ring tree buffers. Bench figures come from commit 276ddb9, layout figures from the runs named in each row.
+Release 1.1 (run r18, the flow of commit 37c75eb) ends in SIGNOFF PASS, but its own clock tree check fails, so it is not signed off: the core tree reaches 352.8 ps in func and 356.2 ps in shift at SS against 350 ps, with 69.4 ps of skew. A release is signed off only when SIGNOFF PASS and every own script pass on it. Run r20 (the zone split) had routed and ended its post-route ECO, with the core tree at 335.3 ps in func and 339.1 ps in shift at SS on the ECO's database, when its session ended; its build folder was lost with the machine, and it never finished. Release 1.0 (commit 6fba2a5, run r15) missed hold at FF by 0.04 ps and output hold in shift by 4.1 ps. The run records r15, r18 and r20 give the details. Bench figures come from commit d9a84d0, layout figures from the runs named in each row.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| TX beats per 1000 core cycles (workload run) | 1000 | 1000 | bench `test=workload`, commit 276ddb9 |
-| RX beats per 1000 core cycles (workload run) | 1000 | 1000 (was 992, DR22) | bench `test=workload`, commit 276ddb9 |
+| TX beats per 1000 core cycles (workload run) | 1000 | 1000 | bench `test=workload`, commit d9a84d0 |
+| RX beats per 1000 core cycles (workload run) | 1000 | 1000 (was 992, DR22) | bench `test=workload`, commit d9a84d0 |
 | TLP accepted to first request beat written into the fabric FIFO, without contention | 12 core cycles | 18,045 to 19,208 ps from the accepting edge on pcie_rx to the first beat on mac_tx (a 64-byte MRd, a 4-byte and a 256-byte MWr, at 37 mac_clk phases), against the plan's port bound of 12 core cycles plus 6 mac_clk cycles, 20,388 ps at 900 and 850 MHz. The Gray write pointer of the TX FIFO changes at the write edge, so the crossing adds only mac_clk cycles. The FIFO write itself is not timed by the bench | bench `test=stream` at seeds 0 to 36 (mac_clk starting 0.237 to 0.705 ns after core_clk), commit 32398f5 |
-| bench runs passing | 12 of 12 | 12 of 12 (about 30 s together); both netlists in r06 | `make bench`, commit 276ddb9 |
+| bench runs passing | 12 of 12 | 12 of 12 (27.7 s together); on both netlists of r18, before the repairs | `make bench` and the CI run, commit d9a84d0 |
 | scan flush, 16 chains | every chain | 16 of 16, 28,574 flops, 4,140 cycles of scan_clk | `make scan-flush` in the own scripts of r18 |
 | four-state reset check | no control output unknown | 10 of 10 outputs in 4 runs, every module read by Icarus | `make reset-check` in the own scripts of r18 |
 | final netlist against the RTL (rtl check) | proved equal | routed netlist of r18 proved, 7 of 7 items; 83 of 89,537 compare points rest on 20,000 random cycles | signoff run on r18 |
 | power at the workload | (figure) | 201.5 mW, estimate (typical-only macro views) | signoff run on r18 |
 | routing and layout | clean | detailed route and the ECO's route 0 violations; equiv, structure, crossings, placement, grid, macros, lvs and drc pass (drc on 146 of 728 windows) | signoff run on r18 |
-| line and branch coverage | 90% each | 98.47% lines, 98.23% branches | `signoff run --only coverage`, tb of 0889421 |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `signoff run --only mutants`, commit 276ddb9 |
+| line and branch coverage | 90% each | 99.04% lines, 98.66% branches | `make ci` on a clean clone of commit d9a84d0 |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (survivor 100, see Known weaknesses) | `make ci` on a clean clone of commit d9a84d0 |
 | cells after synthesis, buffers and ties aside | 150,000 (1.5 x the planned 100,000) | 113,540 (124,985 in all) in r09; the synthesis of r11, which keeps every flop, has 125,782 in all and 28,574 flops (not counted without buffers) | synthesis of r09 and r11 |
 | die area | <= 67,938 um2 | 67,938 um2 (514.56 x 132.03 um, fixed in the flow settings) | r18 |
 | setup at SS with OCV, func and shift | WNS >= 0 | met at every corner in both modes; func SS +12.3 ps (u_read_tracker.fetch_entry_q[3]), shift SS +287.9 ps; r15 +0.04 ps, r17 +6.5 ps | signoff run on r18 |
 | hold at SS and FF | >= 0 | func: SS +26.0 ps, FF +8.1 ps; shift: SS +26.0 ps, FF +5.9 ps (the output mac_rx_tready); TT +14.7 ps in both modes; r15 FF -0.04 ps, r17 FF -2.5 and -6.2 ps | signoff run on r18 |
 | SLVT share of cells | <= 32% | 2.20% (2,984 of 135,694 cells) | own cell check on r18 |
-| insertion delay per domain | <= 350 ps | r20 after the ECO's route (not yet finished), at SS: core_clk 335.3 ps func and 339.1 ps shift; routed r18 at SS: core_clk 352.8 ps func and 356.2 ps shift (over), mac_clk 188.4 and 283.3 ps, ring_clk 311.2 and 334.4 ps; at FF core_clk 256.8 and 258.1 ps; r15 349.1 and 356.6 ps, r17 350.0 and 351.3 ps on the core tree | own clock tree check on r18 |
+| insertion delay per domain | <= 350 ps | r20 on its ECO's database (the run never finished), at SS: core_clk 335.3 ps func and 339.1 ps shift; routed r18 at SS: core_clk 352.8 ps func and 356.2 ps shift (over), mac_clk 188.4 and 283.3 ps, ring_clk 311.2 and 334.4 ps; at FF core_clk 256.8 and 258.1 ps; r15 349.1 and 356.6 ps, r17 350.0 and 351.3 ps on the core tree | own clock tree check on r18 |
 | skew per domain | <= 80 ps | routed r18 at SS: core_clk 69.4 ps, mac_clk 38.8 ps, ring_clk 31.2 ps (both modes); at FF 58.9, 29.8 and 25.0 ps | own clock tree check on r18 |
 | clock-pin slew at TT (kit limit) | <= 60 ps | met: clocks group passes in r18 (16 of 16 items); 29.1 ps worst in r15 | signoff runs on r18 and r15 |
 | skew schedule offsets | within 120 ps, routed within 15 ps | none scheduled, none needed at the macros; 12 of 12 items pass; the table lists each macro clock pin (`make skew-table`, scripts/skew_schedule.rst) | own skew schedule check on r18 |
-| hold buffers | < 10% of standard-cell area | 4.65% (10,053 buffers, 980.7 um2; 529 of them from the ECO) | own cell check on r18 |
+| hold buffers | < 10% of standard-cell area | r18: 4.65% (10,053 buffers named holdN, 980.7 um2), by the check of that time, which left out the ECO's 434 eco_hold buffers (about 0.2 points); the check now counts both kinds, and its figure on r21 is to come | own cell check on r18 |
 | static IR drop per rail | <= 3% | 2.40% on VSS, 1.85% on VDD, at the adapter's 20 feed points per rail (estimate: typical-only macro views) | signoff run on r18 |
 
 ## RTL freeze and changes after it
@@ -62,12 +64,12 @@ The RTL was frozen at commit cefbba6, with an outline of 510.19 x 127.71 um core
 - The exact figures that the bench checks at the ports (TX intake under back-pressure, the RX FIFO capacity at mac_rx_tready, the edges after a TX FIFO clear, the window of the QP-error race) follow the present pipeline depths; a change of depth must update the interface note and the bench together.
 - The LEF abstract obstructs the whole of M1 to M9 over the block, M9 included, so the adapter's grid must connect at the shapes of the VDD and VSS pins.
 - r09's detailed route ran about twice as slowly as r06's and needed more than twice the memory. Probes in r10 put this on the clock tree's non-default rule of double width and spacing: defined in r06's block on no net it raised the router's memory at 20% of the first iteration from 14.4 to 27.5 GB, and r09 written without it routed at 18.6 GB. A rule of double width only costs nothing, but the kit's width tables forbid 0.048 um on M4 and M5. The tree is on default wires now, and the detailed route of a tree with wide wires stays out of reach on this machine's 47 GB.
-- The core tree of release 1.1 (r18) misses the insertion limit at SS: 352.8 ps in func and 356.2 ps in shift (r15 349.1 and 356.6 ps, r17 350.0 and 351.3 ps), with 69.4 ps of skew. The breakdown of its latest path (run record r19) puts 27 ps of its 41 ps over the mean sink on one net: the zone buffer of zone 1's upper half, east of replay bank 3, fed three second-level buffers west of it over 205 um of wire, half of it on M6 across the columns, and the second level behind it was 6 ps slower from that net's slew; all 713 sinks over 340 ps hang below it. Earlier attempts: the spine under the columns (r12), the second level's 100 um bound (r14), a scan_clk driver of the core mux's own (r17), zone buffers at their loads' centre (14 ps later at global route). The zone split of a2c11de gives the parts beyond a column zone buffers of their own on the spine; r20 after its ECO's route reads 335.3 and 339.1 ps. Until r20 signs off, the miss stays in `signoff/pending`. The tree has default wires (the wide rule doubled the router's memory), and the port buffer and clock mux take 53.5 ps before the root at SS.
+- The core tree of release 1.1 (r18) misses the insertion limit at SS: 352.8 ps in func and 356.2 ps in shift (r15 349.1 and 356.6 ps, r17 350.0 and 351.3 ps), with 69.4 ps of skew. The breakdown of its latest path (run record r19) puts 27 ps of its 41 ps over the mean sink on one net: the zone buffer of zone 1's upper half, east of replay bank 3, fed three second-level buffers west of it over 205 um of wire, half of it on M6 across the columns, and the second level behind it was 6 ps slower from that net's slew; all 713 sinks over 340 ps hang below it. Earlier attempts: the spine under the columns (r12), the second level's 100 um bound (r14), a scan_clk driver of the core mux's own (r17), zone buffers at their loads' centre (14 ps later at global route). The zone split of a2c11de gives the parts beyond a column zone buffers of their own on the spine; r20 after its ECO's route read 335.3 and 339.1 ps, and r21 carries the same flow. Until r21's own clock tree check passes, the miss stays in `signoff/pending`. The tree has default wires (the wide rule doubled the router's memory), and the port buffer and clock mux take 53.5 ps before the root at SS.
 - In r17 the mac and ring muxes got scan_clk through a BUFx4, 57 ps after the core mux at FF, and the ring tree's single top net, 343 um of wire between two groups of ring registers 170 um apart, broke the slew limit at two first-level buffers (0.331 ns). With a BUFx12 and the top net split (commit 0529bc0), r18 meets slew everywhere and the ring tree's insertion at SS fell from 327.8 to 311.2 ps. The ring crossings in shift still came out of the route 3.5 ps short of hold at FF (own timing before the ECO), which the ECO closed. The ring tree's top net is still routed on M2 to M4 under the replay columns, where M6 is full.
 - The signal pins are frozen at the places that the io placement of r13 gave them (`flow/pins.tsv`, generated by `scripts/freeze_pins.py`; `BAGO_PIN_REGIONS=1` draws a new table within the edge ranges after a port change). The M9 supply straps are groups of three 2 um straps (r13), and the feed points follow the nearest strap of each bump.
 - Setup margin is thin: r18 meets setup at SS by 12.3 ps, at u_read_tracker.fetch_entry_q[3] (r15 by 0.04 ps at a clock gate copy's enable, r17 by 6.5 ps). Counters built as ripple carries set other near-critical paths (u_window_table byte_count at +5.0 ps after repair in r09), since synthesis maps adders without a lookahead structure.
 - `make views` builds the hand-off views from the release database. On r18's database every view was built and read back (GDS, LEF abstract, netlist, SPEF per corner from the signoff run, SDC per mode, timing models for func and shift at SS, TT and FF). The integration notes give r18's figures throughout (port figures from `make port-report` on r18's database).
-- CI takes about 16 to 20 minutes: a clean clone of commit 4826c24 ran `.ci/run` (`make ci` with its default eight flow threads and six signoff jobs) in 16 min 44 s beside the release run's own scripts, and passed. A clean clone of commit e9fde2f ran it with two flow threads and two signoff jobs (FLOW_THREADS=2 CI_JOBS=2), beside r20's ECO route on twelve threads, in 25 min 5 s, and passed; the commits after it change documents and run records only.
+- CI takes about 16 to 25 minutes: a clean clone of commit d9a84d0 ran `.ci/run` with an empty HOME, two flow threads and two signoff jobs (FLOW_THREADS=2 CI_JOBS=2), beside r21's global route on twelve threads, in 16 min 9 s, and passed. The commits after it change documents and run records only.
 
 ## Build and test
 

@@ -497,6 +497,9 @@ A resend of QP q from PSN p works as follows:
 - the stored packets are checked, oldest first, and each packet of q
   whose last PSN (first PSN + PSN count - 1) is at or after p is sent
   again, whole and bit-identical to the first copy, CRC included
+- a packet freed by an acknowledgement before the scan reads its header is
+  not sent again, and the scan goes on at the oldest stored packet. A
+  packet whose header the scan has read is sent whole
 - packets of other QPs are not sent again, and a packet already on its way
   to mac_tx is finished before the first resent packet
 - a packet that was stored before the resend began but had not yet started

@@ -665,7 +665,9 @@ W - T.
 - Freeing goes on during a resend. When it passes the position of the
   resend walker, the walker moves to T and does not send the packet under
   it, since a freed packet is acknowledged. Without this step the walker
-  would read beats that new packets may already overwrite.
+  would read beats that new packets may already overwrite. A packet whose
+  header the walker read before freeing passed it is sent whole, because
+  its first beats may already be on their way to mac_tx.
 - The timeout counts core cycles in which T does not move while the buffer
   holds packets and no resend is running or waiting.
 

@@ -212,13 +212,13 @@ Runs
      - 0
      - detailed route and the ECO's route 0 violations
      - not read
-   * - r21 release run of the repaired RTL (commit 80ee96a, flow of r20),
-       under way
-     - global route (detailed route running)
-     - +5.2 at global route (func, SS)
+   * - r21 release run of the repaired RTL (commit 80ee96a, flow of r20)
+     - signoff run: SIGNOFF FAIL (bench, coverage, mutants and gatesim on
+       the bench of 80ee96a; hold in shift)
+     - +17.2 (func, SS, signoff); +5.2 at global route
      - 0
-     - 950 hold endpoints at global route, 946 buffers there, 5,607
-       after the tree
+     - shift -0.4 at SS, -9.3 at FF (1 endpoint); func FF +3.9; 10,635
+       hold buffers, 4.84%
      - 0
-     - not routed yet
-     - 136,259 cells at global route
+     - 0 (router and signoff drc)
+     - 137,114 cells, 21,311 um2 of cells, 55.9%

@@ -18,7 +18,7 @@ The RTL carries five repairs over release 1.1, each with a directed test in the 
 - every completion carries the TC and Attr[1:0] of its MRd (parser run, part completion_class)
 - an MRd of more than 64 DWs gets the lead, so no CplD carries more than 64 DWs (parser run, part completion_size)
 
-The repaired block is laid out once, by run r21: `make signoff` in a clean clone of commit 80ee96a on twelve threads, with an empty build folder and the lock folder beside the checkout, so that the lock check applies. Its flow is r20's (commit a2c11de), whose core tree splits its zone halves at the replay columns. At the time of this commit r21 had ended global route with no overflow, +5.2 ps of setup slack and 946 hold buffers, and its detailed route was running. A session's end stops the run; it is then restarted in a clean clone whose stage inputs equal 80ee96a's, with the build link to the same build folder, and the content stamps keep every finished stage. The run record r21 gives its stages. Until r21's signoff run and own scripts pass, the repaired block is not signed off, and the layout figures in the table are r18's, on the RTL before the repairs.
+The repaired block is laid out once, by run r21: `make signoff` in a clean clone of commit 80ee96a on twelve threads, with an empty build folder and the lock folder beside the checkout, so that the lock check applies. Its flow is r20's (commit a2c11de), whose core tree splits its zone halves at the replay columns. r21 routed with 0 violations (detailed route 45 min, the ECO's new route about 45 min), and its signoff run ends in SIGNOFF FAIL, so the repaired block is not signed off. Setup is met at every corner in both modes (func SS +17.2 ps), hold in func (FF +3.9 ps), and drc, lvs, equiv, rtl, IR (2.70% on VSS, estimate), power (202.0 mW, estimate) and 18 more groups pass. Misses: hold in shift on one endpoint, scan_in[15] to u_ring_node.node_id[5]/SI (-0.4 ps at SS, -9.3 ps at FF); and bench, coverage, mutants and gatesim, whose runs parser and reset_sweep used the bench of 80ee96a, built before the checkout was brought to 3438cff (testbench, model and documents only): that bench's model predates the repaired lead rule, and its reset_sweep carried the fault mended in d9a84d0. A new `signoff run --only bench,coverage,gatesim,mutants` in the release checkout with the bench of 3438cff had passed bench and coverage at the time of this commit. Of the own scripts, scan flush (16 of 16 chains, 28,791 flops), the reset check and the cell checks (SLVT 2.27%, hold buffers 4.84%, 52.8% at floorplan) pass; the clock tree check fails, with the core tree at 360.6 ps in func and 364.4 ps in shift at SS and 86.1 ps of skew, and the skew schedule check fails on that skew (10 of 12). Each miss stands in `signoff/pending`. The layout figures in the table are r21's where the row says so, else r18's, on the RTL before the repairs.
 
 Release 1.1 (run r18, the flow of commit 37c75eb) ends in SIGNOFF PASS, but its own clock tree check fails, so it is not signed off: the core tree reaches 352.8 ps in func and 356.2 ps in shift at SS against 350 ps, with 69.4 ps of skew. A release is signed off only when SIGNOFF PASS and every own script pass on it. Run r20 (the zone split) had routed and ended its post-route ECO, with the core tree at 335.3 ps in func and 339.1 ps in shift at SS on the ECO's database, when its session ended; its build folder was lost with the machine, and it never finished. Release 1.0 (commit 6fba2a5, run r15) missed hold at FF by 0.04 ps and output hold in shift by 4.1 ps. The run records r15, r18 and r20 give the details. Bench figures come from commit d9a84d0, layout figures from the runs named in each row.
 
@@ -37,14 +37,14 @@ Release 1.1 (run r18, the flow of commit 37c75eb) ends in SIGNOFF PASS, but its 
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (survivor 100, see Known weaknesses) | `make ci` on a clean clone of commit d9a84d0 |
 | cells after synthesis, buffers and ties aside | 150,000 (1.5 x the planned 100,000) | 113,540 (124,985 in all) in r09; the synthesis of r11, which keeps every flop, has 125,782 in all and 28,574 flops (not counted without buffers) | synthesis of r09 and r11 |
 | die area | <= 67,938 um2 | 67,938 um2 (514.56 x 132.03 um, fixed in the flow settings) | r18 |
-| setup at SS with OCV, func and shift | WNS >= 0 | met at every corner in both modes; func SS +12.3 ps (u_read_tracker.fetch_entry_q[3]), shift SS +287.9 ps; r15 +0.04 ps, r17 +6.5 ps | signoff run on r18 |
-| hold at SS and FF | >= 0 | func: SS +26.0 ps, FF +8.1 ps; shift: SS +26.0 ps, FF +5.9 ps (the output mac_rx_tready); TT +14.7 ps in both modes; r15 FF -0.04 ps, r17 FF -2.5 and -6.2 ps | signoff run on r18 |
+| setup at SS with OCV, func and shift | WNS >= 0 | met at every corner in both modes; func SS +17.2 ps (u_ack_context.update_hit_second to u_ctx1.write_data[1]), shift SS +188.3 ps; r18 +12.3 ps | signoff run on r21 |
+| hold at SS and FF | >= 0 | func: SS +26.5 ps, TT +15.6 ps, FF +3.9 ps; shift: missed on one endpoint, scan_in[15] to u_ring_node.node_id[5]/SI, -0.4 ps at SS, -5.2 ps at TT, -9.3 ps at FF (pending) | signoff run on r21 |
 | SLVT share of cells | <= 32% | 2.20% (2,984 of 135,694 cells) | own cell check on r18 |
-| insertion delay per domain | <= 350 ps | r20 on its ECO's database (the run never finished), at SS: core_clk 335.3 ps func and 339.1 ps shift; routed r18 at SS: core_clk 352.8 ps func and 356.2 ps shift (over), mac_clk 188.4 and 283.3 ps, ring_clk 311.2 and 334.4 ps; at FF core_clk 256.8 and 258.1 ps; r15 349.1 and 356.6 ps, r17 350.0 and 351.3 ps on the core tree | own clock tree check on r18 |
-| skew per domain | <= 80 ps | routed r18 at SS: core_clk 69.4 ps, mac_clk 38.8 ps, ring_clk 31.2 ps (both modes); at FF 58.9, 29.8 and 25.0 ps | own clock tree check on r18 |
+| insertion delay per domain | <= 350 ps | at SS: core_clk 360.6 ps func and 364.4 ps shift (over, pending), mac_clk 202.7 and 296.6 ps, ring_clk 291.8 and 302.4 ps; at FF core_clk 262.1 and 263.7 ps; r20 on its ECO's database 335.3 and 339.1 ps, r18 352.8 and 356.2 ps on the core tree | own clock tree check on r21 |
+| skew per domain | <= 80 ps | at SS: core_clk 86.1 ps (over, pending), mac_clk 35.1 ps, ring_clk 27.0 ps (both modes); at FF 70.1, 27.6 and 21.2 ps | own clock tree check on r21 |
 | clock-pin slew at TT (kit limit) | <= 60 ps | met: clocks group passes in r18 (16 of 16 items); 29.1 ps worst in r15 | signoff runs on r18 and r15 |
 | skew schedule offsets | within 120 ps, routed within 15 ps | none scheduled, none needed at the macros; 12 of 12 items pass; the table lists each macro clock pin (`make skew-table`, scripts/skew_schedule.rst) | own skew schedule check on r18 |
-| hold buffers | < 10% of standard-cell area | r18: 4.65% (10,053 buffers named holdN, 980.7 um2), by the check of that time, which left out the ECO's 434 eco_hold buffers (about 0.2 points); the check now counts both kinds, and its figure on r21 is to come | own cell check on r18 |
+| hold buffers | < 10% of standard-cell area | 4.84% (10,635 buffers, 1,031.6 of 21,311.3 um2; all from repair_timing, none from the ECO's own insertion); r18 read 4.65% by the check of that time, which left out the ECO's 434 eco_hold buffers | own cell check on r21 |
 | static IR drop per rail | <= 3% | 2.40% on VSS, 1.85% on VDD, at the adapter's 20 feed points per rail (estimate: typical-only macro views) | signoff run on r18 |
 
 ## RTL freeze and changes after it

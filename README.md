@@ -18,7 +18,7 @@ The RTL carries five repairs over release 1.1, each with a directed test in the 
 - every completion carries the TC and Attr[1:0] of its MRd (parser run, part completion_class)
 - an MRd of more than 64 DWs gets the lead, so no CplD carries more than 64 DWs (parser run, part completion_size)
 
-The repaired block is laid out once, by run r21: `make signoff` in a clean clone of commit 80ee96a on twelve threads, with an empty build folder and the lock folder beside the checkout, so that the lock check applies. Its flow is r20's (commit a2c11de), whose core tree splits its zone halves at the replay columns. r21 routed with 0 violations (detailed route 45 min, the ECO's new route about 45 min), and its signoff run ends in SIGNOFF FAIL, so the repaired block is not signed off. Setup is met at every corner in both modes (func SS +17.2 ps), hold in func (FF +3.9 ps), and drc, lvs, equiv, rtl, IR (2.70% on VSS, estimate), power (202.0 mW, estimate) and 18 more groups pass. Misses: hold in shift on one endpoint, scan_in[15] to u_ring_node.node_id[5]/SI (-0.4 ps at SS, -9.3 ps at FF); and bench, coverage, mutants and gatesim, whose runs parser and reset_sweep used the bench of 80ee96a, built before the checkout was brought to 3438cff (testbench, model and documents only): that bench's model predates the repaired lead rule, and its reset_sweep carried the fault mended in d9a84d0. A new `signoff run --only bench,coverage,gatesim,mutants` in the release checkout with the bench of 3438cff had passed bench and coverage at the time of this commit. Of the own scripts, scan flush (16 of 16 chains, 28,791 flops), the reset check and the cell checks (SLVT 2.27%, hold buffers 4.84%, 52.8% at floorplan) pass; the clock tree check fails, with the core tree at 360.6 ps in func and 364.4 ps in shift at SS and 86.1 ps of skew, and the skew schedule check fails on that skew (10 of 12). Each miss stands in `signoff/pending`. The layout figures in the table are r21's where the row says so, else r18's, on the RTL before the repairs.
+The repaired block is laid out once, by run r21: `make signoff` in a clean clone of commit 80ee96a on twelve threads, with an empty build folder and the lock folder beside the checkout, so that the lock check applies. Its flow is r20's (commit a2c11de), whose core tree splits its zone halves at the replay columns. r21 routed with 0 violations (detailed route 45 min, the ECO's new route about 45 min), and its signoff run ends in SIGNOFF FAIL, so the repaired block is not signed off. Setup is met at every corner in both modes (func SS +17.2 ps), hold in func (FF +3.9 ps), and drc, lvs, equiv, rtl, IR (2.70% on VSS, estimate), power (202.0 mW, estimate) and 18 more groups pass. Misses: hold in shift on one endpoint, scan_in[15] to u_ring_node.node_id[5]/SI (-0.4 ps at SS, -9.3 ps at FF); and bench, coverage, mutants and gatesim, whose runs parser and reset_sweep used the bench of 80ee96a, built before the checkout was brought to 3438cff (testbench, model and documents only): that bench's model predates the repaired lead rule, and its reset_sweep carried the fault mended in d9a84d0. `signoff run --only bench,coverage,gatesim,mutants` in the release checkout with the bench of 3438cff then passed all four groups (bench 18 of 18 items, gatesim 24 of 24 on both netlists, coverage, mutants 30 of 30 and 19 of 20), so hold in shift and the own clock tree and skew schedule checks are the misses left. Of the own scripts, scan flush (16 of 16 chains, 28,791 flops), the reset check and the cell checks (SLVT 2.27%, hold buffers 4.84%, 52.8% at floorplan) pass; the clock tree check fails, with the core tree at 360.6 ps in func and 364.4 ps in shift at SS and 86.1 ps of skew, and the skew schedule check fails on that skew (10 of 12). Each miss stands in `signoff/pending`. The layout figures in the table are r21's where the row says so, else r18's, on the RTL before the repairs.
 
 Release 1.1 (run r18, the flow of commit 37c75eb) ends in SIGNOFF PASS, but its own clock tree check fails, so it is not signed off: the core tree reaches 352.8 ps in func and 356.2 ps in shift at SS against 350 ps, with 69.4 ps of skew. A release is signed off only when SIGNOFF PASS and every own script pass on it. Run r20 (the zone split) had routed and ended its post-route ECO, with the core tree at 335.3 ps in func and 339.1 ps in shift at SS on the ECO's database, when its session ended; its build folder was lost with the machine, and it never finished. Release 1.0 (commit 6fba2a5, run r15) missed hold at FF by 0.04 ps and output hold in shift by 4.1 ps. The run records r15, r18 and r20 give the details. Bench figures come from commit d9a84d0, layout figures from the runs named in each row.
 

@@ -58,6 +58,7 @@ set ::clock_tree_built 1
 read_sdc $constraints/func.sdc
 source [file dirname [info script]]/test_clock.tcl
 source [file dirname [info script]]/test_ports.tcl
+source [file dirname [info script]]/scan_hold.tcl
 source [file dirname [info script]]/macro_hold.tcl
 set_propagated_clock [all_clocks]
 

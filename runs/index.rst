@@ -222,3 +222,13 @@ Runs
      - 0
      - 0 (router and signoff drc)
      - 137,114 cells, 21,311 um2 of cells, 55.9%
+   * - r22 release run: r21's route, the ECO again with hold on the scan
+       ports (flow of commit 7649248)
+     - signoff run: SIGNOFF PASS; own clock tree and skew schedule checks
+       fail on the core tree at SS
+     - +11.6 (func, SS, signoff)
+     - 0
+     - func and shift FF +6.9, shift SS +25.1; 10,637 hold buffers, 4.84%
+     - 0
+     - 0 (router and signoff drc)
+     - 137,116 cells, 21,311 um2 of cells, 55.9%

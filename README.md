@@ -2,9 +2,9 @@
 
 Bago-RTE is the PCIe-to-RDMA tunnel engine of a composable storage-fabric adapter, one instance per 200G fabric port. Host writes that hit a BAR window leave the block as RDMA WRITEs, host reads leave as RDMA READs, and READ responses return to the host as completions. The block is one flat level, `bago_rte`, in ASAP7 at 900 MHz, with 22 SRAM macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![routed layout](runs/route_r21.png)
+![routed layout](runs/route_r22.png)
 
-The picture is the routed block of run r21, the repaired RTL (signal wires on M3 to M7 and the macros' outlines with their names, drawn by `make picture`): the eight replay columns (bank0 lo to bank3 hi) at the west end under a dense layer of M6, the send context register files (ctx0, ctx2, ctx3) at the south middle, the ORT halves and ctx1 in the shared zone, and the TX and RX FIFO register files (tx 0 to 3, rx 0 to 3) under the north edge.
+The picture is the routed block of run r22 (signal wires on M3 to M7 and the macros' outlines with their names, drawn by `make picture`): the eight replay columns (bank0 lo to bank3 hi) at the west end under a dense layer of M6, the send context register files (ctx0, ctx2, ctx3) at the south middle, the ORT halves and ctx1 in the shared zone, and the TX and RX FIFO register files (tx 0 to 3, rx 0 to 3) under the north edge.
 
 The specification is `doc/plan.rst` (structure, clocks, resets, floorplan, budgets) and `doc/interface.rst` (ports, formats, registers, and the outcome wherever requests meet). `doc/integration.rst` is for the adapter's top-level owner, `doc/design_review.rst` keeps the review table and `doc/checks.rst` describes the project's own checks.
 
@@ -18,34 +18,34 @@ The RTL carries five repairs over release 1.1, each with a directed test in the 
 - every completion carries the TC and Attr[1:0] of its MRd (parser run, part completion_class)
 - an MRd of more than 64 DWs gets the lead, so no CplD carries more than 64 DWs (parser run, part completion_size)
 
-The repaired block is laid out once, by run r21: `make signoff` in a clean clone of commit 80ee96a on twelve threads, with an empty build folder and the lock folder beside the checkout, so that the lock check applies. Its flow is r20's (commit a2c11de), whose core tree splits its zone halves at the replay columns. r21 routed with 0 violations (detailed route 45 min, the ECO's new route about 45 min), and its signoff run ends in SIGNOFF FAIL, so the repaired block is not signed off. Setup is met at every corner in both modes (func SS +17.2 ps), hold in func (FF +3.9 ps), and drc, lvs, equiv, rtl, IR (2.70% on VSS, estimate), power (202.0 mW, estimate) and 18 more groups pass. Misses: hold in shift on one endpoint, scan_in[15] to u_ring_node.node_id[5]/SI (-0.4 ps at SS, -9.3 ps at FF); and bench, coverage, mutants and gatesim, whose runs parser and reset_sweep used the bench of 80ee96a, built before the checkout was brought to 3438cff (testbench, model and documents only): that bench's model predates the repaired lead rule, and its reset_sweep carried the fault mended in d9a84d0. `signoff run --only bench,coverage,gatesim,mutants` in the release checkout with the bench of 3438cff then passed all four groups (bench 18 of 18 items, gatesim 24 of 24 on both netlists, coverage, mutants 30 of 30 and 19 of 20), so hold in shift and the own clock tree and skew schedule checks are the misses left. Of the own scripts, scan flush (16 of 16 chains, 28,791 flops), the reset check and the cell checks (SLVT 2.27%, hold buffers 4.84%, 52.8% at floorplan) pass; the clock tree check fails, with the core tree at 360.6 ps in func and 364.4 ps in shift at SS and 86.1 ps of skew, and the skew schedule check fails on that skew (10 of 12). Each miss stands in `signoff/pending`. The layout figures in the table are r21's where the row says so, else r18's, on the RTL before the repairs.
+The repaired block is laid out by run r22: r21's `make signoff` in a clean clone of commit 80ee96a (twelve threads, empty build folder, lock folder beside the checkout) built synthesis to detailed route, and the post-route ECO then ran again from that routed database with hold on the scan ports (`flow/scan_hold.tcl`, commit 7649248), followed by finish and `make signoff` at commit 16f1a27. No other ECO script or patch was used. **Signoff: SIGNOFF PASS** (28 groups; run record r22). Setup is met at every corner in both modes (func SS +11.6 ps) and hold in both modes (FF +6.9 ps), with drc, lvs, equiv, rtl, gatesim, bench, coverage, mutants, IR (2.70% on VSS, estimate) and power (202.0 mW, estimate) passing.
 
-Release 1.1 (run r18, the flow of commit 37c75eb) ends in SIGNOFF PASS, but its own clock tree check fails, so it is not signed off: the core tree reaches 352.8 ps in func and 356.2 ps in shift at SS against 350 ps, with 69.4 ps of skew. A release is signed off only when SIGNOFF PASS and every own script pass on it. Run r20 (the zone split) had routed and ended its post-route ECO, with the core tree at 335.3 ps in func and 339.1 ps in shift at SS on the ECO's database, when its session ended; its build folder was lost with the machine, and it never finished. Release 1.0 (commit 6fba2a5, run r15) missed hold at FF by 0.04 ps and output hold in shift by 4.1 ps. The run records r15, r18 and r20 give the details. Bench figures come from commit d9a84d0, layout figures from the runs named in each row.
+**Not signed off**: of the own scripts, scan flush, the reset check and the cell checks pass, but the clock tree check fails at SS, where the core tree reaches 359.5 ps in func and 363.3 ps in shift against 350 ps, with 84.3 ps of skew against 80 ps, and the skew schedule check fails on that skew (10 of 12). The clock tree round is deferred; both items stand in `signoff/pending`. A release is signed off only when SIGNOFF PASS and every own script pass on it, so no release is signed off: release 1.1 (run r18, before the repairs) ended in SIGNOFF PASS with its core tree at 352.8 and 356.2 ps, and release 1.0 (r15) missed hold. Layout figures in the table are r22's; bench figures come from commit d9a84d0, whose testbench and model are unchanged since.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | TX beats per 1000 core cycles (workload run) | 1000 | 1000 | bench `test=workload`, commit d9a84d0 |
 | RX beats per 1000 core cycles (workload run) | 1000 | 1000 (was 992, DR22) | bench `test=workload`, commit d9a84d0 |
 | TLP accepted to first request beat written into the fabric FIFO, without contention | 12 core cycles | 18,045 to 19,208 ps from the accepting edge on pcie_rx to the first beat on mac_tx (a 64-byte MRd, a 4-byte and a 256-byte MWr, at 37 mac_clk phases), against the plan's port bound of 12 core cycles plus 6 mac_clk cycles, 20,388 ps at 900 and 850 MHz. The Gray write pointer of the TX FIFO changes at the write edge, so the crossing adds only mac_clk cycles. The FIFO write itself is not timed by the bench | bench `test=stream` at seeds 0 to 36 (mac_clk starting 0.237 to 0.705 ns after core_clk), commit 32398f5 |
-| bench runs passing | 12 of 12 | 12 of 12 (27.7 s together); on both netlists of r18, before the repairs | `make bench` and the CI run, commit d9a84d0 |
-| scan flush, 16 chains | every chain | 16 of 16, 28,574 flops, 4,140 cycles of scan_clk | `make scan-flush` in the own scripts of r18 |
-| four-state reset check | no control output unknown | 10 of 10 outputs in 4 runs, every module read by Icarus | `make reset-check` in the own scripts of r18 |
-| final netlist against the RTL (rtl check) | proved equal | routed netlist of r18 proved, 7 of 7 items; 83 of 89,537 compare points rest on 20,000 random cycles | signoff run on r18 |
-| power at the workload | (figure) | 201.5 mW, estimate (typical-only macro views) | signoff run on r18 |
-| routing and layout | clean | detailed route and the ECO's route 0 violations; equiv, structure, crossings, placement, grid, macros, lvs and drc pass (drc on 146 of 728 windows) | signoff run on r18 |
+| bench runs passing | 12 of 12 | 12 of 12 (27.7 s together); gatesim 24 of 24 on the synthesized and the final netlist of r22 | `make bench` and the CI run, commit d9a84d0; signoff run on r22 |
+| scan flush, 16 chains | every chain | 16 of 16, 28,791 flops, 4,172 cycles of scan_clk | `make scan-flush` in the own scripts of r22 |
+| four-state reset check | no control output unknown | 10 of 10 outputs in 4 runs, every module read by Icarus | `make reset-check` in the own scripts of r22 |
+| final netlist against the RTL (rtl check) | proved equal | routed netlist of r22 proved, 7 of 7 items; 89 of 90,188 compare points rest on 20,000 random cycles | signoff run on r22 |
+| power at the workload | (figure) | 202.0 mW, 167.0 mW of it in the macros, estimate (typical-only macro views) | signoff run on r22 |
+| routing and layout | clean | detailed route and the ECO's route 0 violations; equiv, structure, crossings, placement, grid, macros, routing, lvs and drc pass (drc on 146 of 728 windows) | signoff run on r22 |
 | line and branch coverage | 90% each | 99.04% lines, 98.66% branches | `make ci` on a clean clone of commit d9a84d0 |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (survivor 100, see Known weaknesses) | `make ci` on a clean clone of commit d9a84d0 |
 | cells after synthesis, buffers and ties aside | 150,000 (1.5 x the planned 100,000) | 113,540 (124,985 in all) in r09; the synthesis of r11, which keeps every flop, has 125,782 in all and 28,574 flops (not counted without buffers) | synthesis of r09 and r11 |
-| die area | <= 67,938 um2 | 67,938 um2 (514.56 x 132.03 um, fixed in the flow settings) | r18 |
-| setup at SS with OCV, func and shift | WNS >= 0 | met at every corner in both modes; func SS +17.2 ps (u_ack_context.update_hit_second to u_ctx1.write_data[1]), shift SS +188.3 ps; r18 +12.3 ps | signoff run on r21 |
-| hold at SS and FF | >= 0 | func: SS +26.5 ps, TT +15.6 ps, FF +3.9 ps; shift: missed on one endpoint, scan_in[15] to u_ring_node.node_id[5]/SI, -0.4 ps at SS, -5.2 ps at TT, -9.3 ps at FF (pending) | signoff run on r21 |
-| SLVT share of cells | <= 32% | 2.20% (2,984 of 135,694 cells) | own cell check on r18 |
-| insertion delay per domain | <= 350 ps | at SS: core_clk 360.6 ps func and 364.4 ps shift (over, pending), mac_clk 202.7 and 296.6 ps, ring_clk 291.8 and 302.4 ps; at FF core_clk 262.1 and 263.7 ps; r20 on its ECO's database 335.3 and 339.1 ps, r18 352.8 and 356.2 ps on the core tree | own clock tree check on r21 |
-| skew per domain | <= 80 ps | at SS: core_clk 86.1 ps (over, pending), mac_clk 35.1 ps, ring_clk 27.0 ps (both modes); at FF 70.1, 27.6 and 21.2 ps | own clock tree check on r21 |
-| clock-pin slew at TT (kit limit) | <= 60 ps | met: clocks group passes in r18 (16 of 16 items); 29.1 ps worst in r15 | signoff runs on r18 and r15 |
-| skew schedule offsets | within 120 ps, routed within 15 ps | none scheduled, none needed at the macros; 12 of 12 items pass; the table lists each macro clock pin (`make skew-table`, scripts/skew_schedule.rst) | own skew schedule check on r18 |
-| hold buffers | < 10% of standard-cell area | 4.84% (10,635 buffers, 1,031.6 of 21,311.3 um2; all from repair_timing, none from the ECO's own insertion); r18 read 4.65% by the check of that time, which left out the ECO's 434 eco_hold buffers | own cell check on r21 |
-| static IR drop per rail | <= 3% | 2.40% on VSS, 1.85% on VDD, at the adapter's 20 feed points per rail (estimate: typical-only macro views) | signoff run on r18 |
+| die area | <= 67,938 um2 | 67,938 um2 (514.56 x 132.03 um, fixed in the flow settings) | r22 |
+| setup at SS with OCV, func and shift | WNS >= 0 | met at every corner in both modes; func SS +11.6 ps (u_ack_context.update_hit_second to u_ctx1.write_data[1]), shift SS +186.8 ps | signoff run on r22 |
+| hold at SS and FF | >= 0 | func: SS +27.1 ps, TT +16.0 ps, FF +6.9 ps; shift: SS +25.1 ps, TT +16.0 ps, FF +6.9 ps | signoff run on r22 |
+| SLVT share of cells | <= 32% | 2.27% (3,111 of 137,116 cells) | own cell check on r22 |
+| insertion delay per domain | <= 350 ps | at SS: core_clk 359.5 ps func and 363.3 ps shift (over, pending), mac_clk 204.2 and 298.1 ps, ring_clk 293.2 and 302.3 ps; at FF core_clk 260.8 and 262.3 ps | own clock tree check on r22 |
+| skew per domain | <= 80 ps | at SS: core_clk 84.3 ps (over, pending), mac_clk 36.8 ps, ring_clk 27.4 ps (both modes); at FF 68.3, 29.1 and 20.6 ps | own clock tree check on r22 |
+| clock-pin slew at TT (kit limit) | <= 60 ps | 35.5 ps worst; clocks group passes (16 of 16 items) | signoff run on r22 |
+| skew schedule offsets | within 120 ps, routed within 15 ps | none scheduled, none needed at the macros (every macro path meets: setup 47 ps, hold 24 ps at the least); 10 of 12 items pass, the two core_clk items at SS fail on the core tree's 84.3 ps skew (pending); the table lists each macro clock pin (`make skew-table`, scripts/skew_schedule.rst) | own skew schedule check on r22 |
+| hold buffers | < 10% of standard-cell area | 4.84% (10,637 buffers, 1,031.8 of 21,311.4 um2; all from repair_timing, none from the ECO's own insertion) | own cell check on r22 |
+| static IR drop per rail | <= 3% | 2.70% on VSS, 1.86% on VDD, at the adapter's 20 feed points per rail (estimate: typical-only macro views) | signoff run on r22 |
 
 ## RTL freeze and changes after it
 
@@ -57,19 +57,19 @@ The RTL was frozen at commit cefbba6, with an outline of 510.19 x 127.71 um core
 
 ## Known weaknesses
 
-- The rtl check proves the routed netlist of r18 (and of r15 before it), whose synthesis keeps every flop (r11: `-keepdc` and no memory widening); the next states of 83 of 28,583 registers rest on random runs. Before, Yosys had merged the four zone reset pipes into one flop, against the plan's one stage per zone, and other flops with equal inputs, which the check could not pair.
+- The rtl check proves the routed netlist of r22, whose synthesis keeps every flop (r11: `-keepdc` and no memory widening); the next states of 89 of 90,188 compare points rest on random runs. Before r11, Yosys had merged the four zone reset pipes into one flop, against the plan's one stage per zone, and other flops with equal inputs, which the check could not pair.
 - The synthesized size is 124,985 cells, 113,540 without buffers and ties, more than twice the requirements' estimate of 50,000 cells at the smallest window count. Most of it is 28,158 flops: boundaries registered on both sides of each unit, 256-bit staging registers on the PCIe and MAC paths (pkt_data, rxf_data, pcie_tx_tdata and the completion builder's beat store), the replay free walker's shadow (1,664 flops), the per-QP read counts and the 1,024 start-of-packet bits. Recovering that area would take registering each boundary once, moving the start-of-packet bits and the free walker's shadow into a register file macro, and sharing one beat store between the completion builder and the RX path.
-- The post-route ECO (`make eco`, `flow/eco.tcl`, one round for both modes) is a stage between route and finish since commit 34e7edb, and it routes the whole block again from its guides, which doubles the detailed routing time (r18: 92 min for the route, 84 min for the ECO's route, twelve threads). Its earlier form rerouted only the changed nets and kept every other net's wires; on r13 and r15 its detailed route then read about two million violations in the first iteration (run record r16). On ORFS's gcd example the same round showed why: a detailed route in a fresh session plans every net that has a guide on top of the kept wires and leaves a net without a guide open, and it routed clean only once every signal wire was destroyed (run record r18). The new route moves hold slack by a few ps (r18: the ECO's +10.0 ps became +5.9 ps), which the ECO's 10 ps margin covers.
+- The post-route ECO (`make eco`, `flow/eco.tcl`, one round for both modes) is a stage between route and finish since commit 34e7edb, and it routes the whole block again from its guides, which doubles the detailed routing time (r18: 92 min for the route, 84 min for the ECO's route, twelve threads). Its earlier form rerouted only the changed nets and kept every other net's wires; on r13 and r15 its detailed route then read about two million violations in the first iteration (run record r16). On ORFS's gcd example the same round showed why: a detailed route in a fresh session plans every net that has a guide on top of the kept wires and leaves a net without a guide open, and it routed clean only once every signal wire was destroyed (run record r18). The new route moves hold slack by a few ps (r22: the ECO's +10.0 ps became +6.9 ps at FF), which the ECO's 10 ps margin covers. The scan ports get their shift hold budget in the ECO only (`flow/scan_hold.tcl`); the tree stage does not time them, so a path from scan_in is first repaired after routing.
 - Mutant 100 (a term of tx_merge redundant with replay_busy) survives; `make proof` proves with SymbiYosys that the term never decides the grant, while signoff's mutant analysis cuts the link between the two modules.
 - The exact figures that the bench checks at the ports (TX intake under back-pressure, the RX FIFO capacity at mac_rx_tready, the edges after a TX FIFO clear, the window of the QP-error race) follow the present pipeline depths; a change of depth must update the interface note and the bench together.
 - The LEF abstract obstructs the whole of M1 to M9 over the block, M9 included, so the adapter's grid must connect at the shapes of the VDD and VSS pins.
 - r09's detailed route ran about twice as slowly as r06's and needed more than twice the memory. Probes in r10 put this on the clock tree's non-default rule of double width and spacing: defined in r06's block on no net it raised the router's memory at 20% of the first iteration from 14.4 to 27.5 GB, and r09 written without it routed at 18.6 GB. A rule of double width only costs nothing, but the kit's width tables forbid 0.048 um on M4 and M5. The tree is on default wires now, and the detailed route of a tree with wide wires stays out of reach on this machine's 47 GB.
-- The core tree of release 1.1 (r18) misses the insertion limit at SS: 352.8 ps in func and 356.2 ps in shift (r15 349.1 and 356.6 ps, r17 350.0 and 351.3 ps), with 69.4 ps of skew. The breakdown of its latest path (run record r19) puts 27 ps of its 41 ps over the mean sink on one net: the zone buffer of zone 1's upper half, east of replay bank 3, fed three second-level buffers west of it over 205 um of wire, half of it on M6 across the columns, and the second level behind it was 6 ps slower from that net's slew; all 713 sinks over 340 ps hang below it. Earlier attempts: the spine under the columns (r12), the second level's 100 um bound (r14), a scan_clk driver of the core mux's own (r17), zone buffers at their loads' centre (14 ps later at global route). The zone split of a2c11de gives the parts beyond a column zone buffers of their own on the spine; r20 after its ECO's route read 335.3 and 339.1 ps, and r21 carries the same flow. Until r21's own clock tree check passes, the miss stays in `signoff/pending`. The tree has default wires (the wide rule doubled the router's memory), and the port buffer and clock mux take 53.5 ps before the root at SS.
+- The core tree misses the insertion limit at SS: r22 reads 359.5 ps in func and 363.3 ps in shift, with 84.3 ps of skew (r18 352.8 and 356.2 ps, 69.4 ps). Its latest path (run record r22) reaches zone 1 in the middle of the block through the trunk's detour west to x = 148 um and back; about 20 ps of its 46 ps over the mean sink lie on one second-level net, level2_12 (147 um, 16 loads, 20.7 ps of wire), and 8 ps on an ICG copy where the mean sink has a leaf buffer. Earlier attempts: the spine under the columns (r12), the second level's 100 um bound (r14), a scan_clk driver of the core mux's own (r17), zone buffers at their loads' centre (14 ps later at global route), zone halves split at the replay columns (a2c11de; r20 read 335.3 ps on the RTL before the repairs). The tree round is deferred, and the miss stays in `signoff/pending`. The tree has default wires (the wide rule doubled the router's memory), and the port buffer and clock mux take 52.8 ps before the root at SS.
 - In r17 the mac and ring muxes got scan_clk through a BUFx4, 57 ps after the core mux at FF, and the ring tree's single top net, 343 um of wire between two groups of ring registers 170 um apart, broke the slew limit at two first-level buffers (0.331 ns). With a BUFx12 and the top net split (commit 0529bc0), r18 meets slew everywhere and the ring tree's insertion at SS fell from 327.8 to 311.2 ps. The ring crossings in shift still came out of the route 3.5 ps short of hold at FF (own timing before the ECO), which the ECO closed. The ring tree's top net is still routed on M2 to M4 under the replay columns, where M6 is full.
 - The signal pins are frozen at the places that the io placement of r13 gave them (`flow/pins.tsv`, generated by `scripts/freeze_pins.py`; `BAGO_PIN_REGIONS=1` draws a new table within the edge ranges after a port change). The M9 supply straps are groups of three 2 um straps (r13), and the feed points follow the nearest strap of each bump.
-- Setup margin is thin: r18 meets setup at SS by 12.3 ps, at u_read_tracker.fetch_entry_q[3] (r15 by 0.04 ps at a clock gate copy's enable, r17 by 6.5 ps). Counters built as ripple carries set other near-critical paths (u_window_table byte_count at +5.0 ps after repair in r09), since synthesis maps adders without a lookahead structure.
-- `make views` builds the hand-off views from the release database. On r18's database every view was built and read back (GDS, LEF abstract, netlist, SPEF per corner from the signoff run, SDC per mode, timing models for func and shift at SS, TT and FF). The integration notes give r18's figures throughout (port figures from `make port-report` on r18's database).
-- CI takes about 16 to 25 minutes: a clean clone of commit d9a84d0 ran `.ci/run` with an empty HOME, two flow threads and two signoff jobs (FLOW_THREADS=2 CI_JOBS=2), beside r21's global route on twelve threads, in 16 min 9 s, and passed. The commits after it change documents and run records only.
+- Setup margin is thin: r22 meets setup at SS by 11.6 ps, at u_ack_context.update_hit_second to u_ctx1.write_data[1] (r18 12.3 ps, r15 0.04 ps). Counters built as ripple carries set other near-critical paths (u_window_table byte_count at +5.0 ps after repair in r09), since synthesis maps adders without a lookahead structure.
+- `make views` builds the hand-off views from the release database. On r22's database every view was built and read back (GDS, LEF abstract, netlist, SPEF per corner from the signoff run, SDC per mode, timing models for func and shift at SS, TT and FF). The integration notes give r22's figures (port figures from `make port-report` on r22's database).
+- CI takes about 16 to 25 minutes: a clean clone of commit 7649248 ran `.ci/run` with an empty HOME, two flow threads and two signoff jobs (FLOW_THREADS=2 CI_JOBS=2), beside r22's ECO route on twelve threads, in 16 min 34 s, and passed (coverage 99.04% lines, 98.66% branches; mutants 30 of 30 and 19 of 20). The commits after it change documents, run records and the pending list only.
 
 ## Build and test
 
@@ -79,7 +79,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/bago_rte.toml --only lock,design,bench,coverage,mutants` beside a short flow of its own. Synthesis is the full flow's. The floorplan is built again in the variant folder base-ci without the metric reports, which gives the same database, and the placement there is one global placement without the timing-driven and routability passes, legalized without repair. No target of the full flow reads base-ci. The floorplan and scan check, the supply check and `signoff run --early` then run side by side on the legalized database. On a clean clone of commit 232c338, with four threads for the flow and four signoff jobs on a machine shared with a placement run, `make ci` took 22.2 minutes and passed; its longest signoff check, mutants, took 544 s of it.
+It runs `signoff run signoff/bago_rte.toml --only lock,design,bench,coverage,mutants` beside a short flow of its own. Synthesis is the full flow's. The floorplan is built again in the variant folder base-ci without the metric reports, which gives the same database, and the placement there is one global placement without the timing-driven and routability passes, legalized without repair. No target of the full flow reads base-ci. The floorplan and scan check, the supply check and `signoff run --early` then run side by side on the legalized database. On a clean clone of commit 7649248, with two threads for the flow and two signoff jobs beside a twelve-thread route, `make ci` took 16 min 34 s and passed; its longest signoff check, mutants, took 992 s of it.
 
 Other targets:
 

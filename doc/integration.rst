@@ -9,22 +9,19 @@ its north long edge. These notes give what the adapter must provide and
 what it gets back. The port formats and registers are in the interface
 note, and the derivation of the clocks, resets and floorplan in the plan.
 
-Layout figures come from run r18, release 1.1, unless a figure names
-another run. r18 ran ``make signoff`` from a clean checkout on twelve
-threads (the run record "r18 Third release run: ring tree, scan driver and
-ECO"): it routed with no violations, repaired hold after routing with a
-new route of the whole block, and signoff passes on it. It meets setup at
-every corner in both modes, by 12.3 ps at the least (func at SS), and hold
-by 8.1 ps in func and 5.9 ps in shift (both at FF), with slew and
-capacitance met everywhere. The core tree misses the requirements' 350 ps
-of insertion at SS (352.8 ps in func, 356.2 ps in shift; see Clocks and
-Open items). Figures that rest on the typical-only SRAM views are marked
-as estimates.
-
-The flow after r18 splits the core tree's zone halves at the replay
-columns (the run record "r19 Core tree: where the insertion goes, and zone
-splitting"). Its release run, r20, is release 1.2 once signed off; until
-then the figures below are r18's.
+Layout figures come from run r22 unless a figure names another run. r22
+is the layout of the RTL with the repairs of commits 5cd19f6, 8c8dd47 and
+80ee96a: ``make signoff`` from a clean checkout on twelve threads built it
+to a routed block with no violations (run r21), and the post-route ECO then
+repaired hold on the extracted wires, the scan ports included, and routed
+the whole block again (the run record "r22 Release run: r21's route with
+hold on the scan ports"). Signoff passes on it. It meets setup at every
+corner in both modes, by 11.6 ps at the least (func at SS), and hold by
+6.9 ps in both modes (at FF), with slew and capacitance met everywhere.
+The core tree misses the requirements' 350 ps of insertion at SS (359.5 ps
+in func, 363.3 ps in shift) and 80 ps of skew (84.3 ps; see Clocks and
+Open items), so the block is not signed off. Figures that rest on the
+typical-only SRAM views are marked as estimates.
 
 Pins
 ====
@@ -181,7 +178,7 @@ its tree straight. In shift mode (test_mode high) every mux passes
 scan_clk. The requirements hold the insertion delay of each domain to
 350 ps and the skew within it to 80 ps.
 
-The routed trees of r18, measured by the own clock tree check on the final
+The routed trees of r22, measured by the own clock tree check on the final
 database with its extracted parasitics and the signed-off SDC (so with a
 BUFx2 driving each clock pin), give the earliest and latest sink in ps and
 the skew between them. A domain in shift is one tree of scan_clk.
@@ -196,47 +193,46 @@ the skew between them. A domain in shift is one tree of scan_clk.
      - FF
    * - core_clk
      - func
-     - 283.4 to 352.8, skew 69.4
-     - 197.8 to 256.8, skew 58.9
+     - 275.2 to 359.5, skew 84.3
+     - 192.5 to 260.8, skew 68.3
    * - mac_clk
      - func
-     - 149.6 to 188.4, skew 38.8
-     - 98.3 to 128.1, skew 29.8
+     - 167.4 to 204.2, skew 36.8
+     - 111.5 to 140.7, skew 29.1
    * - ring_clk
      - func
-     - 279.9 to 311.2, skew 31.2
-     - 217.1 to 242.1, skew 25.0
+     - 265.8 to 293.2, skew 27.4
+     - 203.0 to 223.7, skew 20.6
    * - core tree
      - shift
-     - 286.8 to 356.2, skew 69.4
-     - 199.2 to 258.1, skew 58.9
+     - 279.0 to 363.3, skew 84.3
+     - 194.0 to 262.3, skew 68.3
    * - mac tree
      - shift
-     - 244.5 to 283.3, skew 38.8
-     - 162.5 to 192.3, skew 29.8
+     - 261.3 to 298.1, skew 36.8
+     - 175.1 to 204.3, skew 29.1
    * - ring tree
      - shift
-     - 303.2 to 334.4, skew 31.2
-     - 220.1 to 245.0, skew 25.0
+     - 274.9 to 302.3, skew 27.4
+     - 194.1 to 214.7, skew 20.6
    * - all three trees
      - shift
-     - 244.5 to 356.2, spread 111.8
-     - 162.5 to 258.1, spread 95.6
+     - 261.3 to 363.3, spread 102.0
+     - 175.1 to 262.3, spread 87.2
 
-Every skew meets its 80 ps limit in both modes at both corners in r18, and
-every insertion but the core tree's at SS meets 350 ps: the core tree
-reaches 352.8 ps in func and 356.2 ps in shift, where scan_clk reaches the
-core clock mux 3.4 ps later than core_clk does. The latest core sinks hang
-below the zone buffer of zone 1's upper half, whose net crosses the replay
-bank 3 columns (the run record r19 breaks the path down). The mac and ring
+Every insertion and skew meets its limit at FF, and the mac and ring trees
+meet them at SS too. The core tree misses both at SS: 359.5 ps in func and
+363.3 ps in shift, where scan_clk reaches the core clock mux 3.9 ps later
+than core_clk does, and 84.3 ps of skew. The latest core sinks hang below
+the second-level buffers of zone 1, in the middle of the block (x 133 to
+271 um); the run record r22 breaks the latest path down. The mac and ring
 trees arrive earlier than the core tree in shift (the three spread
-111.8 ps at SS). The flow's hold repair times scan_clk beside the
+102.0 ps at SS). The flow's hold repair times scan_clk beside the
 functional clocks, so it sees these crossings between registers, and the
-post-route ECO repairs them on the extracted wires; none misses hold. The
-flow does not time the ports in shift (see Port timing).
+post-route ECO repairs them on the extracted wires; none misses hold.
 
 The mean arrival over all registers of a clock, as signoff measures it in
-r18, is the reference of the port budgets below.
+r22 (``make port-report``), is the reference of the port budgets below.
 
 .. list-table::
    :header-rows: 1
@@ -247,29 +243,29 @@ r18, is the reference of the port budgets below.
      - TT (ps)
      - FF (ps)
    * - core_clk (func)
-     - 311.9
-     - 251.0
-     - 219.3
+     - 313.9
+     - 252.6
+     - 220.7
    * - mac_clk (func)
-     - 175.7
-     - 138.4
-     - 118.8
+     - 191.7
+     - 151.2
+     - 130.0
    * - ring_clk (func)
-     - 298.4
-     - 254.3
-     - 230.7
+     - 287.7
+     - 243.6
+     - 219.9
    * - scan_clk (shift)
-     - 313.0
-     - 251.2
-     - 218.8
+     - 315.8
+     - 253.4
+     - 220.6
 
 The timing models carry the insertion of each clock pin as its
 min_clock_tree_path and max_clock_tree_path, without the BUFx2 at the pin,
-since the adapter's own tree drives it. In the models built from r18's
+since the adapter's own tree drives it. In the models built from r22's
 database the latest insertion of a rising edge, with the late derate, is
-349.6, 288.0 and 256.5 ps on core_clk at SS, TT and FF, 182.7, 145.0 and
-125.6 ps on mac_clk, 305.3, 262.6 and 240.3 ps on ring_clk, and 348.0,
-286.6 and 255.1 ps on scan_clk in shift.
+358.2, 294.4 and 261.9 ps on core_clk at SS, TT and FF, 198.0, 158.5 and
+138.2 ps on mac_clk, 288.9, 245.5 and 222.9 ps on ring_clk, and 356.8,
+293.1 and 260.7 ps on scan_clk in shift.
 
 Port timing
 ===========
@@ -319,14 +315,14 @@ of the tree.
      - BUFx2_ASAP7_75t_L, 5 fF
 
 The port registers of each stream hang on one balanced branch of the tree.
-In r18 at SS the one farthest from the mean lies 28.5 ps before it on
-core_clk (549 registers), 26.0 ps before it on mac_clk (615), 18.4 ps
-before it on ring_clk (74) and 68.4 ps before it on scan_clk in shift
-(1,238), from ``make port-report`` on r18's database with signoff's
+In r22 at SS the one farthest from the mean lies 27.0 ps after it on
+core_clk (549 registers), 12.5 ps before it on mac_clk (615), 21.9 ps
+before it on ring_clk (74) and 42.8 ps before it on scan_clk in shift
+(1,238), from ``make port-report`` on r22's database with signoff's
 parasitics.
 
-Every input and every output meets setup and hold in r18, in both modes at
-every corner. The least margins from ``make port-report`` are:
+Every input and every output meets setup and hold in r22, in both modes at
+every corner. The least margins in ps from ``make port-report`` are:
 
 .. list-table::
    :header-rows: 1
@@ -338,55 +334,57 @@ every corner. The least margins from ``make port-report`` are:
      - hold, TT
      - hold, FF
    * - PCIe inputs (func)
-     - 100.1 (pcie_tx_tready)
-     - 43.5
-     - 26.8
-     - 14.9 (pcie_rx_tdata[181])
+     - 167.4 (pcie_tx_tready)
+     - 56.4
+     - 28.5
+     - 11.7 (pcie_rx_tdata[20])
    * - PCIe outputs (func)
-     - 437.1 (pcie_rx_tready)
-     - 71.1
-     - 45.5
-     - 29.3 (pcie_tx_tdata[158])
+     - 453.4 (pcie_rx_tready)
+     - 68.9
+     - 43.0
+     - 26.4 (pcie_tx_tdata[157])
    * - MAC inputs (func)
-     - 155.0 (mac_tx_tready)
-     - 40.2
-     - 23.5
-     - 10.4 (mac_rx_tkeep[0])
+     - 146.5 (mac_tx_tready)
+     - 38.3
+     - 21.9
+     - 8.7 (mac_rx_tdata[96])
    * - MAC outputs (func)
-     - 427.6 (mac_tx_tdata[146])
-     - 94.9
+     - 443.4 (mac_tx_tvalid)
+     - 89.6
      - 59.8
-     - 38.9 (mac_rx_tready)
+     - 40.8 (mac_tx_tdata[211])
    * - ring inputs (func)
-     - 2,023.7 (ring_in_data[18])
-     - 77.5
-     - 47.3
-     - 26.3 (ring_in_data[21])
+     - 2,002.2 (ring_in_data[18])
+     - 44.1
+     - 25.4
+     - 10.1 (ring_in_data[2])
    * - ring outputs (func)
-     - 1,941.1 (ring_out_data[28])
-     - 121.0
-     - 85.1
-     - 64.6 (ring_out_data[15])
+     - 1,944.5 (ring_out_data[14])
+     - 132.5
+     - 87.1
+     - 60.8 (ring_out_data[2])
    * - every input (shift)
-     - 5,323.7 (pcie_tx_tready)
-     - 40.4
-     - 25.7
-     - 12.6 (ring_in_data[21])
+     - 5,339.7 (mac_tx_tready)
+     - 53.2
+     - 26.6
+     - 10.5 (pcie_rx_tdata[20])
    * - every output (shift)
-     - 5,432.3 (ring_out_data[28])
-     - 56.3
-     - 24.2
-     - 5.9 (mac_rx_tready)
+     - 5,465.6 (ring_out_data[14])
+     - 62.5
+     - 35.4
+     - 16.5 (mac_tx_tdata[211])
 
 The shift budgets count from the mean arrival of scan_clk, which the core
-tree sets, and the mac tree delivers scan_clk about 40 ps earlier (its
-mean is 270.7 ps at SS against 313.0 ps for all registers, own clock tree
+tree sets, and the mac tree delivers scan_clk about 30 ps earlier (its
+mean is 285.6 ps at SS against 315.8 ps for all registers, own clock tree
 check). The mac outputs therefore leave their registers early against the
-reference edge, and mac_rx_tready has the least output hold margin in
-shift: 56.3, 24.2 and 5.9 ps at SS, TT and FF (mac_tx_tdata[174]: 14.2 ps
-at FF). The flow times the ports against the functional clocks only, so
-its hold repair does not see this path, and its margin follows the trees:
-in r15 it missed hold at FF by 4.1 ps.
+reference edge, and they have the least output hold margin in shift:
+62.5, 35.4 and 16.5 ps at SS, TT and FF. The flow's hold repair times the
+data ports against scan_clk's mean arrival in shift beside their
+functional budgets (``flow/test_ports.tcl``, from the tree stage on), and
+the scan ports in the post-route ECO (``flow/scan_hold.tcl``). The scan
+ports are not in the table above: scan_in and scan_out take the same shift
+budgets, and signoff's shift run meets them with the rest.
 
 Resets and static inputs
 ========================
@@ -436,11 +434,11 @@ every register runs on scan_clk and every scan flop takes its scan input.
 Only these two modes are timed. Capture with scan_en low in test mode is
 not a signed-off mode.
 
-Scan is full scan with muxed-D flops in 16 chains of 28,574 flops in all
-(r18). Each chain lies inside one clock domain, so no chain needs a lockup
+Scan is full scan with muxed-D flops in 16 chains of 28,791 flops in all
+(r22). Each chain lies inside one clock domain, so no chain needs a lockup
 latch. ASAP7 scan flops have only a QN output, and each flop inverts, so
 scan_out shows scan_in inverted on a chain of odd length. The scan flush
-simulation shifts every chain of the r18 netlist through end to end, and
+simulation shifts every chain of the r22 netlist through end to end, and
 all 16 chains pass.
 
 .. list-table::
@@ -451,14 +449,10 @@ all 16 chains pass.
      - domain
      - flops each
      - scan_out against scan_in
-   * - 0, 3, 6, 9
+   * - 0 to 12
      - core_clk
-     - 2,062
+     - 2,078
      - true
-   * - 1, 2, 4, 5, 7, 8, 10 to 12
-     - core_clk
-     - 2,061
-     - inverted
    * - 13, 14
      - mac_clk
      - 755
@@ -551,7 +545,7 @@ The requirements allow 3% of static drop per rail, and in a hierarchy that
 budget is shared, since the drop in the adapter's grid up to the feed
 points adds to the drop inside the block. The block's signoff limit is set
 at the whole 3%, measured from the feed points, so the adapter's share is
-zero until the split is agreed. In r18, on the grid and feed points above,
+zero until the split is agreed. In r22, on the grid and feed points above,
 the block alone reads:
 
 .. list-table::
@@ -563,21 +557,19 @@ the block alone reads:
      - worst at
      - location (um)
    * - VDD
-     - 1.85% (12.9 mV)
-     - TX FIFO macro u_tx_fifo.g_ram[2]
-     - (289.792, 105.792)
+     - 1.86% (13.0 mV)
+     - clock buffer clock_macro_34, beside the TX FIFO macros
+     - (298.728, 117.450)
    * - VSS
-     - 2.40% (16.8 mV)
-     - TX FIFO macro u_tx_fifo.g_ram[1]
-     - (278.432, 105.792)
+     - 2.70% (18.9 mV)
+     - the same buffer
+     - (298.728, 117.720)
 
 These are estimates, with the macros' currents from their typical views.
-They equal those of r13 and r15. The drop is higher than in r12 (1.32% on
-VDD and 1.40% on VSS), whose M9 straps were single 8 um straps. A group of three
-2 um straps carries 6 um of M9, and the feed points moved by up to 3.3 um
-to the nearest strap.
+The M9 straps are groups of three 2 um straps, 6 um of M9 per group, and
+the feed points lie on the nearest strap of each bump.
 
-Power at the workload is 201.5 mW in r18 (signoff power check, func at TT,
+Power at the workload is 202.0 mW in r22 (signoff power check, func at TT,
 with the activity of the bench run test=workload), 167.0 mW of it in the
 SRAM and register file macros. It is an estimate, since those macros have
 typical-only views. For the grid the requirements take 5 mW per 256x128,
@@ -591,12 +583,13 @@ A clock pin may be given an offset from the mean arrival of its domain to
 borrow time on a path at a macro. Each offset must stay within 120 ps of
 nominal, and the routed arrival within 15 ps of its target. Offsets are
 scheduled in ``flow/skew_schedule.offsets``, and ``make skew-table`` writes
-the table below from the routed database. No offset is scheduled in r18.
-Every path at a macro meets setup and hold in r18: setup by 17 ps at the
-least (the read clock of the send context macro u_send_context.u_ctx0),
-hold by 21 ps (the replay macro u_replay_buffer.u_bank2_hi). The schedule
-check (``make skew-schedule``) passes on r18 with every domain within
-80 ps, and the table below is written from r18.
+the table below from the routed database. No offset is scheduled in r22.
+Every path at a macro meets setup and hold in r22: setup by 47 ps at the
+least (the send context macro u_send_context.u_ctx0), hold by 24 ps (the
+ORT, RX FIFO and send context macros). The schedule check (``make
+skew-schedule``) passes on r22 for the mac and ring trees and at FF, and
+fails on the two core_clk items at SS, where the core tree's skew is
+84.3 ps against 80 ps. The table below is written from r22.
 
 .. include:: ../scripts/skew_schedule.rst
 
@@ -605,7 +598,7 @@ Hand-off views
 
 ``make views`` builds every view from the routed database
 (``VIEW_ODB``, by default ``6_final.odb`` of the base variant) into
-build/views, in about 10 minutes with three sessions at a time. Each timing
+build/views, in about 12 minutes with three sessions at a time (r22). Each timing
 model is written in an OpenROAD session of its own, because with several
 corners loaded the fast model takes the slow corner's delays and hides hold
 misses at the top.
@@ -653,22 +646,15 @@ bago_rte.
 Open items
 ==========
 
-- The core tree misses the insertion limit at SS in r18: 352.8 ps in func
-  and 356.2 ps in shift against 350 ps (own clock tree check; see Clocks).
-  Every skew and every other insertion meets its limit. The flow after
-  r18 splits the zone halves at the replay columns (the run record r19:
-  18 ps earlier at global route on r18's placement); its release run r20
-  has not yet been signed off.
-- Output hold in shift at FF has the least margin of the ports:
-  mac_rx_tready meets it by 5.9 ps in r18 (it missed by 4.1 ps in r15).
-  The flow times the ports against the functional clocks only, so its
-  repair does not see this path (see Port timing).
-- Static drop in r18 is within 3%, as an estimate. The split of the 3%
+- The core tree misses the insertion limit at SS in r22: 359.5 ps in func
+  and 363.3 ps in shift against 350 ps, and its skew is 84.3 ps against
+  80 ps (own clock tree check; see Clocks). Every other insertion and skew
+  meets its limit. The timing models carry this tree.
+- Static drop in r22 is within 3%, as an estimate. The split of the 3%
   between the adapter and the block is not agreed.
 - The feed point pitch and offsets are assumed and must be confirmed.
-- The hand-off views of r18 have been built by ``make views`` and every
-  view read back. Their timing models carry r18's trees, with the core
-  tree's insertion miss.
+- The hand-off views of r22 have been built by ``make views`` and every
+  view read back.
 - The LEF obstructs the whole of M1 to M9 over the block, M9 included, so
   the adapter's grid must connect at the shapes of the VDD and VSS pins.
 - The SRAM and register file macros have typical-only views, derated by

@@ -121,3 +121,7 @@ Own scripts
 The core tree is 25 ps later at SS than r20's on the same flow, and its
 latest sink is a TX FIFO CRC register, not the zone r19 broke down. The
 path has not been read yet.
+
+Run record r22 reads the path: the ECO of r22 left the tree as it was
+(359.5 ps), and its latest sinks hang below zone 1's second-level
+buffers.

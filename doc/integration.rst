@@ -490,7 +490,9 @@ The handshake between the ring and core clocks is made consistent by a core
 reset, so the adapter applies core_rst_n once before the first core access
 from the ring. A QP is configured while it is disabled. The master writes
 its send-side and ack-side fields, with the last acked PSN one below the
-next PSN, and then enables it through its qp_state register.
+next PSN, and then enables it through its qp_state register. A QP can be set
+up again as soon as it is disabled, with any next PSN. Its packets stored
+before are freed in order and are never sent again.
 
 Power
 =====

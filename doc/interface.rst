@@ -522,8 +522,9 @@ timer then starts again from zero, and it also restarts from zero when a
 resend ends.
 
 A stored packet is freed when the last acked PSN of its QP is at or after
-the last PSN of the packet, or when its QP is not active. Packets are freed
-in order, so one unacknowledged packet keeps every later packet stored.
+the last PSN of the packet, when its QP is not active, or when it was stored
+before its QP last went down. Packets are freed in order, so one
+unacknowledged packet keeps every later packet stored.
 
 Error state and disabled QPs
 ----------------------------
@@ -533,7 +534,8 @@ is disabled by a ring write to its qp_state register. In both cases:
 
 - each outstanding READ of the QP gets one Cpl with status CA, counted in
   0x4806, and stops being outstanding
-- its stored packets are freed as they become the oldest
+- its stored packets are freed as they become the oldest, also after the QP
+  is enabled again, and a resend never sends them
 - later TLPs to it are handled as in the TLP outcome table, and packets
   received for it are unexpected
 
@@ -934,9 +936,8 @@ Send-side QP fields (0x3000 + 16q)
      - [4:0] outstanding-read count, reset 0, never goes below 0
 
 Offsets 0 to 6 are not reset. Next PSN is written only while the QP is
-disabled. The replay buffer frees stored packets by a 13-bit PSN compare, so
-a write that moves next PSN by 4096 or more while packets of the QP are
-stored leaves them stored and stops intake for good.
+disabled, and it may take any value. Packets that the QP stored before it
+was disabled are freed whatever PSNs the new fields give.
 
 Ack-side QP fields (0x4000 + 16q)
 ---------------------------------

@@ -650,17 +650,25 @@ W - T.
   WRITE, ceil(DMA length / 256) for a READ). Writes do not wait for the
   walker, which skips a cycle instead.
 - A packet is freed when the ack shadow of its QP is at or after its last
-  PSN in a 13-bit serial compare, or when its QP is not active. Freeing is in
-  order, so the first unacknowledged header stops it and later speculative
-  reads are discarded. Up to one packet is freed per cycle.
+  PSN in a 13-bit serial compare, when its QP is not active, or when it lies
+  before its QP's down mark. Freeing is in order, so the first
+  unacknowledged header stops it and later speculative reads are discarded.
+  Up to one packet is freed per cycle.
+- Each QP has a down mark of 12 bits, the write position W with one more
+  wrap bit, copied every cycle while the QP is disabled or in error. Once
+  the QP is enabled again its packets before the mark belong to the old
+  connection, whatever PSNs the ring master wrote. A sweep visits one QP per
+  cycle and drops a mark that T has reached. T moves at most 1024 + 128
+  beats past a mark before the sweep drops it, inside the 2048 that the
+  12-bit distance tells apart.
 - The ack shadow is 128 x 13 flops holding the low bits of each QP's last
   acked PSN, written by the ack pipe and by a configuration write of the
   last acked PSN.
 - A resend stalls intake after the packet being written, then scans every
   stored packet from T to W in order, reading each header. It sends a packet
-  of its QP again when the packet's last PSN is at or after p, so a partly
-  answered READ is sent again whole and read_tracker drops the repeated
-  responses. PSNs in resent packets are the original ones, and the ORT
+  of its QP again when the packet's last PSN is at or after p and the packet
+  does not lie before the QP's down mark, so a partly answered READ is sent
+  again whole and read_tracker drops the repeated responses. PSNs in resent packets are the original ones, and the ORT
   entries of resent READs stay.
 - Freeing goes on during a resend. When it passes the position of the
   resend walker, the walker moves to T and does not send the packet under

@@ -52,6 +52,7 @@ module replay_buffer (
     logic        req_fire;
     logic        in_packet;
     logic        first_beat;
+    logic [11:0] write_position;        // write pointer with one more wrap bit
     logic [10:0] write_pointer;
     logic [10:0] complete_pointer;
     logic [10:0] free_pointer;
@@ -63,6 +64,7 @@ module replay_buffer (
     logic        stall_intake;
 
     assign req_fire = req_valid && req_ready_q;
+    assign write_pointer = write_position[10:0];
     assign first_beat = !in_packet;
 
     // Zero words ahead of the packet so that it ends on a beat boundary (packet length is 28 bytes plus the padded payload).
@@ -73,11 +75,11 @@ module replay_buffer (
     always_ff @(posedge clk) begin
         if (rst) begin
             in_packet <= 1'b0;
-            write_pointer <= '0;
+            write_position <= '0;
             complete_pointer <= '0;
         end else if (req_fire) begin
             in_packet <= !req_last;
-            write_pointer <= write_pointer + 11'd1;
+            write_position <= write_position + 12'd1;
             if (req_last) begin
                 complete_pointer <= write_pointer + 11'd1;
             end
@@ -183,6 +185,41 @@ module replay_buffer (
         end
     end
 
+    // DOWN MARKS
+    // A down QP's mark follows the write position, so after the QP is enabled again every packet before
+    // the mark belongs to its old connection. A sweep drops a mark within 128 cycles of freeing reaching it,
+    // long before the 12-bit distance to the free position could wrap.
+    logic [127:0][11:0] down_marks;
+    logic [127:0]  down_marked;
+    logic [11:0]   free_position;
+    logic [6:0]    sweep_qp;
+    logic [11:0]   sweep_distance;
+    logic          sweep_reached;
+
+    assign sweep_distance = down_marks[sweep_qp] - free_position;
+    assign sweep_reached = (sweep_distance == 12'd0) || sweep_distance[11];
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            sweep_qp <= '0;
+            down_marked <= '0;
+        end else begin
+            sweep_qp <= sweep_qp + 7'd1;
+            for (int qp = 0; qp < 128; qp++) begin
+                if (qp_error[qp] || !qp_enable[qp]) begin
+                    down_marked[qp] <= 1'b1;
+                end else if (sweep_qp == 7'(qp) && sweep_reached) begin
+                    down_marked[qp] <= 1'b0;
+                end
+            end
+        end
+        for (int qp = 0; qp < 128; qp++) begin
+            if (qp_error[qp] || !qp_enable[qp]) begin
+                down_marks[qp] <= write_position;
+            end
+        end
+    end
+
     // FREE WALKER AND RESEND
     logic        walker_issue;
     logic [9:0]  walker_address;
@@ -240,7 +277,10 @@ module replay_buffer (
         .shadow_write_psn    (shadow_write_psn),
         .qp_enable           (qp_enable),
         .qp_error            (qp_error),
+        .down_marks          (down_marks),
+        .down_marked         (down_marked),
         .free_pointer        (free_pointer),
+        .free_position       (free_position),
         .head_known          (head_known),
         .head_qp             (head_qp)
     );
@@ -254,8 +294,11 @@ module replay_buffer (
         .resend_psn     (resend_psn),
         .qp_enable      (qp_enable),
         .qp_error       (qp_error),
+        .down_marks     (down_marks),
+        .down_marked    (down_marked),
         .intake_idle    (!in_packet && !req_ready_q),
         .free_pointer   (free_pointer),
+        .free_position  (free_position),
         .write_pointer  (write_pointer),
         .stall_intake   (stall_intake),
         .read_issue     (resend_issue),

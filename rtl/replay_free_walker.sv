@@ -24,8 +24,11 @@ module replay_free_walker (
     input  logic [12:0]   shadow_write_psn,
     input  logic [127:0]  qp_enable,
     input  logic [127:0]  qp_error,
+    input  logic [127:0][11:0] down_marks,
+    input  logic [127:0]  down_marked,
 
     output logic [10:0]   free_pointer,
+    output logic [11:0]   free_position,        // free pointer with one more wrap bit
     output logic          head_known,
     output logic [6:0]    head_qp
 );
@@ -35,8 +38,8 @@ module replay_free_walker (
     // HEADER POSITION AND START-BIT WINDOW
     // The window holds the start bits of the header's 16-beat word and the next one, and the prefetch the word after.
     // The positions above the header are kept as a thermometer, so the next header is one prefix OR away.
-    logic [6:0]  header_word;
-    logic [6:0]  header_word_next;
+    logic [7:0]  header_word;
+    logic [7:0]  header_word_next;
     logic [3:0]  header_offset;
     logic [31:0] above_header;
     logic [31:0] window;
@@ -52,7 +55,7 @@ module replay_free_walker (
     logic [3:0]  found_position;
     logic        crossing;
     logic [31:0] above_found;
-    logic [10:0] next_header;
+    logic [11:0] next_header;
 
     assign candidates = window & above_header;
     assign seen_2 = candidates | (candidates << 1);
@@ -77,7 +80,7 @@ module replay_free_walker (
     logic       header_complete;
     logic       commit;
 
-    assign header_complete = {header_word, header_offset} != complete_pointer;
+    assign header_complete = {header_word[6:0], header_offset} != complete_pointer;
     assign read_issue = header_complete && (outstanding < 4'(RECORDS)) && !busy_banks[header_offset[1:0]];
     assign read_address = {header_word[5:0], header_offset};
 
@@ -115,7 +118,7 @@ module replay_free_walker (
     always_ff @(posedge clk) begin
         if (rst) begin
             header_word <= '0;
-            header_word_next <= 7'd1;
+            header_word_next <= 8'd1;
             header_offset <= '0;
             above_header <= 32'hFFFF_FFFE;
             window <= '0;
@@ -127,11 +130,11 @@ module replay_free_walker (
                 {prefetch, window} <= stay_bits;
             end
             if (read_issue) begin
-                header_word <= next_header[10:4];
+                header_word <= next_header[11:4];
                 header_offset <= next_header[3:0];
                 above_header <= above_found;
                 if (crossing) begin
-                    header_word_next <= header_word_next + 7'd1;
+                    header_word_next <= header_word_next + 8'd1;
                 end
             end
         end
@@ -140,10 +143,10 @@ module replay_free_walker (
     // READ RETURN
     logic        issued_valid;
     logic [1:0]  issued_bank;
-    logic [10:0] issued_next;
+    logic [11:0] issued_next;
     logic        access_valid;
     logic [1:0]  access_bank;
-    logic [10:0] access_next;
+    logic [11:0] access_next;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -167,7 +170,7 @@ module replay_free_walker (
     logic [12:0] header_psn;
     logic [6:0]  header_qp;
     logic [9:0]  header_length;
-    logic [10:0] header_next;
+    logic [11:0] header_next;
     logic [1:0]  psn_count;
     logic [12:0] last_psn;
 
@@ -191,7 +194,7 @@ module replay_free_walker (
     // RECORD QUEUE
     logic [6:0]  record_qp [RECORDS];
     logic [12:0] record_last [RECORDS];
-    logic [10:0] record_next [RECORDS];
+    logic [11:0] record_next [RECORDS];
     logic [3:0]  queue_write;
     logic [3:0]  queue_commit;
     logic [3:0]  queue_check;
@@ -218,20 +221,29 @@ module replay_free_walker (
     logic        select_valid;
     logic [6:0]  select_qp;
     logic [12:0] select_last;
-    logic [10:0] select_next;
+    logic [11:0] select_next;
     logic        lookup_valid;
     logic [6:0]  lookup_qp;
     logic [12:0] lookup_last;
-    logic [10:0] lookup_next;
+    logic [11:0] lookup_next;
     logic [12:0] lookup_shadow;
     logic        lookup_down;
+    logic [11:0] lookup_mark;
+    logic        lookup_marked;
+    logic [11:0] mark_distance;
+    logic        lookup_old;
     logic [12:0] ack_distance;
     logic        freeable;
     logic        flush;
     logic        select_load;
 
+    // A looked-up record is always the oldest, so its header lies at the free position.
+    // It was stored before its QP last went down when it lies before that QP's mark.
+    assign mark_distance = lookup_mark - free_position;
+    assign lookup_old = lookup_marked && (mark_distance != 12'd0) && !mark_distance[11];
+
     assign ack_distance = lookup_shadow - lookup_last;
-    assign freeable = !ack_distance[12] || lookup_down;
+    assign freeable = !ack_distance[12] || lookup_down || lookup_old;
     assign commit = lookup_valid && freeable;
     assign flush = lookup_valid && !freeable;
     assign select_load = !flush && (queue_check != queue_write);
@@ -244,7 +256,7 @@ module replay_free_walker (
             queue_commit <= '0;
             queue_check <= '0;
             outstanding <= '0;
-            free_pointer <= '0;
+            free_position <= '0;
             head_known <= 1'b0;
         end else begin
             select_valid <= select_load;
@@ -259,7 +271,7 @@ module replay_free_walker (
             end
             if (commit) begin
                 queue_commit <= queue_commit + 4'd1;
-                free_pointer <= lookup_next;
+                free_position <= lookup_next;
             end
             outstanding <= outstanding + {3'd0, read_issue} - {3'd0, commit};
             if (commit) begin
@@ -276,9 +288,13 @@ module replay_free_walker (
         lookup_next <= select_next;
         lookup_shadow <= shadow[select_qp];
         lookup_down <= qp_error[select_qp] || !qp_enable[select_qp];
+        lookup_mark <= down_marks[select_qp];
+        lookup_marked <= down_marked[select_qp];
         if (flush) begin
             head_qp <= lookup_qp;
         end
     end
+
+    assign free_pointer = free_position[10:0];
 
 endmodule

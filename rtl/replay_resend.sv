@@ -9,9 +9,12 @@ module replay_resend (
     input  logic [23:0]  resend_psn,
     input  logic [127:0] qp_enable,
     input  logic [127:0] qp_error,
+    input  logic [127:0][11:0] down_marks,
+    input  logic [127:0] down_marked,
 
     input  logic         intake_idle,
     input  logic [10:0]  free_pointer,
+    input  logic [11:0]  free_position,
     input  logic [10:0]  write_pointer,
     output logic         stall_intake,
 
@@ -54,6 +57,23 @@ module replay_resend (
     logic        retire_drop;
     logic        sweep_done;
     logic        sweep_jump;
+    logic [10:0] sweep_start;
+    logic [10:0] old_end;
+    logic [11:0] slot_mark;
+    logic [11:0] slot_distance;
+    logic        slot_old;
+
+    // Packets of the slot's QP before its down mark were stored before the QP last went down, so they
+    // belong to an earlier connection and are never sent again. They lie from the sweep start to old_end.
+    always_comb begin
+        slot_mark = '0;
+        for (int qp = 0; qp < 128; qp++) begin
+            slot_mark |= down_marks[qp] & {12{slot_qp == 7'(qp)}};
+        end
+    end
+
+    assign slot_distance = slot_mark - free_position;
+    assign slot_old = down_marked[slot_qp] && (slot_distance != 12'd0) && !slot_distance[11];
 
     assign sweep_done = (sweep_pointer == sweep_end) && (in_flight == 3'd0);
 
@@ -116,7 +136,9 @@ module replay_resend (
         end
         if (state == PENDING) begin
             sweep_pointer <= free_pointer;
+            sweep_start <= free_pointer;
             sweep_end <= write_pointer;
+            old_end <= slot_old ? slot_mark[10:0] : free_pointer;
         end else if (sweep_jump) begin
             sweep_pointer <= free_pointer;
         end else if (read_issue) begin
@@ -208,6 +230,7 @@ module replay_resend (
     logic [2:0]  header_shift;
     logic [1:0]  psn_count;
     logic [23:0] psn_distance;
+    logic        header_old;
     logic        header_keep;
     logic [255:0] cleared_data;
 
@@ -224,7 +247,7 @@ module replay_resend (
 
     // Last PSN minus the resend PSN, as PSN + ~p + count, so its sign bit is the serial compare.
     assign psn_distance = header_psn + ~slot_psn + {22'd0, psn_count};
-    assign header_keep = (header_qp == slot_qp) && slot_qp_usable && !psn_distance[23];
+    assign header_keep = (header_qp == slot_qp) && slot_qp_usable && !psn_distance[23] && !header_old;
 
     // FREED PACKETS
     // A header read after freeing passed it is dropped, and so is every beat up to the free pointer of that moment.
@@ -238,6 +261,7 @@ module replay_resend (
     logic        skip_begin;
     logic        header_taken;
 
+    assign header_old = (beat_address - sweep_start) < (old_end - sweep_start);
     assign skip_drop = skipping && (beat_address != skip_target);
     assign header_taken = !skip_drop && !beat_freed;
     assign skip_begin = beat_leave && is_header && !skip_drop && beat_freed;

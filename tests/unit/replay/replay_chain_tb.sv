@@ -26,6 +26,7 @@ module replay_chain_tb;
     int         packet_psn [MAX_PACKETS];
     int         packet_count [MAX_PACKETS];
     int         packet_accept_cycle [MAX_PACKETS];
+    bit         packet_old [MAX_PACKETS];       // stored before its QP last went down
     int         packets = 0;
     int         next_psn [128];
 
@@ -432,7 +433,7 @@ module replay_chain_tb;
     // Packets are freed in order, so the model frees the longest acknowledged prefix.
     function automatic int model_occupancy();
         int beats;
-        while (oldest_unfreed < accepted.size() && (at_or_after(acked_psn[packet_qp[accepted[oldest_unfreed]]], last_psn(accepted[oldest_unfreed]), 24) || qp_error[packet_qp[accepted[oldest_unfreed]]])) begin
+        while (oldest_unfreed < accepted.size() && (at_or_after(acked_psn[packet_qp[accepted[oldest_unfreed]]], last_psn(accepted[oldest_unfreed]), 24) || qp_error[packet_qp[accepted[oldest_unfreed]]] || packet_old[accepted[oldest_unfreed]])) begin
             oldest_unfreed++;
         end
         beats = 0;
@@ -500,7 +501,7 @@ module replay_chain_tb;
     function automatic void expect_resend(int qp, int psn);
         void'(model_occupancy());
         for (int k = oldest_unfreed; k < accepted.size(); k++) begin
-            if (packet_qp[accepted[k]] == qp && at_or_after(last_psn(accepted[k]), psn, 24)) begin
+            if (packet_qp[accepted[k]] == qp && at_or_after(last_psn(accepted[k]), psn, 24) && !packet_old[accepted[k]]) begin
                 replay_expected.push_back(accepted[k]);
             end
         end
@@ -826,6 +827,76 @@ module replay_chain_tb;
         if (fifo_packets != new_seen.size() + replay_seen.size() || new_seen.size() != accepted.size()) begin
             $display("ERROR packet counts do not add up");
             errors++;
+        end
+
+        // QP 0 set up again while its packets wait behind an unacknowledged packet of QP 1, with next PSN
+        // moved 4096 on (acknowledged first) and then one below the stored PSNs (not acknowledged). The
+        // old packets must go with QP 1's ACK, no resend may send them, and QP 1's traffic must go on.
+        for (int round = 0; round < 2; round++) begin
+            int first_old;
+            int blocker;
+            int accepted_before;
+            cfg_timeout_cycles = 24'hFFFFFF;
+            fifo_ready_rate = 100;
+            send_rate = 100;
+            ack_enable[0] = 1'b0;
+            ack_enable[1] = 1'b0;
+            blocker = make_packet(1, 3);
+            send_queue.push_back(blocker);
+            first_old = next_psn[0];
+            for (int k = 0; k < 8; k++) begin
+                send_queue.push_back(make_packet(0, 3));
+            end
+            while (send_queue.size() > 0 || send_packet >= 0) @(posedge clk);
+            while (new_seen.size() < accepted.size() || fifo_packets < new_seen.size() + replay_seen.size()) @(posedge clk);
+            repeat (60) @(posedge clk);
+            if (round == 0) begin
+                ack_directly(0, (next_psn[0] - 1) & 24'hFFFFFF);
+            end
+            qp_enable[0] = 1'b0;
+            void'(model_occupancy());
+            for (int k = oldest_unfreed; k < accepted.size(); k++) begin
+                if (packet_qp[accepted[k]] == 0) begin
+                    packet_old[accepted[k]] = 1'b1;
+                end
+            end
+            repeat (20) @(posedge clk);
+            next_psn[0] = (round == 0) ? ((next_psn[0] + 4096) & 24'hFFFFFF) : ((first_old - 1) & 24'hFFFFFF);
+            ack_directly(0, (next_psn[0] - 1) & 24'hFFFFFF);
+            qp_enable[0] = 1'b1;
+            repeat (20) @(posedge clk);
+            check_occupancy($sformatf("QP 0 set up again, round %0d", round));
+
+            index = replay_expected.size();
+            expect_resend(0, next_psn[0]);
+            request_resend(0, next_psn[0]);
+            wait_resend_done();
+            wait_idle(20000);
+            if (replay_seen.size() != replay_expected.size() || replay_expected.size() != index) begin
+                $display("ERROR round %0d: %0d packets resent for QP 0 set up again, none expected", round, replay_seen.size() - index);
+                errors++;
+            end
+
+            ack_directly(1, last_psn(blocker));
+            for (int settle = 0; settle < 2000 && replay_occupancy != 11'(model_occupancy()); settle++) @(posedge clk);
+            check_occupancy($sformatf("old packets of QP 0 freed behind QP 1, round %0d", round));
+            if (replay_occupancy != 11'd0) begin
+                $display("ERROR round %0d: %0d beats left stored", round, replay_occupancy);
+                errors++;
+            end
+
+            ack_enable[0] = 1'b1;
+            ack_enable[1] = 1'b1;
+            accepted_before = accepted.size();
+            for (int k = 0; k < 120; k++) begin
+                send_queue.push_back(make_packet(1, 4));
+            end
+            wait_idle(50000);
+            check_occupancy($sformatf("QP 1 traffic after QP 0 was set up again, round %0d", round));
+            if (accepted.size() - accepted_before != 120) begin
+                $display("ERROR round %0d: %0d of 120 packets accepted", round, accepted.size() - accepted_before);
+                errors++;
+            end
         end
 
         // Core reset in mid-traffic empties the buffer, and traffic then starts afresh

@@ -437,6 +437,7 @@ package bago_rte_model;
     bit        is_read;
     int        index;        // issue order within its QP
     bit        lossy;        // it may have been lost in a fabric FIFO reset
+    bit        released;     // its QP went down while it was stored
 
     function bit [23:0] last_psn();
       return psn + 24'(psn_count - 1);
@@ -1113,8 +1114,12 @@ package bago_rte_model;
       end
     endfunction
 
-    // Every outstanding READ of the QP ends with a CA.
+    // Every outstanding READ of the QP ends with a CA. Its packets are
+    // released, so each is freed as it becomes the oldest even after the QP
+    // is set up again with PSNs that do not acknowledge it.
     function void qp_down(bit [6:0] number, ref completion aborted[$], ref read_record aborted_reads[$]);
+      foreach (sent[number][index])
+        sent[number][index].released = 1;
       foreach (ort[index]) begin
         if (ort[index].qp == number && !ort[index].done) begin
           aborted.push_back(ort[index].abort_completion(ort[index].received, ort[index].delivered, completer_id));
@@ -1262,16 +1267,21 @@ package bago_rte_model;
 
     // STORED PACKETS
     // Packets still stored in the replay buffer, oldest first, as freeing in
-    // order leaves them once the acknowledgements are in.
+    // order leaves them once the acknowledgements are in. A released packet
+    // is judged by its release, never by the PSNs its QP has now.
+    function bit freed(fabric_packet packet);
+      qp_state entry;
+      entry = qp[packet.local_qp];
+      return packet.released || !entry.active() || psn_at_or_after(entry.last_acked, packet.last_psn());
+    endfunction
+
     function int stored_beats(ref fabric_packet order[$]);
       int  beats;
       bit  holding;
       beats = 0;
       holding = 0;
       foreach (order[index]) begin
-        qp_state entry;
-        entry = qp[order[index].local_qp];
-        if (!holding && (!entry.active() || psn_at_or_after(entry.last_acked, order[index].last_psn())))
+        if (!holding && freed(order[index]))
           continue;
         holding = 1;
         beats += order[index].beats();

@@ -428,6 +428,176 @@
     check_everything();
   endtask
 
+  // QP SET UP AGAIN WITH PACKETS STORED
+  // Eight WRITEs of QP 76 are stored behind a WRITE of QP 77 whose ACK is
+  // held back, and QP 76 is disabled and set up again. Its next PSN moves on
+  // by 4096 after an ACK of all eight (case A) or goes back to one below the
+  // first of them with none acknowledged (case B). The eight must be freed
+  // once the ACK of QP 77 makes them the oldest, a resend of the new
+  // connection must leave them out, and a stream of QP 77 must then pass.
+  localparam int REUSE_QP = 76;
+  localparam int REUSE_AHEAD_QP = 77;
+  localparam int REUSE_OLD = 8;
+  localparam int REUSE_NEW = 3;
+  localparam int REUSE_STREAM = 120;
+  // Core cycles pcie_rx may go without taking an MWr of the stream. Packets
+  // are acknowledged as they leave, so a gap this long means that freeing
+  // has stopped.
+  localparam int REUSE_STALL_LIMIT = 1000;
+
+  // 0x1004 against the model, with no resend running
+  task automatic reuse_expect_stored(string name);
+    bit [31:0] status;
+    int        stored;
+    stored = model.stored_beats(fabric_order);
+    ring_read_value(16'h1004, status);
+    if (status != 32'(stored))
+      fail($sformatf("%s: replay status %h, expected %0d beats stored", name, status, stored));
+  endtask
+
+  task automatic reuse_wait_responder(string name);
+    int waited;
+    waited = 0;
+    while (!responder_idle() && waited < 4000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (!responder_idle())
+      fail($sformatf("%s: the responder still has %0d packets to send", name, responder_out.size()));
+    wait_core(100);
+  endtask
+
+  task automatic reuse_case(bit acked, bit [23:0] first, bit [23:0] ahead_first);
+    string     name;
+    bit [23:0] next;
+    bit [31:0] status;
+    outgoing_t held[$];
+    outgoing_t ahead_ack;
+    int        ahead_acks;
+    int        packets;
+    int        resent;
+    int        accepted;
+    int        stalled;
+    int        polls;
+
+    name = acked ? "qp_reuse case A" : "qp_reuse case B";
+    note(acked ? "qp_reuse case A, next PSN 4096 on after an ACK of the old packets" :
+                 "qp_reuse case B, next PSN one below the unacknowledged old packets");
+    ring_write(16'h1000, 32'hFF_FFFF);
+    configure_window(0, lane_base(0), 24, REUSE_QP, 64'h0);
+    configure_window(1, lane_base(1), 24, REUSE_AHEAD_QP, 64'h0);
+    forget_qp(REUSE_QP);
+    forget_qp(REUSE_AHEAD_QP);
+    configure_qp(REUSE_QP, first);
+    configure_qp(REUSE_AHEAD_QP, ahead_first);
+    ring_sync();
+
+    // One WRITE of QP 77, then eight of QP 76, none acknowledged
+    responder_ack_flags[responder_key(REUSE_AHEAD_QP, ahead_first)] = ACK_HOLD;
+    host_write(lane_base(1) + 64'h100, 16);
+    for (int index = 0; index < REUSE_OLD; index++) begin
+      responder_ack_flags[responder_key(REUSE_QP, first + 24'(index))] = ACK_HOLD;
+      host_write(lane_base(0) + 64'(64 * index), 16);
+    end
+    wait_sent();
+    wait_for_held(1 + REUSE_OLD, name);
+    responder_take_held(held);
+    ahead_acks = 0;
+    foreach (held[index])
+      if (get_word_be(held[index].bytes, 5, 3) == REUSE_AHEAD_QP) begin
+        ahead_ack = held[index];
+        ahead_acks++;
+      end
+    if (ahead_acks != 1) begin
+      fail($sformatf("%s: %0d held ACKs of QP %0d, expected 1", name, ahead_acks, REUSE_AHEAD_QP));
+      return;
+    end
+    if (acked) begin
+      packets = mrx_sent_packets;
+      responder_inject(acknowledge_bytes(24'(REUSE_QP), first + 24'(REUSE_OLD - 1), SYNDROME_ACK), 1'b0);
+      while (mrx_sent_packets == packets)
+        @(negedge core_clk);
+    end
+    wait_core(100);
+    reuse_expect_stored($sformatf("%s, before QP %0d goes down", name, REUSE_QP));
+
+    // Disabled, configured and enabled again
+    ring_write(16'h5000 + 16'(REUSE_QP), 32'h0);
+    forget_qp(REUSE_QP);
+    next = acked ? first + 24'(REUSE_OLD) + 24'd4096 : first - 24'd1;
+    configure_qp(REUSE_QP, next);
+    ring_sync();
+    wait_core(100);
+    reuse_expect_stored($sformatf("%s, QP %0d set up again", name, REUSE_QP));
+
+    // Resend of the new connection while the old packets are stored. In
+    // case B the old PSNs lie inside the resent range.
+    for (int index = 0; index < REUSE_NEW; index++)
+      host_write(lane_base(0) + 64'h1000 + 64'(64 * index), 16);
+    wait_sent();
+    reuse_wait_responder(name);
+    resent = fabric_resent_of[REUSE_QP];
+    responder_inject(acknowledge_bytes(24'(REUSE_QP), next, SYNDROME_NAK_SEQ), 1'b0);
+    wait_resent_of(REUSE_QP, resent + REUSE_NEW, name);
+    polls = 0;
+    do begin
+      ring_read_value(16'h1004, status);
+      polls++;
+    end while (status[16] && polls < 50);
+    reuse_wait_responder(name);
+    expect_resent(name, REUSE_QP, resent, REUSE_NEW);
+    reuse_expect_stored($sformatf("%s, after the resend of QP %0d", name, REUSE_QP));
+
+    // The ACK of QP 77 leaves nothing unfreed.
+    packets = mrx_sent_packets;
+    responder_requeue(ahead_ack, mac_cycle);
+    while (mrx_sent_packets == packets)
+      @(negedge core_clk);
+    wait_core(100);
+    reuse_expect_stored($sformatf("%s, after the ACK of QP %0d", name, REUSE_AHEAD_QP));
+    if (model.stored_beats(fabric_order) != 0)
+      fail($sformatf("%s: the model keeps %0d beats stored with every packet freed", name,
+                     model.stored_beats(fabric_order)));
+
+    // Stream of QP 77, acknowledged as it leaves
+    accepted = host_tlps_accepted;
+    for (int index = 0; index < REUSE_STREAM; index++)
+      host_write(lane_base(1) + 64'h0001_0000 + 64'(256 * index), 256);
+    stalled = 0;
+    while (host_tlps_accepted - accepted < REUSE_STREAM && stalled < REUSE_STALL_LIMIT) begin
+      int taken;
+      taken = host_tlps_accepted;
+      @(negedge core_clk);
+      stalled = (host_tlps_accepted == taken) ? stalled + 1 : 0;
+    end
+    if (host_tlps_accepted - accepted < REUSE_STREAM) begin
+      ring_read_value(16'h1004, status);
+      fail($sformatf("%s: pcie_rx took %0d of %0d MWrs of QP %0d, then none for %0d cycles (replay status %h)", name,
+                     host_tlps_accepted - accepted, REUSE_STREAM, REUSE_AHEAD_QP, REUSE_STALL_LIMIT, status));
+
+      // Intake has stopped for good, so a core reset clears the block for the next case.
+      core_reset_pulse(CORE_RESET_NS);
+      wait_quiet();
+      return;
+    end
+    wait_quiet();
+    reuse_expect_stored($sformatf("%s, after the stream", name));
+
+    // The new connection carries traffic.
+    host_write(lane_base(0) + 64'h2000, 16);
+    host_write(lane_base(0) + 64'h2040, 200);
+    wait_quiet();
+    ring_expect(16'h1004, 32'h0);
+  endtask
+
+  task automatic test_qp_reuse();
+    find_windows();
+    reuse_case(1, 24'h76_0000, 24'h77_0000);
+    reuse_case(0, 24'h76_8000, 24'h77_8000);
+    ring_write(16'h1000, 32'd4096);
+    check_everything();
+  endtask
+
   // TC AND ATTR OF COMPLETIONS
   bit       class_checking;
   bit [4:0] class_wanted[256];      // {TC, Attr[1:0]} of the open MRd of each tag

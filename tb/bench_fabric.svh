@@ -84,16 +84,24 @@
 
   // Freeing may pass the resend walker, which then goes on from T and sends
   // none of the freed packets. A resend may therefore skip packets of its QP
-  // from index first up to index next, provided that all of them are
-  // acknowledged or their QP is down.
+  // from index first up to index next, provided that the model takes all of
+  // them as freed.
   function automatic bit fabric_freed_between(bit [6:0] number, int first, int next);
     if (first < 0 || next <= first || next > model.sent[number].size())
       return 0;
     for (int index = first; index < next; index++)
-      if (model.qp[number].active() &&
-          !psn_at_or_after(model.qp[number].last_acked, model.sent[number][index].last_psn()))
+      if (!model.freed(model.sent[number][index]))
         return 0;
     return 1;
+  endfunction
+
+  // A copy of a packet that its QP stored before it last went down
+  function automatic bit fabric_released_copy(bit [6:0] number, byte_list bytes, bit [31:0] crc);
+    foreach (fabric_order[index])
+      if (fabric_order[index].released && fabric_order[index].local_qp == number &&
+          fabric_order[index].bytes == bytes && fabric_order[index].crc == crc)
+        return 1;
+    return 0;
   endfunction
 
   // A resend whose packets were all freed before the walker reached them
@@ -214,6 +222,11 @@
     if (index < 0 && fabric_optional_read[number] && bytes[0] == OP_READ_REQUEST) begin
       fabric_optional_bytes.push_back(bytes);
       fabric_optional_crc.push_back(crc);
+      return 0;
+    end
+    if ((index < 0 || model.sent[number][index].bytes != bytes || model.sent[number][index].crc != crc) &&
+        fabric_released_copy(number, bytes, crc)) begin
+      fail($sformatf("QP %0d resent PSN %h, a packet stored before the QP went down", number, psn));
       return 0;
     end
     if (index < 0) begin

@@ -176,6 +176,10 @@
         part_begin("resend_freed");
         test_resend_freed();
       end
+      if (part_is("qp_reuse")) begin
+        part_begin("qp_reuse");
+        test_qp_reuse();
+      end
       finish_run();
     end
   end

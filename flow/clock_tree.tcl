@@ -31,7 +31,10 @@ set top_span 200000
 # leaves of the first pass spread by 60 ps between a gate copy with 17
 # registers over 48 um and a buffer with two.
 set leaf_sizes {4 BUFx4f 8 BUFx6f 12 BUFx8 16 BUFx10 20 BUFx12 24 BUFx16f}
-set gate_sizes {6 ICGx2 10 ICGx3 16 ICGx4 24 ICGx5 40 ICGx8DC}
+# A gate copy of 20 registers on an ICGx5 took 32 ps at SS, against 22 ps
+# for an ICGx8DC with 24, so the copies step up a size earlier than the
+# leaf buffers.
+set gate_sizes {6 ICGx3 10 ICGx4 14 ICGx5 40 ICGx8DC}
 
 proc sized_master {sizes count} {
   foreach {limit name} $sizes {
@@ -169,7 +172,12 @@ proc drive_clusters {clusters master prefix {gate ""} {sizes ""}} {
 
 # Domain, root net, functional clock pin and the zones of its trunk (none
 # for the small local trees)
-set trunk_fanout 10
+# The levels stop once there are no more than 20 inputs per zone, about ten
+# for each zone buffer. With ten per zone, 1,723 more sinks pushed the
+# second level past 40 in 16-load clusters, and a third level came in whose
+# buffers each drove one zone buffer's only load: 34 ps of cell and 11 ps of
+# wire on every path. r22's 16-load second-level nets were of the same cause.
+set trunk_fanout 20
 foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock mac_clk 0 ring ring_clock ring_clk 0} {
   set barriers [expr {$zones > 0 ? $macro_boxes : {}}]
   set root [$block findNet $root_name]
@@ -276,6 +284,24 @@ foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock 
     set columns [join [lmap box $macro_boxes {
       expr {[lindex $box 3] - [lindex $box 1] > ([$core_area yMax] - [$core_area yMin]) / 2 ? [list $box] : [continue]}
     }]]
+    # The pairs above the zone buffers run along a spine in the free row
+    # under the replay columns, midway between the core's south edge and the
+    # lowest macro that straddles the strip's middle. Along the middle, the
+    # global router took the west half of the trunk round the replay columns
+    # on M2 to M5, since their buses fill M6 over them: the west zones came
+    # 65 ps after the east ones, and the core sinks spread from 345 to
+    # 517 ps. With the spine under the columns, 325 to 409 ps (global-route
+    # parasitics at SS on the same placement).
+    set lowest [$core_area yMax]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        if {[$box yMin] < $middle && [$box yMax] > $middle} {
+          set lowest [expr {min($lowest, [$box yMin])}]
+        }
+      }
+    }
+    set spine [expr {([$core_area yMin] + $lowest) / 2}]
     set zone_sets {}
     for {set zone 0} {$zone < $zones} {incr zone} {
       set low [expr {$start + $zone * $zone_width}]
@@ -310,12 +336,13 @@ foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock 
         set made [drive_clusters $groups $upper_master clock_${domain}_zone${zone}_$half]
         set index 0
         foreach input $made group $groups {
-          # {centre and height of the zone half, input, x, on the spine}
+          # {centre and height of the zone half, input, x and y of the buffer}
+          set xs [lmap pin $group {lindex $pin 0}]
+          set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
           if {$index == $home} {
-            lappend this_zone [list $centre $height [lindex $input 2] $centre 0]
+            lappend this_zone [list $centre $height [lindex $input 2] $centre $height]
           } else {
-            set xs [lmap pin $group {lindex $pin 0}]
-            lappend this_zone [list $centre $height [lindex $input 2] [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] 1]
+            lappend this_zone [list $centre $height [lindex $input 2] $x $spine]
             utl::info FLW 965 "$domain: zone $zone half $half: [llength $group] of [llength [join $part]] loads beyond a column get a zone buffer on the spine."
           }
           incr index
@@ -323,28 +350,10 @@ foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock 
       }
       lappend zone_sets $this_zone
     }
-    # The pairs above the zone buffers run along a spine in the free row
-    # under the replay columns, midway between the core's south edge and the
-    # lowest macro that straddles the strip's middle. Along the middle, the
-    # global router took the west half of the trunk round the replay columns
-    # on M2 to M5, since their buses fill M6 over them: the west zones came
-    # 65 ps after the east ones, and the core sinks spread from 345 to
-    # 517 ps. With the spine under the columns, 325 to 409 ps (global-route
-    # parasitics at SS on the same placement).
-    set lowest [$core_area yMax]
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        if {[$box yMin] < $middle && [$box yMax] > $middle} {
-          set lowest [expr {min($lowest, [$box yMin])}]
-        }
-      }
-    }
-    set spine [expr {([$core_area yMin] + $lowest) / 2}]
     foreach zone_set $zone_sets {
       foreach entry $zone_set {
-        lassign $entry centre height iterm x on_spine
-        [$iterm getInst] setLocation $x [expr {$on_spine ? $spine : $height}]
+        lassign $entry centre height iterm x y
+        [$iterm getInst] setLocation $x $y
       }
     }
     # One trunk buffer for each zone, at the zone's centre, however many zone

@@ -10,31 +10,32 @@ The specification is `doc/plan.rst` (structure, clocks, resets, floorplan, budge
 
 ## Status
 
-The RTL carries five repairs over release 1.1, each with a directed test in the bench that fails on the RTL before it (commits 5cd19f6, 8c8dd47 and 80ee96a; the bench parts named in brackets):
+The RTL carries six repairs over release 1.1, each with a directed test in the bench that fails on the RTL before it (commits 5cd19f6, 8c8dd47, 80ee96a and 0c859ee; the bench parts named in brackets):
 
 - a configuration write of next PSN or bytes sent reads its own QP's context, so the other field keeps its value (ring run, part context_write)
 - the window table registers the QP and offset[63:40] with the rest of its first stage, so a window write never tears a TLP (ring run, parts window_write and window_offset)
 - the resend sweep does not send packets freed while it waits, and moves to the free pointer (replay run, part resend_freed)
 - every completion carries the TC and Attr[1:0] of its MRd (parser run, part completion_class)
 - an MRd of more than 64 DWs gets the lead, so no CplD carries more than 64 DWs (parser run, part completion_size)
+- a QP that is disabled and set up again while its packets are stored has those packets freed as they become the oldest and never sent again by a resend, whatever next PSN the ring master writes; before, they stayed stored and intake stopped for good once the buffer filled behind them (replay run, part qp_reuse, and a scenario of the replay unit bench). Each QP has a down mark, the 12-bit write position copied while the QP is down (`doc/plan.rst`, replay buffer). The part passes on a bench build with 16 windows as well as with the default 4 (a build with the instance's WINDOWS set to 16, outside `make bench`), and fails on the RTL before the repair at both counts
 
-The repaired block is laid out by run r22: r21's `make signoff` in a clean clone of commit 80ee96a (twelve threads, empty build folder, lock folder beside the checkout) built synthesis to detailed route, and the post-route ECO then ran again from that routed database with hold on the scan ports (`flow/scan_hold.tcl`, commit 7649248), followed by finish and `make signoff` at commit 16f1a27. No other ECO script or patch was used. **Signoff: SIGNOFF PASS** (28 groups; run record r22). Setup is met at every corner in both modes (func SS +11.6 ps) and hold in both modes (FF +6.9 ps), with drc, lvs, equiv, rtl, gatesim, bench, coverage, mutants, IR (2.70% on VSS, estimate) and power (202.0 mW, estimate) passing.
+The first five repairs are laid out by run r22: r21's `make signoff` in a clean clone of commit 80ee96a (twelve threads, empty build folder, lock folder beside the checkout) built synthesis to detailed route, and the post-route ECO then ran again from that routed database with hold on the scan ports (`flow/scan_hold.tcl`, commit 7649248), followed by finish and `make signoff` at commit 16f1a27. No other ECO script or patch was used. **Signoff: SIGNOFF PASS** (28 groups; run record r22). Setup is met at every corner in both modes (func SS +11.6 ps) and hold in both modes (FF +6.9 ps), with drc, lvs, equiv, rtl, gatesim, bench, coverage, mutants, IR (2.70% on VSS, estimate) and power (202.0 mW, estimate) passing.
 
-**Not signed off**: of the own scripts, scan flush, the reset check and the cell checks pass, but the clock tree check fails at SS, where the core tree reaches 359.5 ps in func and 363.3 ps in shift against 350 ps, with 84.3 ps of skew against 80 ps, and the skew schedule check fails on that skew (10 of 12). The clock tree round is deferred; both items stand in `signoff/pending`. A release is signed off only when SIGNOFF PASS and every own script pass on it, so no release is signed off: release 1.1 (run r18, before the repairs) ended in SIGNOFF PASS with its core tree at 352.8 and 356.2 ps, and release 1.0 (r15) missed hold. Layout figures in the table are r22's; bench figures come from commit d9a84d0, whose testbench and model are unchanged since.
+**Not signed off**: of the own scripts, scan flush, the reset check and the cell checks pass, but the clock tree check fails at SS, where the core tree reaches 359.5 ps in func and 363.3 ps in shift against 350 ps, with 84.3 ps of skew against 80 ps, and the skew schedule check fails on that skew (10 of 12). The clock tree round is deferred; both items stand in `signoff/pending`. A release is signed off only when SIGNOFF PASS and every own script pass on it, so no release is signed off: release 1.1 (run r18, before the repairs) ended in SIGNOFF PASS with its core tree at 352.8 and 356.2 ps, and release 1.0 (r15) missed hold. Layout figures in the table are r22's, of the RTL before the sixth repair. The sixth repair and the clock tree change of commit 5b8a42d are laid out by run r23, `make signoff` in a clean clone of 5b8a42d (fourteen flow threads from the clock tree stage on), which had not ended when this README was written. Bench, coverage and mutant figures come from commit aac83db.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | TX beats per 1000 core cycles (workload run) | 1000 | 1000 | bench `test=workload`, commit d9a84d0 |
 | RX beats per 1000 core cycles (workload run) | 1000 | 1000 (was 992, DR22) | bench `test=workload`, commit d9a84d0 |
 | TLP accepted to first request beat written into the fabric FIFO, without contention | 12 core cycles | 18,045 to 19,208 ps from the accepting edge on pcie_rx to the first beat on mac_tx (a 64-byte MRd, a 4-byte and a 256-byte MWr, at 37 mac_clk phases), against the plan's port bound of 12 core cycles plus 6 mac_clk cycles, 20,388 ps at 900 and 850 MHz. The Gray write pointer of the TX FIFO changes at the write edge, so the crossing adds only mac_clk cycles. The FIFO write itself is not timed by the bench | bench `test=stream` at seeds 0 to 36 (mac_clk starting 0.237 to 0.705 ns after core_clk), commit 32398f5 |
-| bench runs passing | 12 of 12 | 12 of 12 (27.7 s together); gatesim 24 of 24 on the synthesized and the final netlist of r22 | `make bench` and the CI run, commit d9a84d0; signoff run on r22 |
+| bench runs passing | 12 of 12 | 12 of 12 (161 s together in signoff's bench check with three jobs); gatesim 24 of 24 on the synthesized and the final netlist of r22 | `make bench` and `signoff run --only lock,design,bench,coverage,mutants`, commit aac83db; gatesim in the signoff run on r22 |
 | scan flush, 16 chains | every chain | 16 of 16, 28,791 flops, 4,172 cycles of scan_clk | `make scan-flush` in the own scripts of r22 |
 | four-state reset check | no control output unknown | 10 of 10 outputs in 4 runs, every module read by Icarus | `make reset-check` in the own scripts of r22 |
 | final netlist against the RTL (rtl check) | proved equal | routed netlist of r22 proved, 7 of 7 items; 89 of 90,188 compare points rest on 20,000 random cycles | signoff run on r22 |
 | power at the workload | (figure) | 202.0 mW, 167.0 mW of it in the macros, estimate (typical-only macro views) | signoff run on r22 |
 | routing and layout | clean | detailed route and the ECO's route 0 violations; equiv, structure, crossings, placement, grid, macros, routing, lvs and drc pass (drc on 146 of 728 windows) | signoff run on r22 |
-| line and branch coverage | 90% each | 99.04% lines, 98.66% branches | `make ci` on a clean clone of commit d9a84d0 |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (survivor 100, see Known weaknesses) | `make ci` on a clean clone of commit d9a84d0 |
+| line and branch coverage | 90% each | 99.05% lines, 98.67% branches | `signoff run --only lock,design,bench,coverage,mutants`, commit aac83db |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (survivor 100, see Known weaknesses) | `signoff run --only lock,design,bench,coverage,mutants`, commit aac83db |
 | cells after synthesis, buffers and ties aside | 150,000 (1.5 x the planned 100,000) | 113,540 (124,985 in all) in r09; the synthesis of r11, which keeps every flop, has 125,782 in all and 28,574 flops (not counted without buffers) | synthesis of r09 and r11 |
 | die area | <= 67,938 um2 | 67,938 um2 (514.56 x 132.03 um, fixed in the flow settings) | r22 |
 | setup at SS with OCV, func and shift | WNS >= 0 | met at every corner in both modes; func SS +11.6 ps (u_ack_context.update_hit_second to u_ctx1.write_data[1]), shift SS +186.8 ps | signoff run on r22 |
@@ -58,7 +59,7 @@ The RTL was frozen at commit cefbba6, with an outline of 510.19 x 127.71 um core
 ## Known weaknesses
 
 - The rtl check proves the routed netlist of r22, whose synthesis keeps every flop (r11: `-keepdc` and no memory widening); the next states of 89 of 90,188 compare points rest on random runs. Before r11, Yosys had merged the four zone reset pipes into one flop, against the plan's one stage per zone, and other flops with equal inputs, which the check could not pair.
-- The synthesized size is 124,985 cells, 113,540 without buffers and ties, more than twice the requirements' estimate of 50,000 cells at the smallest window count. Most of it is 28,158 flops: boundaries registered on both sides of each unit, 256-bit staging registers on the PCIe and MAC paths (pkt_data, rxf_data, pcie_tx_tdata and the completion builder's beat store), the replay free walker's shadow (1,664 flops), the per-QP read counts and the 1,024 start-of-packet bits. Recovering that area would take registering each boundary once, moving the start-of-packet bits and the free walker's shadow into a register file macro, and sharing one beat store between the completion builder and the RX path.
+- The synthesized size is 124,985 cells, 113,540 without buffers and ties, more than twice the requirements' estimate of 50,000 cells at the smallest window count. Most of it is 28,158 flops: boundaries registered on both sides of each unit, 256-bit staging registers on the PCIe and MAC paths (pkt_data, rxf_data, pcie_tx_tdata and the completion builder's beat store), the replay free walker's shadow (1,664 flops), the per-QP read counts and the 1,024 start-of-packet bits. The synthesis of commit 0c859ee has 137,312 cells in all against 126,711 for commit 80ee96a (r21); the only RTL change between them is the replay buffer's down marks (128 x 13 flops, their write enables and three 128-way reads). Recovering that area would take registering each boundary once, moving the start-of-packet bits and the free walker's shadow into a register file macro, and sharing one beat store between the completion builder and the RX path. The down marks could move into a register file macro in the same way.
 - The post-route ECO (`make eco`, `flow/eco.tcl`, one round for both modes) is a stage between route and finish since commit 34e7edb, and it routes the whole block again from its guides, which doubles the detailed routing time (r18: 92 min for the route, 84 min for the ECO's route, twelve threads). Its earlier form rerouted only the changed nets and kept every other net's wires; on r13 and r15 its detailed route then read about two million violations in the first iteration (run record r16). On ORFS's gcd example the same round showed why: a detailed route in a fresh session plans every net that has a guide on top of the kept wires and leaves a net without a guide open, and it routed clean only once every signal wire was destroyed (run record r18). The new route moves hold slack by a few ps (r22: the ECO's +10.0 ps became +6.9 ps at FF), which the ECO's 10 ps margin covers. The scan ports get their shift hold budget in the ECO only (`flow/scan_hold.tcl`); the tree stage does not time them, so a path from scan_in is first repaired after routing.
 - Mutant 100 (a term of tx_merge redundant with replay_busy) survives; `make proof` proves with SymbiYosys that the term never decides the grant, while signoff's mutant analysis cuts the link between the two modules.
 - The exact figures that the bench checks at the ports (TX intake under back-pressure, the RX FIFO capacity at mac_rx_tready, the edges after a TX FIFO clear, the window of the QP-error race) follow the present pipeline depths; a change of depth must update the interface note and the bench together.

@@ -102,6 +102,11 @@ the floorplan check takes it. It is held to 52% within 2 points on
 database must equal the floorplan's, and the figure of the checked database
 is reported beside it.
 
+The floorplan check that CI runs (``make check-floorplan``) prints a miss
+whose item is the key of a row in ``signoff/pending`` as OPEN, and only an
+unlisted miss fails it. ``CHECK_PENDING`` names another list, and the
+selftest gives it an empty one.
+
 Skew schedule
 =============
 
@@ -193,6 +198,10 @@ passes only where the check fails with the expected FAIL line.
    * - utilization
      - scratch floorplan without the eight replay macros
      - ``FAIL utilization_floorplan``
+   * - floorplan
+     - the floorplan check with an empty pending list, on the same scratch
+       floorplan
+     - ``FAIL utilization``
    * - skew
      - ``tests/cases/skew``, a late offset of 300 ps on a replay bank
      - ``FAIL offset`` on that bank's clock pin

@@ -62,7 +62,7 @@ cell-checks:
 # The edited databases are scratch copies in the build folder.
 CHECK_CASES := tests/cases/checks
 CHECK_SCRATCH := $(CHECK_BUILD)/selftest
-SELFTEST_CASES := insertion offsets unclocked slvt hold utilization
+SELFTEST_CASES := insertion offsets unclocked slvt hold utilization floorplan
 
 checks-selftest:
 	@passed=0; failed=0; \
@@ -99,6 +99,14 @@ checks-selftest-utilization: run_floorplan = $(CHECK_SCRATCH)/utilization.odb
 checks-selftest-utilization: selftest_edit = $(CHECK_CASES)/floorplan_without_replay.tcl $(CHECK_FLOORPLAN_ODB)
 checks-selftest-utilization: selftest_run = $(CHECK_RUN) scripts/cell_checks.tcl
 checks-selftest-utilization: selftest_line = ^FAIL utilization_floorplan:
+
+# The floorplan check without the pending list, on a floorplan without the
+# replay columns
+checks-selftest-floorplan: run_floorplan = $(CHECK_SCRATCH)/floorplan.odb
+checks-selftest-floorplan: selftest_edit = $(CHECK_CASES)/floorplan_without_replay.tcl $(CHECK_FLOORPLAN_ODB)
+checks-selftest-floorplan: selftest_run = CHECK_PENDING=/dev/null CHECK_FLOORPLAN_ODB=$(run_floorplan) \
+  CHECK_PLACED_ODB=$(dir $(CHECK_FLOORPLAN_ODB))3_place.odb $(FLOORPLAN_CHECK)
+checks-selftest-floorplan: selftest_line = ^FAIL utilization:
 
 # A case with an edit script first writes its scratch database, then the
 # check must fail and print the case's line

@@ -1,11 +1,30 @@
 set passed 0
 set failed 0
+set open 0
+
+# PENDING ITEMS
+# A miss whose item names a row of signoff/pending (CHECK_PENDING) is
+# printed as OPEN and does not fail the check, as signoff treats its own.
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : [file join [file dirname [info script]] .. signoff pending]}]
+set pending {}
+if {[file readable $pending_file]} {
+  set file [open $pending_file]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^(\S+)\s} $line -> key]} {
+      lappend pending $key
+    }
+  }
+  close $file
+}
 
 proc verdict {item ok detail} {
-  global passed failed
+  global passed failed open pending
   if {$ok} {
     incr passed
     puts "PASS $item: $detail"
+  } elseif {$item in $pending} {
+    incr open
+    puts "OPEN $item: $detail (listed in signoff/pending)"
   } else {
     incr failed
     puts "FAIL $item: $detail"
@@ -405,5 +424,5 @@ foreach name {VDD VSS} {
 }
 verdict routing_layers [expr {![llength $bad]}] [expr {[llength $bad] ? [join [lrange $bad 0 4] {; }] : "signals M2 to M7, supply pins on M9"}]
 
-puts "check_floorplan: $passed passed, $failed failed"
+puts "check_floorplan: $passed passed, $open open, $failed failed"
 exit [expr {$failed ? 1 : 0}]

@@ -869,9 +869,10 @@ the tree builder (DR21). Sinks are clustered by location into leaves of at
 most 24 sinks within 20 um. A free leaf is driven by a buffer, and a gated
 leaf by a copy of its clock gate, so every gate drives one leaf and no tree
 of its own. Each leaf driver is sized to its sinks plus its wire, counted as
-one more sink per 3 um (BUFx4f to BUFx16f, ICGx2 to ICGx8DC). Leaf drivers
+one more sink per 3 um (BUFx4f to BUFx16f, ICGx3 to ICGx8DC). Leaf drivers
 are grouped by ten within 60 um, then by eight, or by sixteen where that
-ends the levels. On the core tree no cluster of the leaves and the two
+ends the levels. On the core the levels end at 20 inputs per zone, so its
+second level keeps clusters of eight within 100 um. On the core tree no cluster of the leaves and the two
 levels above them spans a macro, since its net would cross the macro on M6,
 which the replay columns' buses fill. On the core strip the top is an
 H-tree trunk: four zones with a buffer for each half of the strip's height,

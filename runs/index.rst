@@ -232,3 +232,12 @@ Runs
      - 0
      - 0 (router and signoff drc)
      - 137,116 cells, 21,311 um2 of cells, 55.9%
+   * - r23 release run of the RTL with the down marks and the tree levels
+       of commit 5b8a42d
+     - finish; signoff run under way when recorded
+     - -25.1 (func, SS, ECO's own extraction after its route)
+     - -1,029.0
+     - SS +26.4, FF +6.3 (own extraction); 506 ECO hold buffers
+     - 0
+     - 0 (router)
+     - 137,312 cells after synthesis, 55.1% at floorplan

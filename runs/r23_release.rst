@@ -1,0 +1,127 @@
+=========================================================================
+r23 Release run: stored packets of a QP set up again, and the tree levels
+=========================================================================
+
+``make signoff`` in a clean clone of main with an empty build folder and
+the lock folder beside the checkout. The RTL is that of commit 0c859ee,
+which gives each QP a down mark in the replay buffer (128 x 13 flops), and
+the tree script that of commit 5b8a42d. Synthesis, floorplan and placement
+ran with ten flow threads at 0c859ee; from the clock tree stage on the
+checkout was at 5b8a42d and the run had fourteen threads. Before that, two
+tree variants were built and read at the tree stage on the same placement
+(own clock tree check with placement parasitics, func at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree script
+     - core_clk min / mean / max (ps)
+     - skew (ps)
+     - note
+   * - as in r22 (commit 6dbef98)
+     - 313.7 / 346.6 / 388.4
+     - 74.8
+     - a third level whose buffers each drove one zone buffer's only load
+   * - levels end at 20 inputs per zone, gate copies a size larger (kept)
+     - 283.5 / 330.9 / 369.7
+     - 86.2
+     - latest under zone 2's upper zone buffer (12 loads, 31 ps of wire)
+   * - the same, and zone buffers of at most six loads
+     - 283.5 / 330.9 / 376.0
+     - 92.5
+     - the trunk net above them grew to 39 ps of wire; not kept
+
+The earliest sinks hang on small isolated branches: a zone buffer with one
+load over a second level of two, a first level of three and a one-sink
+leaf (283.5 ps at access_rdata[3]).
+
+Stages
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis
+     - 4.3 min
+     - 137,312 cells, 33,200 um2 with macros (r21 126,711)
+   * - floorplan
+     - 1.5 min
+     - 55.1% utilization (52.8% in r21), over the starting 52% within 2
+       points; listed in signoff/pending
+   * - placement
+     - 32 min (ten threads)
+     -
+   * - clock tree
+     - about 12 min
+     - 3,370 leaf drivers and five levels above them on the core; 9,358
+       hold endpoints under 10 ps, 9,943 hold buffers (r21 8,250 and 5,607)
+   * - global route
+     - 38 min
+     - no overflow; worst setup slack +5.1 ps; 1,050 hold endpoints,
+       1,066 hold buffers
+   * - detailed route
+     - 42 min
+     - 65,598 violations after the first iteration, 0 at the end; 31.6 GB
+       at the most
+   * - post-route ECO, repair
+     - a few minutes
+     - before: setup at SS -27.5 ps (133 endpoints, TNS -1,048.5 ps), hold
+       at FF -3.3 ps (own extraction); 27 cells resized for setup, 506
+       hold buffers, 1,612 nets changed
+   * - post-route ECO, new route of the whole block
+     - about 50 min
+     - 64,636 violations after the first iteration, 0 at the end; after it
+       setup at SS -25.1 ps (TNS -1,029.0 ps), hold +26.4 ps at SS and
+       +6.3 ps at FF (own extraction)
+   * - finish
+     - about 10 min
+     -
+
+Setup
+=====
+
+The routed block misses setup at SS in func by about 25 ps on the flow's
+own extraction, before and after the ECO. The setup repair of the ECO
+stalled at -7.9 ps on its estimates of the changed nets, and the new route
+gave back the rest. Its worst endpoints were u_send_context.read_count and
+entry_data and the new u_replay_buffer.down_marked flops, whose sweep path
+runs from the sweep counter through a 128-way read of the marks and a
+12-bit compare to the decoded clear. At global route the worst slack was
++5.1 ps; r21 went from +5.2 ps there to +7.7 ps on the routed wires, r23
+to -27.5 ps. The tree of this run spreads the core sinks wider than r21's
+at the tree stage (86.2 against 66.2 ps with placement parasitics), which
+takes margin from paths whose capture clock is early. The paths have not
+been read one by one, and no second setup round was run.
+
+Core tree
+=========
+
+Own clock tree check on the final database with the flow's SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - core_clk min / mean / max (ps)
+     - skew (ps)
+     - r22
+   * - func, SS
+     - 288.1 / 323.7 / 364.1
+     - 76.1
+     - 275.2 / 313.9 / 359.5, 84.3
+   * - shift, SS
+     - 290.9 / 326.5 / 367.0
+     - 76.1
+     - 279.0 / 317.7 / 363.3, 84.3
+   * - func, FF
+     - 202.2 / 229.7 / 266.9
+     - 64.6
+     - 260.8 at the most, 68.3
+
+The skew is back within 80 ps, but the latest core sink is 4.6 ps later
+than r22's and 11.3 ps later than release 1.1's listed 352.8 ps, with
+1,723 more sinks. The mac and ring trees pass (mac 214.7 ps, ring 147.1 ps
+at SS in func).

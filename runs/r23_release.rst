@@ -125,3 +125,9 @@ The skew is back within 80 ps, but the latest core sink is 4.6 ps later
 than r22's and 11.3 ps later than release 1.1's listed 352.8 ps, with
 1,723 more sinks. The mac and ring trees pass (mac 214.7 ps, ring 147.1 ps
 at SS in func).
+
+The latest core sink is the write clock of a TX FIFO macro,
+u_tx_fifo.g_ram[1].u_ram.u_macro/wclk (364.1 ps), and the earliest is
+access_rdata[3] (288.1 ps). ``make skew-schedule SKEW_RUN=r23`` on the
+final database passes 12 of 12 items with no offset scheduled, so the
+skew schedule row left signoff/pending.

@@ -131,3 +131,6 @@ u_tx_fifo.g_ram[1].u_ram.u_macro/wclk (364.1 ps), and the earliest is
 access_rdata[3] (288.1 ps). ``make skew-schedule SKEW_RUN=r23`` on the
 final database passes 12 of 12 items with no offset scheduled, so the
 skew schedule row left signoff/pending.
+
+The routed block of r23 is drawn in ``runs/route_r23.png`` (``make
+picture``).

@@ -134,3 +134,34 @@ skew schedule row left signoff/pending.
 
 The routed block of r23 is drawn in ``runs/route_r23.png`` (``make
 picture``).
+
+Signoff
+=======
+
+The signoff run of ``make signoff`` fails on two groups; these lines are
+from its log:
+
+::
+
+  FAIL  slack  41 of 42 items passed
+    fail setup/func/SS: -0.025106 ns (at least 0), u_replay_buffer.sweep_qp[1]$_SDFF_PP0_/QN
+    to u_replay_buffer.down_marked[96]$_SDFFE_PP0P_/D; 125 of 66160 endpoints miss, by 1.029 ns in all
+  FAIL  drc    3 of 4 items passed
+    fail rule/V1.S.2: 2 of 'Min. corner-to-corner spacing between two V1 instances' at
+    (489.89, 58.15) in bago_rte, (225.13, 3.95) in bago_rte; stock blocks have none
+
+lock, size, structure, design, bench, coverage, equiv, mutants, placement,
+grid, rtl, gatesim (24 of 24), lvs, power, crossings, electrical,
+parasitics and corners pass. The groups still running when this record
+was written are not reported here. Hold is met at every corner in both
+modes (+6.3 ps at FF, +14.7 ps at TT, +26.4 ps at SS, worst path of the
+first group in each report).
+
+Every core_clk path over the limit ends at the down marks' clear: from
+sweep_qp through the 128-way read of a mark, the 12-bit distance to the
+free position and the decoded clear of down_marked. The launching sweep
+counter sits at 348 ps on the tree. The fix is in the RTL: register the
+read mark and its compare, and clear one cycle later only for a QP that
+was up in both cycles (a mark changes only while its QP is down, and the
+free position only moves on). It has not been written or laid out here.
+The two V1.S.2 markers have not been read.

@@ -234,10 +234,11 @@ Runs
      - 137,116 cells, 21,311 um2 of cells, 55.9%
    * - r23 release run of the RTL with the down marks and the tree levels
        of commit 5b8a42d
-     - finish; signoff run under way when recorded
-     - -25.1 (func, SS, ECO's own extraction after its route)
-     - -1,029.0
-     - SS +26.4, FF +6.3 (own extraction); 506 ECO hold buffers
+     - signoff run: SIGNOFF FAIL on slack (setup func SS) and drc (two
+       V1.S.2 markers); own clock tree check fails on core insertion at SS
+     - -25.1 (func, SS, signoff; down marks' sweep path)
+     - -1,029 (125 endpoints)
+     - FF +6.3, TT +14.7, SS +26.4; 506 ECO hold buffers
      - 0
-     - 0 (router)
+     - 0 (router), 2 (signoff drc, V1.S.2)
      - 137,312 cells after synthesis, 55.1% at floorplan

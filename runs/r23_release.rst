@@ -151,7 +151,7 @@ from its log:
     (489.89, 58.15) in bago_rte, (225.13, 3.95) in bago_rte; stock blocks have none
 
 lock, size, structure, design, bench, coverage, equiv, mutants, placement,
-grid, rtl, gatesim (24 of 24), lvs, power, crossings, electrical,
+grid, rtl, gatesim (24 of 24), lvs, power, crossings, electrical, macros,
 parasitics and corners pass. The groups still running when this record
 was written are not reported here. Hold is met at every corner in both
 modes (+6.3 ps at FF, +14.7 ps at TT, +26.4 ps at SS, worst path of the

@@ -21,7 +21,7 @@ The RTL carries six repairs over release 1.1, each with a directed test in the b
 
 The first five repairs are laid out by run r22: r21's `make signoff` in a clean clone of commit 80ee96a (twelve threads, empty build folder, lock folder beside the checkout) built synthesis to detailed route, and the post-route ECO then ran again from that routed database with hold on the scan ports (`flow/scan_hold.tcl`, commit 7649248), followed by finish and `make signoff` at commit 16f1a27. No other ECO script or patch was used. **Signoff: SIGNOFF PASS** (28 groups; run record r22). Setup is met at every corner in both modes (func SS +11.6 ps) and hold in both modes (FF +6.9 ps), with drc, lvs, equiv, rtl, gatesim, bench, coverage, mutants, IR (2.70% on VSS, estimate) and power (202.0 mW, estimate) passing.
 
-**Not signed off**: of the own scripts, scan flush, the reset check and the cell checks pass, but the clock tree check fails at SS, where the core tree reaches 359.5 ps in func and 363.3 ps in shift against 350 ps, with 84.3 ps of skew against 80 ps, and the skew schedule check fails on that skew (10 of 12). A release is signed off only when SIGNOFF PASS and every own script pass on it, so no release is signed off: release 1.1 (run r18, before the repairs) ended in SIGNOFF PASS with its core tree at 352.8 and 356.2 ps, and release 1.0 (r15) missed hold. Layout figures in the table are r22's, of the RTL before the sixth repair. The sixth repair and the clock tree change of commit 5b8a42d are laid out by run r23, `make signoff` in a clean clone of 5b8a42d (fourteen flow threads from the clock tree stage on), whose signoff run fails on setup at SS in func, -25.1 ps at 125 endpoints, every one on the new sweep path that clears the down marks (the 128-way read and 12-bit compare need a register stage), and on two V1.S.2 DRC markers; lock, size, structure, design, bench, coverage, equiv, mutants, placement, grid, rtl, gatesim, lvs, power, crossings, electrical, parasitics and corners pass, and hold is met at every corner (run record r23). Also, the own clock tree check reads its core tree at SS at 364.1 ps in func and 367.0 ps in shift, with 76.1 ps of skew (flow's SPEF), so its skew schedule check passes (12 of 12) and its insertion delay stays listed in `signoff/pending` with the utilization at floorplan (55.1% on the frozen outline). r23 is therefore not a release candidate; r22 stays the best signed-off layout, of the RTL before the sixth repair. Bench, coverage and mutant figures come from commit aac83db.
+**Not signed off**: of the own scripts, scan flush, the reset check and the cell checks pass, but the clock tree check fails at SS, where the core tree reaches 359.5 ps in func and 363.3 ps in shift against 350 ps, with 84.3 ps of skew against 80 ps, and the skew schedule check fails on that skew (10 of 12). A release is signed off only when SIGNOFF PASS and every own script pass on it, so no release is signed off: release 1.1 (run r18, before the repairs) ended in SIGNOFF PASS with its core tree at 352.8 and 356.2 ps, and release 1.0 (r15) missed hold. Layout figures in the table are r22's, of the RTL before the sixth repair. The sixth repair and the clock tree change of commit 5b8a42d are laid out by run r23, `make signoff` in a clean clone of 5b8a42d (fourteen flow threads from the clock tree stage on), whose signoff run fails on setup at SS in func, -25.1 ps at 125 endpoints, every one on the new sweep path that clears the down marks (the 128-way read and 12-bit compare need a register stage), and on two V1.S.2 DRC markers; lock, size, structure, design, bench, coverage, equiv, mutants, placement, grid, rtl, gatesim, lvs, power, crossings, electrical, parasitics, corners and macros pass, hold is met at every corner, and ir, routing, clocks and the SDC groups had not reported when this was written (run record r23). Also, the own clock tree check reads its core tree at SS at 364.1 ps in func and 367.0 ps in shift, with 76.1 ps of skew (flow's SPEF), so its skew schedule check passes (12 of 12) and its insertion delay stays listed in `signoff/pending` with the utilization at floorplan (55.1% on the frozen outline). r23 is therefore not a release candidate; r22 stays the best signed-off layout, of the RTL before the sixth repair. Bench, coverage and mutant figures come from commit aac83db.
 
 | target | limit | measured | run |
 |---|---|---|---|

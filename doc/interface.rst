@@ -500,6 +500,9 @@ A resend of QP q from PSN p works as follows:
 - a packet freed by an acknowledgement before the scan reads its header is
   not sent again, and the scan goes on at the oldest stored packet. A
   packet whose header the scan has read is sent whole
+- when q is disabled or enters the error state during the resend, no packet
+  whose header the scan reads after that is sent, even if q is enabled
+  again before the resend ends
 - packets of other QPs are not sent again, and a packet already on its way
   to mac_tx is finished before the first resent packet
 - a packet that was stored before the resend began but had not yet started

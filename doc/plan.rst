@@ -658,16 +658,18 @@ W - T.
   wrap bit, copied every cycle while the QP is disabled or in error. Once
   the QP is enabled again its packets before the mark belong to the old
   connection, whatever PSNs the ring master wrote. A sweep visits one QP per
-  cycle and drops a mark that T has reached. T moves at most 1024 + 128
-  beats past a mark before the sweep drops it, inside the 2048 that the
-  12-bit distance tells apart.
+  cycle in three register stages (read the mark, compare it with T, clear
+  it) and drops a mark that T has reached, if the QP was up in the first two
+  stages. T moves at most 1024 + 130 beats past a mark before the sweep
+  drops it, inside the 2048 that the 12-bit distance tells apart.
 - The ack shadow is 128 x 13 flops holding the low bits of each QP's last
   acked PSN, written by the ack pipe and by a configuration write of the
   last acked PSN.
 - A resend stalls intake after the packet being written, then scans every
   stored packet from T to W in order, reading each header. It sends a packet
-  of its QP again when the packet's last PSN is at or after p and the packet
-  does not lie before the QP's down mark, so a partly answered READ is sent
+  of its QP again when the packet's last PSN is at or after p, the packet
+  does not lie before the QP's down mark, and the QP has not been down in
+  any cycle since the resend started, so a partly answered READ is sent
   again whole and read_tracker drops the repeated responses. PSNs in resent packets are the original ones, and the ORT
   entries of resent READs stay.
 - Freeing goes on during a resend. When it passes the position of the

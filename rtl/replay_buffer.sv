@@ -187,32 +187,46 @@ module replay_buffer (
 
     // DOWN MARKS
     // A down QP's mark follows the write position, so after the QP is enabled again every packet before
-    // the mark belongs to its old connection. A sweep drops a mark within 128 cycles of freeing reaching it,
-    // long before the 12-bit distance to the free position could wrap.
+    // the mark belongs to its old connection. A sweep drops a mark within 130 cycles of freeing reaching it,
+    // long before the 12-bit distance to the free position could wrap. The sweep reads a mark in one cycle,
+    // compares it with the free position in the next and clears it in the third, only for a QP that was up
+    // in the first two: a mark changes only while its QP is down, and the free position only advances.
     logic [127:0][11:0] down_marks;
     logic [127:0]  down_marked;
     logic [11:0]   free_position;
     logic [6:0]    sweep_qp;
+    logic [6:0]    sweep_read_qp;
+    logic [11:0]   sweep_read_mark;
+    logic          sweep_read_up;
+    logic [6:0]    sweep_clear_qp;
+    logic          sweep_clear;
     logic [11:0]   sweep_distance;
     logic          sweep_reached;
 
-    assign sweep_distance = down_marks[sweep_qp] - free_position;
+    assign sweep_distance = sweep_read_mark - free_position;
     assign sweep_reached = (sweep_distance == 12'd0) || sweep_distance[11];
 
     always_ff @(posedge clk) begin
         if (rst) begin
             sweep_qp <= '0;
+            sweep_read_up <= 1'b0;
+            sweep_clear <= 1'b0;
             down_marked <= '0;
         end else begin
             sweep_qp <= sweep_qp + 7'd1;
+            sweep_read_up <= qp_enable[sweep_qp] && !qp_error[sweep_qp];
+            sweep_clear <= sweep_read_up && qp_enable[sweep_read_qp] && !qp_error[sweep_read_qp] && sweep_reached;
             for (int qp = 0; qp < 128; qp++) begin
                 if (qp_error[qp] || !qp_enable[qp]) begin
                     down_marked[qp] <= 1'b1;
-                end else if (sweep_qp == 7'(qp) && sweep_reached) begin
+                end else if (sweep_clear && sweep_clear_qp == 7'(qp)) begin
                     down_marked[qp] <= 1'b0;
                 end
             end
         end
+        sweep_read_qp <= sweep_qp;
+        sweep_read_mark <= down_marks[sweep_qp];
+        sweep_clear_qp <= sweep_read_qp;
         for (int qp = 0; qp < 128; qp++) begin
             if (qp_error[qp] || !qp_enable[qp]) begin
                 down_marks[qp] <= write_position;

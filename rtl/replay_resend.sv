@@ -48,6 +48,7 @@ module replay_resend (
     logic [6:0]  slot_qp;
     logic [23:0] slot_psn;
     logic        slot_qp_usable;
+    logic        slot_down_seen;
     logic        resend_ready_q;
     logic [10:0] sweep_pointer;
     logic [10:0] sweep_end;
@@ -118,6 +119,11 @@ module replay_resend (
             slot_psn <= resend_psn;
         end
         slot_qp_usable <= qp_enable[slot_qp] && !qp_error[slot_qp];
+        if (state == IDLE) begin
+            slot_down_seen <= 1'b0;
+        end else if (!(qp_enable[slot_qp] && !qp_error[slot_qp])) begin
+            slot_down_seen <= 1'b1;
+        end
     end
 
     assign resend_ready = resend_ready_q;
@@ -247,7 +253,9 @@ module replay_resend (
 
     // Last PSN minus the resend PSN, as PSN + ~p + count, so its sign bit is the serial compare.
     assign psn_distance = header_psn + ~slot_psn + {22'd0, psn_count};
-    assign header_keep = (header_qp == slot_qp) && slot_qp_usable && !psn_distance[23] && !header_old;
+    // A QP that went down during the resend may have been enabled again for a new connection, so none of its
+    // headers read after that moment are kept.
+    assign header_keep = (header_qp == slot_qp) && slot_qp_usable && !slot_down_seen && !psn_distance[23] && !header_old;
 
     // FREED PACKETS
     // A header read after freeing passed it is dropped, and so is every beat up to the free pointer of that moment.

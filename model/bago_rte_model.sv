@@ -682,6 +682,7 @@ package bago_rte_model;
     remote_memory  memory;
     read_record    ort[$];           // outstanding READs, oldest first
     fabric_packet  sent[QP_COUNT][$]; // request packets of each QP, in issue order
+    fabric_packet  cut[QP_COUNT][$];  // packets a resend cut short by its QP going down may still send
     int            packet_serial[QP_COUNT];
 
     // Global registers
@@ -728,6 +729,7 @@ package bago_rte_model;
         qp[index].error = 0;
         qp[index].outstanding = 0;
         sent[index].delete();
+        cut[index].delete();
       end
       ort.delete();
     endfunction
@@ -1275,6 +1277,18 @@ package bago_rte_model;
       return packet.released || !entry.active() || psn_at_or_after(entry.last_acked, packet.last_psn());
     endfunction
 
+    // A packet stays stored while it or any packet before it is not freed.
+    function bit stored(ref fabric_packet order[$], fabric_packet packet);
+      bit holding;
+      holding = 0;
+      foreach (order[index]) begin
+        holding |= !freed(order[index]);
+        if (order[index] == packet)
+          return holding;
+      end
+      return 0;
+    endfunction
+
     function int stored_beats(ref fabric_packet order[$]);
       int  beats;
       bit  holding;
@@ -1287,6 +1301,37 @@ package bago_rte_model;
         beats += order[index].beats();
       end
       return beats;
+    endfunction
+
+    // RESEND CUT SHORT BY ITS QP GOING DOWN
+    // Once the QP of a resend is down, no packet whose header the scan reads
+    // after that is sent, and a packet whose header it had read is sent
+    // whole. How far the scan had come is not seen here, so the caller gives
+    // the most packets the TX path can hold ahead of it. They are the stored
+    // ones from index first on, and they can only leave in that order.
+    function void cut_resend(bit [6:0] number, int first, int count, ref fabric_packet order[$]);
+      cut[number].delete();
+      for (int index = first; index < sent[number].size() && cut[number].size() < count; index++)
+        if (sent[number][index].released && stored(order, sent[number][index]))
+          cut[number].push_back(sent[number][index]);
+    endfunction
+
+    // The packet of the cut resend that a copy on mac_tx repeats, or null.
+    // The scan skips a packet of the cut only when it has been freed, so none
+    // of the cut before the copy may still be stored.
+    function fabric_packet cut_copy(bit [6:0] number, byte_list bytes, bit [31:0] crc, ref fabric_packet order[$]);
+      fabric_packet packet;
+      foreach (cut[number][position])
+        if (cut[number][position].bytes == bytes && cut[number][position].crc == crc) begin
+          for (int earlier = 0; earlier < position; earlier++)
+            if (stored(order, cut[number][earlier]))
+              return null;
+          packet = cut[number][position];
+          for (int taken = 0; taken <= position; taken++)
+            void'(cut[number].pop_front());
+          return packet;
+        end
+      return null;
     endfunction
   endclass
 

@@ -598,6 +598,153 @@
     check_everything();
   endtask
 
+  // QP SET UP AGAIN WHILE ITS RESEND WAITS
+  // QP 81 stores a WRITE whose ACK is held back, then QP 80 stores 40
+  // WRITEs of 256 bytes that the remote end leaves unanswered. A NAK at the
+  // first of them starts a resend that mac_tx holds, and while it waits QP
+  // 80 is disabled and set up again with a new R_Key, its next PSN at the
+  // old first PSN (case A) or 1000 below it (case B). Only the packets the
+  // resend had on their way may leave, in order from the first, and the new
+  // connection must then carry traffic.
+  localparam int RESEND_REUSE_QP = 80;
+  localparam int RESEND_REUSE_AHEAD_QP = 81;
+  localparam int RESEND_REUSE_NEW = 3;
+  localparam int RESEND_REUSE_STREAM = 8;
+  // Case A gives the new connection the PSNs of the old packets, so a new
+  // R_Key keeps every old copy apart from the new packets.
+  localparam bit [31:0] RESEND_REUSE_RKEY = 32'h5EED_0050;
+
+  task automatic resend_reuse_case(bit same_psn, bit [23:0] first, bit [23:0] ahead_first);
+    string     name;
+    string     text;
+    bit [23:0] next;
+    bit [31:0] status;
+    outgoing_t held[$];
+    int        packets;
+    int        resent;
+    int        serial;
+    int        polls;
+    bit        shape;
+
+    name = same_psn ? "resend_reuse case A" : "resend_reuse case B";
+    note(same_psn ? "resend_reuse case A, set up again during the resend with next PSN at the old first PSN" :
+                    "resend_reuse case B, set up again during the resend with next PSN 1000 below the old first PSN");
+    ring_write(16'h1000, 32'hFF_FFFF);
+    configure_window(0, lane_base(0), 24, RESEND_REUSE_QP, 64'h0);
+    configure_window(1, lane_base(1), 24, RESEND_REUSE_AHEAD_QP, 64'h0);
+    forget_qp(RESEND_REUSE_QP);
+    forget_qp(RESEND_REUSE_AHEAD_QP);
+    configure_qp(RESEND_REUSE_QP, first);
+    configure_qp(RESEND_REUSE_AHEAD_QP, ahead_first);
+    ring_sync();
+
+    // One WRITE of QP 81, then 40 of QP 80, none acknowledged
+    responder_ack_flags[responder_key(RESEND_REUSE_AHEAD_QP, ahead_first)] = ACK_HOLD;
+    host_write(lane_base(1) + 64'h100, 16);
+    responder_silent[RESEND_REUSE_QP] = 1;
+    for (int index = 0; index < RESEND_PACKETS; index++)
+      host_write(lane_base(0) + 64'(256 * index), 256);
+    wait_sent();
+    wait_for_held(1, name);
+    responder_take_held(held);
+    if (held.size() != 1 || get_word_be(held[0].bytes, 5, 3) != RESEND_REUSE_AHEAD_QP) begin
+      fail($sformatf("%s: %0d held ACKs, expected one of QP %0d", name, held.size(), RESEND_REUSE_AHEAD_QP));
+      return;
+    end
+    serial = model.sent[RESEND_REUSE_QP][0].index;
+    reuse_expect_stored($sformatf("%s, before the NAK", name));
+
+    // Resend from the first PSN, held at mac_tx
+    mtx_hold = 1;
+    resent = fabric_resent_of[RESEND_REUSE_QP];
+    packets = mrx_sent_packets;
+    responder_inject(acknowledge_bytes(24'(RESEND_REUSE_QP), first, SYNDROME_NAK_SEQ), 1'b0);
+    while (mrx_sent_packets == packets)
+      @(negedge core_clk);
+    wait_core(300);
+    ring_read_value(16'h1004, status);
+    if (!status[16])
+      fail($sformatf("%s: no resend waits with mac_tx held (replay status %h)", name, status));
+
+    // Down, configured and enabled again while the resend waits
+    ring_write(16'h5000 + 16'(RESEND_REUSE_QP), 32'h0);
+    ring_sync();
+
+    // mac_tx has been held since before the NAK, so every packet whose header
+    // the scan had read is still in the TX path.
+    fabric_cut_resend(RESEND_REUSE_QP, RESEND_AHEAD_LIMIT);
+    forget_qp(RESEND_REUSE_QP);
+    next = same_psn ? first : first - 24'd1000;
+    configure_qp(RESEND_REUSE_QP, next, 0, RESEND_REUSE_RKEY);
+    ring_sync();
+    ring_read_value(16'h1004, status);
+    if (!status[16])
+      fail($sformatf("%s: the resend ended before QP %0d was enabled again (replay status %h)", name, RESEND_REUSE_QP,
+                     status));
+    if (fabric_resent_of[RESEND_REUSE_QP] != resent)
+      fail($sformatf("%s: %0d packets resent with mac_tx held", name, fabric_resent_of[RESEND_REUSE_QP] - resent));
+    mtx_hold = 0;
+
+    // Only the packets on their way, from the first
+    polls = 0;
+    do begin
+      ring_read_value(16'h1004, status);
+      polls++;
+    end while (status[16] && polls < 50);
+    reuse_wait_responder(name);
+    text = "";
+    foreach (fabric_cut_sent[RESEND_REUSE_QP][index])
+      text = {text, $sformatf(" %0d", fabric_cut_sent[RESEND_REUSE_QP][index] - serial)};
+    note($sformatf("%s: resent after QP %0d went down:%s", name, RESEND_REUSE_QP, text));
+    shape = fabric_cut_sent[RESEND_REUSE_QP].size() >= 1 &&
+            fabric_cut_sent[RESEND_REUSE_QP].size() <= RESEND_AHEAD_LIMIT && fabric_cut_over[RESEND_REUSE_QP] == 0;
+    foreach (fabric_cut_sent[RESEND_REUSE_QP][index])
+      shape &= fabric_cut_sent[RESEND_REUSE_QP][index] == serial + index;
+    if (!shape)
+      fail($sformatf("%s: packets%s resent after QP %0d went down, then %0d more of its old ones; %s", name, text,
+                     RESEND_REUSE_QP, fabric_cut_over[RESEND_REUSE_QP],
+                     $sformatf("expected 0 to at most %0d and no other", RESEND_AHEAD_LIMIT - 1)));
+    expect_resent(name, RESEND_REUSE_QP, resent, fabric_cut_sent[RESEND_REUSE_QP].size());
+    reuse_expect_stored($sformatf("%s, after the resend", name));
+
+    // New connection behind the old packets
+    for (int index = 0; index < RESEND_REUSE_NEW; index++)
+      host_write(lane_base(0) + 64'h0010_0000 + 64'(64 * index), 16);
+    wait_sent();
+    reuse_wait_responder(name);
+    expect_ack_fields(name, RESEND_REUSE_QP, next + 24'(RESEND_REUSE_NEW - 1), next - 24'd1, 0);
+    reuse_expect_stored($sformatf("%s, new connection behind the old packets", name));
+
+    // The ACK of QP 81 frees every packet.
+    packets = mrx_sent_packets;
+    responder_requeue(held[0], mac_cycle);
+    while (mrx_sent_packets == packets)
+      @(negedge core_clk);
+    wait_core(100);
+    reuse_expect_stored($sformatf("%s, after the ACK of QP %0d", name, RESEND_REUSE_AHEAD_QP));
+    if (model.stored_beats(fabric_order) != 0)
+      fail($sformatf("%s: the model keeps %0d beats stored with every packet freed", name,
+                     model.stored_beats(fabric_order)));
+
+    // Both QPs carry traffic
+    for (int index = 0; index < RESEND_REUSE_STREAM; index++) begin
+      host_write(lane_base(0) + 64'h0020_0000 + 64'(256 * index), 256);
+      host_write(lane_base(1) + 64'h0020_0000 + 64'(256 * index), 256);
+    end
+    wait_quiet();
+    ring_expect(16'h1004, 32'h0);
+    ring_expect(16'h3000 + 16'(16 * RESEND_REUSE_QP), {8'h0, next + 24'(RESEND_REUSE_NEW + RESEND_REUSE_STREAM)});
+    expect_ack_fields(name, RESEND_REUSE_QP, next + 24'(RESEND_REUSE_NEW + RESEND_REUSE_STREAM - 1), next - 24'd1, 0);
+  endtask
+
+  task automatic test_resend_reuse();
+    find_windows();
+    resend_reuse_case(1, 24'h80_0000, 24'h81_0000);
+    resend_reuse_case(0, 24'h80_8000, 24'h81_8000);
+    ring_write(16'h1000, 32'd4096);
+    check_everything();
+  endtask
+
   // TC AND ATTR OF COMPLETIONS
   bit       class_checking;
   bit [4:0] class_wanted[256];      // {TC, Attr[1:0]} of the open MRd of each tag

@@ -27,6 +27,9 @@
   bit [63:0]    fabric_shift;
   bit           fabric_shift_seen;
   int           fabric_unshifted;         // packets seen with the VA before the shift
+  bit           fabric_cut_open[128];     // copies of a resend cut short by the QP going down may still leave
+  int           fabric_cut_sent[128][$];  // issue order of each copy that the cut resend sent
+  int           fabric_cut_over[128];     // copies of released packets beyond what the cut resend may send
 
   initial begin
     fabric_allow_timeouts = 0;
@@ -45,6 +48,8 @@
       fabric_resend_next[index] = -1;
       fabric_resent_of[index] = 0;
       fabric_optional_read[index] = 0;
+      fabric_cut_open[index] = 0;
+      fabric_cut_over[index] = 0;
     end
   end
 
@@ -59,6 +64,7 @@
     for (int index = 0; index < 128; index++) begin
       fabric_resend_next[index] = -1;
       fabric_resend_wanted[index].delete();
+      fabric_cut_open[index] = 0;
     end
     resend_slot_busy = 0;
   endfunction
@@ -102,6 +108,55 @@
           fabric_order[index].bytes == bytes && fabric_order[index].crc == crc)
         return 1;
     return 0;
+  endfunction
+
+  // RESEND CUT SHORT
+  // The QP of a resend that waits or runs has just gone down, and the bench
+  // has not yet forgotten its packets. At most count of them, from where the
+  // resend stood, may still leave. The caller knows the bound.
+  function automatic void fabric_cut_resend(bit [6:0] number, int count);
+    int first;
+    first = fabric_resend_next[number];
+    foreach (fabric_resend_wanted[number][position]) begin
+      int start;
+      start = fabric_resend_start(number, fabric_resend_wanted[number][position]);
+      if (start >= 0 && (first < 0 || start < first))
+        first = start;
+    end
+    fabric_cut_sent[number].delete();
+    fabric_cut_over[number] = 0;
+    fabric_cut_open[number] = first >= 0;
+    if (first >= 0)
+      model.cut_resend(number, first, count, fabric_order);
+  endfunction
+
+  // Any other packet of the QP on mac_tx comes after every copy of the cut.
+  function automatic void fabric_cut_close(bit [6:0] number);
+    fabric_cut_open[number] = 0;
+    model.cut[number].delete();
+  endfunction
+
+  // A copy of a released packet that the cut resend may send is counted and
+  // kept from the responder. Past the cut, the first copy is reported and the
+  // rest are counted for the test.
+  function automatic bit fabric_cut_check(bit [6:0] number, bit [23:0] psn, byte_list bytes, bit [31:0] crc);
+    fabric_packet packet;
+    if (!fabric_cut_open[number])
+      return 0;
+    packet = model.cut_copy(number, bytes, crc, fabric_order);
+    if (packet != null) begin
+      fabric_cut_sent[number].push_back(packet.index);
+      fabric_resent_packets++;
+      fabric_resent_of[number]++;
+      resend_slot_busy = 1;
+      resend_slot_mark = mac_cycle;
+      return 1;
+    end
+    fabric_cut_over[number]++;
+    if (fabric_cut_over[number] == 1)
+      fail($sformatf("QP %0d resent PSN %h, stored before the QP went down during the resend and not on its way then",
+                     number, psn));
+    return 1;
   endfunction
 
   // A resend whose packets were all freed before the walker reached them
@@ -195,6 +250,7 @@
       return 1;
     foreach (fabric_new[position]) begin
       if (fabric_new[position].bytes == bytes && fabric_new[position].crc == crc) begin
+        fabric_cut_close(fabric_new[position].local_qp);
         for (int skipped = 0; skipped <= position; skipped++) begin
           if (skipped < position)
             responder_gap_allowed[fabric_new[0].local_qp] = 1;
@@ -226,7 +282,8 @@
     end
     if ((index < 0 || model.sent[number][index].bytes != bytes || model.sent[number][index].crc != crc) &&
         fabric_released_copy(number, bytes, crc)) begin
-      fail($sformatf("QP %0d resent PSN %h, a packet stored before the QP went down", number, psn));
+      if (!fabric_cut_check(number, psn, bytes, crc))
+        fail($sformatf("QP %0d resent PSN %h, a packet stored before the QP went down", number, psn));
       return 0;
     end
     if (index < 0) begin
@@ -243,6 +300,7 @@
                      number, psn, hex_bytes(packet.bytes, 64), packet.crc, hex_bytes(bytes, 64), crc));
       return fabric_forward_strays && bytes[0] == OP_READ_REQUEST;
     end
+    fabric_cut_close(number);
 
     // Loose mode does not check where a resend starts, so any resent copy
     // answers the resends the model asked for on this QP.

@@ -180,6 +180,10 @@
         part_begin("qp_reuse");
         test_qp_reuse();
       end
+      if (part_is("resend_reuse")) begin
+        part_begin("resend_reuse");
+        test_resend_reuse();
+      end
       finish_run();
     end
   end

@@ -260,8 +260,8 @@ foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock 
   # TRUNK
   # Over the strip, the top is an H-tree: two buffers in each zone of equal
   # width across the level below, one for its lower and one for its upper
-  # half, then pairs up to a root at the centre, so that every branch of one
-  # level has the same wire length. A single buffer at the middle of a zone
+  # half, then pairs up to a root at the centre, so that every branch above
+  # the zone buffers has the same wire length. A single buffer at the middle of a zone
   # reached the far corners of the replay columns 111 ps later than its near
   # loads. On default wires a group of four zone buffers under one driver
   # (160 um of net) came 20 ps later than its pair.
@@ -320,7 +320,12 @@ foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock 
         }
         set height [expr {$half == 0 ? $middle - $quarter : $middle + $quarter}]
         set groups [split_pins [join $part] inf inf $columns]
-        # The group nearest the zone's centre keeps the centre
+        # The group nearest the zone's centre gets its buffer at the centre
+        # of its loads. At the zone half's centre, as before, zone 2's upper
+        # buffer in r23 sat 40 um east of its twelve loads on 203 um of net,
+        # and set the latest core sink (364.1 ps at SS). On r23's placement
+        # at global route (SS, func, no repair) the latest core sink came
+        # 31 ps earlier (400.0 to 369.1 ps) and the mean 12 ps earlier.
         set home 0
         set nearest inf
         set index 0
@@ -340,7 +345,7 @@ foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock 
           set xs [lmap pin $group {lindex $pin 0}]
           set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
           if {$index == $home} {
-            lappend this_zone [list $centre $height [lindex $input 2] $centre $height]
+            lappend this_zone [list $centre $height [lindex $input 2] $x [lindex $input 1]]
           } else {
             lappend this_zone [list $centre $height [lindex $input 2] $x $spine]
             utl::info FLW 965 "$domain: zone $zone half $half: [llength $group] of [llength [join $part]] loads beyond a column get a zone buffer on the spine."

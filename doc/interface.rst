@@ -521,7 +521,11 @@ The timeout watches the oldest stored packet. When it has not been freed for
 the number of core cycles in 0x1000, while packets are stored and no resend
 is running or waiting, the QP of that packet gets a resend from its last
 acked PSN + 1. This counts as a retry like any other resend request. The
-timer then starts again from zero, and it also restarts from zero when a
+timer then starts again from zero as soon as the ack pipe has taken the
+timeout, a few core cycles before its request reaches the resend slot and
+more while ACKs, NAKs and READ responses pass. A timeout shorter than that
+can raise a second request for the same QP, which is dropped and counted in
+0x4802 when it finds the slot busy. The timer also restarts from zero when a
 resend ends.
 
 A stored packet is freed when the last acked PSN of its QP is at or after

@@ -86,6 +86,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/grt_pre.tcl
 export MIN_CLK_ROUTING_LAYER = M6
 
 # DETAILED ROUTE
+# V1 keep-outs at the clock gates' own cuts during the route, since the
+# router keeps only 18 nm from them and the deck asks 23 nm at a corner
+# (flow/via_keepout.tcl)
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/flow/route_pre.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/flow/route_post.tcl
 
 # ECO
 # Hold after routing, repaired on the extracted wires (flow/eco.tcl), and the

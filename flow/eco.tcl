@@ -60,6 +60,7 @@ source [file dirname [info script]]/test_clock.tcl
 source [file dirname [info script]]/test_ports.tcl
 source [file dirname [info script]]/scan_hold.tcl
 source [file dirname [info script]]/macro_hold.tcl
+source [file dirname [info script]]/via_keepout.tcl
 set_propagated_clock [all_clocks]
 
 proc report_scenes {label} {
@@ -202,7 +203,9 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+via_keepout::add
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+via_keepout::remove
 if {![design_is_routed]} {
   error "The ECO left nets without a complete route."
 }

@@ -43,7 +43,8 @@ EXTRA = {
     "place": ["flow/scan_enable.tcl", "flow/parasitics.tcl", "flow/pins.tsv"],
     "cts": ["flow/cts.tcl", "flow/cts_pre.tcl", "flow/clock_tree.tcl", "flow/cts_post.tcl", "flow/test_clock.tcl", "flow/test_ports.tcl",
             "flow/macro_hold.tcl", "flow/scan_enable.tcl"],
-    "eco": ["flow/eco.tcl", "flow/test_clock.tcl", "flow/test_ports.tcl", "flow/scan_hold.tcl", "flow/macro_hold.tcl"],
+    "route": ["flow/via_keepout.tcl"],
+    "eco": ["flow/eco.tcl", "flow/via_keepout.tcl", "flow/test_clock.tcl", "flow/test_ports.tcl", "flow/scan_hold.tcl", "flow/macro_hold.tcl"],
 }
 
 

@@ -242,3 +242,15 @@ Runs
      - 0
      - 0 (router), 2 (signoff drc, V1.S.2)
      - 137,312 cells after synthesis, 55.1% at floorplan
+   * - r24 release run of the resend repair and the zone buffers at the
+       centre of their loads (commits db5bba5 and 0f9dea4)
+     - ended by the session's stop during the ECO's new route; no final
+       database
+     - -9.6 before the ECO (func, SS, ECO's extraction; +4.7 on its
+       estimates after repair)
+     - not measured
+     - FF -3.0 before the ECO, +10.0 after repair (estimates); 1,474 hold
+       buffers at global route
+     - 0
+     - 0 (router)
+     - not measured

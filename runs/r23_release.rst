@@ -164,4 +164,15 @@ counter sits at 348 ps on the tree. The fix is in the RTL: register the
 read mark and its compare, and clear one cycle later only for a QP that
 was up in both cycles (a mark changes only while its QP is down, and the
 free position only moves on). It has not been written or laid out here.
-The two V1.S.2 markers have not been read.
+
+The two V1.S.2 markers were read afterwards on r23's GDS with KLayout (a
+reading of shapes to find the markers' cause, not a check). Each is a VIA12
+that the router put on a first-level core clock net at the CLK pin of an
+ICGx8DC clock gate copy, 18.5 and 20.5 nm corner to corner from a V1 inside
+the cell itself (the kit's ICGx8DC draws V1 and M2 of its own). Of the 839
+ICGx8DC copies in the block, only these two have a router via at a corner
+of the cell's V1; at the other copies the router's via stands 18 nm from
+it, edge to edge in line, which the rule allows. ICGx8DC became common with
+the gate sizes of commit 5b8a42d, where a clock gate copy takes it from 15
+loads on (from 25 before), so the marker can come back on any layout with
+this tree. The router's own check reported no violation at either via.

@@ -10,7 +10,7 @@ The specification is `doc/plan.rst` (structure, clocks, resets, floorplan, budge
 
 ## Status
 
-The RTL carries six repairs over release 1.1, each with a directed test in the bench that fails on the RTL before it (commits 5cd19f6, 8c8dd47, 80ee96a and 0c859ee; the bench parts named in brackets):
+The RTL carries seven repairs over release 1.1, each with a directed test in the bench that fails on the RTL before it (commits 5cd19f6, 8c8dd47, 80ee96a, 0c859ee and db5bba5; the bench parts named in brackets):
 
 - a configuration write of next PSN or bytes sent reads its own QP's context, so the other field keeps its value (ring run, part context_write)
 - the window table registers the QP and offset[63:40] with the rest of its first stage, so a window write never tears a TLP (ring run, parts window_write and window_offset)
@@ -18,6 +18,7 @@ The RTL carries six repairs over release 1.1, each with a directed test in the b
 - every completion carries the TC and Attr[1:0] of its MRd (parser run, part completion_class)
 - an MRd of more than 64 DWs gets the lead, so no CplD carries more than 64 DWs (parser run, part completion_size)
 - a QP that is disabled and set up again while its packets are stored has those packets freed as they become the oldest and never sent again by a resend, whatever next PSN the ring master writes; before, they stayed stored and intake stopped for good once the buffer filled behind them (replay run, part qp_reuse, and a scenario of the replay unit bench). Each QP has a down mark, the 12-bit write position copied while the QP is down (`doc/plan.rst`, replay buffer). The part passes on a bench build with 16 windows as well as with the default 4 (a build with the instance's WINDOWS set to 16, outside `make bench`), and fails on the RTL before the repair at both counts
+- a resend that waits while its QP is disabled or enters the error state, and is set up again, sends no packet whose header it reads after that; before, it sent all the old connection's stored packets with their old addresses, R_Key and PSNs (replay run, part resend_reuse, with 4 and with 16 windows; commit db5bba5, which also puts the sweep that drops reached down marks in three register stages)
 
 The first five repairs are laid out by run r22: r21's `make signoff` in a clean clone of commit 80ee96a (twelve threads, empty build folder, lock folder beside the checkout) built synthesis to detailed route, and the post-route ECO then ran again from that routed database with hold on the scan ports (`flow/scan_hold.tcl`, commit 7649248), followed by finish and `make signoff` at commit 16f1a27. No other ECO script or patch was used. **Signoff: SIGNOFF PASS** (28 groups; run record r22). Setup is met at every corner in both modes (func SS +11.6 ps) and hold in both modes (FF +6.9 ps), with drc, lvs, equiv, rtl, gatesim, bench, coverage, mutants, IR (2.70% on VSS, estimate) and power (202.0 mW, estimate) passing.
 

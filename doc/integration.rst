@@ -9,18 +9,18 @@ its north long edge. These notes give what the adapter must provide and
 what it gets back. The port formats and registers are in the interface
 note, and the derivation of the clocks, resets and floorplan in the plan.
 
-Layout figures come from run r22 unless a figure names another run. r22
-is the layout of the RTL with the repairs of commits 5cd19f6, 8c8dd47 and
-80ee96a: ``make signoff`` from a clean checkout on twelve threads built it
-to a routed block with no violations (run r21), and the post-route ECO then
-repaired hold on the extracted wires, the scan ports included, and routed
-the whole block again (the run record "r22 Release run: r21's route with
-hold on the scan ports"). Signoff passes on it. It meets setup at every
-corner in both modes, by 11.6 ps at the least (func at SS), and hold by
-6.9 ps in both modes (at FF), with slew and capacitance met everywhere.
-The core tree misses the requirements' 350 ps of insertion at SS (359.5 ps
-in func, 363.3 ps in shift) and 80 ps of skew (84.3 ps; see Clocks and
-Open items), so the block is not signed off. Figures that rest on the
+Layout figures come from run r25 unless a figure names another run. r25
+is the layout of the RTL with every repair after release 1.1, up to commit
+db5bba5: ``make signoff`` from a clean checkout on twelve threads built it
+to a routed block with no violations, and the post-route ECO repaired setup
+and hold on the extracted wires and routed the whole block again (the run
+record "r25 Release run of both QP repairs, the zone buffers and the V1
+keep-outs"). Signoff passes on it. It meets setup at every corner in both
+modes, by 1.0 ps at the least (func at SS), and hold by 8.1 ps in both
+modes (at FF), with slew and capacitance met everywhere. The core tree
+misses the requirements' 350 ps of insertion at SS (365.1 ps in func,
+368.4 ps in shift) and the ring tree their 80 ps of skew (84.6 ps; see
+Clocks and Open items), so the block is not signed off. Figures that rest on the
 typical-only SRAM views are marked as estimates.
 
 Pins
@@ -178,7 +178,7 @@ its tree straight. In shift mode (test_mode high) every mux passes
 scan_clk. The requirements hold the insertion delay of each domain to
 350 ps and the skew within it to 80 ps.
 
-The routed trees of r22, measured by the own clock tree check on the final
+The routed trees of r25, measured by the own clock tree check on the final
 database with its extracted parasitics and the signed-off SDC (so with a
 BUFx2 driving each clock pin), give the earliest and latest sink in ps and
 the skew between them. A domain in shift is one tree of scan_clk.
@@ -193,46 +193,49 @@ the skew between them. A domain in shift is one tree of scan_clk.
      - FF
    * - core_clk
      - func
-     - 275.2 to 359.5, skew 84.3
-     - 192.5 to 260.8, skew 68.3
+     - 286.8 to 365.1, skew 78.3
+     - 199.9 to 264.3, skew 64.4
    * - mac_clk
      - func
-     - 167.4 to 204.2, skew 36.8
-     - 111.5 to 140.7, skew 29.1
+     - 178.6 to 211.7, skew 33.1
+     - 119.9 to 144.3, skew 24.4
    * - ring_clk
      - func
-     - 265.8 to 293.2, skew 27.4
-     - 203.0 to 223.7, skew 20.6
+     - 227.5 to 312.1, skew 84.6
+     - 169.7 to 241.0, skew 71.3
    * - core tree
      - shift
-     - 279.0 to 363.3, skew 84.3
-     - 194.0 to 262.3, skew 68.3
+     - 290.1 to 368.4, skew 78.3
+     - 201.1 to 265.5, skew 64.4
    * - mac tree
      - shift
-     - 261.3 to 298.1, skew 36.8
-     - 175.1 to 204.3, skew 29.1
+     - 274.2 to 307.3, skew 33.1
+     - 185.4 to 209.8, skew 24.4
    * - ring tree
      - shift
-     - 274.9 to 302.3, skew 27.4
-     - 194.1 to 214.7, skew 20.6
+     - 259.2 to 343.7, skew 84.6
+     - 176.5 to 247.9, skew 71.3
    * - all three trees
      - shift
-     - 261.3 to 363.3, spread 102.0
-     - 175.1 to 262.3, spread 87.2
+     - 259.2 to 368.4, spread 109.2
+     - 176.5 to 265.5, spread 89.0
 
-Every insertion and skew meets its limit at FF, and the mac and ring trees
-meet them at SS too. The core tree misses both at SS: 359.5 ps in func and
-363.3 ps in shift, where scan_clk reaches the core clock mux 3.9 ps later
-than core_clk does, and 84.3 ps of skew. The latest core sinks hang below
-the second-level buffers of zone 1, in the middle of the block (x 133 to
-271 um); the run record r22 breaks the latest path down. The mac and ring
-trees arrive earlier than the core tree in shift (the three spread
-102.0 ps at SS). The flow's hold repair times scan_clk beside the
-functional clocks, so it sees these crossings between registers, and the
-post-route ECO repairs them on the extracted wires; none misses hold.
+Every insertion and skew meets its limit at FF, and the mac tree meets them
+at SS too. At SS the core tree misses the insertion limit, 365.1 ps in func
+and 368.4 ps in shift, where scan_clk reaches the core clock mux 3.3 ps
+later than core_clk does, and the ring tree misses the skew limit by
+4.6 ps in both modes. The core trunk runs along the south edge, so the
+latest core sinks lie under the north edge (u_tx_fifo.crc_memory[39][0],
+at y = 125 um); the ring tree's west half, which clocks the ring_out_data
+registers, comes 84.6 ps before its east half, which clocks the ring node.
+The run record r25 breaks both down. The mac and ring trees arrive earlier
+than the core tree in shift (the three spread 109.2 ps at SS). The flow's
+hold repair times scan_clk beside the functional clocks, so it sees these
+crossings between registers, and the post-route ECO repairs them on the
+extracted wires; none misses hold.
 
 The mean arrival over all registers of a clock, as signoff measures it in
-r22 (``make port-report``), is the reference of the port budgets below.
+r25 (``make port-report``), is the reference of the port budgets below.
 
 .. list-table::
    :header-rows: 1
@@ -243,29 +246,29 @@ r22 (``make port-report``), is the reference of the port budgets below.
      - TT (ps)
      - FF (ps)
    * - core_clk (func)
-     - 313.9
-     - 252.6
-     - 220.7
+     - 321.9
+     - 259.7
+     - 227.3
    * - mac_clk (func)
-     - 191.7
-     - 151.2
-     - 130.0
+     - 198.6
+     - 157.0
+     - 135.2
    * - ring_clk (func)
-     - 287.7
-     - 243.6
-     - 219.9
+     - 293.7
+     - 249.1
+     - 225.3
    * - scan_clk (shift)
-     - 315.8
-     - 253.4
-     - 220.6
+     - 323.6
+     - 260.2
+     - 227.2
 
 The timing models carry the insertion of each clock pin as its
 min_clock_tree_path and max_clock_tree_path, without the BUFx2 at the pin,
-since the adapter's own tree drives it. In the models built from r22's
+since the adapter's own tree drives it. In the models built from r25's
 database the latest insertion of a rising edge, with the late derate, is
-358.2, 294.4 and 261.9 ps on core_clk at SS, TT and FF, 198.0, 158.5 and
-138.2 ps on mac_clk, 288.9, 245.5 and 222.9 ps on ring_clk, and 356.8,
-293.1 and 260.7 ps on scan_clk in shift.
+363.0, 298.1 and 264.7 ps on core_clk at SS, TT and FF, 206.4, 164.1 and
+142.3 ps on mac_clk, 309.7, 264.5 and 241.3 ps on ring_clk, and 361.3,
+296.6 and 263.2 ps on scan_clk in shift.
 
 Port timing
 ===========
@@ -315,13 +318,13 @@ of the tree.
      - BUFx2_ASAP7_75t_L, 5 fF
 
 The port registers of each stream hang on one balanced branch of the tree.
-In r22 at SS the one farthest from the mean lies 27.0 ps after it on
-core_clk (549 registers), 12.5 ps before it on mac_clk (615), 21.9 ps
-before it on ring_clk (74) and 42.8 ps before it on scan_clk in shift
-(1,238), from ``make port-report`` on r22's database with signoff's
-parasitics.
+In r25 at SS the one farthest from the mean lies 22.4 ps after it on
+core_clk (549 registers), 13.9 ps before it on mac_clk (615), 66.2 ps
+before it on ring_clk (74; the ring_out_data registers on the ring tree's
+early half) and 64.5 ps before it on scan_clk in shift (1,238), from
+``make port-report`` on r25's database with signoff's parasitics.
 
-Every input and every output meets setup and hold in r22, in both modes at
+Every input and every output meets setup and hold in r25, in both modes at
 every corner. The least margins in ps from ``make port-report`` are:
 
 .. list-table::
@@ -334,52 +337,52 @@ every corner. The least margins in ps from ``make port-report`` are:
      - hold, TT
      - hold, FF
    * - PCIe inputs (func)
-     - 167.4 (pcie_tx_tready)
-     - 56.4
-     - 28.5
-     - 11.7 (pcie_rx_tdata[20])
+     - 173.7 (pcie_tx_tready)
+     - 61.9
+     - 37.9
+     - 19.2 (pcie_rx_tdata[249])
    * - PCIe outputs (func)
-     - 453.4 (pcie_rx_tready)
-     - 68.9
-     - 43.0
-     - 26.4 (pcie_tx_tdata[157])
+     - 441.1 (pcie_rx_tready)
+     - 71.7
+     - 40.7
+     - 22.8 (pcie_tx_tdata[107])
    * - MAC inputs (func)
-     - 146.5 (mac_tx_tready)
-     - 38.3
-     - 21.9
-     - 8.7 (mac_rx_tdata[96])
+     - 147.6 (mac_tx_tready)
+     - 45.0
+     - 28.4
+     - 15.4 (mac_rx_tdata[59])
    * - MAC outputs (func)
-     - 443.4 (mac_tx_tvalid)
-     - 89.6
-     - 59.8
-     - 40.8 (mac_tx_tdata[211])
+     - 372.6 (mac_rx_tready)
+     - 82.3
+     - 52.2
+     - 34.3 (mac_tx_tdata[212])
    * - ring inputs (func)
-     - 2,002.2 (ring_in_data[18])
-     - 44.1
-     - 25.4
-     - 10.1 (ring_in_data[2])
+     - 2,035.4 (ring_in_data[10])
+     - 52.3
+     - 46.5
+     - 29.7 (ring_in_data[20])
    * - ring outputs (func)
-     - 1,944.5 (ring_out_data[14])
-     - 132.5
-     - 87.1
-     - 60.8 (ring_out_data[2])
+     - 1,930.6 (ring_out_data[9])
+     - 65.6
+     - 32.9
+     - 22.2 (ring_out_data[19])
    * - every input (shift)
-     - 5,339.7 (mac_tx_tready)
-     - 53.2
-     - 26.6
-     - 10.5 (pcie_rx_tdata[20])
+     - 5,342.9 (mac_tx_tready)
+     - 42.0
+     - 35.7
+     - 18.1 (pcie_rx_tdata[249])
    * - every output (shift)
-     - 5,465.6 (ring_out_data[14])
-     - 62.5
-     - 35.4
-     - 16.5 (mac_tx_tdata[211])
+     - 5,422.4 (ring_out_data[9])
+     - 54.6
+     - 27.2
+     - 9.8 (mac_tx_tdata[212])
 
 The shift budgets count from the mean arrival of scan_clk, which the core
-tree sets, and the mac tree delivers scan_clk about 30 ps earlier (its
-mean is 285.6 ps at SS against 315.8 ps for all registers, own clock tree
+tree sets, and the mac tree delivers scan_clk about 29 ps earlier (its
+mean is 294.3 ps at SS against 323.6 ps for all registers, own clock tree
 check). The mac outputs therefore leave their registers early against the
 reference edge, and they have the least output hold margin in shift:
-62.5, 35.4 and 16.5 ps at SS, TT and FF. The flow's hold repair times the
+54.6, 27.2 and 9.8 ps at SS, TT and FF. The flow's hold repair times the
 data ports against scan_clk's mean arrival in shift beside their
 functional budgets (``flow/test_ports.tcl``, from the tree stage on), and
 the scan ports in the post-route ECO (``flow/scan_hold.tcl``). The scan
@@ -434,11 +437,11 @@ every register runs on scan_clk and every scan flop takes its scan input.
 Only these two modes are timed. Capture with scan_en low in test mode is
 not a signed-off mode.
 
-Scan is full scan with muxed-D flops in 16 chains of 28,791 flops in all
-(r22). Each chain lies inside one clock domain, so no chain needs a lockup
+Scan is full scan with muxed-D flops in 16 chains of 30,543 flops in all
+(r25). Each chain lies inside one clock domain, so no chain needs a lockup
 latch. ASAP7 scan flops have only a QN output, and each flop inverts, so
 scan_out shows scan_in inverted on a chain of odd length. The scan flush
-simulation shifts every chain of the r22 netlist through end to end, and
+simulation shifts every chain of the r25 netlist through end to end, and
 all 16 chains pass.
 
 .. list-table::
@@ -449,10 +452,14 @@ all 16 chains pass.
      - domain
      - flops each
      - scan_out against scan_in
-   * - 0 to 12
+   * - 4, 8, 12
      - core_clk
-     - 2,078
+     - 2,212
      - true
+   * - 0 to 3, 5 to 7, 9 to 11
+     - core_clk
+     - 2,213
+     - inverted
    * - 13, 14
      - mac_clk
      - 755
@@ -547,7 +554,7 @@ The requirements allow 3% of static drop per rail, and in a hierarchy that
 budget is shared, since the drop in the adapter's grid up to the feed
 points adds to the drop inside the block. The block's signoff limit is set
 at the whole 3%, measured from the feed points, so the adapter's share is
-zero until the split is agreed. In r22, on the grid and feed points above,
+zero until the split is agreed. In r25, on the grid and feed points above,
 the block alone reads:
 
 .. list-table::
@@ -559,19 +566,19 @@ the block alone reads:
      - worst at
      - location (um)
    * - VDD
-     - 1.86% (13.0 mV)
+     - 2.21% (15.4 mV)
      - clock buffer clock_macro_34, beside the TX FIFO macros
      - (298.728, 117.450)
    * - VSS
-     - 2.70% (18.9 mV)
-     - the same buffer
-     - (298.728, 117.720)
+     - 2.55% (17.9 mV)
+     - the TX FIFO macro u_tx_fifo.g_ram[1]
+     - (278.432, 105.792)
 
 These are estimates, with the macros' currents from their typical views.
 The M9 straps are groups of three 2 um straps, 6 um of M9 per group, and
 the feed points lie on the nearest strap of each bump.
 
-Power at the workload is 202.0 mW in r22 (signoff power check, func at TT,
+Power at the workload is 213.0 mW in r25 (signoff power check, func at TT,
 with the activity of the bench run test=workload), 167.0 mW of it in the
 SRAM and register file macros. It is an estimate, since those macros have
 typical-only views. For the grid the requirements take 5 mW per 256x128,
@@ -585,13 +592,13 @@ A clock pin may be given an offset from the mean arrival of its domain to
 borrow time on a path at a macro. Each offset must stay within 120 ps of
 nominal, and the routed arrival within 15 ps of its target. Offsets are
 scheduled in ``flow/skew_schedule.offsets``, and ``make skew-table`` writes
-the table below from the routed database. No offset is scheduled in r22.
-Every path at a macro meets setup and hold in r22: setup by 47 ps at the
-least (the send context macro u_send_context.u_ctx0), hold by 24 ps (the
-ORT, RX FIFO and send context macros). The schedule check (``make
-skew-schedule``) passes on r22 for the mac and ring trees and at FF, and
-fails on the two core_clk items at SS, where the core tree's skew is
-84.3 ps against 80 ps. The table below is written from r22.
+the table below from the routed database. No offset is scheduled in r25.
+Every path at a macro meets setup and hold in r25: setup by 45 ps at the
+least (the send context macro u_send_context.u_ctx0), hold by 24 ps
+(the RX FIFO and TX FIFO macros). The schedule check (``make
+skew-schedule``) passes on r25 for the core and mac trees and at FF, and
+fails on the two ring_clk items at SS, where the ring tree's skew is
+84.6 ps against 80 ps. The table below is written from r25.
 
 .. include:: ../scripts/skew_schedule.rst
 
@@ -600,7 +607,7 @@ Hand-off views
 
 ``make views`` builds every view from the routed database
 (``VIEW_ODB``, by default ``6_final.odb`` of the base variant) into
-build/views, in about 12 minutes with three sessions at a time (r22). Each timing
+build/views, in about 12 minutes with two sessions at a time (r25). Each timing
 model is written in an OpenROAD session of its own, because with several
 corners loaded the fast model takes the slow corner's delays and hides hold
 misses at the top.
@@ -648,14 +655,15 @@ bago_rte.
 Open items
 ==========
 
-- The core tree misses the insertion limit at SS in r22: 359.5 ps in func
-  and 363.3 ps in shift against 350 ps, and its skew is 84.3 ps against
-  80 ps (own clock tree check; see Clocks). Every other insertion and skew
-  meets its limit. The timing models carry this tree.
-- Static drop in r22 is within 3%, as an estimate. The split of the 3%
+- The core tree misses the insertion limit at SS in r25: 365.1 ps in func
+  and 368.4 ps in shift against 350 ps, and the ring tree's skew is
+  84.6 ps against 80 ps (own clock tree check; see Clocks). Every other
+  insertion and skew meets its limit. The timing models carry these
+  trees.
+- Static drop in r25 is within 3%, as an estimate. The split of the 3%
   between the adapter and the block is not agreed.
 - The feed point pitch and offsets are assumed and must be confirmed.
-- The hand-off views of r22 have been built by ``make views`` and every
+- The hand-off views of r25 have been built by ``make views`` and every
   view read back.
 - The LEF obstructs the whole of M1 to M9 over the block, M9 included, so
   the adapter's grid must connect at the shapes of the VDD and VSS pins.

@@ -254,3 +254,13 @@ Runs
      - 0
      - 0 (router)
      - not measured
+   * - r25 release run of both QP repairs (RTL of db5bba5), the zone
+       buffers of 0f9dea4 and the V1 keep-outs of a7c860b
+     - signoff run: SIGNOFF PASS (28 groups); own clock tree check fails
+       on core insertion (365.1/368.4 ps) and ring skew (84.6 ps) at SS
+     - +1.0 (func, SS, signoff; the resend's old_end path)
+     - 0
+     - FF +8.1, TT +16.0, SS +27.0; 11,777 hold buffers, 4.83%
+     - 0
+     - 0 (router and signoff drc)
+     - 149,369 cells, 23,540 um2 of cells, 58.8%

@@ -2,9 +2,9 @@
 
 Bago-RTE is the PCIe-to-RDMA tunnel engine of a composable storage-fabric adapter, one instance per 200G fabric port. Host writes that hit a BAR window leave the block as RDMA WRITEs, host reads leave as RDMA READs, and READ responses return to the host as completions. The block is one flat level, `bago_rte`, in ASAP7 at 900 MHz, with 22 SRAM macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![routed layout](runs/route_r22.png)
+![routed layout](runs/route_r25.png)
 
-The picture is the routed block of run r22 (signal wires on M3 to M7 and the macros' outlines with their names, drawn by `make picture`): the eight replay columns (bank0 lo to bank3 hi) at the west end under a dense layer of M6, the send context register files (ctx0, ctx2, ctx3) at the south middle, the ORT halves and ctx1 in the shared zone, and the TX and RX FIFO register files (tx 0 to 3, rx 0 to 3) under the north edge.
+The picture is the routed block of run r25 (signal wires on M3 to M7 and the macros' outlines with their names, drawn by `make picture`): the eight replay columns (bank0 lo to bank3 hi) at the west end under a dense layer of M6, the send context register files (ctx0, ctx2, ctx3) at the south middle, the ORT halves and ctx1 in the shared zone, and the TX and RX FIFO register files (tx 0 to 3, rx 0 to 3) under the north edge.
 
 The specification is `doc/plan.rst` (structure, clocks, resets, floorplan, budgets) and `doc/interface.rst` (ports, formats, registers, and the outcome wherever requests meet). `doc/integration.rst` is for the adapter's top-level owner, `doc/design_review.rst` keeps the review table and `doc/checks.rst` describes the project's own checks.
 
@@ -20,34 +20,41 @@ The RTL carries seven repairs over release 1.1, each with a directed test in the
 - a QP that is disabled and set up again while its packets are stored has those packets freed as they become the oldest and never sent again by a resend, whatever next PSN the ring master writes; before, they stayed stored and intake stopped for good once the buffer filled behind them (replay run, part qp_reuse, and a scenario of the replay unit bench). Each QP has a down mark, the 12-bit write position copied while the QP is down (`doc/plan.rst`, replay buffer). The part passes on a bench build with 16 windows as well as with the default 4 (a build with the instance's WINDOWS set to 16, outside `make bench`), and fails on the RTL before the repair at both counts
 - a resend that waits while its QP is disabled or enters the error state, and is set up again, sends no packet whose header it reads after that; before, it sent all the old connection's stored packets with their old addresses, R_Key and PSNs (replay run, part resend_reuse, with 4 and with 16 windows; commit db5bba5, which also puts the sweep that drops reached down marks in three register stages)
 
-The first five repairs are laid out by run r22: r21's `make signoff` in a clean clone of commit 80ee96a (twelve threads, empty build folder, lock folder beside the checkout) built synthesis to detailed route, and the post-route ECO then ran again from that routed database with hold on the scan ports (`flow/scan_hold.tcl`, commit 7649248), followed by finish and `make signoff` at commit 16f1a27. No other ECO script or patch was used. **Signoff: SIGNOFF PASS** (28 groups; run record r22). Setup is met at every corner in both modes (func SS +11.6 ps) and hold in both modes (FF +6.9 ps), with drc, lvs, equiv, rtl, gatesim, bench, coverage, mutants, IR (2.70% on VSS, estimate) and power (202.0 mW, estimate) passing.
+A layout is signed off only when SIGNOFF PASS and every own script pass on it. No layout of this RTL is signed off. Each layout, by what it passed and failed:
 
-**Not signed off**: of the own scripts, scan flush, the reset check and the cell checks pass, but the clock tree check fails at SS, where the core tree reaches 359.5 ps in func and 363.3 ps in shift against 350 ps, with 84.3 ps of skew against 80 ps, and the skew schedule check fails on that skew (10 of 12). A release is signed off only when SIGNOFF PASS and every own script pass on it, so no release is signed off: release 1.1 (run r18, before the repairs) ended in SIGNOFF PASS with its core tree at 352.8 and 356.2 ps, and release 1.0 (r15) missed hold. Layout figures in the table are r22's, of the RTL before the sixth repair. The sixth repair and the clock tree change of commit 5b8a42d are laid out by run r23, `make signoff` in a clean clone of 5b8a42d (fourteen flow threads from the clock tree stage on), whose signoff run fails on setup at SS in func, -25.1 ps at 125 endpoints, every one on the new sweep path that clears the down marks (the 128-way read and 12-bit compare need a register stage), and on two V1.S.2 DRC markers; lock, size, structure, design, bench, coverage, equiv, mutants, placement, grid, rtl, gatesim, lvs, power, crossings, electrical, parasitics, corners and macros pass, hold is met at every corner, and ir, routing, clocks and the SDC groups had not reported when this was written (run record r23). Also, the own clock tree check reads its core tree at SS at 364.1 ps in func and 367.0 ps in shift, with 76.1 ps of skew (flow's SPEF), so its skew schedule check passes (12 of 12) and its insertion delay stays listed in `signoff/pending` with the utilization at floorplan (55.1% on the frozen outline). r23 is therefore not a release candidate; r22 stays the best signed-off layout, of the RTL before the sixth repair. Bench, coverage and mutant figures come from commit aac83db.
+- **r25** (run record r25; the figures in the table below) lays out all seven repairs: `make signoff` in a clean clone (twelve flow threads, empty build folder, lock folder beside the checkout), synthesis to the clock tree at commit 0f9dea4 (RTL of db5bba5, tree of 0f9dea4), global route, route, ECO, finish and the signoff run at commit a7c860b, which keeps the detailed router's vias off the cuts inside the ICGx8DC clock gates (`flow/via_keepout.tcl`). No ECO script or patch outside the flow's stages was used. **Signoff: SIGNOFF PASS** (28 groups): setup is met at every corner in both modes, by 1.0 ps at the least (func at SS, u_replay_buffer.u_resend.slot_qp to old_end), hold by 8.1 ps (FF, both modes), with drc, lvs, routing, equiv, rtl, gatesim (24 of 24), bench, coverage, mutants, IR (2.55% on VSS, estimate) and power (213.0 mW, estimate) passing. Of the own scripts, scan flush (16 of 16 chains), the four-state reset check, the SLVT share and the hold-buffer area pass; the clock tree check fails at SS on the core tree's insertion (365.1 ps in func and 368.4 ps in shift, later than release 1.1's listed 352.8 and 356.2 ps) and on the ring tree's skew (84.6 ps), the skew schedule check fails on that ring skew (10 of 12), and utilization at floorplan is 55.1% against 52% within 2. Each of these stands in `signoff/pending` with its figure and cause, so r25 is not signed off.
+- **r24** (run record r24), the same RTL with the tree of 0f9dea4, was ended by the session's stop during the ECO's route and has no final database.
+- **r23** (run record r23), the RTL of 0c859ee, has the first six repairs but not the seventh: SIGNOFF FAIL on setup (-25.1 ps at SS on the down marks' sweep, which db5bba5 puts in three register stages) and on drc (two V1.S.2 markers, router vias diagonal to a cut inside an ICGx8DC, which `flow/via_keepout.tcl` now keeps apart); its core tree read 364.1 ps in func and 367.0 ps in shift at SS.
+- **r22** (run record r22), the RTL of 80ee96a, has the first five repairs and lacks both QP repairs (0c859ee and db5bba5): SIGNOFF PASS at commit 16f1a27, but the own clock tree check fails at SS (core tree 359.5 ps in func and 363.3 ps in shift, 84.3 ps of skew) and the skew schedule check passes 10 of 12 items.
+- Release 1.1 (r18, before the repairs) ended in SIGNOFF PASS with its core tree at 352.8 and 356.2 ps at SS; release 1.0 (r15) missed hold.
+
+Bench, coverage and mutant figures in the table come from r25's signoff run (commit a7c860b), whose RTL and bench are those of commit 10cd85c.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | TX beats per 1000 core cycles (workload run) | 1000 | 1000 | bench `test=workload`, commit d9a84d0 |
 | RX beats per 1000 core cycles (workload run) | 1000 | 1000 (was 992, DR22) | bench `test=workload`, commit d9a84d0 |
 | TLP accepted to first request beat written into the fabric FIFO, without contention | 12 core cycles | 18,045 to 19,208 ps from the accepting edge on pcie_rx to the first beat on mac_tx (a 64-byte MRd, a 4-byte and a 256-byte MWr, at 37 mac_clk phases), against the plan's port bound of 12 core cycles plus 6 mac_clk cycles, 20,388 ps at 900 and 850 MHz. The Gray write pointer of the TX FIFO changes at the write edge, so the crossing adds only mac_clk cycles. The FIFO write itself is not timed by the bench | bench `test=stream` at seeds 0 to 36 (mac_clk starting 0.237 to 0.705 ns after core_clk), commit 32398f5 |
-| bench runs passing | 12 of 12 | 12 of 12 (161 s together in signoff's bench check with three jobs); gatesim 24 of 24 on the synthesized and the final netlist of r22 | `make bench` and `signoff run --only lock,design,bench,coverage,mutants`, commit aac83db; gatesim in the signoff run on r22 |
-| scan flush, 16 chains | every chain | 16 of 16, 28,791 flops, 4,172 cycles of scan_clk | `make scan-flush` in the own scripts of r22 |
-| four-state reset check | no control output unknown | 10 of 10 outputs in 4 runs, every module read by Icarus | `make reset-check` in the own scripts of r22 |
-| final netlist against the RTL (rtl check) | proved equal | routed netlist of r22 proved, 7 of 7 items; 89 of 90,188 compare points rest on 20,000 random cycles | signoff run on r22 |
-| power at the workload | (figure) | 202.0 mW, 167.0 mW of it in the macros, estimate (typical-only macro views) | signoff run on r22 |
-| routing and layout | clean | detailed route and the ECO's route 0 violations; equiv, structure, crossings, placement, grid, macros, routing, lvs and drc pass (drc on 146 of 728 windows) | signoff run on r22 |
-| line and branch coverage | 90% each | 99.05% lines, 98.67% branches | `signoff run --only lock,design,bench,coverage,mutants`, commit aac83db |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (survivor 100, see Known weaknesses) | `signoff run --only lock,design,bench,coverage,mutants`, commit aac83db |
+| bench runs passing | 12 of 12 | 12 of 12 in signoff's bench check; gatesim 24 of 24 on the synthesized and the final netlist of r25 | signoff run on r25 (commit a7c860b; bench and RTL of 10cd85c) |
+| scan flush, 16 chains | every chain | 16 of 16, 30,543 flops, 4,442 cycles of scan_clk | `make scan-flush` on r25's final database |
+| four-state reset check | no control output unknown | 10 of 10 outputs in 4 runs, every module read by Icarus | `make reset-check` at commit a7c860b (r25's checkout) |
+| final netlist against the RTL (rtl check) | proved equal | routed netlist of r25 proved, 7 of 7 items; 90 of 95,444 compare points rest on 20,000 random cycles | signoff run on r25 |
+| power at the workload | (figure) | 213.0 mW, 167.0 mW of it in the macros, estimate (typical-only macro views) | signoff run on r25 |
+| routing and layout | clean | detailed route and the ECO's route 0 violations; equiv, structure, crossings, placement, grid, macros, routing, lvs and drc pass (drc on 146 of 728 windows, no V1.S.2 marker) | signoff run on r25 |
+| line and branch coverage | 90% each | 99.06% lines, 98.68% branches | signoff run on r25 |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (survivor 100, see Known weaknesses) | signoff run on r25 |
 | cells after synthesis, buffers and ties aside | 150,000 (1.5 x the planned 100,000) | 113,540 (124,985 in all) in r09; the synthesis of r11, which keeps every flop, has 125,782 in all and 28,574 flops (not counted without buffers) | synthesis of r09 and r11 |
-| die area | <= 67,938 um2 | 67,938 um2 (514.56 x 132.03 um, fixed in the flow settings) | r22 |
-| setup at SS with OCV, func and shift | WNS >= 0 | met at every corner in both modes; func SS +11.6 ps (u_ack_context.update_hit_second to u_ctx1.write_data[1]), shift SS +186.8 ps | signoff run on r22 |
-| hold at SS and FF | >= 0 | func: SS +27.1 ps, TT +16.0 ps, FF +6.9 ps; shift: SS +25.1 ps, TT +16.0 ps, FF +6.9 ps | signoff run on r22 |
-| SLVT share of cells | <= 32% | 2.27% (3,111 of 137,116 cells) | own cell check on r22 |
-| insertion delay per domain | <= 350 ps | at SS: core_clk 359.5 ps func and 363.3 ps shift (over, pending), mac_clk 204.2 and 298.1 ps, ring_clk 293.2 and 302.3 ps; at FF core_clk 260.8 and 262.3 ps | own clock tree check on r22 |
-| skew per domain | <= 80 ps | at SS: core_clk 84.3 ps (over, pending), mac_clk 36.8 ps, ring_clk 27.4 ps (both modes); at FF 68.3, 29.1 and 20.6 ps | own clock tree check on r22 |
-| clock-pin slew at TT (kit limit) | <= 60 ps | 35.5 ps worst; clocks group passes (16 of 16 items) | signoff run on r22 |
-| skew schedule offsets | within 120 ps, routed within 15 ps | none scheduled, none needed at the macros (every macro path meets: setup 47 ps, hold 24 ps at the least); 10 of 12 items pass, the two core_clk items at SS fail on the core tree's 84.3 ps skew (pending); the table lists each macro clock pin (`make skew-table`, scripts/skew_schedule.rst) | own skew schedule check on r22 |
-| hold buffers | < 10% of standard-cell area | 4.84% (10,637 buffers, 1,031.8 of 21,311.4 um2; all from repair_timing, none from the ECO's own insertion) | own cell check on r22 |
-| static IR drop per rail | <= 3% | 2.70% on VSS, 1.86% on VDD, at the adapter's 20 feed points per rail (estimate: typical-only macro views) | signoff run on r22 |
+| die area | <= 67,938 um2 | 67,938 um2 (514.56 x 132.03 um, fixed in the flow settings) | r25 |
+| utilization at floorplan | 52% within 2 points | 55.1% on the frozen outline (over, pending; the down marks' 1,664 flops added in commit 0c859ee); 58.8% in the final database | own cell check on r25 |
+| setup at SS with OCV, func and shift | WNS >= 0 | met at every corner in both modes; func SS +1.0 ps (u_replay_buffer.u_resend.slot_qp[5] to old_end[10]), shift SS +257.5 ps | signoff run on r25 |
+| hold at SS and FF | >= 0 | func: SS +27.0 ps, TT +16.0 ps, FF +8.1 ps; shift: SS +24.5 ps, TT +16.0 ps, FF +8.1 ps | signoff run on r25 |
+| SLVT share of cells | <= 32% | 2.79% (4,172 of 149,369 cells) | own cell check on r25 |
+| insertion delay per domain | <= 350 ps | at SS: core_clk 365.1 ps func and 368.4 ps shift (over, pending; release 1.1 listed 352.8 and 356.2 ps), mac_clk 211.7 and 307.3 ps, ring_clk 312.1 and 343.7 ps; at FF core_clk 264.3 and 265.5 ps | own clock tree check on r25 (flow's SPEF) |
+| skew per domain | <= 80 ps | at SS: core_clk 78.3 ps, mac_clk 33.1 ps, ring_clk 84.6 ps (over, pending), in both modes; at FF 64.4, 24.4 and 71.3 ps | own clock tree check on r25 (flow's SPEF) |
+| clock-pin slew at TT (kit limit) | <= 60 ps | 28.3 ps worst; clocks group passes (16 of 16 items) | signoff run on r25 |
+| skew schedule offsets | within 120 ps, routed within 15 ps | none scheduled, none needed at the macros (every macro path meets: setup 45 ps, hold 24 ps at the least); 10 of 12 items pass, the two ring_clk items at SS fail on the ring tree's 84.6 ps skew (pending); the table lists each macro clock pin (`make skew-table`, scripts/skew_schedule.rst) | own skew schedule check on r25 |
+| hold buffers | < 10% of standard-cell area | 4.83% (11,777 buffers, 1,135.8 of 23,539.6 um2; all from repair_timing, none from the ECO's own insertion) | own cell check on r25 |
+| static IR drop per rail | <= 3% | 2.55% on VSS, 2.21% on VDD, at the adapter's 20 feed points per rail (estimate: typical-only macro views) | signoff run on r25 |
 
 ## RTL freeze and changes after it
 
@@ -59,19 +66,21 @@ The RTL was frozen at commit cefbba6, with an outline of 510.19 x 127.71 um core
 
 ## Known weaknesses
 
-- The rtl check proves the routed netlist of r22, whose synthesis keeps every flop (r11: `-keepdc` and no memory widening); the next states of 89 of 90,188 compare points rest on random runs. Before r11, Yosys had merged the four zone reset pipes into one flop, against the plan's one stage per zone, and other flops with equal inputs, which the check could not pair.
+- The rtl check proves the routed netlist of r25, whose synthesis keeps every flop (r11: `-keepdc` and no memory widening); the next states of 90 of 95,444 compare points rest on random runs. Before r11, Yosys had merged the four zone reset pipes into one flop, against the plan's one stage per zone, and other flops with equal inputs, which the check could not pair.
 - The synthesized size is 124,985 cells, 113,540 without buffers and ties, more than twice the requirements' estimate of 50,000 cells at the smallest window count. Most of it is 28,158 flops: boundaries registered on both sides of each unit, 256-bit staging registers on the PCIe and MAC paths (pkt_data, rxf_data, pcie_tx_tdata and the completion builder's beat store), the replay free walker's shadow (1,664 flops), the per-QP read counts and the 1,024 start-of-packet bits. The synthesis of commit 0c859ee has 137,312 cells in all against 126,711 for commit 80ee96a (r21); the only RTL change between them is the replay buffer's down marks (128 x 13 flops, their write enables and three 128-way reads). Recovering that area would take registering each boundary once, moving the start-of-packet bits and the free walker's shadow into a register file macro, and sharing one beat store between the completion builder and the RX path. The down marks could move into a register file macro in the same way.
 - The post-route ECO (`make eco`, `flow/eco.tcl`, one round for both modes) is a stage between route and finish since commit 34e7edb, and it routes the whole block again from its guides, which doubles the detailed routing time (r18: 92 min for the route, 84 min for the ECO's route, twelve threads). Its earlier form rerouted only the changed nets and kept every other net's wires; on r13 and r15 its detailed route then read about two million violations in the first iteration (run record r16). On ORFS's gcd example the same round showed why: a detailed route in a fresh session plans every net that has a guide on top of the kept wires and leaves a net without a guide open, and it routed clean only once every signal wire was destroyed (run record r18). The new route moves hold slack by a few ps (r22: the ECO's +10.0 ps became +6.9 ps at FF), which the ECO's 10 ps margin covers. The scan ports get their shift hold budget in the ECO only (`flow/scan_hold.tcl`); the tree stage does not time them, so a path from scan_in is first repaired after routing.
 - Mutant 100 (a term of tx_merge redundant with replay_busy) survives; `make proof` proves with SymbiYosys that the term never decides the grant, while signoff's mutant analysis cuts the link between the two modules.
 - The exact figures that the bench checks at the ports (TX intake under back-pressure, the RX FIFO capacity at mac_rx_tready, the edges after a TX FIFO clear, the window of the QP-error race) follow the present pipeline depths; a change of depth must update the interface note and the bench together.
 - The LEF abstract obstructs the whole of M1 to M9 over the block, M9 included, so the adapter's grid must connect at the shapes of the VDD and VSS pins.
 - r09's detailed route ran about twice as slowly as r06's and needed more than twice the memory. Probes in r10 put this on the clock tree's non-default rule of double width and spacing: defined in r06's block on no net it raised the router's memory at 20% of the first iteration from 14.4 to 27.5 GB, and r09 written without it routed at 18.6 GB. A rule of double width only costs nothing, but the kit's width tables forbid 0.048 um on M4 and M5. The tree is on default wires now, and the detailed route of a tree with wide wires stays out of reach on this machine's 47 GB.
-- The core tree misses the insertion limit at SS: r23 reads 364.1 ps in func and 367.0 ps in shift with 76.1 ps of skew, on 1,723 more sinks and the levels of commit 5b8a42d (run record r23); r22 read 359.5 and 363.3 ps with 84.3 ps of skew (r18 352.8 and 356.2 ps, 69.4 ps). What follows is r22's reading. Its latest path (run record r22) reaches zone 1 in the middle of the block through the trunk's detour west to x = 148 um and back; about 20 ps of its 46 ps over the mean sink lie on one second-level net, level2_12 (147 um, 16 loads, 20.7 ps of wire), and 8 ps on an ICG copy where the mean sink has a leaf buffer. Earlier attempts: the spine under the columns (r12), the second level's 100 um bound (r14), a scan_clk driver of the core mux's own (r17), zone buffers at their loads' centre (14 ps later at global route), zone halves split at the replay columns (a2c11de; r20 read 335.3 ps on the RTL before the repairs). The tree round is deferred, and the miss stays in `signoff/pending`. The tree has default wires (the wide rule doubled the router's memory), and the port buffer and clock mux take 52.8 ps before the root at SS.
+- The core tree misses the insertion limit at SS: r25 reads 365.1 ps in func and 368.4 ps in shift with 78.3 ps of skew (run record r25), later than release 1.1's listed 352.8 and 356.2 ps (r23 364.1 and 367.0 ps, r22 359.5 and 363.3 ps). The whole trunk runs along the south edge beside the clock port and the core mux, so the latest sinks, under the north edge, are reached through one vertical run of about 106 um (62 ps on r25's latest path, from zone1_1_0 to level2_11); a trunk at the block's middle height would halve that run and has not been tried. The zone buffers at the centre of their loads (commit 0f9dea4) gained 2.8 ps at the tree stage and nothing on routed wires, against 31 ps in a trial without repair on global-route parasitics. Earlier attempts: the spine under the columns (r12), the second level's 100 um bound (r14), a scan_clk driver of the core mux's own (r17), zone halves split at the replay columns (a2c11de), levels ending at 20 inputs per zone (5b8a42d), zone buffers of at most six loads. The miss stays in `signoff/pending`. The tree has default wires (the wide rule doubled the router's memory), and the port buffer and clock mux take about 58 ps before the trunk at SS.
+- The ring tree's skew at SS is 84.6 ps in r25 (passing in r22 and r23). Its top is split at the widest gap between its loads into a west half, two loads that reach the ring_out_data registers, and an east half of five loads that reaches the ring node; each half's repeater stands halfway between the root and the half's centre whatever the half's load, and the light west half arrives 84.6 ps before the east half. The miss stays in `signoff/pending` with the skew schedule check it fails (10 of 12). A split that balances the halves' delays, or a leaf delay on the west half, has not been tried.
 - In r17 the mac and ring muxes got scan_clk through a BUFx4, 57 ps after the core mux at FF, and the ring tree's single top net, 343 um of wire between two groups of ring registers 170 um apart, broke the slew limit at two first-level buffers (0.331 ns). With a BUFx12 and the top net split (commit 0529bc0), r18 meets slew everywhere and the ring tree's insertion at SS fell from 327.8 to 311.2 ps. The ring crossings in shift still came out of the route 3.5 ps short of hold at FF (own timing before the ECO), which the ECO closed. The ring tree's top net is still routed on M2 to M4 under the replay columns, where M6 is full.
 - The signal pins are frozen at the places that the io placement of r13 gave them (`flow/pins.tsv`, generated by `scripts/freeze_pins.py`; `BAGO_PIN_REGIONS=1` draws a new table within the edge ranges after a port change). The M9 supply straps are groups of three 2 um straps (r13), and the feed points follow the nearest strap of each bump.
-- r23 misses setup at SS by 25.1 ps on the down marks' sweep clear, a 128-way read and a 12-bit compare in one cycle; the path needs a register stage in the RTL and a new layout. Setup margin is thin elsewhere too: r22 meets setup at SS by 11.6 ps, at u_ack_context.update_hit_second to u_ctx1.write_data[1] (r18 12.3 ps, r15 0.04 ps). Counters built as ripple carries set other near-critical paths (u_window_table byte_count at +5.0 ps after repair in r09), since synthesis maps adders without a lookahead structure.
-- `make views` builds the hand-off views from the release database. On r22's database every view was built and read back (GDS, LEF abstract, netlist, SPEF per corner from the signoff run, SDC per mode, timing models for func and shift at SS, TT and FF). The integration notes give r22's figures (port figures from `make port-report` on r22's database).
-- CI takes about 11 to 33 minutes: a clean clone of commit dfd18cc ran `.ci/run` with an empty HOME, four flow threads and four signoff jobs (FLOW_THREADS=4 CI_JOBS=4) on an idle machine in 10 min 53 s and passed (coverage 99.04% lines, 98.66% branches; mutants 30 of 30 and 19 of 20); a clean clone of 7649248 with two threads and two jobs, beside r22's ECO route on twelve threads, took 16 min 34 s and passed. A clean clone of commit 2cb9988 (the RTL with the down marks, the floorplan check with its pending list) with two threads and two jobs, beside r23's fourteen-thread route, took 33 min 3 s and passed (mutants 1,982 s of it); the commits after 2cb9988 change documents, run records and signoff/pending only.
+- Setup margin is thin: r25 meets setup at SS in func by 1.0 ps, on u_replay_buffer.u_resend.slot_qp to old_end[10]. In the cycle of PENDING the resend reads its QP's down mark through a 128-way AND-OR, forms the 12-bit distance to the free position and loads old_end; it was the worst endpoint of r24 and r25 before the ECO (-9.6 and -6.2 ps after a pin swap), which Vt swaps closed. A register stage on that read (PENDING can last one cycle, so the mark would be read from the incoming request's QP) is the mend if a later layout misses it; it has not been written. r22 met setup at SS by 11.6 ps (r18 12.3 ps, r15 0.04 ps). Counters built as ripple carries set other near-critical paths (u_window_table byte_count at +5.0 ps after repair in r09), since synthesis maps adders without a lookahead structure.
+- The detailed router keeps the technology LEF's 18 nm from the cuts that a clock gate cell draws itself, where the deck's V1.S.2 asks 23 nm at a corner; r23 had two such markers at ICGx8DC copies. `flow/via_keepout.tcl` puts a V1 keep-out 5 nm larger than each cut of an ICG*DC cell during both detailed routes, and r25's drc passes. The smaller ICGs are left out, since their ENA, SE and GCLK pins are M1 only and need a VIA12 beside the cell's cuts; no marker has been seen at them, and signoff's drc reads a fifth of the block's 10 um windows.
+- `make views` builds the hand-off views from the release database. On r25's database every view was built and read back (GDS, LEF abstract, netlist, SPEF per corner from the signoff run, SDC per mode, timing models for func and shift at SS, TT and FF). The integration notes give r25's figures (port figures from `make port-report` on r25's database).
+- CI takes about 11 to 33 minutes: a clean clone of commit dfd18cc ran `.ci/run` with an empty HOME, four flow threads and four signoff jobs (FLOW_THREADS=4 CI_JOBS=4) on an idle machine in 10 min 53 s and passed (coverage 99.04% lines, 98.66% branches; mutants 30 of 30 and 19 of 20); a clean clone of 7649248 with two threads and two jobs, beside r22's ECO route on twelve threads, took 16 min 34 s and passed. A clean clone of commit 2cb9988 (the RTL with the down marks, the floorplan check with its pending list) with two threads and two jobs, beside r23's fourteen-thread route, took 33 min 3 s and passed (mutants 1,982 s of it); A clean clone of commit 3b62fcd (the flow with the V1 keep-outs, which CI's short flow does not route) with two threads and two jobs, beside r25's ECO route and finish on twelve threads, took 18 min 8 s and passed (mutants 1,087 s of it); the commits after 3b62fcd change documents, run records and signoff/pending only.
 
 ## Build and test
 
@@ -81,7 +90,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/bago_rte.toml --only lock,design,bench,coverage,mutants` beside a short flow of its own. Synthesis is the full flow's. The floorplan is built again in the variant folder base-ci without the metric reports, which gives the same database, and the placement there is one global placement without the timing-driven and routability passes, legalized without repair. No target of the full flow reads base-ci. The floorplan and scan check, the supply check and `signoff run --early` then run side by side on the legalized database. On a clean clone of commit 2cb9988, with two threads for the flow and two signoff jobs beside a fourteen-thread route, `make ci` took 33 min 3 s and passed; its longest signoff check, mutants, took 1,982 s of it. On an idle machine with four of each it took about 11 minutes (commit dfd18cc). The floorplan check prints a miss listed in `signoff/pending` as OPEN (utilization at floorplan, 55.1%).
+It runs `signoff run signoff/bago_rte.toml --only lock,design,bench,coverage,mutants` beside a short flow of its own. Synthesis is the full flow's. The floorplan is built again in the variant folder base-ci without the metric reports, which gives the same database, and the placement there is one global placement without the timing-driven and routability passes, legalized without repair. No target of the full flow reads base-ci. The floorplan and scan check, the supply check and `signoff run --early` then run side by side on the legalized database. On a clean clone of commit 3b62fcd, with two threads for the flow and two signoff jobs beside a twelve-thread ECO route, `make ci` took 18 min 8 s and passed; its longest signoff check, mutants, took 1,087 s of it. On an idle machine with four of each it took about 11 minutes (commit dfd18cc). The floorplan check prints a miss listed in `signoff/pending` as OPEN (utilization at floorplan, 55.1%).
 
 Other targets:
 

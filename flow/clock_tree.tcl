@@ -6,9 +6,10 @@
 # by a copy of its clock gate placed at the cluster's centre, then levels of
 # ten and then eight or sixteen by location. The core tree ends in an H-tree
 # trunk whose pairs run along a spine under the replay columns, the small mac
-# and ring trees in one root buffer beside their clock mux. The tree's cells
-# are SLVT, which took about 45 ps off the insertion at SS for some 1,500
-# cells.
+# and ring trees in one root buffer beside their clock mux, split in two
+# where their top spans the block (on the spine where it would cross a
+# replay column). The tree's cells are SLVT, which took about 45 ps off the
+# insertion at SS for some 1,500 cells.
 
 set block [ord::get_db_block]
 set leaf_limit 24
@@ -100,6 +101,54 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Replay columns: macros taller than half the core. Their buses fill M6
+# over them, so a clock net that crosses one at mid-height is taken round
+# its ends.
+set core_area [$block getCoreArea]
+set middle [expr {([$core_area yMin] + [$core_area yMax]) / 2}]
+set columns [join [lmap box $macro_boxes {
+  expr {[lindex $box 3] - [lindex $box 1] > ([$core_area yMax] - [$core_area yMin]) / 2 ? [list $box] : [continue]}
+}]]
+
+# The spine: the free row under the replay columns, midway between the
+# core's south edge and the lowest macro that straddles the core's middle.
+# Along the middle, the global router took the west half of the core trunk
+# round the replay columns on M2 to M5, since their buses fill M6 over them:
+# the west zones came 65 ps after the east ones, and the core sinks spread
+# from 345 to 517 ps. With the trunk on the spine, 325 to 409 ps
+# (global-route parasitics at SS on the same placement).
+set lowest [$core_area yMax]
+foreach box $macro_boxes {
+  if {[lindex $box 1] < $middle && [lindex $box 3] > $middle} {
+    set lowest [expr {min($lowest, [lindex $box 1])}]
+  }
+}
+set spine [expr {([$core_area yMin] + $lowest) / 2}]
+
+# Whether a replay column stands between two of PINS ({x y ...} each) at
+# the height of both
+proc crosses_column {pins} {
+  foreach box $::columns {
+    lassign $box bx0 by0 bx1 by1
+    set west 0
+    set east 0
+    foreach pin $pins {
+      lassign $pin x y
+      if {$y > $by0 && $y < $by1} {
+        if {$x <= $bx0} {
+          set west 1
+        } elseif {$x >= $bx1} {
+          set east 1
+        }
+      }
+    }
+    if {$west && $east} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Placement site just inside the core next to the pin of PORT
 proc pin_site {port} {
   set block [ord::get_db_block]
@@ -178,17 +227,22 @@ proc drive_clusters {clusters master prefix {gate ""} {sizes ""}} {
 # buffers each drove one zone buffer's only load: 34 ps of cell and 11 ps of
 # wire on every path. r22's 16-load second-level nets were of the same cause.
 set trunk_fanout 20
+set zone_limit 12
+set port_reach 30000
 foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock mac_clk 0 ring ring_clock ring_clk 0} {
-  set barriers [expr {$zones > 0 ? $macro_boxes : {}}]
+  # The core tree's leaves and two levels above them keep to one side of
+  # every macro. The small trees' leaves and first level keep to one side
+  # of every replay column: in r25 the ring's level-1 and split nets ran
+  # across the columns at mid-height, and the ring sinks spread over 47 ps
+  # at the tree stage but 85 ps routed. Their second level stays unbounded,
+  # since a bound there would deepen them.
+  set barriers [expr {$zones > 0 ? $macro_boxes : $columns}]
+  set barrier_levels [expr {$zones > 0 ? 2 : 1}]
   set root [$block findNet $root_name]
   if {$root eq "NULL"} {
     utl::error FLW 960 "Clock net $root_name is missing."
   }
 
-  # PORT BUFFER
-  # The pin's driver is weak, so a buffer beside the pin drives the wire to
-  # the mux, which sits at the root of the tree.
-  set core_area [$block getCoreArea]
   set port_net [[$block findBTerm $port] getNet]
   set mux ""
   foreach driver [$root getITerms] {
@@ -196,20 +250,6 @@ foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock 
       set mux [$driver getInst]
     }
   }
-  set port_buffer [odb::dbInst_create $block $upper_master clock_${domain}_port]
-  set port_wire [odb::dbNet_create $block clock_${domain}_port_clk]
-  $port_wire setSigType CLOCK
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm getInst] eq $mux} {
-      $iterm disconnect
-      $iterm connect $port_wire
-    }
-  }
-  [$port_buffer findITerm A] connect $port_net
-  [$port_buffer findITerm Y] connect $port_wire
-  lassign [pin_site $port] x y
-  $port_buffer setLocation $x $y
-  $port_buffer setPlacementStatus PLACED
 
   # LEAVES
   # Free sinks are clustered under leaf buffers. Each clock gate is replaced
@@ -240,7 +280,7 @@ foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock 
   set level 1
   set top_limit [expr {$zones > 0 ? $trunk_fanout * $zones : 1}]
   while {[llength $inputs] > $top_limit} {
-    set level_barriers [expr {$level <= 2 ? $barriers : {}}]
+    set level_barriers [expr {$level <= $barrier_levels ? $barriers : {}}]
     set span [expr {$level == 1 ? $level_span : ($level == 2 && $zones > 0 ? $level2_span : "inf")}]
     set clusters [split_pins $inputs [expr {$level == 1 ? 10 : 8}] $span $level_barriers]
     # Median splits give clusters in powers of two, so a few more leaves can
@@ -269,7 +309,6 @@ foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock 
     set xs [lmap input $inputs {lindex $input 0}]
     set start [tcl::mathfunc::min {*}$xs]
     set zone_width [expr {([tcl::mathfunc::max {*}$xs] - $start) / $zones + 1}]
-    set middle [expr {([$core_area yMin] + [$core_area yMax]) / 2}]
     # A zone half's second-level buffers on both sides of a replay column
     # (a macro taller than half the core) are split at the column, and each
     # part away from the zone's centre gets its own zone buffer on the spine
@@ -281,27 +320,6 @@ foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock 
     # func, no repair) the latest core sink came 18 ps earlier (397.0 to
     # 379.1 ps); with those buffers at the columns' ends instead of on the
     # spine, 9 ps.
-    set columns [join [lmap box $macro_boxes {
-      expr {[lindex $box 3] - [lindex $box 1] > ([$core_area yMax] - [$core_area yMin]) / 2 ? [list $box] : [continue]}
-    }]]
-    # The pairs above the zone buffers run along a spine in the free row
-    # under the replay columns, midway between the core's south edge and the
-    # lowest macro that straddles the strip's middle. Along the middle, the
-    # global router took the west half of the trunk round the replay columns
-    # on M2 to M5, since their buses fill M6 over them: the west zones came
-    # 65 ps after the east ones, and the core sinks spread from 345 to
-    # 517 ps. With the spine under the columns, 325 to 409 ps (global-route
-    # parasitics at SS on the same placement).
-    set lowest [$core_area yMax]
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        if {[$box yMin] < $middle && [$box yMax] > $middle} {
-          set lowest [expr {min($lowest, [$box yMin])}]
-        }
-      }
-    }
-    set spine [expr {([$core_area yMin] + $lowest) / 2}]
     set zone_sets {}
     for {set zone 0} {$zone < $zones} {incr zone} {
       set low [expr {$start + $zone * $zone_width}]
@@ -338,19 +356,35 @@ foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock 
           }
           incr index
         }
-        set made [drive_clusters $groups $upper_master clock_${domain}_zone${zone}_$half]
+        # A group of more than zone_limit loads is split by location, each
+        # part with a zone buffer of its own at the centre of its loads. On
+        # r25's placement zone 2's upper buffer drove 17 second-level
+        # buffers, whose far loads came 36 ps after its output and set the
+        # latest core sink. At the tree stage (SS, func, placement
+        # parasitics, no repair) the latest core sink came at 352.5 ps with
+        # no split, 349.0 ps with at most 12 loads, and 368.8 ps with at
+        # most 8, where the zone's trunk buffer drove five zone buffers
+        # spread over the zone (51 ps of wire).
+        set parts {}
         set index 0
-        foreach input $made group $groups {
+        foreach group $groups {
+          foreach piece [split_pins $group $zone_limit inf] {
+            lappend parts [list $piece [expr {$index == $home}]]
+          }
+          incr index
+        }
+        set made [drive_clusters [lmap entry $parts {lindex $entry 0}] $upper_master clock_${domain}_zone${zone}_$half]
+        foreach input $made entry $parts {
+          lassign $entry group at_home
           # {centre and height of the zone half, input, x and y of the buffer}
           set xs [lmap pin $group {lindex $pin 0}]
           set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-          if {$index == $home} {
+          if {$at_home} {
             lappend this_zone [list $centre $height [lindex $input 2] $x [lindex $input 1]]
           } else {
             lappend this_zone [list $centre $height [lindex $input 2] $x $spine]
             utl::info FLW 965 "$domain: zone $zone half $half: [llength $group] of [llength [join $part]] loads beyond a column get a zone buffer on the spine."
           }
-          incr index
         }
       }
       lappend zone_sets $this_zone
@@ -413,6 +447,17 @@ foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock 
     lassign $centres west east
     set root_x [expr {([lindex $west 0] + [lindex $east 0]) / 2}]
     set root_y [expr {([lindex $west 1] + [lindex $east 1]) / 2}]
+    # Where a replay column stands between the top's loads, the root and
+    # the repeaters go on the spine under the columns, and their nets climb
+    # the channels to the loads, as the core trunk's do. At mid-height in
+    # r25, the ring's east repeater reached a first-level buffer 72 um east
+    # across bank 3 in 72 ps routed (49 ps at the tree stage), and the ring
+    # sinks spread over 85 ps.
+    set on_spine [crosses_column $loads]
+    if {$on_spine} {
+      set root_y $spine
+      set centres [lmap centre $centres {list [lindex $centre 0] $spine}]
+    }
     set index 0
     foreach side [list [lrange $loads 0 $cut-1] [lrange $loads $cut end]] centre $centres {
       set name clock_${domain}_split_$index
@@ -430,7 +475,7 @@ foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock 
       incr index
     }
     $top setLocation $root_x $root_y
-    utl::info FLW 964 "$domain: top net of [expr {([$top_box dx] + [$top_box dy]) / 1000}] um split at a gap of [expr {$widest / 1000}] um."
+    utl::info FLW 964 "$domain: top net of [expr {([$top_box dx] + [$top_box dy]) / 1000}] um split at a gap of [expr {$widest / 1000}] um[expr {$on_spine ? ", on the spine" : ""}]."
   }
 
   # The root stays at the centre of what it drives, so that its branches are
@@ -440,12 +485,37 @@ foreach {domain root_name port zones} {core core_clock core_clk 4 mac mac_clock 
   $mux setLocation [expr {$x + 1000}] $y
   $mux setPlacementStatus PLACED
   $mux swapMaster [[ord::get_db] findMaster [regsub {_[A-Z]+$} [[$mux getMaster] getName] _SL]]
+
+  # PORT BUFFER
+  # The pin's driver is weak, so where the mux lies more than port_reach
+  # from the pin, a buffer beside the pin drives the wire to it. Nearer, the
+  # buffer would only add a stage: the core mux sits 12 um from its pin,
+  # and without the buffer there every core sink came 19 ps earlier at SS
+  # (r25's placement, tree stage, placement parasitics).
+  lassign [pin_site $port] pin_x pin_y
+  lassign [$mux getLocation] mux_x mux_y
+  if {abs($mux_x - $pin_x) + abs($mux_y - $pin_y) > $port_reach} {
+    set port_buffer [odb::dbInst_create $block $upper_master clock_${domain}_port]
+    set port_wire [odb::dbNet_create $block clock_${domain}_port_clk]
+    $port_wire setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm getInst] eq $mux} {
+        $iterm disconnect
+        $iterm connect $port_wire
+      }
+    }
+    [$port_buffer findITerm A] connect $port_net
+    [$port_buffer findITerm Y] connect $port_wire
+    $port_buffer setLocation $pin_x $pin_y
+    $port_buffer setPlacementStatus PLACED
+  }
   utl::info FLW 961 "$domain: $leaves leaf drivers, [expr {$level - 1}] levels above them."
 }
 # SCAN CLOCK
-# scan_clk enters beside core_clk, where the core mux has a driver of its
-# own and a smaller one feeds the other muxes, through repeaters 60 um apart
-# where a mux is further away. With one driver for the three muxes, r15's
+# scan_clk enters beside core_clk. The pin drives the core mux itself where
+# it lies within port_reach (else a driver of its own does), and a smaller
+# driver feeds the other muxes, through repeaters 60 um apart where a mux is
+# further away. With one driver for the three muxes, r15's
 # scan_clk reached the core mux 7.9 ps after core_clk (a 22 fF load against
 # 3 fF), and the core tree missed the insertion limit in shift only (356.6 ps
 # at SS against 349.1 in func). The mac and ring trees had 57 to 77 ps to
@@ -494,6 +564,11 @@ set chain 0
 foreach load $scan_loads {
   lassign $load x y iterm
   set tree [expr {[string match u_core_clock_mux* [[$iterm getInst] getName]] ? "core" : "other"}]
+  # As on core_clk, the pin drives a mux within port_reach itself
+  if {$tree eq "core" && abs($x - $pin_x) + abs($y - $pin_y) <= $port_reach} {
+    incr chain
+    continue
+  }
   set net [dict get $scan_trees $tree]
   set steps [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $repeat_step}]
   for {set step 1} {$step <= $steps} {incr step} {
@@ -510,6 +585,12 @@ foreach load $scan_loads {
   $iterm disconnect
   $iterm connect $net
   incr chain
+}
+dict for {name net} $scan_trees {
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
+    odb::dbNet_destroy $net
+  }
 }
 utl::info FLW 962 "scan_clk: $chain muxes."
 

@@ -178,6 +178,13 @@ its tree straight. In shift mode (test_mode high) every mux passes
 scan_clk. The requirements hold the insertion delay of each domain to
 350 ps and the skew within it to 80 ps.
 
+The figures below are those of r25, the last finished layout. The tree
+script of commit f39f7b5, laid out in r26, which had not finished when this
+note was written, changes what the adapter sees at two pins: core_clk and
+scan_clk drive the core clock mux's inputs themselves, 12 um away, with no
+buffer at the pin, and the core tree's insertion falls by about 19 ps with
+it.
+
 The routed trees of r25, measured by the own clock tree check on the final
 database with its extracted parasitics and the signed-off SDC (so with a
 BUFx2 driving each clock pin), give the earliest and latest sink in ps and

@@ -886,17 +886,25 @@ r12). Where a zone half's second-level buffers lie on both sides of a
 replay column, they are split at the column, and each part away from the
 zone's centre gets a zone buffer of its own on the spine under its loads,
 fed by the zone's trunk buffer, so that no net below the trunk crosses a
-column on M6 (run record r19). mac_clk and ring_clk are small local trees. The ring registers lie in
-two groups 170 um apart, partly in the channels of the replay columns, so
-the top net of a small tree that spans more than 200 um is cut at its
-widest gap, with a repeater halfway between the root and each side (run
-record r18). Every clock net has
+column on M6 (run record r19). A zone buffer drives at most 12 loads; a
+larger group is split by location under zone buffers of their own at the
+centre of their loads (run record r26). mac_clk and ring_clk are small
+local trees. The ring registers lie in two groups 170 um apart, partly in
+the channels of the replay columns, so the top net of a small tree that
+spans more than 200 um is cut at its widest gap, with a repeater halfway
+between the root and each side (run record r18). Where a replay column
+stands between the top's loads, the root and the repeaters sit on the spine
+and their nets climb the channels, and the small tree's leaves and first
+level keep to one side of each column, since the ring's nets across the
+columns at mid-height took its skew from 47 ps at the tree stage to 85 ps
+routed (run record r25). Every clock net has
 default width and spacing: a non-default rule of double width and spacing,
 defined in the block, doubled the detailed router's memory even on no net
 (run record r10). The nets above the leaves are routed on M6 and M7, whose
 default wires have about 60% of M5's resistance. Each clock mux sits beside
-the root of its tree, and a buffer at the functional clock pin drives the
-wire to it. Macro clock pins hang on the
+the root of its tree. Where the mux lies more than 30 um from its functional
+clock pin, a buffer at the pin drives the wire to it; the core mux, 12 um
+from core_clk's pin, is driven by the pin itself (run record r26). Macro clock pins hang on the
 register tree after the tree is built, each through a BUFx16f of its own,
 since a macro clock pin loads as much as a full leaf. The scan enable tree is
 built again over the gate copies. Every cell of the tree is SLVT. Insertion
@@ -930,8 +938,8 @@ the spine and the barriers the core sinks read 326 to 403 ps at global route
 before repair (run record r12): the spread meets its target at that
 estimate, the insertion delay does not.
 
-scan_clk enters beside core_clk. A BUFx24 at its pin feeds the core mux
-alone, as the port buffer of core_clk does, and a BUFx12 beside it feeds a
+scan_clk enters beside core_clk. Its pin drives the core mux itself, as
+core_clk's does, and a BUFx12 beside it feeds a
 chain of repeaters, 60 um apart, to the mac and ring muxes (DR20). Shift
 insertion of the core tree is then within about 1 ps of func, and the mac
 and ring trees take 90 to 120 ps more in shift than in func, which they can

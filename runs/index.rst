@@ -265,12 +265,12 @@ Runs
      - 0 (router and signoff drc)
      - 149,369 cells, 23,540 um2 of cells, 58.8%
    * - r26 release run of the trees of f39f7b5 on r25's RTL and placement
-     - detailed route (not ended when this row was written); tree stage:
-       own check core 344.1/346.0 ps, ring skew 52.3 ps (placement
-       parasitics)
+     - post-route ECO (its route not ended when this row was written);
+       own clock tree check before the ECO passes (core 333.6/337.2 ps,
+       ring skew 66.5 ps at SS)
      - +5.10 (global route, flow's estimate)
      - 0
-     - 1,134 hold buffers at global route
+     - 1,134 hold buffers at global route, 730 in the ECO
      - 0
-     - not measured
+     - 0 (router)
      - as r25

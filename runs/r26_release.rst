@@ -89,10 +89,16 @@ Stages
        +5.64 ps, hold +6.52 ps (the flow's estimates)
    * - global route
      - no overflow; setup +5.10 ps; 1,134 hold buffers
-   * - detailed route
+   * - detailed route (97 min, 95 of them in the router)
      - 65,997 violations after the first iteration, 11,191 after the
-       second, 8,415 after the third; not ended when this record was
-       written
+       second, 8,415 after the third, 0 at the end
+   * - post-route ECO, repair
+     - before: setup at SS -16.5 ps (79 endpoints, worst
+       u_send_context.read_count[193]), hold at FF -1.3 ps (own
+       extraction); 4 resized gates and 2 pin swaps for setup, 730 hold
+       buffers; on its estimates setup +0.9 ps, hold at FF +10.0 ps
+   * - post-route ECO, new route; finish; signoff run
+     - not ended when this record was written
 
 Own clock tree check on the tree stage's database (4_cts.odb, after
 repair, placement parasitics), against r25's at the same stage:
@@ -117,3 +123,47 @@ repair, placement parasitics), against r25's at the same stage:
      - 35.8
 
 r25's tree read 366.9 ps at the latest core sink at this stage.
+
+Own clock tree check on the routed database before the ECO
+(5_3_fillcell.odb, with the SPEF that the ECO extracted from it at its
+start); every item passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, clock
+     - min / mean / max (ps)
+     - skew (ps)
+     - r25 (final database)
+   * - func, SS, core_clk
+     - 263.9 / 298.3 / 333.6
+     - 69.7
+     - 286.8 / 321.9 / 365.1, 78.3
+   * - shift, SS, core tree
+     - 267.5 / 301.8 / 337.2
+     - 69.7
+     - 290.1 / 325.2 / 368.4, 78.3
+   * - func, SS, ring_clk
+     - 193.0 / 240.9 / 259.4
+     - 66.5
+     - 227.5 / 293.7 / 312.1, 84.6
+   * - shift, SS, ring tree
+     - 233.4 / 281.2 / 299.8
+     - 66.5
+     - 259.2 / - / 343.7, 84.6
+   * - func, SS, mac_clk
+     - 160.0 / 180.0 / 193.1
+     - 33.1
+     - 178.6 / 198.6 / 211.7, 33.1
+   * - func, FF, core_clk
+     - 184.3 / 211.0 / 241.6
+     - 57.3
+     - 199.9 / 227.3 / 264.3, 64.4
+   * - func, FF, ring_clk
+     - 135.3 / 176.3 / 189.5
+     - 54.2
+     - 169.7 / - / 241.0, 71.3
+
+The core tree came 10.5 ps earlier routed than at the tree stage (344.1
+to 333.6 ps), and the ring's skew grew from 52.3 to 66.5 ps, against 47.1
+to 84.6 ps in r25.

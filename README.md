@@ -22,7 +22,7 @@ The RTL carries seven repairs over release 1.1, each with a directed test in the
 
 A layout is signed off only when SIGNOFF PASS and every own script pass on it. No layout of this RTL is signed off. Each layout, by what it passed and failed:
 
-- **r26** (run record r26) lays out the RTL of r25 with the clock trees of commit f39f7b5: the core mux is driven by its pins without a port buffer (it sits 12 um from them), no zone buffer drives more than 12 loads, and the ring tree's split top sits on the spine under the replay columns with its leaves and first level kept to one side of each column. Synthesis to placement at commit 482e2a2 (r25's exactly), the clock tree stage onward at f39f7b5. At the tree stage, after repair, the own clock tree check with placement parasitics reads at SS core_clk 271.1 to 344.1 ps in func and 272.9 to 346.0 ps in shift (73.0 ps of skew; r25's tree read 366.9 ps at the same stage), ring_clk 52.3 ps of skew and mac_clk 35.8 ps. Global route: no overflow, setup +5.10 ps (flow's estimate). Detailed route, the ECO, finish and the signoff run had not ended when this status was written, so r26 has no routed figure and no signoff result yet, and its targets stay open.
+- **r26** (run record r26) lays out the RTL of r25 with the clock trees of commit f39f7b5: the core mux is driven by its pins without a port buffer (it sits 12 um from them), no zone buffer drives more than 12 loads, and the ring tree's split top sits on the spine under the replay columns with its leaves and first level kept to one side of each column. Synthesis to placement at commit 482e2a2 (r25's exactly), the clock tree stage onward at f39f7b5. At the tree stage, after repair, the own clock tree check with placement parasitics reads at SS core_clk 271.1 to 344.1 ps in func and 272.9 to 346.0 ps in shift (73.0 ps of skew; r25's tree read 366.9 ps at the same stage), ring_clk 52.3 ps of skew and mac_clk 35.8 ps. Global route: no overflow, setup +5.10 ps (flow's estimate); detailed route 0 violations. On the routed database before the ECO (5_3_fillcell.odb with the ECO's own extraction) the own clock tree check passes every item in both modes at both corners: at SS core_clk 263.9 to 333.6 ps in func and 267.5 to 337.2 ps in shift (69.7 ps of skew), ring_clk 66.5 ps of skew (193.0 to 259.4 ps), mac_clk 33.1 ps. The ECO repaired setup at SS from -16.5 ps (79 endpoints, worst u_send_context.read_count[193]) to +0.9 ps on its own estimate before its new route, which in r25 took 4.2 ps more. The ECO's route, finish and the signoff run had not ended when this status was written, so r26 has no final database, no signoff result and no final clock figure yet, and its targets stay open.
 - **r25** (run record r25; the figures in the table below) lays out all seven repairs: `make signoff` in a clean clone (twelve flow threads, empty build folder, lock folder beside the checkout), synthesis to the clock tree at commit 0f9dea4 (RTL of db5bba5, tree of 0f9dea4), global route, route, ECO, finish and the signoff run at commit a7c860b, which keeps the detailed router's vias off the cuts inside the ICGx8DC clock gates (`flow/via_keepout.tcl`). No ECO script or patch outside the flow's stages was used. **Signoff: SIGNOFF PASS** (28 groups): setup is met at every corner in both modes, by 1.0 ps at the least (func at SS, u_replay_buffer.u_resend.slot_qp to old_end), hold by 8.1 ps (FF, both modes), with drc, lvs, routing, equiv, rtl, gatesim (24 of 24), bench, coverage, mutants, IR (2.55% on VSS, estimate) and power (213.0 mW, estimate) passing. Of the own scripts, scan flush (16 of 16 chains), the four-state reset check, the SLVT share and the hold-buffer area pass; the clock tree check fails at SS on the core tree's insertion (365.1 ps in func and 368.4 ps in shift, later than release 1.1's listed 352.8 and 356.2 ps) and on the ring tree's skew (84.6 ps), the skew schedule check fails on that ring skew (10 of 12), and utilization at floorplan is 55.1% against 52% within 2. Each of these stands in `signoff/pending` with its figure and cause, so r25 is not signed off.
 - **r24** (run record r24), the same RTL with the tree of 0f9dea4, was ended by the session's stop during the ECO's route and has no final database.
 - **r23** (run record r23), the RTL of 0c859ee, has the first six repairs but not the seventh: SIGNOFF FAIL on setup (-25.1 ps at SS on the down marks' sweep, which db5bba5 puts in three register stages) and on drc (two V1.S.2 markers, router vias diagonal to a cut inside an ICGx8DC, which `flow/via_keepout.tcl` now keeps apart); its core tree read 364.1 ps in func and 367.0 ps in shift at SS.
@@ -74,8 +74,8 @@ The RTL was frozen at commit cefbba6, with an outline of 510.19 x 127.71 um core
 - The exact figures that the bench checks at the ports (TX intake under back-pressure, the RX FIFO capacity at mac_rx_tready, the edges after a TX FIFO clear, the window of the QP-error race) follow the present pipeline depths; a change of depth must update the interface note and the bench together.
 - The LEF abstract obstructs the whole of M1 to M9 over the block, M9 included, so the adapter's grid must connect at the shapes of the VDD and VSS pins.
 - r09's detailed route ran about twice as slowly as r06's and needed more than twice the memory. Probes in r10 put this on the clock tree's non-default rule of double width and spacing: defined in r06's block on no net it raised the router's memory at 20% of the first iteration from 14.4 to 27.5 GB, and r09 written without it routed at 18.6 GB. A rule of double width only costs nothing, but the kit's width tables forbid 0.048 um on M4 and M5. The tree is on default wires now, and the detailed route of a tree with wide wires stays out of reach on this machine's 47 GB.
-- The core tree misses the insertion limit at SS in the last finished layout: r25 reads 365.1 ps in func and 368.4 ps in shift with 78.3 ps of skew (run record r25), later than release 1.1's listed 352.8 and 356.2 ps (r23 364.1 and 367.0 ps, r22 359.5 and 363.3 ps). On r25's placement the tree stage read 366.9 ps; the trees of commit f39f7b5 read 344.1 and 346.0 ps there (r26), from two causes found in r25: the BUFx24 at core_clk's pin, 12 um from the mux, added a stage (19 ps), and zone 2's upper zone buffer drove 17 second-level buffers, whose far loads set the latest sink. The routed figure of r26 is not yet measured, while r25 and r23 read 1.8 and 5.6 ps earlier routed than at their tree stage (366.9 to 365.1 and 369.7 to 364.1 ps). Still standing from r25's trace: the trunk runs along the south edge, so sinks under the north edge are reached through a vertical run of about 106 um; a trunk at mid-height has not been tried. Earlier attempts: the spine under the columns (r12), the second level's 100 um bound (r14), a scan_clk driver of the core mux's own (r17), zone halves split at the replay columns (a2c11de), levels ending at 20 inputs per zone (5b8a42d), zone buffers of at most six loads, zone buffers at the centre of their loads (0f9dea4), zone buffers of at most eight loads (r26's trial: the zone's trunk buffer then drove five zone buffers across the zone, and the latest sink came later). The miss stays in `signoff/pending` until a routed layout meets the limit. The tree has default wires (the wide rule doubled the router's memory).
-- The ring tree's skew at SS is 84.6 ps in r25, the last finished layout (passing in r22 and r23). The ring registers lie along y = 52 um from the west strip through the channels of the replay columns to the TX zone, and r25's ring tree sat among them, so its split and first-level nets crossed the columns at mid-height, where the columns' buses fill M6: the skew read 47 ps at the tree stage and 85 ps routed, and neither the tree stage nor a global route of the same tree (48 ps) showed the detour. Commit f39f7b5 puts the ring's root and split repeaters on the spine and keeps its leaves and first level to one side of each column (52.3 ps at r26's tree stage, insertion about 40 ps later there, 281.7 ps in func); whether the routed skew follows is not yet measured. The miss stays in `signoff/pending` until a routed layout meets the limit.
+- The core tree misses the insertion limit at SS in the last finished layout: r25 reads 365.1 ps in func and 368.4 ps in shift with 78.3 ps of skew (run record r25), later than release 1.1's listed 352.8 and 356.2 ps (r23 364.1 and 367.0 ps, r22 359.5 and 363.3 ps). On r25's placement the tree stage read 366.9 ps; the trees of commit f39f7b5 read 344.1 and 346.0 ps there (r26), from two causes found in r25: the BUFx24 at core_clk's pin, 12 um from the mux, added a stage (19 ps), and zone 2's upper zone buffer drove 17 second-level buffers, whose far loads set the latest sink. Routed, before r26's ECO, the core tree reads 333.6 ps in func and 337.2 ps in shift (69.7 ps of skew; the final database is not yet measured). Still standing from r25's trace: the trunk runs along the south edge, so sinks under the north edge are reached through a vertical run of about 106 um; a trunk at mid-height has not been tried. Earlier attempts: the spine under the columns (r12), the second level's 100 um bound (r14), a scan_clk driver of the core mux's own (r17), zone halves split at the replay columns (a2c11de), levels ending at 20 inputs per zone (5b8a42d), zone buffers of at most six loads, zone buffers at the centre of their loads (0f9dea4), zone buffers of at most eight loads (r26's trial: the zone's trunk buffer then drove five zone buffers across the zone, and the latest sink came later). The miss stays in `signoff/pending` until a routed layout meets the limit. The tree has default wires (the wide rule doubled the router's memory).
+- The ring tree's skew at SS is 84.6 ps in r25, the last finished layout (passing in r22 and r23). The ring registers lie along y = 52 um from the west strip through the channels of the replay columns to the TX zone, and r25's ring tree sat among them, so its split and first-level nets crossed the columns at mid-height, where the columns' buses fill M6: the skew read 47 ps at the tree stage and 85 ps routed, and neither the tree stage nor a global route of the same tree (48 ps) showed the detour. Commit f39f7b5 puts the ring's root and split repeaters on the spine and keeps its leaves and first level to one side of each column (52.3 ps at r26's tree stage, 66.5 ps on r26's routed database before the ECO, with a latest ring sink of 259.4 ps in func and 299.8 ps in shift; the final database is not yet measured). The miss stays in `signoff/pending` until a routed layout meets the limit.
 - In r17 the mac and ring muxes got scan_clk through a BUFx4, 57 ps after the core mux at FF, and the ring tree's single top net, 343 um of wire between two groups of ring registers 170 um apart, broke the slew limit at two first-level buffers (0.331 ns). With a BUFx12 and the top net split (commit 0529bc0), r18 meets slew everywhere and the ring tree's insertion at SS fell from 327.8 to 311.2 ps. The ring crossings in shift still came out of the route 3.5 ps short of hold at FF (own timing before the ECO), which the ECO closed. The ring tree's top net is still routed on M2 to M4 under the replay columns, where M6 is full.
 - The signal pins are frozen at the places that the io placement of r13 gave them (`flow/pins.tsv`, generated by `scripts/freeze_pins.py`; `BAGO_PIN_REGIONS=1` draws a new table within the edge ranges after a port change). The M9 supply straps are groups of three 2 um straps (r13), and the feed points follow the nearest strap of each bump.
 - Setup margin is thin: r25 meets setup at SS in func by 1.0 ps, on u_replay_buffer.u_resend.slot_qp to old_end[10]. In the cycle of PENDING the resend reads its QP's down mark through a 128-way AND-OR, forms the 12-bit distance to the free position and loads old_end; it was the worst endpoint of r24 and r25 before the ECO (-9.6 and -6.2 ps after a pin swap), which Vt swaps closed. A register stage on that read (PENDING can last one cycle, so the mark would be read from the incoming request's QP) is the mend if a later layout misses it; it has not been written. r22 met setup at SS by 11.6 ps (r18 12.3 ps, r15 0.04 ps). Counters built as ripple carries set other near-critical paths (u_window_table byte_count at +5.0 ps after repair in r09), since synthesis maps adders without a lookahead structure.

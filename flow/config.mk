@@ -93,10 +93,16 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/flow/route_pre.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/flow/route_post.tcl
 
 # ECO
-# Hold after routing, repaired on the extracted wires (flow/eco.tcl), and the
-# block routed again from its guides. The new route moves hold by a few ps
-# on a path, and r15's sign-off read 481 func and 700 shift endpoints under
-# 10 ps at FF, so the margin is 10 ps.
+# Setup and hold after routing, repaired on the extracted wires
+# (flow/eco.tcl), and the block routed again from its guides. The new route
+# moves slack by a few ps on a path either way: r15's sign-off read 481 func
+# and 700 shift endpoints under 10 ps of hold at FF, and setup at SS came
+# out 4.2 ps under the repair's estimate on r25. Both margins are 10 ps.
+export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 10
+# Setup at SS on the new route, repaired by SLVT swaps alone, which keep the
+# routes; the margin covers the difference between the flow's extraction and
+# sign-off's.
+export ECO_ROUTED_SETUP_MARGIN = 3
 
 # FINISH

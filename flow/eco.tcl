@@ -101,12 +101,14 @@ remove_fillers
 global_route -start_incremental
 
 # REPAIR
-# Setup and the electrical limits are repaired only where they fail, so that
-# the block changes little ahead of its new route. Hold gets the margin of
-# the ECO section in flow/config.mk.
+# The electrical limits are repaired only where they fail, so that the block
+# changes little ahead of its new route. Setup and hold get the margins of
+# the ECO section in flow/config.mk, since the new route moves both by a few
+# ps on a path.
+set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 repair_design
-repair_timing -setup -setup_margin 0 -skip_gate_cloning -verbose
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
 
 # repair_timing -hold can give up on a few endpoints (RSZ-0064). Each one
@@ -214,12 +216,91 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-orfs_write_db $::env(ECO_OUTPUT_ODB)
 
-# TIMING AFTER THE ECO
+# TIMING AFTER THE NEW ROUTE
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $eco_dir/output.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $eco_dir/output.spef
 }
-report_scenes after
+report_scenes routed
+
+# SETUP ON THE NEW ROUTE
+# Where setup at the slow corner is under ECO_ROUTED_SETUP_MARGIN on the new
+# wires, cells on the failing paths get their SLVT twins. An ASAP7 cell and
+# its twins have the same outline and pins and differ only in their implant
+# layers, so the routes stand and the extraction still holds. Any other
+# change of a cell, or a new cell, stops the stage, since it would need a
+# new route. On a placed block, timing after swaps taken back by
+# replace_cell read the worst setup 23 ps away from the same wires estimated
+# again, so the extraction is read again after each round of swaps and after
+# the swaps taken back, and each round is judged on it.
+set routed_margin $::env(ECO_ROUTED_SETUP_MARGIN)
+proc slow_setup_slack {} {
+  sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]
+}
+proc vt_family {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {}
+}
+proc read_routed_parasitics {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::eco_dir/output.spef
+  }
+}
+if {[slow_setup_slack] < $routed_margin} {
+  set masters_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+  for {set round 0} {$round < 3 && [slow_setup_slack] < $routed_margin} {incr round} {
+    repair_timing -setup -setup_margin $routed_margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+      -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
+    read_routed_parasitics
+    report_scenes swap_$round
+  }
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters_before $name]} {
+      utl::error FLW 980 "The swap on the new route added $name ($master)."
+    }
+    set before [dict get $masters_before $name]
+    if {$master eq $before} {
+      continue
+    }
+    if {[vt_family $master] ne [vt_family $before] || ![string match *_SL $master]} {
+      utl::error FLW 981 "The swap on the new route changed $name from $before to $master."
+    }
+    incr swapped
+  }
+  if {[llength [$block getInsts]] != [dict size $masters_before]} {
+    utl::error FLW 982 "The swap on the new route removed cells."
+  }
+  # A faster cell also shortens the shortest paths through it. A swap that
+  # leaves hold at its output under half the hold margin is taken back.
+  set undone 0
+  dict for {name before} $masters_before {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] eq $before} {
+      continue
+    }
+    set hold_slack inf
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set slack [get_property [get_pins [$iterm getName]] slack_min]
+        if {$slack ne "" && $slack < $hold_slack} {
+          set hold_slack $slack
+        }
+      }
+    }
+    if {$hold_slack < $hold_margin / 2.0} {
+      replace_cell [sta::find_instance $name] $before
+      incr undone
+    }
+  }
+  read_routed_parasitics
+  utl::info FLW 983 "$swapped cells swapped to SLVT on the new route, [expr {$swapped - $undone}] kept."
+  report_scenes swapped
+}
+orfs_write_db $::env(ECO_OUTPUT_ODB)

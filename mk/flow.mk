@@ -47,9 +47,10 @@ route: grt
 $(eval $(call flow-stage,route,route))
 
 # POST-ROUTE ECO
-# Hold repair on the routed database with the extracted wires, both modes in
-# one round (flow/eco.tcl), from 5_3_fillcell.odb into 5_4_eco.odb, which
-# then stands in for 5_route.odb. The ECO routes the whole block again.
+# Setup and hold repair on the routed database with the extracted wires,
+# both modes in one round (flow/eco.tcl), from 5_3_fillcell.odb into
+# 5_4_eco.odb, which then stands in for 5_route.odb. The ECO routes the
+# whole block again, then mends setup on the new wires by SLVT swaps alone.
 eco: route
 	$(STAMPS) refresh $(FLOW_RESULTS)
 	if [ ! -f $(FLOW_RESULTS)/stamps/eco ] || [ $(FLOW_RESULTS)/5_3_fillcell.odb -nt $(FLOW_RESULTS)/5_4_eco.odb ]; then \

@@ -265,12 +265,22 @@ Runs
      - 0 (router and signoff drc)
      - 149,369 cells, 23,540 um2 of cells, 58.8%
    * - r26 release run of the trees of f39f7b5 on r25's RTL and placement
-     - post-route ECO (its route not ended when this row was written);
-       own clock tree check before the ECO passes (core 333.6/337.2 ps,
+     - ended during the ECO's new route, no final database; own clock
+       tree check before the ECO passes (core 333.6/337.2 ps,
        ring skew 66.5 ps at SS)
      - +5.10 (global route, flow's estimate)
      - 0
      - 1,134 hold buffers at global route, 730 in the ECO
+     - 0
+     - 0 (router)
+     - as r25
+   * - r27 release run of the ECO with setup margins and routed Vt swaps
+       (commit 6cfbe51) on r26's RTL, trees and route
+     - post-route ECO (its route not ended when this row was written)
+     - +11.0 after the ECO's repair (func, SS, its estimate; -16.5
+       before)
+     - 0 (estimate)
+     - FF +10.0 after the ECO's repair (estimate); 730 ECO hold buffers
      - 0
      - 0 (router)
      - as r25

@@ -98,7 +98,8 @@ Stages
        extraction); 4 resized gates and 2 pin swaps for setup, 730 hold
        buffers; on its estimates setup +0.9 ps, hold at FF +10.0 ps
    * - post-route ECO, new route; finish; signoff run
-     - not ended when this record was written
+     - ended by the session's stop during the ECO's new route; no final
+       database
 
 Own clock tree check on the tree stage's database (4_cts.odb, after
 repair, placement parasitics), against r25's at the same stage:

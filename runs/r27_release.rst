@@ -1,0 +1,68 @@
+===========================================================================
+r27 Release run of the ECO with setup margins and routed Vt swaps
+===========================================================================
+
+``make signoff FLOW_THREADS=12`` in a clean clone of main with an empty
+build folder and the lock folder beside the checkout, started at commit
+b13ad8e (r26's RTL and flow). The checkout was brought to commit 6cfbe51
+during the global route; that commit changes only the ECO's inputs
+(``flow/eco.tcl`` and the ECO section of ``flow/config.mk``), so synthesis
+to the detailed route are of b13ad8e and the ECO, finish and the signoff
+run are of 6cfbe51. Synthesis to the ECO's first timing repeated r26's
+figures exactly (same RTL, flow and thread count).
+
+The ECO of 6cfbe51
+==================
+
+- setup is repaired to a margin of 10 ps (ECO_SETUP_MARGIN) ahead of the
+  new route, as hold is (ECO_HOLD_MARGIN);
+- after the new route and its extraction, where setup at SS is under 3 ps
+  (ECO_ROUTED_SETUP_MARGIN), up to three rounds of ``repair_timing
+  -sequence vt_swap`` swap cells on the failing paths to their SLVT twins.
+  In ASAP7's LEF a cell and its SLVT twin differ only in the implant
+  layers of their obstructions, so the routes stand; the extraction is
+  read again after each round. A cell added, removed or changed other than
+  to its SLVT twin stops the stage (FLW-980 to 982), and a swap that
+  leaves hold at its output under 5 ps is taken back.
+
+Trials of the swap block on this run's 3_4_place_resized.odb (placement
+parasitics, ideal clocks, the block's text run from a script outside the
+repository, margin raised to 40 ps to force swaps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - result
+   * - as written, hold threshold 5 ps
+     - 7 VT swaps and no other move; worst setup at SS +10.2 to +41.2 ps,
+       the same on the wires estimated again afterwards; all 7 kept
+   * - hold threshold 1000 ps (a bad input)
+     - all 7 swaps taken back; every master as before, worst setup
+       +10.2 ps again
+   * - ``-sequence sizeup`` in place of ``vt_swap`` (a bad input)
+     - the stage stopped with FLW-981 (NAND2x1 to NAND2x2)
+
+Stages
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - synthesis, floorplan, placement, clock tree, global route
+     - as r26: setup +5.64 ps and hold +6.52 ps after the tree stage's
+       repair, no overflow and 1,134 hold buffers at global route (the
+       flow's estimates)
+   * - detailed route (about 125 min)
+     - 65,997 violations after the first iteration, 8,415 after the
+       third, 0 at the end
+   * - post-route ECO, repair (about 10 min)
+     - before: setup at SS -16.5 ps (134 endpoints under 10 ps), hold at
+       FF -1.3 ps (own extraction), as r26; 10 resized gates (8 of them Vt
+       swaps) and 5 pin swaps for setup, 730 hold buffers, 1,487 nets
+       changed; on its estimates setup at SS +11.0 ps, hold at FF
+       +10.0 ps
+   * - post-route ECO, new route
+     - not ended when this record was written

@@ -276,11 +276,13 @@ Runs
      - as r25
    * - r27 release run of the ECO with setup margins and routed Vt swaps
        (commit 6cfbe51) on r26's RTL, trees and route
-     - post-route ECO (its route not ended when this row was written)
-     - +11.0 after the ECO's repair (func, SS, its estimate; -16.5
-       before)
-     - 0 (estimate)
-     - FF +10.0 after the ECO's repair (estimate); 730 ECO hold buffers
+     - post-route ECO done; finish and signoff not ended when this row
+       was written
+     - +12.4 after the ECO's SLVT swaps on the new route (func, SS, own
+       extraction; -6.1 on the new route, +11.0 on the repair's estimate
+       before it)
+     - 0 (own extraction)
+     - FF +6.0, SS +25.6 (own extraction); 730 ECO hold buffers
      - 0
      - 0 (router)
      - as r25

@@ -64,5 +64,25 @@ Stages
        swaps) and 5 pin swaps for setup, 730 hold buffers, 1,487 nets
        changed; on its estimates setup at SS +11.0 ps, hold at FF
        +10.0 ps
-   * - post-route ECO, new route
+   * - post-route ECO, new route (97 min in the router)
+     - 0 violations at the end, 35.7 GB at the most; on the new wires
+       (own extraction) setup at SS -6.1 ps (22 endpoints under 3 ps,
+       12.8 ps in all, worst u_send_context.read_count[193]), hold at FF
+       +6.0 ps: the new route took 17.1 ps of setup from the repair's
+       estimate
+   * - post-route ECO, SLVT swaps on the new route
+     - one round of ``repair_timing -sequence vt_swap``: 3 cells swapped,
+       all kept (no hold under 5 ps at their outputs), no other change;
+       with the extraction read again setup at SS +12.4 ps (worst
+       u_replay_buffer.u_resend.old_end[10]), hold at FF +6.0 ps and at
+       SS +25.6 ps
+   * - finish; signoff run
      - not ended when this record was written
+
+repair_timing's summary of the swap round prints 2 sizing moves and 5 pin
+swaps besides the 3 Vt swaps. Both counts carry over from the ECO's first
+repair_timing call in the same session: the round's table starts, before
+its first move, at 2 resized gates and 5 pin swaps, the pin swap count
+stays at 5 to the end, and the resized count rises by 3. The stage's own
+comparison of every cell's master found the 3 SLVT swaps and no other
+change.

@@ -76,7 +76,10 @@ Stages
        with the extraction read again setup at SS +12.4 ps (worst
        u_replay_buffer.u_resend.old_end[10]), hold at FF +6.0 ps and at
        SS +25.6 ps
-   * - finish; signoff run
+   * - ``signoff run --only slack`` on 5_4_eco.odb (a copy of the
+       configuration naming it, beside the finish stage; 2,638 s)
+     - PASS, 42 of 42 items; setup +13.2 ps, hold +6.0 ps at the least
+   * - finish; full signoff run; own scripts
      - not ended when this record was written
 
 repair_timing's summary of the swap round prints 2 sizing moves and 5 pin

@@ -22,7 +22,7 @@ The RTL carries seven repairs over release 1.1, each with a directed test in the
 
 A layout is signed off only when SIGNOFF PASS and every own script pass on it. No layout of this RTL is signed off. Each layout, by what it passed and failed:
 
-- **r27** (run record r27) lays out r26's RTL and trees with the ECO of commit 6cfbe51, which repairs setup to a 10 ps margin ahead of its new route and then mends setup at SS on the new wires by SLVT swaps alone: `make signoff` in a clean clone on twelve flow threads, synthesis to the detailed route at b13ad8e (r26's figures exactly), the ECO onward at 6cfbe51. The ECO repaired setup at SS from -16.5 ps to +11.0 ps on its own estimate (10 resized gates, 5 pin swaps) and hold at FF to +10.0 ps (730 buffers) ahead of its new route; on the new wires (own extraction) setup at SS read -6.1 ps (22 endpoints under 3 ps), so the new route took 17.1 ps, and three SLVT swaps on the routed block brought it to +12.4 ps (worst u_replay_buffer.u_resend.old_end[10]) with hold at FF +6.0 ps. Finish and the signoff run had not ended when this status was written, so r27 has no signoff result yet.
+- **r27** (run record r27) lays out r26's RTL and trees with the ECO of commit 6cfbe51, which repairs setup to a 10 ps margin ahead of its new route and then mends setup at SS on the new wires by SLVT swaps alone: `make signoff` in a clean clone on twelve flow threads, synthesis to the detailed route at b13ad8e (r26's figures exactly), the ECO onward at 6cfbe51. The ECO repaired setup at SS from -16.5 ps to +11.0 ps on its own estimate (10 resized gates, 5 pin swaps) and hold at FF to +10.0 ps (730 buffers) ahead of its new route; on the new wires (own extraction) setup at SS read -6.1 ps (22 endpoints under 3 ps), so the new route took 17.1 ps, and three SLVT swaps on the routed block brought it to +12.4 ps (worst u_replay_buffer.u_resend.old_end[10]) with hold at FF +6.0 ps. `signoff run --only slack` on the ECO's database (5_4_eco.odb, through a copy of the configuration naming it): PASS, 42 of 42 items, setup +13.2 ps and hold +6.0 ps at the least. The full signoff run and the own scripts had not ended when this status was written, so r27 is not signed off.
 - **r26** (run record r26) lays out the RTL of r25 with the clock trees of commit f39f7b5: the core mux is driven by its pins without a port buffer (it sits 12 um from them), no zone buffer drives more than 12 loads, and the ring tree's split top sits on the spine under the replay columns with its leaves and first level kept to one side of each column. Synthesis to placement at commit 482e2a2 (r25's exactly), the clock tree stage onward at f39f7b5. At the tree stage, after repair, the own clock tree check with placement parasitics reads at SS core_clk 271.1 to 344.1 ps in func and 272.9 to 346.0 ps in shift (73.0 ps of skew; r25's tree read 366.9 ps at the same stage), ring_clk 52.3 ps of skew and mac_clk 35.8 ps. Global route: no overflow, setup +5.10 ps (flow's estimate); detailed route 0 violations. On the routed database before the ECO (5_3_fillcell.odb with the ECO's own extraction) the own clock tree check passes every item in both modes at both corners: at SS core_clk 263.9 to 333.6 ps in func and 267.5 to 337.2 ps in shift (69.7 ps of skew), ring_clk 66.5 ps of skew (193.0 to 259.4 ps), mac_clk 33.1 ps. The ECO repaired setup at SS from -16.5 ps (79 endpoints, worst u_send_context.read_count[193]) to +0.9 ps on its own estimate before its new route. r26 was ended by the session's stop during the ECO's route and has no final database. `make signoff` of its commit b13ad8e from a clean checkout fails on setup at SS in func: -5.9 ps on u_replay_buffer.u_resend.slot_qp[3] to old_end[10], 20 endpoints missing by 60.4 ps in all, since that ECO repaired setup to a margin of 0 ps and its new route of the whole block then moved slack by a few ps.
 - **r25** (run record r25; the figures in the table below) lays out all seven repairs: `make signoff` in a clean clone (twelve flow threads, empty build folder, lock folder beside the checkout), synthesis to the clock tree at commit 0f9dea4 (RTL of db5bba5, tree of 0f9dea4), global route, route, ECO, finish and the signoff run at commit a7c860b, which keeps the detailed router's vias off the cuts inside the ICGx8DC clock gates (`flow/via_keepout.tcl`). No ECO script or patch outside the flow's stages was used. **Signoff: SIGNOFF PASS** (28 groups): setup is met at every corner in both modes, by 1.0 ps at the least (func at SS, u_replay_buffer.u_resend.slot_qp to old_end), hold by 8.1 ps (FF, both modes), with drc, lvs, routing, equiv, rtl, gatesim (24 of 24), bench, coverage, mutants, IR (2.55% on VSS, estimate) and power (213.0 mW, estimate) passing. Of the own scripts, scan flush (16 of 16 chains), the four-state reset check, the SLVT share and the hold-buffer area pass; the clock tree check fails at SS on the core tree's insertion (365.1 ps in func and 368.4 ps in shift, later than release 1.1's listed 352.8 and 356.2 ps) and on the ring tree's skew (84.6 ps), the skew schedule check fails on that ring skew (10 of 12), and utilization at floorplan is 55.1% against 52% within 2. Each of these stands in `signoff/pending` with its figure and cause, so r25 is not signed off.
 - **r24** (run record r24), the same RTL with the tree of 0f9dea4, was ended by the session's stop during the ECO's route and has no final database.

@@ -100,9 +100,12 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/flow/route_post.tcl
 # out 4.2 ps under the repair's estimate on r25. Both margins are 10 ps.
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 10
-# Setup at SS on the new route, repaired by SLVT swaps alone, which keep the
-# routes; the margin covers the difference between the flow's extraction and
-# sign-off's.
+
+# ROUTED SWAP
+# Setup at SS on the ECO's new route, repaired by SLVT swaps alone, which
+# keep the routes (flow/eco_swap.tcl); the margin covers the difference
+# between the flow's extraction and sign-off's. A swap is taken back where
+# hold at its output falls under half of ECO_HOLD_MARGIN.
 export ECO_ROUTED_SETUP_MARGIN = 3
 
 # FINISH

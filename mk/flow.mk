@@ -12,7 +12,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts grt route eco finish early check-floorplan place-timing
+.PHONY: synth floorplan place cts grt route eco swap finish early check-floorplan place-timing
 
 # A stage is built again only when its inputs' content changed, whatever the
 # dates of a fresh checkout say (scripts/flow_stamps.py).
@@ -49,21 +49,41 @@ $(eval $(call flow-stage,route,route))
 # POST-ROUTE ECO
 # Setup and hold repair on the routed database with the extracted wires,
 # both modes in one round (flow/eco.tcl), from 5_3_fillcell.odb into
-# 5_4_eco.odb, which then stands in for 5_route.odb. The ECO routes the
-# whole block again, then mends setup on the new wires by SLVT swaps alone.
+# 5_4_eco.odb, routing the whole block again. Then, in a session of its own,
+# setup on the new wires is mended by SLVT swaps alone (flow/eco_swap.tcl)
+# into 5_5_swap.odb, which stands in for 5_route.odb.
 eco: route
 	$(STAMPS) refresh $(FLOW_RESULTS)
 	if [ ! -f $(FLOW_RESULTS)/stamps/eco ] || [ $(FLOW_RESULTS)/5_3_fillcell.odb -nt $(FLOW_RESULTS)/5_4_eco.odb ]; then \
 	  rm -f $(FLOW_RESULTS)/5_4_* && \
 	  ECO_INPUT_ODB=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_OUTPUT_ODB=$(FLOW_RESULTS)/5_4_eco.odb \
 	    $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-	  test -f $(FLOW_RESULTS)/5_4_eco.odb && \
-	  cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb; \
+	  test -f $(FLOW_RESULTS)/5_4_eco.odb; \
 	fi
 	$(STAMPS) record $(FLOW_RESULTS) eco
 
-finish: eco
-$(eval $(call flow-stage,finish,finish))
+swap: eco
+	$(STAMPS) refresh $(FLOW_RESULTS)
+	if [ ! -f $(FLOW_RESULTS)/stamps/swap ] || [ $(FLOW_RESULTS)/5_4_eco.odb -nt $(FLOW_RESULTS)/5_5_swap.odb ]; then \
+	  rm -f $(FLOW_RESULTS)/5_5_* && \
+	  ECO_INPUT_ODB=$(FLOW_RESULTS)/5_4_eco.odb ECO_OUTPUT_ODB=$(FLOW_RESULTS)/5_5_swap.odb \
+	    $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_swap && \
+	  test -f $(FLOW_RESULTS)/5_5_swap.odb && \
+	  cp $(FLOW_RESULTS)/5_5_swap.odb $(FLOW_RESULTS)/5_route.odb; \
+	fi
+	$(STAMPS) record $(FLOW_RESULTS) swap
+
+# FINISH
+# The report writes 6_final.def; the end stubs that KLayout's DEF reader reads
+# short are dropped from it (flow/def_wires.py) before the GDS is streamed.
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/bago_rte/$(FLOW_VARIANT)
+
+finish: swap
+	$(STAMPS) refresh $(FLOW_RESULTS)
+	$(ORFS) $(FLOW_LOGS)/6_report.log
+	python3 $(ROOT)/flow/def_wires.py $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(FLOW_RESULTS)/6_final.def
+	$(ORFS) finish
+	$(STAMPS) record $(FLOW_RESULTS) finish
 
 # Any ORFS target, for restarting at one stage: make orfs-do-cts
 orfs-%:

@@ -33,6 +33,7 @@ STAGES = [
     ("grt", ["ROUTING LAYERS", "GLOBAL ROUTE"], ["5_1_"], "5_1_grt.odb"),
     ("route", ["DETAILED ROUTE"], ["5_2_", "5_3_", "5_route"], "5_3_fillcell.odb"),
     ("eco", ["ECO"], ["5_4_"], "5_4_eco.odb"),
+    ("swap", ["ROUTED SWAP"], ["5_5_"], "5_5_swap.odb"),
     ("finish", ["FINISH"], ["6_"], "6_final.odb"),
 ]
 
@@ -44,7 +45,11 @@ EXTRA = {
     "cts": ["flow/cts.tcl", "flow/cts_pre.tcl", "flow/clock_tree.tcl", "flow/cts_post.tcl", "flow/test_clock.tcl", "flow/test_ports.tcl",
             "flow/macro_hold.tcl", "flow/scan_enable.tcl"],
     "route": ["flow/via_keepout.tcl"],
-    "eco": ["flow/eco.tcl", "flow/via_keepout.tcl", "flow/test_clock.tcl", "flow/test_ports.tcl", "flow/scan_hold.tcl", "flow/macro_hold.tcl"],
+    "eco": ["flow/eco.tcl", "flow/eco_session.tcl", "flow/via_keepout.tcl", "flow/test_clock.tcl", "flow/test_ports.tcl",
+            "flow/scan_hold.tcl", "flow/macro_hold.tcl"],
+    "finish": ["flow/def_wires.py"],
+    "swap": ["flow/eco_swap.tcl", "flow/eco_session.tcl", "flow/via_keepout.tcl", "flow/test_clock.tcl", "flow/test_ports.tcl",
+             "flow/scan_hold.tcl", "flow/macro_hold.tcl"],
 }
 
 

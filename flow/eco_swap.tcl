@@ -1,0 +1,130 @@
+# SETUP ON THE NEW ROUTE
+# The ECO's database (flow/eco.tcl), routed again, in a session of its own.
+# In the ECO's session, after its detailed route, the swaps below left the
+# nets of the swapped cells without wires on r27 (26 nets of three flops and
+# their neighbours); in a fresh session the same swaps keep them, and every
+# net's wires and pins are compared before the database is written.
+#
+# Where setup at the slow corner is under ECO_ROUTED_SETUP_MARGIN on the new
+# wires, cells on the failing paths get their SLVT twins. An ASAP7 cell and
+# its twins have the same outline and pins and differ only in their implant
+# layers, so the routes stand and the extraction still holds. Any other
+# change of a cell, a new cell, or a change of a net's pins or wires stops
+# the stage, since it would need a new route. On a placed block, timing after
+# swaps taken back by replace_cell read the worst setup 23 ps away from the
+# same wires estimated again, so the extraction is read again after each
+# round of swaps and after the swaps taken back, and each round is judged on
+# it.
+set eco_dir $::env(OBJECTS_DIR)/eco_swap
+source [file dirname [info script]]/eco_session.tcl
+report_scenes routed
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set routed_spef $eco_dir/input.spef
+
+proc net_state {net} {
+  set wire [$net getWire]
+  list [lsort [lmap iterm [$net getITerms] { $iterm getName }]] \
+    [expr {$wire eq "NULL" ? "none" : "[$wire length] [$wire getLength]"}]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_state $net]
+  }
+}
+
+set routed_margin $::env(ECO_ROUTED_SETUP_MARGIN)
+proc slow_setup_slack {} {
+  sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]
+}
+proc vt_family {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {}
+}
+proc read_routed_parasitics {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::routed_spef
+  }
+}
+if {[slow_setup_slack] < $routed_margin} {
+  set masters_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+  for {set round 0} {$round < 3 && [slow_setup_slack] < $routed_margin} {incr round} {
+    repair_timing -setup -setup_margin $routed_margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+      -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
+    read_routed_parasitics
+    report_scenes swap_$round
+  }
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters_before $name]} {
+      utl::error FLW 980 "The swap on the new route added $name ($master)."
+    }
+    set before [dict get $masters_before $name]
+    if {$master eq $before} {
+      continue
+    }
+    if {[vt_family $master] ne [vt_family $before] || ![string match *_SL $master]} {
+      utl::error FLW 981 "The swap on the new route changed $name from $before to $master."
+    }
+    incr swapped
+  }
+  if {[llength [$block getInsts]] != [dict size $masters_before]} {
+    utl::error FLW 982 "The swap on the new route removed cells."
+  }
+  # A faster cell also shortens the shortest paths through it. A swap that
+  # leaves hold at its output under half the hold margin is taken back.
+  set undone 0
+  dict for {name before} $masters_before {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] eq $before} {
+      continue
+    }
+    set hold_slack inf
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set slack [get_property [get_pins [$iterm getName]] slack_min]
+        if {$slack ne "" && $slack < $hold_slack} {
+          set hold_slack $slack
+        }
+      }
+    }
+    if {$hold_slack < $hold_margin / 2.0} {
+      replace_cell [sta::find_instance $name] $before
+      incr undone
+    }
+  }
+  read_routed_parasitics
+  utl::info FLW 983 "$swapped cells swapped to SLVT on the new route, [expr {$swapped - $undone}] kept."
+  report_scenes swapped
+}
+
+# CHECKS ON THE WIRES
+# Every net keeps the pins and the wires that it had before the swaps.
+set changed_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_state $net]} {
+    utl::warn FLW 984 "The swap on the new route changed the pins or the wires of net $name."
+    incr changed_nets
+  }
+}
+set signal_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    incr signal_nets
+  }
+}
+if {$changed_nets || $signal_nets != [dict size $nets_before]} {
+  utl::error FLW 985 "The swap on the new route changed $changed_nets nets or the number of nets."
+}
+if {![design_is_routed]} {
+  utl::error FLW 986 "Nets without a complete route after the swap on the new route."
+}
+orfs_write_db $::env(ECO_OUTPUT_ODB)

@@ -276,8 +276,9 @@ Runs
      - as r25
    * - r27 release run of the ECO with setup margins and routed Vt swaps
        (commit 6cfbe51) on r26's RTL, trees and route
-     - post-route ECO done; finish and signoff not ended when this row
-       was written
+     - signoff run ended by the session's stop after lvs, which failed:
+       26 nets left without wires by the ECO's swaps in its own session,
+       35 wire shapes short in the GDS (KLayout's joined end stubs)
      - +12.4 after the ECO's SLVT swaps on the new route (func, SS, own
        extraction; -6.1 on the new route, +11.0 on the repair's estimate
        before it)
@@ -285,4 +286,13 @@ Runs
      - FF +6.0, SS +25.6 (own extraction); 730 ECO hold buffers
      - 0
      - 0 (router)
+     - as r25
+   * - r28 release run of the ECO's swap stage and the DEF without stubs
+       (commit e7c791e) on r27's RTL, trees and route
+     - running
+     - (running)
+     - (running)
+     - (running)
+     - 0
+     - (running)
      - as r25

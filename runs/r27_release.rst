@@ -79,8 +79,37 @@ Stages
    * - ``signoff run --only slack`` on 5_4_eco.odb (a copy of the
        configuration naming it, beside the finish stage; 2,638 s)
      - PASS, 42 of 42 items; setup +13.2 ps, hold +6.0 ps at the least
-   * - finish; full signoff run; own scripts
-     - not ended when this record was written
+   * - finish
+     - 6_final.odb and 6_final.gds written
+   * - full signoff run (``make signoff``'s, twelve jobs)
+     - PASS for lock, size, structure, design, bench, equiv, placement,
+       coverage and mutants; **FAIL** for lvs (862 s): 35 wire shapes of
+       the database missing from the GDS and 26 of 151,396 nets open. The
+       session's stop ended the run after lvs, so the other groups and the
+       own scripts have no result on r27.
+
+``signoff run --only lvs`` on the same database and GDS, in the next
+session (408 s), failed on the same two items. Two causes:
+
+- **Nets without wires.** The 26 open nets have no wires at all in
+  5_4_eco.odb: every net of the three swapped flops (read_done_qp[0],
+  u_replay_buffer.u_resend.slot_qp[1] and slot_qp[3], SDFHx4 and SDFHx2 to
+  their SLVT twins), among them a core clock leaf net and three scan enable
+  nets, and nets of cells next to them. 5_3_fillcell.odb has none such. The
+  ECO's route check ran after its detailed route and before the swaps, and
+  its own extraction, read again after the swaps, still held those nets,
+  so the stage's timing did not show them. In a fresh session on the same
+  database, ``replace_cell`` and odb's ``swapMaster`` of a routed cell keep
+  its nets' wires; so does a round of the same ``repair_timing -sequence
+  vt_swap`` (see the swap stage below). The loss comes from the state of
+  the ECO's session after its detailed route.
+- **Stubs that KLayout reads short.** KLayout's DEF reader warned 38 times
+  "Joining path because of short-edged begin or end segments" while
+  streaming 6_final.def. Each such path ends in a stub of 3 to 9 nm whose
+  last point has an extension of 0, ``( 272601 * ) ( 272460 * ) ( 272457 *
+  0 )``; OpenDB keeps the half-width extension of the segment before the
+  stub, to 272451, and KLayout ends the joined path at 272457. The
+  reported places are those 6 nm pieces (M2 at 272.454, 3.663 um).
 
 repair_timing's summary of the swap round prints 2 sizing moves and 5 pin
 swaps besides the 3 Vt swaps. Both counts carry over from the ECO's first

@@ -1,0 +1,70 @@
+===========================================================================
+r28 Release run of the ECO's swap stage and the streamed DEF without stubs
+===========================================================================
+
+``make signoff FLOW_THREADS=12`` in a clean clone of commit e7c791e, on
+r27's build folder: synthesis to the detailed route were kept by their
+stamps (r27's, which are r26's), and the ECO, the new swap stage, finish,
+the signoff run and the own scripts ran at e7c791e.
+
+The changes of e7c791e
+======================
+
+- ``flow/eco.tcl`` (stage eco) repairs as before and routes the whole block
+  again, then writes 5_4_eco.odb at once;
+- ``flow/eco_swap.tcl`` (stage swap, section ROUTED SWAP of
+  ``flow/config.mk``) reads 5_4_eco.odb in a session of its own, extracts
+  it, swaps cells to their SLVT twins where setup at SS is under 3 ps, and
+  compares every signal net's pins and the number of entries in its wire
+  with their state before the swaps (FLW-984, FLW-985), then checks the
+  route (FLW-986), and writes 5_5_swap.odb, which stands in for
+  5_route.odb;
+- ``flow/def_wires.py`` (stage finish) drops from 6_final.def the last
+  point of each path that ends in a stub inside the segment before it,
+  before KLayout streams the GDS.
+
+Trials ahead of the run
+=======================
+
+On r27's databases, with the scripts of the repository run through ORFS's
+``run`` target (objects in folders of their own):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - result
+   * - ``replace_cell`` of a routed INVx1 and odb's ``swapMaster`` of a
+       routed AO21x1 in a fresh session (5_4_eco.odb)
+     - every net of both cells keeps its wire
+   * - the swap stage on r27's final database, margin raised to 20 ps to
+       force swaps (its 26 nets without wires are a bad input for FLW-986)
+     - one round, 29 SLVT swaps, all kept, setup at SS from +13.2 to
+       +20.3 ps; no net's pins or wire changed (no FLW-984); the stage
+       stopped with FLW-986 on the 26 nets without wires
+   * - the same, with a wrapper that destroys the wire of net _000000_
+       after the round (a bad input for FLW-984)
+     - FLW-984 for _000000_ alone, and the stage stopped with FLW-985
+   * - ``flow/def_wires.py`` on r27's 6_final.def, streamed by ORFS's
+       ``def2stream.py`` with the flow's layer file
+     - 56 stubs dropped; 3 of KLayout's 38 joining warnings remain (stubs
+       that end at a via, whose metal covers them); ``signoff run --only
+       lvs`` on that GDS: gds/wires passes, opens fails on the same 26
+       nets without wires alone (505 s)
+
+Stages
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - synthesis to detailed route
+     - kept from r27 by their stamps
+   * - post-route ECO, repair
+     - as r27: setup at SS -16.5 ps before, 10 resized gates and 5 pin
+       swaps, 726 hold endpoints; setup at SS +11.0 ps and hold at FF
+       +10.0 ps on its estimate
+   * - post-route ECO, new route
+     - (running)

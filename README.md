@@ -22,7 +22,7 @@ The RTL carries seven repairs over release 1.1, each with a directed test in the
 
 A layout is signed off only when SIGNOFF PASS and every own script pass on it. No layout of this RTL is signed off. Each layout, by what it passed and failed:
 
-- **r27** (run record r27) lays out r26's RTL and trees with the ECO of commit 6cfbe51, which repairs setup to a 10 ps margin ahead of its new route and then mends setup at SS on the new wires by SLVT swaps alone: `make signoff` in a clean clone on twelve flow threads, synthesis to the detailed route at b13ad8e (r26's figures exactly), the ECO onward at 6cfbe51. The ECO repaired setup at SS from -16.5 ps to +11.0 ps on its own estimate (10 resized gates, 5 pin swaps) and hold at FF to +10.0 ps (730 buffers) ahead of its new route; on the new wires (own extraction) setup at SS read -6.1 ps (22 endpoints under 3 ps), so the new route took 17.1 ps, and three SLVT swaps on the routed block brought it to +12.4 ps (worst u_replay_buffer.u_resend.old_end[10]) with hold at FF +6.0 ps. `signoff run --only slack` on the ECO's database (5_4_eco.odb, through a copy of the configuration naming it): PASS, 42 of 42 items, setup +13.2 ps and hold +6.0 ps at the least. The full signoff run and the own scripts had not ended when this status was written, so r27 is not signed off.
+- **r27** (run record r27) lays out r26's RTL and trees with the ECO of commit 6cfbe51, which repairs setup to a 10 ps margin ahead of its new route and then mends setup at SS on the new wires by SLVT swaps alone: `make signoff` in a clean clone on twelve flow threads, synthesis to the detailed route at b13ad8e (r26's figures exactly), the ECO onward at 6cfbe51. The ECO repaired setup at SS from -16.5 ps to +11.0 ps on its own estimate (10 resized gates, 5 pin swaps) and hold at FF to +10.0 ps (730 buffers) ahead of its new route; on the new wires (own extraction) setup at SS read -6.1 ps (22 endpoints under 3 ps), so the new route took 17.1 ps, and three SLVT swaps on the routed block brought it to +12.4 ps (worst u_replay_buffer.u_resend.old_end[10]) with hold at FF +6.0 ps. `signoff run --only slack` on the ECO's database (5_4_eco.odb, through a copy of the configuration naming it): PASS, 42 of 42 items, setup +13.2 ps and hold +6.0 ps at the least. `make signoff`'s signoff run failed lvs (26 nets open, 35 wire shapes of the database missing from the GDS) and was then ended by the session's stop, so r27 has no result for the groups after lvs and none for the own scripts. The swaps, run in the ECO's session after its detailed route, had left every net of the three swapped flops and of cells next to them without wires, and KLayout's DEF reader had streamed 35 wire end stubs short; commit e7c791e mends both (see Known weaknesses). r27 is not signed off.
 - **r26** (run record r26) lays out the RTL of r25 with the clock trees of commit f39f7b5: the core mux is driven by its pins without a port buffer (it sits 12 um from them), no zone buffer drives more than 12 loads, and the ring tree's split top sits on the spine under the replay columns with its leaves and first level kept to one side of each column. Synthesis to placement at commit 482e2a2 (r25's exactly), the clock tree stage onward at f39f7b5. At the tree stage, after repair, the own clock tree check with placement parasitics reads at SS core_clk 271.1 to 344.1 ps in func and 272.9 to 346.0 ps in shift (73.0 ps of skew; r25's tree read 366.9 ps at the same stage), ring_clk 52.3 ps of skew and mac_clk 35.8 ps. Global route: no overflow, setup +5.10 ps (flow's estimate); detailed route 0 violations. On the routed database before the ECO (5_3_fillcell.odb with the ECO's own extraction) the own clock tree check passes every item in both modes at both corners: at SS core_clk 263.9 to 333.6 ps in func and 267.5 to 337.2 ps in shift (69.7 ps of skew), ring_clk 66.5 ps of skew (193.0 to 259.4 ps), mac_clk 33.1 ps. The ECO repaired setup at SS from -16.5 ps (79 endpoints, worst u_send_context.read_count[193]) to +0.9 ps on its own estimate before its new route. r26 was ended by the session's stop during the ECO's route and has no final database. `make signoff` of its commit b13ad8e from a clean checkout fails on setup at SS in func: -5.9 ps on u_replay_buffer.u_resend.slot_qp[3] to old_end[10], 20 endpoints missing by 60.4 ps in all, since that ECO repaired setup to a margin of 0 ps and its new route of the whole block then moved slack by a few ps.
 - **r25** (run record r25; the figures in the table below) lays out all seven repairs: `make signoff` in a clean clone (twelve flow threads, empty build folder, lock folder beside the checkout), synthesis to the clock tree at commit 0f9dea4 (RTL of db5bba5, tree of 0f9dea4), global route, route, ECO, finish and the signoff run at commit a7c860b, which keeps the detailed router's vias off the cuts inside the ICGx8DC clock gates (`flow/via_keepout.tcl`). No ECO script or patch outside the flow's stages was used. **Signoff: SIGNOFF PASS** (28 groups): setup is met at every corner in both modes, by 1.0 ps at the least (func at SS, u_replay_buffer.u_resend.slot_qp to old_end), hold by 8.1 ps (FF, both modes), with drc, lvs, routing, equiv, rtl, gatesim (24 of 24), bench, coverage, mutants, IR (2.55% on VSS, estimate) and power (213.0 mW, estimate) passing. Of the own scripts, scan flush (16 of 16 chains), the four-state reset check, the SLVT share and the hold-buffer area pass; the clock tree check fails at SS on the core tree's insertion (365.1 ps in func and 368.4 ps in shift, later than release 1.1's listed 352.8 and 356.2 ps) and on the ring tree's skew (84.6 ps), the skew schedule check fails on that ring skew (10 of 12), and utilization at floorplan is 55.1% against 52% within 2. Each of these stands in `signoff/pending` with its figure and cause, so r25 is not signed off.
 - **r24** (run record r24), the same RTL with the tree of 0f9dea4, was ended by the session's stop during the ECO's route and has no final database.
@@ -70,7 +70,7 @@ The RTL was frozen at commit cefbba6, with an outline of 510.19 x 127.71 um core
 
 - The rtl check proves the routed netlist of r25, whose synthesis keeps every flop (r11: `-keepdc` and no memory widening); the next states of 90 of 95,444 compare points rest on random runs. Before r11, Yosys had merged the four zone reset pipes into one flop, against the plan's one stage per zone, and other flops with equal inputs, which the check could not pair.
 - The synthesized size is 124,985 cells, 113,540 without buffers and ties, more than twice the requirements' estimate of 50,000 cells at the smallest window count. Most of it is 28,158 flops: boundaries registered on both sides of each unit, 256-bit staging registers on the PCIe and MAC paths (pkt_data, rxf_data, pcie_tx_tdata and the completion builder's beat store), the replay free walker's shadow (1,664 flops), the per-QP read counts and the 1,024 start-of-packet bits. The synthesis of commit 0c859ee has 137,312 cells in all against 126,711 for commit 80ee96a (r21); the only RTL change between them is the replay buffer's down marks (128 x 13 flops, their write enables and three 128-way reads). Recovering that area would take registering each boundary once, moving the start-of-packet bits and the free walker's shadow into a register file macro, and sharing one beat store between the completion builder and the RX path. The down marks could move into a register file macro in the same way.
-- The post-route ECO (`make eco`, `flow/eco.tcl`, one round for both modes) is a stage between route and finish since commit 34e7edb, and it routes the whole block again from its guides, which doubles the detailed routing time (r18: 92 min for the route, 84 min for the ECO's route, twelve threads). Its earlier form rerouted only the changed nets and kept every other net's wires; on r13 and r15 its detailed route then read about two million violations in the first iteration (run record r16). On ORFS's gcd example the same round showed why: a detailed route in a fresh session plans every net that has a guide on top of the kept wires and leaves a net without a guide open, and it routed clean only once every signal wire was destroyed (run record r18). The new route moves slack by a few ps either way (r22: the ECO's +10.0 ps of hold became +6.9 ps at FF; r25: its +5.2 ps of setup at SS became +1.0 ps), so since commit 6cfbe51 the ECO repairs both setup and hold to a 10 ps margin ahead of it, and where setup at SS on the new wires is still under 3 ps it swaps cells on the failing paths to their SLVT twins, which keep the routes (same outline and pins); a swap that leaves hold at its output under 5 ps is taken back. The Vt swaps can only speed up cells that are not SLVT already; a path that needs more than that after the new route would need another round of the ECO. The routed database is written only at the end of the ECO, so a stop in its swap checks (FLW-980 to 982) loses the new route with it. The scan ports get their shift hold budget in the ECO only (`flow/scan_hold.tcl`); the tree stage does not time them, so a path from scan_in is first repaired after routing.
+- The post-route ECO (`make eco`, `flow/eco.tcl`, one round for both modes) is a stage between route and finish since commit 34e7edb, and it routes the whole block again from its guides, which doubles the detailed routing time (r18: 92 min for the route, 84 min for the ECO's route, twelve threads). Its earlier form rerouted only the changed nets and kept every other net's wires; on r13 and r15 its detailed route then read about two million violations in the first iteration (run record r16). On ORFS's gcd example the same round showed why: a detailed route in a fresh session plans every net that has a guide on top of the kept wires and leaves a net without a guide open, and it routed clean only once every signal wire was destroyed (run record r18). The new route moves slack by a few ps either way (r22: the ECO's +10.0 ps of hold became +6.9 ps at FF; r25: its +5.2 ps of setup at SS became +1.0 ps; r27: +11.0 ps became -6.1 ps), so the ECO repairs both setup and hold to a 10 ps margin ahead of it, and the next stage (`make swap`, `flow/eco_swap.tcl`), in a session of its own, swaps cells on the paths still under 3 ps of setup at SS on the new wires to their SLVT twins, which keep the routes (same outline and pins); a swap that leaves hold at its output under 5 ps is taken back, and the stage stops if a cell changes other than to its SLVT twin, if any net's pins or wire change, or if a net is left without a complete route (FLW-980 to 986). In r27 the same swaps ran in the ECO's own session after its detailed route and left 26 nets without wires, which the ECO's route check, made before them, did not see; on the same database in a fresh session they keep every wire (run record r28). The cause inside OpenROAD has not been found. The Vt swaps can only speed up cells that are not SLVT already; a path that needs more than that after the new route would need another round of the ECO. The scan ports get their shift hold budget in the ECO only (`flow/scan_hold.tcl`); the tree stage does not time them, so a path from scan_in is first repaired after routing.
 - Mutant 100 (a term of tx_merge redundant with replay_busy) survives; `make proof` proves with SymbiYosys that the term never decides the grant, while signoff's mutant analysis cuts the link between the two modules.
 - The exact figures that the bench checks at the ports (TX intake under back-pressure, the RX FIFO capacity at mac_rx_tready, the edges after a TX FIFO clear, the window of the QP-error race) follow the present pipeline depths; a change of depth must update the interface note and the bench together.
 - The LEF abstract obstructs the whole of M1 to M9 over the block, M9 included, so the adapter's grid must connect at the shapes of the VDD and VSS pins.
@@ -81,6 +81,7 @@ The RTL was frozen at commit cefbba6, with an outline of 510.19 x 127.71 um core
 - The signal pins are frozen at the places that the io placement of r13 gave them (`flow/pins.tsv`, generated by `scripts/freeze_pins.py`; `BAGO_PIN_REGIONS=1` draws a new table within the edge ranges after a port change). The M9 supply straps are groups of three 2 um straps (r13), and the feed points follow the nearest strap of each bump.
 - Setup margin is thin: r25 meets setup at SS in func by 1.0 ps, on u_replay_buffer.u_resend.slot_qp to old_end[10], and `make signoff` of commit b13ad8e from a clean checkout misses it by 5.9 ps on the same path (20 endpoints, 60.4 ps in all). In the cycle of PENDING the resend reads its QP's down mark through a 128-way AND-OR, forms the 12-bit distance to the free position and loads old_end; it was the worst endpoint of r24 and r25 before the ECO (-9.6 and -6.2 ps after a pin swap), which Vt swaps closed. The ECO of commit 6cfbe51 keeps a 10 ps setup margin ahead of its new route and Vt-swaps on the new wires (r27). A register stage on that read (PENDING can last one cycle, so the mark would be read from the incoming request's QP) would give the path margin of its own; it has not been written. r22 met setup at SS by 11.6 ps (r18 12.3 ps, r15 0.04 ps). Counters built as ripple carries set other near-critical paths (u_window_table byte_count at +5.0 ps after repair in r09), since synthesis maps adders without a lookahead structure.
 - The detailed router keeps the technology LEF's 18 nm from the cuts that a clock gate cell draws itself, where the deck's V1.S.2 asks 23 nm at a corner; r23 had two such markers at ICGx8DC copies. `flow/via_keepout.tcl` puts a V1 keep-out 5 nm larger than each cut of an ICG*DC cell during both detailed routes, and r25's drc passes. The smaller ICGs are left out, since their ENA, SE and GCLK pins are M1 only and need a VIA12 beside the cell's cuts; no marker has been seen at them, and signoff's drc reads a fifth of the block's 10 um windows.
+- The detailed router ends some wires in a stub of a few nm whose last point has an extension of 0. OpenDB keeps the half-width extension of the segment before it, while KLayout's DEF reader joins the path and ends the metal at the stub, so r27's GDS lacked 35 pieces of 6 nm that its database has and signoff's lvs failed on them. `flow/def_wires.py` drops the last point of each path whose end stub lies inside the segment before it from 6_final.def before the GDS is streamed, which leaves OpenDB's shapes as they are (56 stubs on r27's DEF; lvs's gds/wires then passed). A stub that ends at a via inside a path is left as it is: KLayout still joins such paths (3 on r27's DEF), and there the via's own metal covered the missing piece; one that it did not cover would show as a missing wire in signoff's lvs.
 - `make views` builds the hand-off views from the release database. On r25's database every view was built and read back (GDS, LEF abstract, netlist, SPEF per corner from the signoff run, SDC per mode, timing models for func and shift at SS, TT and FF). The integration notes give r25's figures (port figures from `make port-report` on r25's database).
 - CI takes about 11 to 33 minutes: a clean clone of commit dfd18cc ran `.ci/run` with an empty HOME, four flow threads and four signoff jobs (FLOW_THREADS=4 CI_JOBS=4) on an idle machine in 10 min 53 s and passed (coverage 99.04% lines, 98.66% branches; mutants 30 of 30 and 19 of 20); a clean clone of 7649248 with two threads and two jobs, beside r22's ECO route on twelve threads, took 16 min 34 s and passed. A clean clone of commit 2cb9988 (the RTL with the down marks, the floorplan check with its pending list) with two threads and two jobs, beside r23's fourteen-thread route, took 33 min 3 s and passed (mutants 1,982 s of it); A clean clone of commit 3b62fcd (the flow with the V1 keep-outs, which CI's short flow does not route) with two threads and two jobs, beside r25's ECO route and finish on twelve threads, took 18 min 8 s and passed (mutants 1,087 s of it); a clean clone of commit 6cfbe51 (the ECO with setup margins, which CI's short flow does not run) with two threads and two jobs, beside r27's detailed route on twelve threads, took 27 min 59 s and passed.
 
@@ -102,8 +103,8 @@ Other targets:
 | `make own-scripts` | scan flush, four-state reset check, and the clock tree and cell checks on the final database |
 | `make views` | hand-off views in build/views: GDS, netlist, SPEF, SDC, LEF abstract and a timing model for each corner |
 | `make bench` | every bench run, logs in build/bench/ |
-| `make synth` ... `make finish` | ORFS stages into build/flow/ (synth, floorplan, place, cts, grt, route, eco, finish); a stage is rebuilt when its inputs' content changes |
-| `make eco` | the post-route hold ECO (`flow/eco.tcl`): hold repair on the extracted wires of 5_3_fillcell.odb and a new detailed route of the whole block, into 5_4_eco.odb, which stands in for 5_route.odb; a stage between route and finish |
+| `make synth` ... `make finish` | ORFS stages into build/flow/ (synth, floorplan, place, cts, grt, route, eco, swap, finish); a stage is rebuilt when its inputs' content changes |
+| `make eco`, `make swap` | the post-route ECO (`flow/eco.tcl`): setup and hold repair on the extracted wires of 5_3_fillcell.odb and a new detailed route of the whole block, into 5_4_eco.odb; then SLVT swaps where setup at SS on the new wires is under 3 ps, in a session of their own (`flow/eco_swap.tcl`), into 5_5_swap.odb, which stands in for 5_route.odb; two stages between route and finish |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-flush`, `make reset-check` | the scan shift simulation and the four-state reset check alone |

@@ -1,9 +1,7 @@
 # SETUP ON THE NEW ROUTE
 # The ECO's database (flow/eco.tcl), routed again, in a session of its own.
-# In the ECO's session, after its detailed route, the swaps below left the
-# nets of the swapped cells without wires on r27 (26 nets of three flops and
-# their neighbours); in a fresh session the same swaps keep them, and every
-# net's wires and pins are compared before the database is written.
+# Every net's pins and wires are compared with their state before the swaps
+# before the database is written.
 #
 # Where setup at the slow corner is under ECO_ROUTED_SETUP_MARGIN on the new
 # wires, cells on the failing paths get their SLVT twins. An ASAP7 cell and
@@ -21,10 +19,12 @@ report_scenes routed
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set routed_spef $eco_dir/input.spef
 
+# A net's pins and the number of entries in its wire's encoding (its length
+# in the Tcl API is a pointer)
 proc net_state {net} {
   set wire [$net getWire]
   list [lsort [lmap iterm [$net getITerms] { $iterm getName }]] \
-    [expr {$wire eq "NULL" ? "none" : "[$wire length] [$wire getLength]"}]
+    [expr {$wire eq "NULL" ? "none" : [$wire length]}]
 }
 set nets_before [dict create]
 foreach net [$block getNets] {
@@ -40,6 +40,46 @@ proc slow_setup_slack {} {
 proc vt_family {master} {
   regsub {_ASAP7_75t_(L|R|SL)$} $master {}
 }
+# The swaps are made here by replace_cell alone. repair_timing's Vt swap
+# moves crashed in this session on r28's ECO database (a segmentation fault
+# in the global router's callback on the block, GRouteDbCbk, called from the
+# swap), and in the ECO's own session on r27 the same moves left the swapped
+# cells' nets without wires; replace_cell in a fresh session kept them. Each
+# round swaps every cell that drives a pin on the worst path to an endpoint
+# under the margin, where it has an SLVT twin.
+proc slvt_twin {master} {
+  if {[regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> family]} {
+    set twin ${family}_ASAP7_75t_SL
+    if {[[ord::get_db] findMaster $twin] ne "NULL"} {
+      return $twin
+    }
+  }
+  return ""
+}
+proc swap_round {margin} {
+  set cells [dict create]
+  foreach end [sta::find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+    foreach pin [[$end path] pins] {
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set twin [slvt_twin [[$inst getMaster] getName]]
+      if {$twin ne ""} {
+        dict set cells [$inst getName] $twin
+      }
+    }
+  }
+  dict for {name twin} $cells {
+    replace_cell [sta::find_instance $name] $twin
+  }
+  dict size $cells
+}
 proc read_routed_parasitics {} {
   foreach corner {slow fast} {
     read_spef -corner $corner $::routed_spef
@@ -51,10 +91,13 @@ if {[slow_setup_slack] < $routed_margin} {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
   }
   for {set round 0} {$round < 3 && [slow_setup_slack] < $routed_margin} {incr round} {
-    repair_timing -setup -setup_margin $routed_margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
-      -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
+    set count [swap_round $routed_margin]
     read_routed_parasitics
+    utl::info FLW 987 "Round $round: $count cells on paths under the margin swapped to SLVT."
     report_scenes swap_$round
+    if {!$count} {
+      break
+    }
   }
   set swapped 0
   foreach inst [$block getInsts] {

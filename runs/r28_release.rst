@@ -4,8 +4,11 @@ r28 Release run of the ECO's swap stage and the streamed DEF without stubs
 
 ``make signoff FLOW_THREADS=12`` in a clean clone of commit e7c791e, on
 r27's build folder: synthesis to the detailed route were kept by their
-stamps (r27's, which are r26's), and the ECO, the new swap stage, finish,
-the signoff run and the own scripts ran at e7c791e.
+stamps (r27's, which are r26's), and the ECO ran at e7c791e. Its swap stage
+crashed (below); the clone was brought to commit 12deb6e, which changes only
+``flow/eco_swap.tcl``, and ``make signoff FLOW_THREADS=12`` kept the ECO by
+its stamp and ran the swap stage, finish, the signoff run and the own
+scripts at 12deb6e.
 
 The changes of e7c791e
 ======================
@@ -14,7 +17,10 @@ The changes of e7c791e
   again, then writes 5_4_eco.odb at once;
 - ``flow/eco_swap.tcl`` (stage swap, section ROUTED SWAP of
   ``flow/config.mk``) reads 5_4_eco.odb in a session of its own, extracts
-  it, swaps cells to their SLVT twins where setup at SS is under 3 ps, and
+  it, swaps cells to their SLVT twins where setup at SS is under 3 ps (at
+  e7c791e by ``repair_timing -sequence vt_swap``, at 12deb6e by
+  ``replace_cell`` of every cell that drives a pin on the worst path to an
+  endpoint under the margin), and
   compares every signal net's pins and the number of entries in its wire
   with their state before the swaps (FLW-984, FLW-985), then checks the
   route (FLW-986), and writes 5_5_swap.odb, which stands in for
@@ -52,6 +58,16 @@ On r27's databases, with the scripts of the repository run through ORFS's
        lvs`` on that GDS: gds/wires passes, opens fails on the same 26
        nets without wires alone (505 s)
 
+On r28's own 5_4_eco.odb, at e7c791e, the swap stage's first
+``repair_timing`` move crashed: a segmentation fault in
+``grt::GlobalRouter::addDirtyNet``, called by the global router's callback
+on the block (``GRouteDbCbk::instItermsDirty``) from ``dbInst::swapMaster``.
+The same session with every net's guides cleared before ``repair_timing``
+crashed the same way. r27's final database, which also holds the guides,
+had not crashed in the trial above; what ties the callback to the block in
+the one case and not the other has not been found. At 12deb6e the stage
+calls ``replace_cell`` alone, which kept every wire in the first trial.
+
 Stages
 ======
 
@@ -66,5 +82,13 @@ Stages
      - as r27: setup at SS -16.5 ps before, 10 resized gates and 5 pin
        swaps, 726 hold endpoints; setup at SS +11.0 ps and hold at FF
        +10.0 ps on its estimate
-   * - post-route ECO, new route
+   * - post-route ECO, new route (96 min in the router, 35.5 GB at the
+       most)
+     - 0 violations at the end (66,824 after the first iteration, 11,128
+       after the second), as r27; 5_4_eco.odb written at once
+   * - swap stage at e7c791e
+     - on the new wires (own extraction) setup at SS -6.1 ps (22
+       endpoints, 12.8 ps in all, worst u_send_context.read_count[193]),
+       hold at FF +6.0 ps, as r27; crashed at the first swap (above)
+   * - swap stage at 12deb6e
      - (running)

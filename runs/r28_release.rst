@@ -90,5 +90,11 @@ Stages
      - on the new wires (own extraction) setup at SS -6.1 ps (22
        endpoints, 12.8 ps in all, worst u_send_context.read_count[193]),
        hold at FF +6.0 ps, as r27; crashed at the first swap (above)
-   * - swap stage at 12deb6e
+   * - swap stage at 12deb6e (about 20 min on twelve threads)
+     - one round: 120 cells on the worst paths to the 22 endpoints under
+       3 ps swapped to their SLVT twins, all kept (no hold under 5 ps at
+       their outputs); with the extraction read again setup at SS
+       +16.5 ps, hold at FF +6.0 ps and at SS +25.6 ps; no net's pins or
+       wire changed, every net routed; 5_5_swap.odb written
+   * - finish
      - (running)

@@ -178,14 +178,10 @@ its tree straight. In shift mode (test_mode high) every mux passes
 scan_clk. The requirements hold the insertion delay of each domain to
 350 ps and the skew within it to 80 ps.
 
-The figures below are those of r25, the last finished layout. The tree
-script of commit f39f7b5, laid out in r26, which had not finished when this
-note was written, changes what the adapter sees at two pins: core_clk and
-scan_clk drive the core clock mux's inputs themselves, 12 um away, with no
-buffer at the pin, and the core tree's insertion falls by about 19 ps with
-it.
+The figures below are those of r28. core_clk and scan_clk drive the core
+clock mux's inputs themselves, 12 um away, with no buffer at the pin.
 
-The routed trees of r25, measured by the own clock tree check on the final
+The routed trees of r28, measured by the own clock tree check on the final
 database with its extracted parasitics and the signed-off SDC (so with a
 BUFx2 driving each clock pin), give the earliest and latest sink in ps and
 the skew between them. A domain in shift is one tree of scan_clk.
@@ -200,46 +196,41 @@ the skew between them. A domain in shift is one tree of scan_clk.
      - FF
    * - core_clk
      - func
-     - 286.8 to 365.1, skew 78.3
-     - 199.9 to 264.3, skew 64.4
+     - 263.8 to 334.8, skew 71.0
+     - 184.1 to 243.3, skew 59.3
    * - mac_clk
      - func
-     - 178.6 to 211.7, skew 33.1
-     - 119.9 to 144.3, skew 24.4
+     - 160.0 to 193.0, skew 33.0
+     - 106.3 to 130.9, skew 24.6
    * - ring_clk
      - func
-     - 227.5 to 312.1, skew 84.6
-     - 169.7 to 241.0, skew 71.3
+     - 193.3 to 259.7, skew 66.4
+     - 135.6 to 189.8, skew 54.2
    * - core tree
      - shift
-     - 290.1 to 368.4, skew 78.3
-     - 201.1 to 265.5, skew 64.4
+     - 267.8 to 338.8, skew 71.0
+     - 185.7 to 245.0, skew 59.3
    * - mac tree
      - shift
-     - 274.2 to 307.3, skew 33.1
-     - 185.4 to 209.8, skew 24.4
+     - 278.2 to 311.2, skew 33.0
+     - 186.5 to 211.1, skew 24.6
    * - ring tree
      - shift
-     - 259.2 to 343.7, skew 84.6
-     - 176.5 to 247.9, skew 71.3
+     - 233.7 to 300.1, skew 66.4
+     - 153.7 to 207.9, skew 54.2
    * - all three trees
      - shift
-     - 259.2 to 368.4, spread 109.2
-     - 176.5 to 265.5, spread 89.0
+     - 233.7 to 338.8, spread 105.1
+     - 153.7 to 245.0, spread 91.3
 
-Every insertion and skew meets its limit at FF, and the mac tree meets them
-at SS too. At SS the core tree misses the insertion limit, 365.1 ps in func
-and 368.4 ps in shift, where scan_clk reaches the core clock mux 3.3 ps
-later than core_clk does, and the ring tree misses the skew limit by
-4.6 ps in both modes. The core trunk runs along the south edge, so the
-latest core sinks lie under the north edge (u_tx_fifo.crc_memory[39][0],
-at y = 125 um); the ring tree's west half, which clocks the ring_out_data
-registers, comes 84.6 ps before its east half, which clocks the ring node.
-The run record r25 breaks both down. The mac and ring trees arrive earlier
-than the core tree in shift (the three spread 109.2 ps at SS). The flow's
-hold repair times scan_clk beside the functional clocks, so it sees these
-crossings between registers, and the post-route ECO repairs them on the
-extracted wires; none misses hold.
+Every insertion and skew meets its limit at both corners in both modes. The
+latest core sink is ring_result_error (334.8 ps in func at SS, 338.8 ps in
+shift, where scan_clk reaches the core clock mux 4.0 ps later than core_clk
+does). The mac and ring trees arrive earlier than the core tree in shift
+(the three spread 105.1 ps at SS). The flow's hold repair times scan_clk
+beside the functional clocks, so it sees these crossings between
+registers, and the post-route ECO repairs them on the extracted wires; none
+misses hold.
 
 The mean arrival over all registers of a clock, as signoff measures it in
 r25 (``make port-report``), is the reference of the port budgets below.
@@ -599,13 +590,12 @@ A clock pin may be given an offset from the mean arrival of its domain to
 borrow time on a path at a macro. Each offset must stay within 120 ps of
 nominal, and the routed arrival within 15 ps of its target. Offsets are
 scheduled in ``flow/skew_schedule.offsets``, and ``make skew-table`` writes
-the table below from the routed database. No offset is scheduled in r25.
-Every path at a macro meets setup and hold in r25: setup by 45 ps at the
-least (the send context macro u_send_context.u_ctx0), hold by 24 ps
-(the RX FIFO and TX FIFO macros). The schedule check (``make
-skew-schedule``) passes on r25 for the core and mac trees and at FF, and
-fails on the two ring_clk items at SS, where the ring tree's skew is
-84.6 ps against 80 ps. The table below is written from r25.
+the table below from the routed database. No offset is scheduled in r28.
+Every path at a macro meets setup and hold in r28: setup by 35 ps at the
+least (the send context macro u_send_context.u_ctx0), hold by 23 ps (the
+RX FIFO macro u_rx_fifo.g_ram[0]). The schedule check (``make
+skew-schedule``) passes 12 of 12 items on r28. The table below is written
+from r28.
 
 .. include:: ../scripts/skew_schedule.rst
 

@@ -47,15 +47,15 @@ Bench, coverage and mutant figures in the table come from r25's signoff run (com
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (survivor 100, see Known weaknesses) | signoff run on r25 |
 | cells after synthesis, buffers and ties aside | 150,000 (1.5 x the planned 100,000) | 113,540 (124,985 in all) in r09; the synthesis of r11, which keeps every flop, has 125,782 in all and 28,574 flops (not counted without buffers) | synthesis of r09 and r11 |
 | die area | <= 67,938 um2 | 67,938 um2 (514.56 x 132.03 um, fixed in the flow settings) | r25 |
-| utilization at floorplan | 52% within 2 points | 55.1% on the frozen outline (over, pending; the down marks' 1,664 flops added in commit 0c859ee); 58.8% in the final database | own cell check on r25 |
+| utilization at floorplan | 52% within 2 points | 55.1% on the frozen outline (over, pending; the down marks' 1,664 flops added in commit 0c859ee); 58.7% in the final database | own cell check on r28 |
 | setup at SS with OCV, func and shift | WNS >= 0 | met at every corner in both modes; func SS +1.0 ps (u_replay_buffer.u_resend.slot_qp[5] to old_end[10]), shift SS +257.5 ps | signoff run on r25 |
 | hold at SS and FF | >= 0 | func: SS +27.0 ps, TT +16.0 ps, FF +8.1 ps; shift: SS +24.5 ps, TT +16.0 ps, FF +8.1 ps | signoff run on r25 |
-| SLVT share of cells | <= 32% | 2.79% (4,172 of 149,369 cells) | own cell check on r25 |
-| insertion delay per domain | <= 350 ps | at SS: core_clk 365.1 ps func and 368.4 ps shift (over, pending; release 1.1 listed 352.8 and 356.2 ps), mac_clk 211.7 and 307.3 ps, ring_clk 312.1 and 343.7 ps; at FF core_clk 264.3 and 265.5 ps | own clock tree check on r25 (flow's SPEF) |
-| skew per domain | <= 80 ps | at SS: core_clk 78.3 ps, mac_clk 33.1 ps, ring_clk 84.6 ps (over, pending), in both modes; at FF 64.4, 24.4 and 71.3 ps | own clock tree check on r25 (flow's SPEF) |
+| SLVT share of cells | <= 32% | 2.88% (4,283 of 148,825 cells) | own cell check on r28 |
+| insertion delay per domain | <= 350 ps | at SS: core_clk 334.8 ps func and 338.8 ps shift, mac_clk 193.0 and 311.2 ps, ring_clk 259.7 and 300.1 ps; at FF core_clk 243.3 and 245.0 ps | own clock tree check on r28 (flow's SPEF) |
+| skew per domain | <= 80 ps | at SS: core_clk 71.0 ps, mac_clk 33.0 ps, ring_clk 66.4 ps, in both modes; at FF 59.3, 24.6 and 54.2 ps | own clock tree check on r28 (flow's SPEF) |
 | clock-pin slew at TT (kit limit) | <= 60 ps | 28.3 ps worst; clocks group passes (16 of 16 items) | signoff run on r25 |
-| skew schedule offsets | within 120 ps, routed within 15 ps | none scheduled, none needed at the macros (every macro path meets: setup 45 ps, hold 24 ps at the least); 10 of 12 items pass, the two ring_clk items at SS fail on the ring tree's 84.6 ps skew (pending); the table lists each macro clock pin (`make skew-table`, scripts/skew_schedule.rst) | own skew schedule check on r25 |
-| hold buffers | < 10% of standard-cell area | 4.83% (11,777 buffers, 1,135.8 of 23,539.6 um2; all from repair_timing, none from the ECO's own insertion) | own cell check on r25 |
+| skew schedule offsets | within 120 ps, routed within 15 ps | none scheduled, none needed at the macros (every macro path meets: setup 35 ps, hold 23 ps at the least); 12 of 12 items pass; the table lists each macro clock pin (`make skew-table`, scripts/skew_schedule.rst) | own skew schedule check on r28 |
+| hold buffers | < 10% of standard-cell area | 4.70% (11,350 buffers, 1,102.5 of 23,481.5 um2; all from repair_timing, none from the ECO's own insertion) | own cell check on r28 |
 | static IR drop per rail | <= 3% | 2.55% on VSS, 2.21% on VDD, at the adapter's 20 feed points per rail (estimate: typical-only macro views) | signoff run on r25 |
 
 ## RTL freeze and changes after it
@@ -75,8 +75,8 @@ The RTL was frozen at commit cefbba6, with an outline of 510.19 x 127.71 um core
 - The exact figures that the bench checks at the ports (TX intake under back-pressure, the RX FIFO capacity at mac_rx_tready, the edges after a TX FIFO clear, the window of the QP-error race) follow the present pipeline depths; a change of depth must update the interface note and the bench together.
 - The LEF abstract obstructs the whole of M1 to M9 over the block, M9 included, so the adapter's grid must connect at the shapes of the VDD and VSS pins.
 - r09's detailed route ran about twice as slowly as r06's and needed more than twice the memory. Probes in r10 put this on the clock tree's non-default rule of double width and spacing: defined in r06's block on no net it raised the router's memory at 20% of the first iteration from 14.4 to 27.5 GB, and r09 written without it routed at 18.6 GB. A rule of double width only costs nothing, but the kit's width tables forbid 0.048 um on M4 and M5. The tree is on default wires now, and the detailed route of a tree with wide wires stays out of reach on this machine's 47 GB.
-- The core tree misses the insertion limit at SS in the last finished layout: r25 reads 365.1 ps in func and 368.4 ps in shift with 78.3 ps of skew (run record r25), later than release 1.1's listed 352.8 and 356.2 ps (r23 364.1 and 367.0 ps, r22 359.5 and 363.3 ps). On r25's placement the tree stage read 366.9 ps; the trees of commit f39f7b5 read 344.1 and 346.0 ps there (r26), from two causes found in r25: the BUFx24 at core_clk's pin, 12 um from the mux, added a stage (19 ps), and zone 2's upper zone buffer drove 17 second-level buffers, whose far loads set the latest sink. Routed, before r26's ECO, the core tree reads 333.6 ps in func and 337.2 ps in shift (69.7 ps of skew; the final database is not yet measured). Still standing from r25's trace: the trunk runs along the south edge, so sinks under the north edge are reached through a vertical run of about 106 um; a trunk at mid-height has not been tried. Earlier attempts: the spine under the columns (r12), the second level's 100 um bound (r14), a scan_clk driver of the core mux's own (r17), zone halves split at the replay columns (a2c11de), levels ending at 20 inputs per zone (5b8a42d), zone buffers of at most six loads, zone buffers at the centre of their loads (0f9dea4), zone buffers of at most eight loads (r26's trial: the zone's trunk buffer then drove five zone buffers across the zone, and the latest sink came later). The miss stays in `signoff/pending` until a routed layout meets the limit. The tree has default wires (the wide rule doubled the router's memory).
-- The ring tree's skew at SS is 84.6 ps in r25, the last finished layout (passing in r22 and r23). The ring registers lie along y = 52 um from the west strip through the channels of the replay columns to the TX zone, and r25's ring tree sat among them, so its split and first-level nets crossed the columns at mid-height, where the columns' buses fill M6: the skew read 47 ps at the tree stage and 85 ps routed, and neither the tree stage nor a global route of the same tree (48 ps) showed the detour. Commit f39f7b5 puts the ring's root and split repeaters on the spine and keeps its leaves and first level to one side of each column (52.3 ps at r26's tree stage, 66.5 ps on r26's routed database before the ECO, with a latest ring sink of 259.4 ps in func and 299.8 ps in shift; the final database is not yet measured). The miss stays in `signoff/pending` until a routed layout meets the limit.
+- The core tree's insertion at SS has little margin: r28 reads 334.8 ps in func and 338.8 ps in shift against 350 ps, with 71.0 ps of skew (own clock tree check, flow's SPEF). The trees of commit f39f7b5 removed two causes found in r25 (365.1 and 368.4 ps): the BUFx24 at core_clk's pin, 12 um from the mux, added a stage (19 ps), and zone 2's upper zone buffer drove 17 second-level buffers, whose far loads set the latest sink. The trunk still runs along the south edge, so sinks under the north edge are reached through a vertical run of about 106 um; a trunk at mid-height has not been tried. Earlier attempts: the spine under the columns (r12), the second level's 100 um bound (r14), a scan_clk driver of the core mux's own (r17), zone halves split at the replay columns (a2c11de), levels ending at 20 inputs per zone (5b8a42d), zone buffers of at most six loads, zone buffers at the centre of their loads (0f9dea4), zone buffers of at most eight loads (r26's trial: the zone's trunk buffer then drove five zone buffers across the zone, and the latest sink came later). The tree has default wires (the wide rule doubled the router's memory).
+- The ring tree's skew at SS is 66.4 ps in r28 against 80 ps. The ring registers lie along y = 52 um from the west strip through the channels of the replay columns to the TX zone. r25's ring tree sat among them, so its split and first-level nets crossed the columns at mid-height, where the columns' buses fill M6, and its skew read 47 ps at the tree stage and 84.6 ps routed; neither the tree stage nor a global route of the same tree (48 ps) showed the detour. Commit f39f7b5 puts the ring's root and split repeaters on the spine and keeps its leaves and first level to one side of each column (52.3 ps at the tree stage, 66.4 ps routed in r28).
 - In r17 the mac and ring muxes got scan_clk through a BUFx4, 57 ps after the core mux at FF, and the ring tree's single top net, 343 um of wire between two groups of ring registers 170 um apart, broke the slew limit at two first-level buffers (0.331 ns). With a BUFx12 and the top net split (commit 0529bc0), r18 meets slew everywhere and the ring tree's insertion at SS fell from 327.8 to 311.2 ps. The ring crossings in shift still came out of the route 3.5 ps short of hold at FF (own timing before the ECO), which the ECO closed. The ring tree's top net is still routed on M2 to M4 under the replay columns, where M6 is full.
 - The signal pins are frozen at the places that the io placement of r13 gave them (`flow/pins.tsv`, generated by `scripts/freeze_pins.py`; `BAGO_PIN_REGIONS=1` draws a new table within the edge ranges after a port change). The M9 supply straps are groups of three 2 um straps (r13), and the feed points follow the nearest strap of each bump.
 - Setup margin is thin: r25 meets setup at SS in func by 1.0 ps, on u_replay_buffer.u_resend.slot_qp to old_end[10], and `make signoff` of commit b13ad8e from a clean checkout misses it by 5.9 ps on the same path (20 endpoints, 60.4 ps in all). In the cycle of PENDING the resend reads its QP's down mark through a 128-way AND-OR, forms the 12-bit distance to the free position and loads old_end; it was the worst endpoint of r24 and r25 before the ECO (-9.6 and -6.2 ps after a pin swap), which Vt swaps closed. The ECO of commit 6cfbe51 keeps a 10 ps setup margin ahead of its new route and Vt-swaps on the new wires (r27). A register stage on that read (PENDING can last one cycle, so the mark would be read from the incoming request's QP) would give the path margin of its own; it has not been written. r22 met setup at SS by 11.6 ps (r18 12.3 ps, r15 0.04 ps). Counters built as ripple carries set other near-critical paths (u_window_table byte_count at +5.0 ps after repair in r09), since synthesis maps adders without a lookahead structure.

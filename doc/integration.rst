@@ -233,7 +233,7 @@ registers, and the post-route ECO repairs them on the extracted wires; none
 misses hold.
 
 The mean arrival over all registers of a clock, as signoff measures it in
-r25 (``make port-report``), is the reference of the port budgets below.
+r28 (``make port-report``), is the reference of the port budgets below.
 
 .. list-table::
    :header-rows: 1
@@ -244,26 +244,26 @@ r25 (``make port-report``), is the reference of the port budgets below.
      - TT (ps)
      - FF (ps)
    * - core_clk (func)
-     - 321.9
-     - 259.7
-     - 227.3
+     - 297.8
+     - 240.6
+     - 210.7
    * - mac_clk (func)
-     - 198.6
-     - 157.0
-     - 135.2
+     - 180.0
+     - 141.7
+     - 121.6
    * - ring_clk (func)
-     - 293.7
-     - 249.1
-     - 225.3
+     - 241.0
+     - 198.7
+     - 176.4
    * - scan_clk (shift)
-     - 323.6
-     - 260.2
-     - 227.2
+     - 301.4
+     - 242.6
+     - 211.7
 
 The timing models carry the insertion of each clock pin as its
 min_clock_tree_path and max_clock_tree_path, without the BUFx2 at the pin,
 since the adapter's own tree drives it. In the models built from r25's
-database the latest insertion of a rising edge, with the late derate, is
+database (the models of r28 have not been built) the latest insertion of a rising edge, with the late derate, is
 363.0, 298.1 and 264.7 ps on core_clk at SS, TT and FF, 206.4, 164.1 and
 142.3 ps on mac_clk, 309.7, 264.5 and 241.3 ps on ring_clk, and 361.3,
 296.6 and 263.2 ps on scan_clk in shift.
@@ -316,13 +316,13 @@ of the tree.
      - BUFx2_ASAP7_75t_L, 5 fF
 
 The port registers of each stream hang on one balanced branch of the tree.
-In r25 at SS the one farthest from the mean lies 22.4 ps after it on
-core_clk (549 registers), 13.9 ps before it on mac_clk (615), 66.2 ps
-before it on ring_clk (74; the ring_out_data registers on the ring tree's
-early half) and 64.5 ps before it on scan_clk in shift (1,238), from
-``make port-report`` on r25's database with signoff's parasitics.
+In r28 at SS the one farthest from the mean lies 29.0 ps before it on
+core_clk (549 registers), 14.1 ps before it on mac_clk (615), 47.7 ps
+before it on ring_clk (74) and 67.7 ps before it on scan_clk in shift
+(1,238), from ``make port-report`` on r28's database with signoff's
+parasitics.
 
-Every input and every output meets setup and hold in r25, in both modes at
+Every input and every output meets setup and hold in r28, in both modes at
 every corner. The least margins in ps from ``make port-report`` are:
 
 .. list-table::
@@ -335,52 +335,52 @@ every corner. The least margins in ps from ``make port-report`` are:
      - hold, TT
      - hold, FF
    * - PCIe inputs (func)
-     - 173.7 (pcie_tx_tready)
-     - 61.9
-     - 37.9
-     - 19.2 (pcie_rx_tdata[249])
+     - 181.6 (pcie_tx_tready)
+     - 37.4
+     - 26.2
+     - 10.7 (pcie_rx_tdata[17])
    * - PCIe outputs (func)
-     - 441.1 (pcie_rx_tready)
-     - 71.7
+     - 412.7 (pcie_rx_tready)
+     - 72.5
      - 40.7
-     - 22.8 (pcie_tx_tdata[107])
+     - 23.5 (pcie_tx_tdata[107])
    * - MAC inputs (func)
-     - 147.6 (mac_tx_tready)
-     - 45.0
-     - 28.4
-     - 15.4 (mac_rx_tdata[59])
+     - 150.7 (mac_tx_tready)
+     - 50.3
+     - 31.0
+     - 16.6 (mac_rx_tdata[238])
    * - MAC outputs (func)
-     - 372.6 (mac_rx_tready)
-     - 82.3
-     - 52.2
-     - 34.3 (mac_tx_tdata[212])
+     - 375.0 (mac_rx_tready)
+     - 83.7
+     - 54.5
+     - 35.5 (mac_tx_tdata[211])
    * - ring inputs (func)
-     - 2,035.4 (ring_in_data[10])
-     - 52.3
-     - 46.5
-     - 29.7 (ring_in_data[20])
+     - 2,028.0 (ring_in_data[1])
+     - 38.2
+     - 28.9
+     - 20.1 (ring_node_id[5])
    * - ring outputs (func)
-     - 1,930.6 (ring_out_data[9])
-     - 65.6
-     - 32.9
-     - 22.2 (ring_out_data[19])
+     - 1,953.5 (ring_out_valid)
+     - 118.7
+     - 73.5
+     - 46.2 (ring_out_data[21])
    * - every input (shift)
-     - 5,342.9 (mac_tx_tready)
-     - 42.0
-     - 35.7
-     - 18.1 (pcie_rx_tdata[249])
+     - 5,371.9 (mac_tx_tready)
+     - 38.9
+     - 24.2
+     - 9.2 (pcie_rx_tdata[17])
    * - every output (shift)
-     - 5,422.4 (ring_out_data[9])
-     - 54.6
-     - 27.2
-     - 9.8 (mac_tx_tdata[212])
+     - 5,473.6 (ring_out_valid)
+     - 70.3
+     - 42.6
+     - 25.1 (pcie_tx_tdata[107])
 
-The shift budgets count from the mean arrival of scan_clk, which the core
-tree sets, and the mac tree delivers scan_clk about 29 ps earlier (its
-mean is 294.3 ps at SS against 323.6 ps for all registers, own clock tree
-check). The mac outputs therefore leave their registers early against the
-reference edge, and they have the least output hold margin in shift:
-54.6, 27.2 and 9.8 ps at SS, TT and FF. The flow's hold repair times the
+The shift budgets count from the mean arrival of scan_clk over all
+registers, which the core tree sets (301.4 ps at SS); the mac tree's mean
+in shift is 298.2 ps and the ring tree's 281.4 ps (own clock tree check).
+The least input hold margin in shift is on the PCIe inputs (9.2 ps at FF,
+pcie_rx_tdata[17]) and the least output hold margin on the PCIe outputs
+(70.3, 42.6 and 25.1 ps at SS, TT and FF). The flow's hold repair times the
 data ports against scan_clk's mean arrival in shift beside their
 functional budgets (``flow/test_ports.tcl``, from the tree stage on), and
 the scan ports in the post-route ECO (``flow/scan_hold.tcl``). The scan

@@ -1,7 +1,7 @@
 # SETUP ON THE NEW ROUTE
 # The ECO's database (flow/eco.tcl), routed again, in a session of its own.
-# Every net's pins and wires are compared with their state before the swaps
-# before the database is written.
+# The swaps are written to a list (ECO_SWAP_LIST), which
+# flow/eco_swap_apply.tcl applies to the ECO's database.
 #
 # Where setup at the slow corner is under ECO_ROUTED_SETUP_MARGIN on the new
 # wires, cells on the failing paths get their SLVT twins. An ASAP7 cell and
@@ -19,19 +19,6 @@ report_scenes routed
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set routed_spef $eco_dir/input.spef
 
-# A net's pins and the number of entries in its wire's encoding (its length
-# in the Tcl API is a pointer)
-proc net_state {net} {
-  set wire [$net getWire]
-  list [lsort [lmap iterm [$net getITerms] { $iterm getName }]] \
-    [expr {$wire eq "NULL" ? "none" : [$wire length]}]
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set nets_before [$net getName] [net_state $net]
-  }
-}
 
 set routed_margin $::env(ECO_ROUTED_SETUP_MARGIN)
 proc slow_setup_slack {} {
@@ -145,29 +132,23 @@ if {[slow_setup_slack] < $routed_margin} {
   report_scenes swapped
 }
 
-# CHECKS ON THE WIRES
-# Every net keeps the pins and the wires that it had before the swaps.
-set changed_nets 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
+# THE SWAP LIST
+# The extraction above writes every net's wire again in path order and
+# drops the router's patches (RECT), which left r28's database 34,072
+# V1.M2.EN.2 markers where a V1 and a V2 stack with no M2 beyond their
+# pads. So this session's database is not written: the swaps go to a list,
+# which flow/eco_swap_apply.tcl applies to the ECO's database in a session
+# of its own.
+set list [open $::env(ECO_SWAP_LIST) w]
+puts $list "# SLVT swaps of flow/eco_swap.tcl on [file tail $::env(ECO_INPUT_ODB)], generated; applied by flow/eco_swap_apply.tcl"
+set listed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[info exists masters_before] && [dict get $masters_before $name] ne $master} {
+    puts $list [list swap $name [dict get $masters_before $name] $master]
+    incr listed
   }
-  set name [$net getName]
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_state $net]} {
-    utl::warn FLW 984 "The swap on the new route changed the pins or the wires of net $name."
-    incr changed_nets
-  }
 }
-set signal_nets 0
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    incr signal_nets
-  }
-}
-if {$changed_nets || $signal_nets != [dict size $nets_before]} {
-  utl::error FLW 985 "The swap on the new route changed $changed_nets nets or the number of nets."
-}
-if {![design_is_routed]} {
-  utl::error FLW 986 "Nets without a complete route after the swap on the new route."
-}
-orfs_write_db $::env(ECO_OUTPUT_ODB)
+close $list
+utl::info FLW 988 "$listed swaps listed in [file tail $::env(ECO_SWAP_LIST)]."

@@ -50,8 +50,10 @@ $(eval $(call flow-stage,route,route))
 # Setup and hold repair on the routed database with the extracted wires,
 # both modes in one round (flow/eco.tcl), from 5_3_fillcell.odb into
 # 5_4_eco.odb, routing the whole block again. Then, in a session of its own,
-# setup on the new wires is mended by SLVT swaps alone (flow/eco_swap.tcl)
-# into 5_5_swap.odb, which stands in for 5_route.odb.
+# setup on the new wires is mended by SLVT swaps alone: flow/eco_swap.tcl
+# lists them, and flow/eco_swap_apply.tcl applies the list to 5_4_eco.odb
+# as read, without an extraction, into 5_5_swap.odb, which stands in for
+# 5_route.odb.
 eco: route
 	$(STAMPS) refresh $(FLOW_RESULTS)
 	if [ ! -f $(FLOW_RESULTS)/stamps/eco ] || [ $(FLOW_RESULTS)/5_3_fillcell.odb -nt $(FLOW_RESULTS)/5_4_eco.odb ]; then \
@@ -66,8 +68,11 @@ swap: eco
 	$(STAMPS) refresh $(FLOW_RESULTS)
 	if [ ! -f $(FLOW_RESULTS)/stamps/swap ] || [ $(FLOW_RESULTS)/5_4_eco.odb -nt $(FLOW_RESULTS)/5_5_swap.odb ]; then \
 	  rm -f $(FLOW_RESULTS)/5_5_* && \
-	  ECO_INPUT_ODB=$(FLOW_RESULTS)/5_4_eco.odb ECO_OUTPUT_ODB=$(FLOW_RESULTS)/5_5_swap.odb \
+	  ECO_INPUT_ODB=$(FLOW_RESULTS)/5_4_eco.odb ECO_SWAP_LIST=$(FLOW_RESULTS)/5_5_swap_list.tcl \
 	    $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_swap && \
+	  ECO_INPUT_ODB=$(FLOW_RESULTS)/5_4_eco.odb ECO_SWAP_LIST=$(FLOW_RESULTS)/5_5_swap_list.tcl \
+	    ECO_OUTPUT_ODB=$(FLOW_RESULTS)/5_5_swap.odb \
+	    $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_swap_apply.tcl RUN_LOG_NAME_STEM=5_5_swap_apply && \
 	  test -f $(FLOW_RESULTS)/5_5_swap.odb && \
 	  cp $(FLOW_RESULTS)/5_5_swap.odb $(FLOW_RESULTS)/5_route.odb; \
 	fi

@@ -48,7 +48,7 @@ EXTRA = {
     "eco": ["flow/eco.tcl", "flow/eco_session.tcl", "flow/via_keepout.tcl", "flow/test_clock.tcl", "flow/test_ports.tcl",
             "flow/scan_hold.tcl", "flow/macro_hold.tcl"],
     "finish": ["flow/def_wires.py"],
-    "swap": ["flow/eco_swap.tcl", "flow/eco_session.tcl", "flow/via_keepout.tcl", "flow/test_clock.tcl", "flow/test_ports.tcl",
+    "swap": ["flow/eco_swap.tcl", "flow/eco_swap_apply.tcl", "flow/eco_session.tcl", "flow/via_keepout.tcl", "flow/test_clock.tcl", "flow/test_ports.tcl",
              "flow/scan_hold.tcl", "flow/macro_hold.tcl"],
 }
 

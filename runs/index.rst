@@ -288,11 +288,22 @@ Runs
      - 0 (router)
      - as r25
    * - r28 release run of the ECO's swap stage and the DEF without stubs
-       (commit e7c791e) on r27's RTL, trees and route
+       (commits e7c791e and 12deb6e) on r27's RTL, trees and route
+     - SIGNOFF FAIL on drc (38,197 markers in five rules: the swap stage
+       wrote its database after an extraction, which dropped the router's
+       patches); own clock tree check and skew schedule pass every item
+     - +16.5 (func, SS, signoff)
+     - 0
+     - FF +6.0 (signoff); 730 ECO hold buffers
+     - 0
+     - 38,197 markers on 146 of 728 windows (signoff drc); 0 (router)
+     - 148,825 cells, 23,482 um2 of cells, 58.7%
+   * - r29 release run of the swap stage of fb00968 (swaps applied without
+       an extraction) on r28's ECO route
      - running
      - (running)
      - (running)
      - (running)
      - 0
      - (running)
-     - as r25
+     - as r28

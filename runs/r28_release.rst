@@ -97,4 +97,61 @@ Stages
        +16.5 ps, hold at FF +6.0 ps and at SS +25.6 ps; no net's pins or
        wire changed, every net routed; 5_5_swap.odb written
    * - finish
-     - (running)
+     - ``flow/def_wires.py`` dropped 56 end stubs from 6_final.def; 3 of
+       KLayout's joining warnings remain (stubs that end at a via)
+
+Signoff
+=======
+
+The signoff run of ``make signoff`` (twelve jobs, beside the reports
+below): lock, size, structure, design, bench, equiv, coverage, mutants,
+placement, power, gatesim (24 of 24), rtl (7 of 7), crossings, lvs (7 of
+7: no wire of the database missing from the GDS, no open, no short),
+parasitics, electrical (13 of 13), slack (42 of 42) and corners pass.
+From the slack check's tables: setup at SS +16.5 ps in func
+(u_replay_buffer.u_free_walker.start_write_address[0] to window[17]) and
++248.1 ps in shift; hold at FF +6.0 ps in both modes
+(u_read_tracker.tail_onehot[39] to [40]), at SS +27.0 and +26.6 ps.
+
+**drc fails**, 3 of 8 items, on 146 of the 728 windows::
+
+  fail rule/M2.S.6: 571 of 'Min. corner-to-corner spacing between two M2 : 20nm'
+  fail rule/M3.S.6: 3526 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+  fail rule/M4.S.2: 4 of 'Min. horizontal spacing between M4 : 40nm'
+  fail rule/V1.M2.EN.2: 34072 of 'enclosure of V1 by M2 on one side : 5nm'
+  fail rule/V1.S.3: 24 of 'Min. corner-to-corner spacing between two V1 instances'
+
+The markers lie all over the block. The first V1.M2.EN.2 marker, at
+345.249, 72.981 um, is the V1 of net _108928_, whose route climbs from a
+pin by VIA12 and VIA23, runs 0.162 um on M3 and comes down by VIA23 and
+VIA12: in the GDS the only M2 there is the two vias' pads, 5 nm beyond the
+cut, which the deck's 5 nm enclosure does not take. In the ECO's
+5_4_eco.odb the same net carries an M2 patch at each stack, ``RECT ( -23
+-9 0 9 )``, and in 5_5_swap.odb it has none: the swap stage extracted its
+input before it wrote it, and the extraction writes every net's wire again
+in path order without the detailed router's patches. r25's ECO wrote its
+database before its last extraction; commit 6cfbe51 (r27) moved the write
+after it, so r27's database had lost its patches too. Commit fb00968 writes
+the swap stage's swaps to a list and applies it to 5_4_eco.odb in a
+session without an extraction (run r29).
+
+Own scripts (run beside the signoff run, on 6_final.odb with the flow's
+SPEF)
+================================================================
+
+- clock tree check: every item passes in both modes at both corners; at SS
+  core_clk 263.8 to 334.8 ps in func and 267.8 to 338.8 ps in shift
+  (71.0 ps of skew), mac_clk 33.0 ps of skew, ring_clk 193.3 to 259.7 ps
+  (66.4 ps); at FF core_clk 243.3 and 245.0 ps at the latest
+- skew schedule (``make skew-table SKEW_RUN=r28``): 12 of 12 items; every
+  path at a macro meets, setup 35 ps and hold 23 ps at the least
+- cell checks: SLVT 2.88% (4,283 of 148,825 cells), hold buffers 4.70%
+  (11,350, all from repair_timing); utilization at floorplan 55.1%
+  (listed), 58.7% in the final database
+- ``make port-report``: every port meets setup and hold in both modes at
+  every corner (least hold 9.2 ps, pcie_rx_tdata[17] in shift at FF)
+- scan flush and four-state reset check: run by ``make signoff`` after the
+  signoff run (see below)
+
+The routed block of r28 is drawn in ``runs/route_r28.png`` (``make
+picture``).

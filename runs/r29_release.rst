@@ -1,0 +1,28 @@
+===========================================================================
+r29 Release run of the swap stage that applies its swaps without extraction
+===========================================================================
+
+``make signoff FLOW_THREADS=12`` in a clean clone of commit fb00968, on a
+copy of r28's build folder (results and logs of synthesis to the ECO, with
+their stamps): synthesis to the ECO were kept by their stamps (r28's), and
+the swap stage, finish, the signoff run and the own scripts ran at
+fb00968.
+
+The swap stage of fb00968 runs two sessions: ``flow/eco_swap.tcl`` extracts
+5_4_eco.odb, makes the SLVT swaps as in r28 and writes them to
+5_5_swap_list.tcl, and ``flow/eco_swap_apply.tcl`` reads 5_4_eco.odb with no
+extraction, applies the list by ``swapMaster``, checks every net's pins and
+wire entries and the route, and writes 5_5_swap.odb.
+
+Stages
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - synthesis to the ECO
+     - kept from r28 by their stamps
+   * - swap stage
+     - (running)

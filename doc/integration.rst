@@ -15,12 +15,19 @@ db5bba5: ``make signoff`` from a clean checkout on twelve threads built it
 to a routed block with no violations, and the post-route ECO repaired setup
 and hold on the extracted wires and routed the whole block again (the run
 record "r25 Release run of both QP repairs, the zone buffers and the V1
-keep-outs"). Signoff passes on it. It meets setup at every corner in both
-modes, by 1.0 ps at the least (func at SS), and hold by 8.1 ps in both
-modes (at FF), with slew and capacitance met everywhere. The core tree
-misses the requirements' 350 ps of insertion at SS (365.1 ps in func,
-368.4 ps in shift) and the ring tree their 80 ps of skew (84.6 ps; see
-Clocks and Open items), so the block is not signed off. Figures that rest on the
+keep-outs"). Signoff passes on it, but its core tree misses the
+requirements' 350 ps of insertion at SS (365.1 ps in func, 368.4 ps in
+shift) and its ring tree their 80 ps of skew (84.6 ps), so it is not signed
+off.
+
+The clock, port and skew schedule figures come from run r28, the same RTL
+with the clock trees of commit f39f7b5 and the ECO's SLVT swaps in a stage
+of their own (the run record "r28 Release run of the ECO's swap stage and
+the streamed DEF without stubs"). Its trees meet every insertion and skew
+limit, and it meets setup at every corner in both modes, by 16.5 ps at the
+least (func at SS), and hold by 6.0 ps (at FF), but signoff's drc fails on
+it, since its swap stage dropped the detailed router's patches, so it is
+not signed off either (see Open items). Figures that rest on the
 typical-only SRAM views are marked as estimates.
 
 Pins
@@ -652,11 +659,11 @@ bago_rte.
 Open items
 ==========
 
-- The core tree misses the insertion limit at SS in r25: 365.1 ps in func
-  and 368.4 ps in shift against 350 ps, and the ring tree's skew is
-  84.6 ps against 80 ps (own clock tree check; see Clocks). Every other
-  insertion and skew meets its limit. The timing models carry these
-  trees.
+- No layout of the present RTL is signed off. r28, the last finished one,
+  fails signoff's drc (38,197 markers in five rules on the windows read),
+  since its swap stage wrote a database whose wires an extraction had
+  written again without the detailed router's patches; the flow now applies
+  the swaps without an extraction, and that layout has not finished.
 - Static drop in r25 is within 3%, as an estimate. The split of the 3%
   between the adapter and the block is not agreed.
 - The feed point pitch and offsets are assumed and must be confirmed.

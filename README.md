@@ -85,7 +85,7 @@ The RTL was frozen at commit cefbba6, with an outline of 510.19 x 127.71 um core
 - The detailed router keeps the technology LEF's 18 nm from the cuts that a clock gate cell draws itself, where the deck's V1.S.2 asks 23 nm at a corner; r23 had two such markers at ICGx8DC copies. `flow/via_keepout.tcl` puts a V1 keep-out 5 nm larger than each cut of an ICG*DC cell during both detailed routes, and r25's drc passes. The smaller ICGs are left out, since their ENA, SE and GCLK pins are M1 only and need a VIA12 beside the cell's cuts; no marker has been seen at them, and signoff's drc reads a fifth of the block's 10 um windows.
 - The detailed router ends some wires in a stub of a few nm whose last point has an extension of 0. OpenDB keeps the half-width extension of the segment before it, while KLayout's DEF reader joins the path and ends the metal at the stub, so r27's GDS lacked 35 pieces of 6 nm that its database has and signoff's lvs failed on them. `flow/def_wires.py` drops the last point of each path whose end stub lies inside the segment before it from 6_final.def before the GDS is streamed, which leaves OpenDB's shapes as they are (56 stubs on r27's DEF; lvs's gds/wires then passed). A stub that ends at a via inside a path is left as it is: KLayout still joins such paths (3 on r27's DEF), and there the via's own metal covered the missing piece; one that it did not cover would show as a missing wire in signoff's lvs.
 - `make views` builds the hand-off views from the release database. On r25's database every view was built and read back (GDS, LEF abstract, netlist, SPEF per corner from the signoff run, SDC per mode, timing models for func and shift at SS, TT and FF). The integration notes give r25's figures (port figures from `make port-report` on r25's database).
-- CI takes about 11 to 33 minutes: a clean clone of commit dfd18cc ran `.ci/run` with an empty HOME, four flow threads and four signoff jobs (FLOW_THREADS=4 CI_JOBS=4) on an idle machine in 10 min 53 s and passed (coverage 99.04% lines, 98.66% branches; mutants 30 of 30 and 19 of 20); a clean clone of 7649248 with two threads and two jobs, beside r22's ECO route on twelve threads, took 16 min 34 s and passed. A clean clone of commit 2cb9988 (the RTL with the down marks, the floorplan check with its pending list) with two threads and two jobs, beside r23's fourteen-thread route, took 33 min 3 s and passed (mutants 1,982 s of it); A clean clone of commit 3b62fcd (the flow with the V1 keep-outs, which CI's short flow does not route) with two threads and two jobs, beside r25's ECO route and finish on twelve threads, took 18 min 8 s and passed (mutants 1,087 s of it); a clean clone of commit 6cfbe51 (the ECO with setup margins, which CI's short flow does not run) with two threads and two jobs, beside r27's detailed route on twelve threads, took 27 min 59 s and passed. A clean clone of commit e003a52 (the ECO in two stages and the stub filter, neither of which CI's short flow runs) with two threads and two jobs, beside r28's ECO route on twelve threads, took 30 min 51 s and passed.
+- CI takes about 11 to 33 minutes: a clean clone of commit dfd18cc ran `.ci/run` with an empty HOME, four flow threads and four signoff jobs (FLOW_THREADS=4 CI_JOBS=4) on an idle machine in 10 min 53 s and passed (coverage 99.04% lines, 98.66% branches; mutants 30 of 30 and 19 of 20); a clean clone of 7649248 with two threads and two jobs, beside r22's ECO route on twelve threads, took 16 min 34 s and passed. A clean clone of commit 2cb9988 (the RTL with the down marks, the floorplan check with its pending list) with two threads and two jobs, beside r23's fourteen-thread route, took 33 min 3 s and passed (mutants 1,982 s of it); A clean clone of commit 3b62fcd (the flow with the V1 keep-outs, which CI's short flow does not route) with two threads and two jobs, beside r25's ECO route and finish on twelve threads, took 18 min 8 s and passed (mutants 1,087 s of it); a clean clone of commit 6cfbe51 (the ECO with setup margins, which CI's short flow does not run) with two threads and two jobs, beside r27's detailed route on twelve threads, took 27 min 59 s and passed. A clean clone of commit e003a52 (the ECO in two stages and the stub filter, neither of which CI's short flow runs) with two threads and two jobs, beside r28's ECO route on twelve threads, took 30 min 51 s and passed. A clean clone of commit 7282e23 (the swap stage in two sessions) with two threads and two jobs, beside r28's signoff run and r29's swap stage, took 24 min 35 s and passed.
 
 ## Build and test
 

@@ -72,7 +72,7 @@ The RTL was frozen at commit cefbba6, with an outline of 510.19 x 127.71 um core
 
 - The rtl check proves the routed netlist of r25, whose synthesis keeps every flop (r11: `-keepdc` and no memory widening); the next states of 90 of 95,444 compare points rest on random runs. Before r11, Yosys had merged the four zone reset pipes into one flop, against the plan's one stage per zone, and other flops with equal inputs, which the check could not pair.
 - The synthesized size is 124,985 cells, 113,540 without buffers and ties, more than twice the requirements' estimate of 50,000 cells at the smallest window count. Most of it is 28,158 flops: boundaries registered on both sides of each unit, 256-bit staging registers on the PCIe and MAC paths (pkt_data, rxf_data, pcie_tx_tdata and the completion builder's beat store), the replay free walker's shadow (1,664 flops), the per-QP read counts and the 1,024 start-of-packet bits. The synthesis of commit 0c859ee has 137,312 cells in all against 126,711 for commit 80ee96a (r21); the only RTL change between them is the replay buffer's down marks (128 x 13 flops, their write enables and three 128-way reads). Recovering that area would take registering each boundary once, moving the start-of-packet bits and the free walker's shadow into a register file macro, and sharing one beat store between the completion builder and the RX path. The down marks could move into a register file macro in the same way.
-- The post-route ECO (`make eco`, `flow/eco.tcl`, one round for both modes) is a stage between route and finish since commit 34e7edb, and it routes the whole block again from its guides, which doubles the detailed routing time (r18: 92 min for the route, 84 min for the ECO's route, twelve threads). Its earlier form rerouted only the changed nets and kept every other net's wires; on r13 and r15 its detailed route then read about two million violations in the first iteration (run record r16). On ORFS's gcd example the same round showed why: a detailed route in a fresh session plans every net that has a guide on top of the kept wires and leaves a net without a guide open, and it routed clean only once every signal wire was destroyed (run record r18). The new route moves slack by a few ps either way (r22: the ECO's +10.0 ps of hold became +6.9 ps at FF; r25: its +5.2 ps of setup at SS became +1.0 ps; r27: +11.0 ps became -6.1 ps), so the ECO repairs both setup and hold to a 10 ps margin ahead of it, and the next stage (`make swap`, `flow/eco_swap.tcl`), in a session of its own, gives every cell that drives a pin on the worst path to an endpoint still under 3 ps of setup at SS on the new wires its SLVT twin by `replace_cell`, which keeps the routes (same outline and pins); a swap that leaves hold at its output under 5 ps is taken back, and the stage stops if a cell changes other than to its SLVT twin, if any net's pins or wire change, or if a net is left without a complete route (FLW-980 to 986). The swaps are not repair_timing's: in r27 its Vt swaps, run in the ECO's own session after the detailed route, left 26 nets without wires, which the ECO's route check, made before them, did not see, and in r28 they crashed the swap stage's fresh session in the global router's callback on the block (run records r27 and r28). The cause inside OpenROAD has not been found. The Vt swaps can only speed up cells that are not SLVT already; a path that needs more than that after the new route would need another round of the ECO. The scan ports get their shift hold budget in the ECO only (`flow/scan_hold.tcl`); the tree stage does not time them, so a path from scan_in is first repaired after routing.
+- The post-route ECO (`make eco`, `flow/eco.tcl`, one round for both modes) is a stage between route and finish since commit 34e7edb, and it routes the whole block again from its guides, which doubles the detailed routing time (r18: 92 min for the route, 84 min for the ECO's route, twelve threads). Its earlier form rerouted only the changed nets and kept every other net's wires; on r13 and r15 its detailed route then read about two million violations in the first iteration (run record r16). On ORFS's gcd example the same round showed why: a detailed route in a fresh session plans every net that has a guide on top of the kept wires and leaves a net without a guide open, and it routed clean only once every signal wire was destroyed (run record r18). The new route moves slack by a few ps either way (r22: the ECO's +10.0 ps of hold became +6.9 ps at FF; r25: its +5.2 ps of setup at SS became +1.0 ps; r27: +11.0 ps became -6.1 ps), so the ECO repairs both setup and hold to a 10 ps margin ahead of it, and the next stage (`make swap`, `flow/eco_swap.tcl`), in a session of its own, gives every cell that drives a pin on the worst path to an endpoint still under 3 ps of setup at SS on the new wires its SLVT twin by `replace_cell`, which keeps the routes (same outline and pins); a swap that leaves hold at its output under 5 ps is taken back, and the stage stops if a cell changes other than to its SLVT twin, if any net's pins or wire change, or if a net is left without a complete route (FLW-980 to 986). The swaps are not repair_timing's: in r27 its Vt swaps, run in the ECO's own session after the detailed route, left 26 nets without wires, which the ECO's route check, made before them, did not see, and in r28 they crashed the swap stage's fresh session in the global router's callback on the block (run records r27 and r28). The cause inside OpenROAD has not been found. The stage extracts its input to time the swaps, and OpenROAD's extraction writes every net's wire again without the detailed router's patches (RECT), so the swaps go to a list (5_5_swap_list.tcl) that `flow/eco_swap_apply.tcl` applies to the ECO's database as read, in a session without an extraction; r28's stage wrote its extracted database and failed signoff's drc on the lost patches. The Vt swaps can only speed up cells that are not SLVT already; a path that needs more than that after the new route would need another round of the ECO. The scan ports get their shift hold budget in the ECO only (`flow/scan_hold.tcl`); the tree stage does not time them, so a path from scan_in is first repaired after routing.
 - Mutant 100 (a term of tx_merge redundant with replay_busy) survives; `make proof` proves with SymbiYosys that the term never decides the grant, while signoff's mutant analysis cuts the link between the two modules.
 - The exact figures that the bench checks at the ports (TX intake under back-pressure, the RX FIFO capacity at mac_rx_tready, the edges after a TX FIFO clear, the window of the QP-error race) follow the present pipeline depths; a change of depth must update the interface note and the bench together.
 - The LEF abstract obstructs the whole of M1 to M9 over the block, M9 included, so the adapter's grid must connect at the shapes of the VDD and VSS pins.

@@ -24,5 +24,14 @@ Stages
      - result
    * - synthesis to the ECO
      - kept from r28 by their stamps
-   * - swap stage
+   * - swap stage (about 20 min)
+     - as r28 on the new wires (setup at SS -6.1 ps, own extraction); one
+       round of 120 SLVT swaps, all kept, +16.5 ps; 120 swaps listed and
+       applied to 5_4_eco.odb without an extraction; no net's pins or wire
+       entries changed, every net routed. 5_5_swap.odb keeps the router's
+       patches (net _108928_: RECT ( -23 -9 0 9 ) at both stacks)
+   * - finish
+     - ``flow/def_wires.py`` found no end stub in 6_final.def (the
+       router's encoding), and KLayout's DEF reader joined no path
+   * - signoff run, own scripts
      - (running)

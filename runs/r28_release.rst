@@ -107,7 +107,11 @@ The signoff run of ``make signoff`` (twelve jobs, beside the reports
 below): lock, size, structure, design, bench, equiv, coverage, mutants,
 placement, power, gatesim (24 of 24), rtl (7 of 7), crossings, lvs (7 of
 7: no wire of the database missing from the GDS, no open, no short),
-parasitics, electrical (13 of 13), slack (42 of 42) and corners pass.
+parasitics, electrical (13 of 13), slack (42 of 42), corners, grid (7 of
+7), exceptions, clocks (16 of 16), constrained, sdc, ir (2 of 2) and
+macros (15 of 15) pass. The routing check had not ended 2 h after it
+started, beside r29's stages, and the run was stopped then (at 9,433 s),
+so routing, goals and the record have no result on r28.
 From the slack check's tables: setup at SS +16.5 ps in func
 (u_replay_buffer.u_free_walker.start_write_address[0] to window[17]) and
 +248.1 ps in shift; hold at FF +6.0 ps in both modes

@@ -33,5 +33,11 @@ Stages
    * - finish
      - ``flow/def_wires.py`` found no end stub in 6_final.def (the
        router's encoding), and KLayout's DEF reader joined no path
-   * - signoff run, own scripts
-     - (running)
+   * - signoff run (twelve jobs)
+     - so far: lock, size, structure, design, bench, coverage, placement,
+       equiv, grid, mutants, gatesim (24 of 24), rtl (7 of 7), crossings
+       and lvs (7 of 7) pass, and **drc passes**, 3 of 3 items on 146 of
+       the 728 windows (2,964 s)
+   * - own clock tree check (beside the signoff run)
+     - every item passes, with r28's figures (core_clk 334.8 ps in func
+       and 338.8 ps in shift at SS, 71.0 ps of skew; ring_clk 66.4 ps)

@@ -35,9 +35,16 @@ Stages
        router's encoding), and KLayout's DEF reader joined no path
    * - signoff run (twelve jobs)
      - so far: lock, size, structure, design, bench, coverage, placement,
-       equiv, grid, mutants, gatesim (24 of 24), rtl (7 of 7), crossings
-       and lvs (7 of 7) pass, and **drc passes**, 3 of 3 items on 146 of
-       the 728 windows (2,964 s)
-   * - own clock tree check (beside the signoff run)
-     - every item passes, with r28's figures (core_clk 334.8 ps in func
-       and 338.8 ps in shift at SS, 71.0 ps of skew; ring_clk 66.4 ps)
+       equiv, grid, mutants, gatesim (24 of 24), rtl (7 of 7), crossings,
+       lvs (7 of 7), electrical, parasitics, macros, corners and slack (42
+       of 42; setup at SS +16.5 ps in func, u_replay_buffer.u_free_walker
+       start_write_address[0] to window[17]; hold at FF +6.0 ps in both
+       modes) pass, and **drc passes**, 3 of 3 items on 146 of the 728
+       windows (2,964 s)
+   * - own scripts (beside the signoff run, on 6_final.odb)
+     - clock tree check: every item passes, with r28's figures (core_clk
+       334.8 ps in func and 338.8 ps in shift at SS, 71.0 ps of skew;
+       ring_clk 66.4 ps); skew schedule 12 of 12; scan flush 16 of 16
+       chains (30,543 flops, 4,442 cycles of scan_clk); four-state reset
+       check 10 of 10 outputs; SLVT 2.88%, hold buffers 4.70%;
+       utilization at floorplan 55.1% (listed)

@@ -22,7 +22,7 @@ The RTL carries seven repairs over release 1.1, each with a directed test in the
 
 A layout is signed off only when SIGNOFF PASS and every own script pass on it. No layout of this RTL is signed off. Each layout, by what it passed and failed:
 
-- **r29** (run record r29) lays out r28's database again from the ECO's route with the swap stage of commit fb00968, which lists the SLVT swaps and applies them to the ECO's database in a session without an extraction: `make signoff FLOW_THREADS=12` in a clean clone of fb00968 on a copy of r28's build folder (synthesis to the ECO kept by their stamps). Its swap stage made r28's 120 swaps and kept the router's patches. Its signoff run had not ended when this status was written: drc (3 of 3 items on the 146 windows, no marker judged), lvs (7 of 7), rtl (7 of 7), gatesim (24 of 24), crossings, mutants, coverage, bench, equiv, grid and placement pass so far, and the own clock tree check passes every item with r28's figures, so no verdict stands on it yet.
+- **r29** (run record r29) lays out r28's database again from the ECO's route with the swap stage of commit fb00968, which lists the SLVT swaps and applies them to the ECO's database in a session without an extraction: `make signoff FLOW_THREADS=12` in a clean clone of fb00968 on a copy of r28's build folder (synthesis to the ECO kept by their stamps). Its swap stage made r28's 120 swaps and kept the router's patches. Its signoff run had not ended when this status was written: lock, size, structure, design, bench, coverage, placement, equiv, grid, mutants, gatesim (24 of 24), rtl (7 of 7), drc (3 of 3 items on the 146 windows read, no marker judged), lvs (7 of 7), crossings, electrical, parasitics, macros, corners and slack (42 of 42: setup at SS +16.5 ps in func, hold at FF +6.0 ps in both modes) pass, and routing, IR, power, clocks, sdc, constrained and exceptions had not reported, so no verdict stands on it yet. Of the own scripts, run on its final database beside the signoff run, the clock tree check passes every item with r28's figures, the skew schedule check 12 of 12, scan flush 16 of 16 chains, the four-state reset check 10 of 10 outputs, the SLVT share (2.88%) and the hold-buffer area (4.70%); utilization at floorplan is 55.1% (listed).
 - **r28** (run record r28) lays out r26's RTL, trees and route with the ECO of commit e7c791e, which routes in one session and swaps to SLVT in a stage of its own, and the swap stage of commit 12deb6e, which swaps by `replace_cell` alone: `make signoff FLOW_THREADS=12` in a clean clone on r27's build folder, synthesis to the detailed route kept by their stamps (built in r27 at b13ad8e with the same inputs), the ECO at e7c791e, the swap stage onward at 12deb6e. The ECO repeated r27's figures (setup at SS -16.5 ps before, +11.0 ps on its estimate, -6.1 ps on its new route); the swap stage gave 120 cells on the worst paths their SLVT twins, and no net's pins or wires changed. **Signoff: SIGNOFF FAIL on drc**: 38,197 markers in five rules on 146 of 728 windows (V1.M2.EN.2 34,072, M3.S.6 3,526, M2.S.6 571, V1.S.3 24, M4.S.2 4), since the swap stage wrote its database after an extraction, which writes every wire again without the detailed router's patches (each row in `signoff/pending`; commit fb00968 mends the stage). Every other group that reported passes: lvs 7 of 7 (no missing wire, no open, no short), slack 42 of 42 with setup at SS +16.5 ps in func (u_replay_buffer.u_free_walker.start_write_address[0] to window[17]) and hold at FF +6.0 ps in both modes, gatesim 24 of 24, rtl 7 of 7, equiv, bench, coverage, mutants, crossings, electrical, corners, parasitics, power, placement, grid, clocks, sdc, constraints, exceptions, IR and macros; the routing check had not ended when the run was stopped, beside r29, after 9,433 s. Of the own scripts, the clock tree check passes every item (at SS core_clk 334.8 ps in func and 338.8 ps in shift, 71.0 ps of skew; ring_clk 66.4 ps of skew), the skew schedule check 12 of 12, the SLVT share (2.88%) and the hold-buffer area (4.70%); utilization at floorplan is 55.1% against 52% within 2 (listed). r28 is the last finished layout and is not signed off.
 - **r27** (run record r27) lays out r26's RTL and trees with the ECO of commit 6cfbe51, which repairs setup to a 10 ps margin ahead of its new route and then mends setup at SS on the new wires by SLVT swaps alone: `make signoff` in a clean clone on twelve flow threads, synthesis to the detailed route at b13ad8e (r26's figures exactly), the ECO onward at 6cfbe51. The ECO repaired setup at SS from -16.5 ps to +11.0 ps on its own estimate (10 resized gates, 5 pin swaps) and hold at FF to +10.0 ps (730 buffers) ahead of its new route; on the new wires (own extraction) setup at SS read -6.1 ps (22 endpoints under 3 ps), so the new route took 17.1 ps, and three SLVT swaps on the routed block brought it to +12.4 ps (worst u_replay_buffer.u_resend.old_end[10]) with hold at FF +6.0 ps. `signoff run --only slack` on the ECO's database (5_4_eco.odb, through a copy of the configuration naming it): PASS, 42 of 42 items, setup +13.2 ps and hold +6.0 ps at the least. `make signoff`'s signoff run failed lvs (26 nets open, 35 wire shapes of the database missing from the GDS) and was then ended by the session's stop, so r27 has no result for the groups after lvs and none for the own scripts. The swaps, run in the ECO's session after its detailed route, had left every net of the three swapped flops and of cells next to them without wires, and KLayout's DEF reader had streamed 35 wire end stubs short; commit e7c791e mends both (see Known weaknesses). r27 is not signed off.
 - **r26** (run record r26) lays out the RTL of r25 with the clock trees of commit f39f7b5: the core mux is driven by its pins without a port buffer (it sits 12 um from them), no zone buffer drives more than 12 loads, and the ring tree's split top sits on the spine under the replay columns with its leaves and first level kept to one side of each column. Synthesis to placement at commit 482e2a2 (r25's exactly), the clock tree stage onward at f39f7b5. At the tree stage, after repair, the own clock tree check with placement parasitics reads at SS core_clk 271.1 to 344.1 ps in func and 272.9 to 346.0 ps in shift (73.0 ps of skew; r25's tree read 366.9 ps at the same stage), ring_clk 52.3 ps of skew and mac_clk 35.8 ps. Global route: no overflow, setup +5.10 ps (flow's estimate); detailed route 0 violations. On the routed database before the ECO (5_3_fillcell.odb with the ECO's own extraction) the own clock tree check passes every item in both modes at both corners: at SS core_clk 263.9 to 333.6 ps in func and 267.5 to 337.2 ps in shift (69.7 ps of skew), ring_clk 66.5 ps of skew (193.0 to 259.4 ps), mac_clk 33.1 ps. The ECO repaired setup at SS from -16.5 ps (79 endpoints, worst u_send_context.read_count[193]) to +0.9 ps on its own estimate before its new route. r26 was ended by the session's stop during the ECO's route and has no final database. `make signoff` of its commit b13ad8e from a clean checkout fails on setup at SS in func: -5.9 ps on u_replay_buffer.u_resend.slot_qp[3] to old_end[10], 20 endpoints missing by 60.4 ps in all, since that ECO repaired setup to a margin of 0 ps and its new route of the whole block then moved slack by a few ps.

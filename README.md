@@ -2,9 +2,9 @@
 
 Bago-RTE is the PCIe-to-RDMA tunnel engine of a composable storage-fabric adapter, one instance per 200G fabric port. Host writes that hit a BAR window leave the block as RDMA WRITEs, host reads leave as RDMA READs, and READ responses return to the host as completions. The block is one flat level, `bago_rte`, in ASAP7 at 900 MHz, with 22 SRAM macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![routed layout](runs/route_r25.png)
+![routed layout](runs/route_r29.png)
 
-The picture is the routed block of run r25 (signal wires on M3 to M7 and the macros' outlines with their names, drawn by `make picture`): the eight replay columns (bank0 lo to bank3 hi) at the west end under a dense layer of M6, the send context register files (ctx0, ctx2, ctx3) at the south middle, the ORT halves and ctx1 in the shared zone, and the TX and RX FIFO register files (tx 0 to 3, rx 0 to 3) under the north edge.
+The picture is the routed block of run r29 (signal wires on M3 to M7 and the macros' outlines with their names, drawn by `make picture`): the eight replay columns (bank0 lo to bank3 hi) at the west end under a dense layer of M6, the send context register files (ctx0, ctx2, ctx3) at the south middle, the ORT halves and ctx1 in the shared zone, and the TX and RX FIFO register files (tx 0 to 3, rx 0 to 3) under the north edge.
 
 The specification is `doc/plan.rst` (structure, clocks, resets, floorplan, budgets) and `doc/interface.rst` (ports, formats, registers, and the outcome wherever requests meet). `doc/integration.rst` is for the adapter's top-level owner, `doc/design_review.rst` keeps the review table and `doc/checks.rst` describes the project's own checks.
 

@@ -26,13 +26,13 @@ A layout is signed off only when SIGNOFF PASS and every own script pass on it. N
 - **r28** (run record r28) lays out r26's RTL, trees and route with the ECO of commit e7c791e, which routes in one session and swaps to SLVT in a stage of its own, and the swap stage of commit 12deb6e, which swaps by `replace_cell` alone: `make signoff FLOW_THREADS=12` in a clean clone on r27's build folder, synthesis to the detailed route kept by their stamps (built in r27 at b13ad8e with the same inputs), the ECO at e7c791e, the swap stage onward at 12deb6e. The ECO repeated r27's figures (setup at SS -16.5 ps before, +11.0 ps on its estimate, -6.1 ps on its new route); the swap stage gave 120 cells on the worst paths their SLVT twins, and no net's pins or wires changed. **Signoff: SIGNOFF FAIL on drc**: 38,197 markers in five rules on 146 of 728 windows (V1.M2.EN.2 34,072, M3.S.6 3,526, M2.S.6 571, V1.S.3 24, M4.S.2 4), since the swap stage wrote its database after an extraction, which writes every wire again without the detailed router's patches (each row in `signoff/pending`; commit fb00968 mends the stage). Every other group that reported passes: lvs 7 of 7 (no missing wire, no open, no short), slack 42 of 42 with setup at SS +16.5 ps in func (u_replay_buffer.u_free_walker.start_write_address[0] to window[17]) and hold at FF +6.0 ps in both modes, gatesim 24 of 24, rtl 7 of 7, equiv, bench, coverage, mutants, crossings, electrical, corners, parasitics, power, placement, grid, clocks, sdc, constraints, exceptions, IR and macros; the routing check had not ended when the run was stopped, beside r29, after 9,433 s. Of the own scripts, the clock tree check passes every item (at SS core_clk 334.8 ps in func and 338.8 ps in shift, 71.0 ps of skew; ring_clk 66.4 ps of skew), the skew schedule check 12 of 12, the SLVT share (2.88%) and the hold-buffer area (4.70%); utilization at floorplan is 55.1% against 52% within 2 (listed). r28 is the last finished layout and is not signed off.
 - **r27** (run record r27) lays out r26's RTL and trees with the ECO of commit 6cfbe51, which repairs setup to a 10 ps margin ahead of its new route and then mends setup at SS on the new wires by SLVT swaps alone: `make signoff` in a clean clone on twelve flow threads, synthesis to the detailed route at b13ad8e (r26's figures exactly), the ECO onward at 6cfbe51. The ECO repaired setup at SS from -16.5 ps to +11.0 ps on its own estimate (10 resized gates, 5 pin swaps) and hold at FF to +10.0 ps (730 buffers) ahead of its new route; on the new wires (own extraction) setup at SS read -6.1 ps (22 endpoints under 3 ps), so the new route took 17.1 ps, and three SLVT swaps on the routed block brought it to +12.4 ps (worst u_replay_buffer.u_resend.old_end[10]) with hold at FF +6.0 ps. `signoff run --only slack` on the ECO's database (5_4_eco.odb, through a copy of the configuration naming it): PASS, 42 of 42 items, setup +13.2 ps and hold +6.0 ps at the least. `make signoff`'s signoff run failed lvs (26 nets open, 35 wire shapes of the database missing from the GDS) and was then ended by the session's stop, so r27 has no result for the groups after lvs and none for the own scripts. The swaps, run in the ECO's session after its detailed route, had left every net of the three swapped flops and of cells next to them without wires, and KLayout's DEF reader had streamed 35 wire end stubs short; commit e7c791e mends both (see Known weaknesses). r27 is not signed off.
 - **r26** (run record r26) lays out the RTL of r25 with the clock trees of commit f39f7b5: the core mux is driven by its pins without a port buffer (it sits 12 um from them), no zone buffer drives more than 12 loads, and the ring tree's split top sits on the spine under the replay columns with its leaves and first level kept to one side of each column. Synthesis to placement at commit 482e2a2 (r25's exactly), the clock tree stage onward at f39f7b5. At the tree stage, after repair, the own clock tree check with placement parasitics reads at SS core_clk 271.1 to 344.1 ps in func and 272.9 to 346.0 ps in shift (73.0 ps of skew; r25's tree read 366.9 ps at the same stage), ring_clk 52.3 ps of skew and mac_clk 35.8 ps. Global route: no overflow, setup +5.10 ps (flow's estimate); detailed route 0 violations. On the routed database before the ECO (5_3_fillcell.odb with the ECO's own extraction) the own clock tree check passes every item in both modes at both corners: at SS core_clk 263.9 to 333.6 ps in func and 267.5 to 337.2 ps in shift (69.7 ps of skew), ring_clk 66.5 ps of skew (193.0 to 259.4 ps), mac_clk 33.1 ps. The ECO repaired setup at SS from -16.5 ps (79 endpoints, worst u_send_context.read_count[193]) to +0.9 ps on its own estimate before its new route. r26 was ended by the session's stop during the ECO's route and has no final database. `make signoff` of its commit b13ad8e from a clean checkout fails on setup at SS in func: -5.9 ps on u_replay_buffer.u_resend.slot_qp[3] to old_end[10], 20 endpoints missing by 60.4 ps in all, since that ECO repaired setup to a margin of 0 ps and its new route of the whole block then moved slack by a few ps.
-- **r25** (run record r25; the figures in the table below) lays out all seven repairs: `make signoff` in a clean clone (twelve flow threads, empty build folder, lock folder beside the checkout), synthesis to the clock tree at commit 0f9dea4 (RTL of db5bba5, tree of 0f9dea4), global route, route, ECO, finish and the signoff run at commit a7c860b, which keeps the detailed router's vias off the cuts inside the ICGx8DC clock gates (`flow/via_keepout.tcl`). No ECO script or patch outside the flow's stages was used. **Signoff: SIGNOFF PASS** (28 groups): setup is met at every corner in both modes, by 1.0 ps at the least (func at SS, u_replay_buffer.u_resend.slot_qp to old_end), hold by 8.1 ps (FF, both modes), with drc, lvs, routing, equiv, rtl, gatesim (24 of 24), bench, coverage, mutants, IR (2.55% on VSS, estimate) and power (213.0 mW, estimate) passing. Of the own scripts, scan flush (16 of 16 chains), the four-state reset check, the SLVT share and the hold-buffer area pass; the clock tree check fails at SS on the core tree's insertion (365.1 ps in func and 368.4 ps in shift, later than release 1.1's listed 352.8 and 356.2 ps) and on the ring tree's skew (84.6 ps), the skew schedule check fails on that ring skew (10 of 12), and utilization at floorplan is 55.1% against 52% within 2. Each of these stands in `signoff/pending` with its figure and cause, so r25 is not signed off.
+- **r25** (run record r25; the table's figures that name it) lays out all seven repairs: `make signoff` in a clean clone (twelve flow threads, empty build folder, lock folder beside the checkout), synthesis to the clock tree at commit 0f9dea4 (RTL of db5bba5, tree of 0f9dea4), global route, route, ECO, finish and the signoff run at commit a7c860b, which keeps the detailed router's vias off the cuts inside the ICGx8DC clock gates (`flow/via_keepout.tcl`). No ECO script or patch outside the flow's stages was used. **Signoff: SIGNOFF PASS** (28 groups): setup is met at every corner in both modes, by 1.0 ps at the least (func at SS, u_replay_buffer.u_resend.slot_qp to old_end), hold by 8.1 ps (FF, both modes), with drc, lvs, routing, equiv, rtl, gatesim (24 of 24), bench, coverage, mutants, IR (2.55% on VSS, estimate) and power (213.0 mW, estimate) passing. Of the own scripts, scan flush (16 of 16 chains), the four-state reset check, the SLVT share and the hold-buffer area pass; the clock tree check fails at SS on the core tree's insertion (365.1 ps in func and 368.4 ps in shift, later than release 1.1's listed 352.8 and 356.2 ps) and on the ring tree's skew (84.6 ps), the skew schedule check fails on that ring skew (10 of 12), and utilization at floorplan is 55.1% against 52% within 2. Each of these stands in `signoff/pending` with its figure and cause, so r25 is not signed off.
 - **r24** (run record r24), the same RTL with the tree of 0f9dea4, was ended by the session's stop during the ECO's route and has no final database.
 - **r23** (run record r23), the RTL of 0c859ee, has the first six repairs but not the seventh: SIGNOFF FAIL on setup (-25.1 ps at SS on the down marks' sweep, which db5bba5 puts in three register stages) and on drc (two V1.S.2 markers, router vias diagonal to a cut inside an ICGx8DC, which `flow/via_keepout.tcl` now keeps apart); its core tree read 364.1 ps in func and 367.0 ps in shift at SS.
 - **r22** (run record r22), the RTL of 80ee96a, has the first five repairs and lacks both QP repairs (0c859ee and db5bba5): SIGNOFF PASS at commit 16f1a27, but the own clock tree check fails at SS (core tree 359.5 ps in func and 363.3 ps in shift, 84.3 ps of skew) and the skew schedule check passes 10 of 12 items.
 - Release 1.1 (r18, before the repairs) ended in SIGNOFF PASS with its core tree at 352.8 and 356.2 ps at SS; release 1.0 (r15) missed hold.
 
-Bench, coverage and mutant figures in the table come from r25's signoff run (commit a7c860b), whose RTL and bench are those of commit 10cd85c; the clock, cell and skew schedule figures from the own scripts on r28 (commit 12deb6e).
+Bench, coverage and mutant figures in the table come from r25's signoff run (commit a7c860b), whose RTL and bench are those of commit 10cd85c; the clock, cell and skew schedule figures from the own scripts on r28 (commit 12deb6e), and setup and hold from r29's slack check (commit fb00968).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -50,8 +50,8 @@ Bench, coverage and mutant figures in the table come from r25's signoff run (com
 | cells after synthesis, buffers and ties aside | 150,000 (1.5 x the planned 100,000) | 113,540 (124,985 in all) in r09; the synthesis of r11, which keeps every flop, has 125,782 in all and 28,574 flops (not counted without buffers) | synthesis of r09 and r11 |
 | die area | <= 67,938 um2 | 67,938 um2 (514.56 x 132.03 um, fixed in the flow settings) | r25 |
 | utilization at floorplan | 52% within 2 points | 55.1% on the frozen outline (over, pending; the down marks' 1,664 flops added in commit 0c859ee); 58.7% in the final database | own cell check on r28 |
-| setup at SS with OCV, func and shift | WNS >= 0 | met at every corner in both modes; func SS +1.0 ps (u_replay_buffer.u_resend.slot_qp[5] to old_end[10]), shift SS +257.5 ps | signoff run on r25 |
-| hold at SS and FF | >= 0 | func: SS +27.0 ps, TT +16.0 ps, FF +8.1 ps; shift: SS +24.5 ps, TT +16.0 ps, FF +8.1 ps | signoff run on r25 |
+| setup at SS with OCV, func and shift | WNS >= 0 | met at every corner in both modes; func SS +16.5 ps (u_replay_buffer.u_free_walker.start_write_address[0] to window[17]), shift SS +248.1 ps | signoff run on r29 (slack 42 of 42; the run had not ended) |
+| hold at SS and FF | >= 0 | func: SS +27.0 ps, TT +14.8 ps, FF +6.0 ps; shift: SS +26.6 ps, TT +14.8 ps, FF +6.0 ps | signoff run on r29 (slack 42 of 42) |
 | SLVT share of cells | <= 32% | 2.88% (4,283 of 148,825 cells) | own cell check on r28 |
 | insertion delay per domain | <= 350 ps | at SS: core_clk 334.8 ps func and 338.8 ps shift, mac_clk 193.0 and 311.2 ps, ring_clk 259.7 and 300.1 ps; at FF core_clk 243.3 and 245.0 ps | own clock tree check on r28 (flow's SPEF) |
 | skew per domain | <= 80 ps | at SS: core_clk 71.0 ps, mac_clk 33.0 ps, ring_clk 66.4 ps, in both modes; at FF 59.3, 24.6 and 54.2 ps | own clock tree check on r28 (flow's SPEF) |

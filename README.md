@@ -44,7 +44,7 @@ Bench, coverage and mutant figures in the table come from r25's signoff run (com
 | four-state reset check | no control output unknown | 10 of 10 outputs in 4 runs, every module read by Icarus | `make reset-check` at commit a7c860b (r25's checkout) |
 | final netlist against the RTL (rtl check) | proved equal | routed netlist of r25 proved, 7 of 7 items; 90 of 95,444 compare points rest on 20,000 random cycles | signoff run on r25 |
 | power at the workload | (figure) | 213.0 mW, 167.0 mW of it in the macros, estimate (typical-only macro views) | signoff run on r25 |
-| routing and layout | clean | detailed route and the ECO's route 0 violations; equiv, structure, crossings, placement, grid, macros, routing, lvs and drc pass (drc on 146 of 728 windows, no V1.S.2 marker) | signoff run on r25 |
+| routing and layout | clean | detailed route and the ECO's route 0 violations; lvs, drc (146 of 728 windows), equiv, structure, crossings, placement, grid and macros pass; the routing check had not reported (on r25 every one of these passed, routing included) | signoff run on r29 |
 | line and branch coverage | 90% each | 99.06% lines, 98.68% branches | signoff run on r25 |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (survivor 100, see Known weaknesses) | signoff run on r25 |
 | cells after synthesis, buffers and ties aside | 150,000 (1.5 x the planned 100,000) | 113,540 (124,985 in all) in r09; the synthesis of r11, which keeps every flop, has 125,782 in all and 28,574 flops (not counted without buffers) | synthesis of r09 and r11 |

@@ -106,7 +106,7 @@ Other targets:
 | `make views` | hand-off views in build/views: GDS, netlist, SPEF, SDC, LEF abstract and a timing model for each corner |
 | `make bench` | every bench run, logs in build/bench/ |
 | `make synth` ... `make finish` | ORFS stages into build/flow/ (synth, floorplan, place, cts, grt, route, eco, swap, finish); a stage is rebuilt when its inputs' content changes |
-| `make eco`, `make swap` | the post-route ECO (`flow/eco.tcl`): setup and hold repair on the extracted wires of 5_3_fillcell.odb and a new detailed route of the whole block, into 5_4_eco.odb; then SLVT swaps where setup at SS on the new wires is under 3 ps, in a session of their own (`flow/eco_swap.tcl`), into 5_5_swap.odb, which stands in for 5_route.odb; two stages between route and finish |
+| `make eco`, `make swap` | the post-route ECO (`flow/eco.tcl`): setup and hold repair on the extracted wires of 5_3_fillcell.odb and a new detailed route of the whole block, into 5_4_eco.odb; then SLVT swaps where setup at SS on the new wires is under 3 ps, chosen in a session of their own (`flow/eco_swap.tcl`) and applied to 5_4_eco.odb without an extraction (`flow/eco_swap_apply.tcl`), into 5_5_swap.odb, which stands in for 5_route.odb; two stages between route and finish |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-flush`, `make reset-check` | the scan shift simulation and the four-state reset check alone |

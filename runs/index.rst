@@ -300,10 +300,22 @@ Runs
      - 148,825 cells, 23,482 um2 of cells, 58.7%
    * - r29 release run of the swap stage of fb00968 (swaps applied without
        an extraction) on r28's ECO route
+     - signoff run ended by the session's stop with no verdict: every
+       group that reported passes (drc 3 of 3, lvs 7 of 7, slack 42 of 42);
+       routing, IR, power, clocks, sdc, constrained and exceptions had not
+       reported; own scripts pass but the listed utilization
+     - +16.5 (func, SS, signoff)
+     - 0
+     - FF +6.0, TT +14.8, SS +26.6 (signoff); 730 ECO hold buffers
+     - 0
+     - 0 (router and signoff drc, 146 of 728 windows)
+     - as r28
+   * - r30 release run: ``make signoff`` of commit 0850b5d from a clean
+       checkout with an empty build folder
      - running
      - (running)
      - (running)
      - (running)
-     - 0
+     - 0 at global route
      - (running)
-     - as r28
+     - (running)

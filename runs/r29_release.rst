@@ -34,10 +34,11 @@ Stages
      - ``flow/def_wires.py`` found no end stub in 6_final.def (the
        router's encoding), and KLayout's DEF reader joined no path
    * - signoff run (twelve jobs)
-     - so far: lock, size, structure, design, bench, coverage, placement,
-       equiv, grid, mutants, gatesim (24 of 24), rtl (7 of 7), crossings,
-       lvs (7 of 7), electrical, parasitics, macros, corners and slack (42
-       of 42; setup at SS +16.5 ps in func, u_replay_buffer.u_free_walker
+     - ended by the session's stop with no verdict. Until then: lock, size,
+       structure, design, bench, coverage, placement, equiv, grid, mutants,
+       gatesim (24 of 24), rtl (7 of 7), crossings, lvs (7 of 7),
+       electrical, parasitics, macros, corners and slack (42 of 42; setup at
+       SS +16.5 ps in func, u_replay_buffer.u_free_walker
        start_write_address[0] to window[17]; hold at FF +6.0 ps in both
        modes) pass, and **drc passes**, 3 of 3 items on 146 of the 728
        windows (2,964 s)
@@ -48,3 +49,8 @@ Stages
        chains (30,543 flops, 4,442 cycles of scan_clk); four-state reset
        check 10 of 10 outputs; SLVT 2.88%, hold buffers 4.70%;
        utilization at floorplan 55.1% (listed)
+
+Routing, ir, power, clocks, sdc, constrained and exceptions had not
+reported when the session's stop ended the run, and the build folder was
+not kept, so r29 has no verdict; run r30 lays the same flow out again from
+a clean checkout.

@@ -1,0 +1,39 @@
+===========================================================================
+r30 Release run of commit 0850b5d from a clean checkout
+===========================================================================
+
+``make signoff FLOW_THREADS=12`` in a clean clone of commit 0850b5d with an
+empty build folder (a link to a new folder under /var/cache) and no other
+run on the machine: every stage from synthesis to the own scripts runs in
+this one run. The flow's inputs are those of r29 (commit fb00968; the
+commits after it change documents and the pending list only), and the
+RTL, trees and route those of r26 to r29.
+
+Stages
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis
+     - 5.1 min
+     - 137,239 cells, 33,238 um2 with macros (as r25 and r26)
+   * - floorplan
+     - 4.2 min
+     -
+   * - placement
+     - 38 min
+     -
+   * - clock tree
+     - about 20 min
+     - 9,486 hold buffers; setup +5.64 ps, hold +6.52 ps (the flow's
+       estimates; r26's figures)
+   * - global route
+     - 59 min
+     - no overflow; setup +5.10 ps; 1,134 hold buffers (r26's figures)
+   * - detailed route
+     - (running)
+     - 65,997 violations after the first iteration (r26's figure)

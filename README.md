@@ -20,19 +20,15 @@ The RTL carries seven repairs over release 1.1, each with a directed test in the
 - a QP that is disabled and set up again while its packets are stored has those packets freed as they become the oldest and never sent again by a resend, whatever next PSN the ring master writes; before, they stayed stored and intake stopped for good once the buffer filled behind them (replay run, part qp_reuse, and a scenario of the replay unit bench). Each QP has a down mark, the 12-bit write position copied while the QP is down (`doc/plan.rst`, replay buffer). The part passes on a bench build with 16 windows as well as with the default 4 (a build with the instance's WINDOWS set to 16, outside `make bench`), and fails on the RTL before the repair at both counts
 - a resend that waits while its QP is disabled or enters the error state, and is set up again, sends no packet whose header it reads after that; before, it sent all the old connection's stored packets with their old addresses, R_Key and PSNs (replay run, part resend_reuse, with 4 and with 16 windows; commit db5bba5, which also puts the sweep that drops reached down marks in three register stages)
 
-A layout is signed off only when SIGNOFF PASS and every own script pass on it. No layout of this RTL is signed off. Each layout, by what it passed and failed:
+A layout is signed off only when SIGNOFF PASS and every own script pass on it. No layout of this RTL is signed off yet:
 
-- **r29** (run record r29) lays out r28's database again from the ECO's route with the swap stage of commit fb00968, which lists the SLVT swaps and applies them to the ECO's database in a session without an extraction: `make signoff FLOW_THREADS=12` in a clean clone of fb00968 on a copy of r28's build folder (synthesis to the ECO kept by their stamps). Its swap stage made r28's 120 swaps and kept the router's patches. Its signoff run had not ended when this status was written: lock, size, structure, design, bench, coverage, placement, equiv, grid, mutants, gatesim (24 of 24), rtl (7 of 7), drc (3 of 3 items on the 146 windows read, no marker judged), lvs (7 of 7), crossings, electrical, parasitics, macros, corners and slack (42 of 42: setup at SS +16.5 ps in func, hold at FF +6.0 ps in both modes) pass, and routing, IR, power, clocks, sdc, constrained and exceptions had not reported, so no verdict stands on it yet. Of the own scripts, run on its final database beside the signoff run, the clock tree check passes every item with r28's figures, the skew schedule check 12 of 12, scan flush 16 of 16 chains, the four-state reset check 10 of 10 outputs, the SLVT share (2.88%) and the hold-buffer area (4.70%); utilization at floorplan is 55.1% (listed).
-- **r28** (run record r28) lays out r26's RTL, trees and route with the ECO of commit e7c791e, which routes in one session and swaps to SLVT in a stage of its own, and the swap stage of commit 12deb6e, which swaps by `replace_cell` alone: `make signoff FLOW_THREADS=12` in a clean clone on r27's build folder, synthesis to the detailed route kept by their stamps (built in r27 at b13ad8e with the same inputs), the ECO at e7c791e, the swap stage onward at 12deb6e. The ECO repeated r27's figures (setup at SS -16.5 ps before, +11.0 ps on its estimate, -6.1 ps on its new route); the swap stage gave 120 cells on the worst paths their SLVT twins, and no net's pins or wires changed. **Signoff: SIGNOFF FAIL on drc**: 38,197 markers in five rules on 146 of 728 windows (V1.M2.EN.2 34,072, M3.S.6 3,526, M2.S.6 571, V1.S.3 24, M4.S.2 4), since the swap stage wrote its database after an extraction, which writes every wire again without the detailed router's patches (each row in `signoff/pending`; commit fb00968 mends the stage). Every other group that reported passes: lvs 7 of 7 (no missing wire, no open, no short), slack 42 of 42 with setup at SS +16.5 ps in func (u_replay_buffer.u_free_walker.start_write_address[0] to window[17]) and hold at FF +6.0 ps in both modes, gatesim 24 of 24, rtl 7 of 7, equiv, bench, coverage, mutants, crossings, electrical, corners, parasitics, power, placement, grid, clocks, sdc, constraints, exceptions, IR and macros; the routing check had not ended when the run was stopped, beside r29, after 9,433 s. Of the own scripts, the clock tree check passes every item (at SS core_clk 334.8 ps in func and 338.8 ps in shift, 71.0 ps of skew; ring_clk 66.4 ps of skew), the skew schedule check 12 of 12, the SLVT share (2.88%) and the hold-buffer area (4.70%); utilization at floorplan is 55.1% against 52% within 2 (listed). r28 is the last finished layout and is not signed off.
-- **r27** (run record r27) lays out r26's RTL and trees with the ECO of commit 6cfbe51, which repairs setup to a 10 ps margin ahead of its new route and then mends setup at SS on the new wires by SLVT swaps alone: `make signoff` in a clean clone on twelve flow threads, synthesis to the detailed route at b13ad8e (r26's figures exactly), the ECO onward at 6cfbe51. The ECO repaired setup at SS from -16.5 ps to +11.0 ps on its own estimate (10 resized gates, 5 pin swaps) and hold at FF to +10.0 ps (730 buffers) ahead of its new route; on the new wires (own extraction) setup at SS read -6.1 ps (22 endpoints under 3 ps), so the new route took 17.1 ps, and three SLVT swaps on the routed block brought it to +12.4 ps (worst u_replay_buffer.u_resend.old_end[10]) with hold at FF +6.0 ps. `signoff run --only slack` on the ECO's database (5_4_eco.odb, through a copy of the configuration naming it): PASS, 42 of 42 items, setup +13.2 ps and hold +6.0 ps at the least. `make signoff`'s signoff run failed lvs (26 nets open, 35 wire shapes of the database missing from the GDS) and was then ended by the session's stop, so r27 has no result for the groups after lvs and none for the own scripts. The swaps, run in the ECO's session after its detailed route, had left every net of the three swapped flops and of cells next to them without wires, and KLayout's DEF reader had streamed 35 wire end stubs short; commit e7c791e mends both (see Known weaknesses). r27 is not signed off.
-- **r26** (run record r26) lays out the RTL of r25 with the clock trees of commit f39f7b5: the core mux is driven by its pins without a port buffer (it sits 12 um from them), no zone buffer drives more than 12 loads, and the ring tree's split top sits on the spine under the replay columns with its leaves and first level kept to one side of each column. Synthesis to placement at commit 482e2a2 (r25's exactly), the clock tree stage onward at f39f7b5. At the tree stage, after repair, the own clock tree check with placement parasitics reads at SS core_clk 271.1 to 344.1 ps in func and 272.9 to 346.0 ps in shift (73.0 ps of skew; r25's tree read 366.9 ps at the same stage), ring_clk 52.3 ps of skew and mac_clk 35.8 ps. Global route: no overflow, setup +5.10 ps (flow's estimate); detailed route 0 violations. On the routed database before the ECO (5_3_fillcell.odb with the ECO's own extraction) the own clock tree check passes every item in both modes at both corners: at SS core_clk 263.9 to 333.6 ps in func and 267.5 to 337.2 ps in shift (69.7 ps of skew), ring_clk 66.5 ps of skew (193.0 to 259.4 ps), mac_clk 33.1 ps. The ECO repaired setup at SS from -16.5 ps (79 endpoints, worst u_send_context.read_count[193]) to +0.9 ps on its own estimate before its new route. r26 was ended by the session's stop during the ECO's route and has no final database. `make signoff` of its commit b13ad8e from a clean checkout fails on setup at SS in func: -5.9 ps on u_replay_buffer.u_resend.slot_qp[3] to old_end[10], 20 endpoints missing by 60.4 ps in all, since that ECO repaired setup to a margin of 0 ps and its new route of the whole block then moved slack by a few ps.
-- **r25** (run record r25; the table's figures that name it) lays out all seven repairs: `make signoff` in a clean clone (twelve flow threads, empty build folder, lock folder beside the checkout), synthesis to the clock tree at commit 0f9dea4 (RTL of db5bba5, tree of 0f9dea4), global route, route, ECO, finish and the signoff run at commit a7c860b, which keeps the detailed router's vias off the cuts inside the ICGx8DC clock gates (`flow/via_keepout.tcl`). No ECO script or patch outside the flow's stages was used. **Signoff: SIGNOFF PASS** (28 groups): setup is met at every corner in both modes, by 1.0 ps at the least (func at SS, u_replay_buffer.u_resend.slot_qp to old_end), hold by 8.1 ps (FF, both modes), with drc, lvs, routing, equiv, rtl, gatesim (24 of 24), bench, coverage, mutants, IR (2.55% on VSS, estimate) and power (213.0 mW, estimate) passing. Of the own scripts, scan flush (16 of 16 chains), the four-state reset check, the SLVT share and the hold-buffer area pass; the clock tree check fails at SS on the core tree's insertion (365.1 ps in func and 368.4 ps in shift, later than release 1.1's listed 352.8 and 356.2 ps) and on the ring tree's skew (84.6 ps), the skew schedule check fails on that ring skew (10 of 12), and utilization at floorplan is 55.1% against 52% within 2. Each of these stands in `signoff/pending` with its figure and cause, so r25 is not signed off.
-- **r24** (run record r24), the same RTL with the tree of 0f9dea4, was ended by the session's stop during the ECO's route and has no final database.
-- **r23** (run record r23), the RTL of 0c859ee, has the first six repairs but not the seventh: SIGNOFF FAIL on setup (-25.1 ps at SS on the down marks' sweep, which db5bba5 puts in three register stages) and on drc (two V1.S.2 markers, router vias diagonal to a cut inside an ICGx8DC, which `flow/via_keepout.tcl` now keeps apart); its core tree read 364.1 ps in func and 367.0 ps in shift at SS.
-- **r22** (run record r22), the RTL of 80ee96a, has the first five repairs and lacks both QP repairs (0c859ee and db5bba5): SIGNOFF PASS at commit 16f1a27, but the own clock tree check fails at SS (core tree 359.5 ps in func and 363.3 ps in shift, 84.3 ps of skew) and the skew schedule check passes 10 of 12 items.
-- Release 1.1 (r18, before the repairs) ended in SIGNOFF PASS with its core tree at 352.8 and 356.2 ps at SS; release 1.0 (r15) missed hold.
+- **r30** (run record r30) is under way: `make signoff FLOW_THREADS=12` of commit 0850b5d in a clean clone with an empty build folder, every stage from synthesis onward in that one run. Its stages so far repeat r26's figures (same RTL, flow and thread count): 1,134 hold buffers and no overflow at global route, 65,997 violations after the detailed router's first iteration. No result of its signoff run or own scripts exists yet.
+- **r29** (run record r29) has no verdict. It laid r28's ECO route out again with the swap stage of commit fb00968, which lists the SLVT swaps and applies them without an extraction, on a copy of r28's build folder. Its signoff run passed every group that reported: drc (3 of 3 items on 146 of 728 windows), lvs (7 of 7), slack (42 of 42: setup at SS +16.5 ps in func, hold at FF +6.0 ps in both modes), gatesim (24 of 24), rtl (7 of 7), equiv, bench, coverage, mutants and the rest named in its run record; routing, IR, power, clocks, sdc, constrained and exceptions had not reported when the session ended it, and its build folder is lost. Its own scripts passed every item but utilization at floorplan (55.1%, listed).
+- **r28** (run record r28) is the last finished layout: **SIGNOFF FAIL on drc**, 38,197 markers in five rules on 146 of 728 windows, since its swap stage wrote its database after an extraction, which writes every wire again without the detailed router's patches. Each rule stands in `signoff/pending` with its figure and cause; commit fb00968 mends the stage, and r29's drc passes. Every other group that reported passed; its routing check had not ended when the run was stopped.
 
-Bench, coverage and mutant figures in the table come from r25's signoff run (commit a7c860b), whose RTL and bench are those of commit 10cd85c; the clock, cell and skew schedule figures from the own scripts on r28 (commit 12deb6e), and setup and hold from r29's slack check (commit fb00968).
+Earlier layouts, and what each passed and failed, are in the table of runs (`runs/index.rst`) and their run records. The last one to end in SIGNOFF PASS is r25 (commit a7c860b), whose own clock tree and skew schedule checks failed on the core tree's insertion and the ring tree's skew; the trees of commit f39f7b5 mend both.
+
+Bench, coverage and mutant figures in the table come from r25's signoff run (commit a7c860b), whose RTL and bench are those of commit 10cd85c; the clock, cell and skew schedule figures from the own scripts on r28 (commit 12deb6e), and setup, hold and layout from r29's signoff run (commit fb00968).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -72,20 +68,19 @@ The RTL was frozen at commit cefbba6, with an outline of 510.19 x 127.71 um core
 
 - The rtl check proves the routed netlist of r25, whose synthesis keeps every flop (r11: `-keepdc` and no memory widening); the next states of 90 of 95,444 compare points rest on random runs. Before r11, Yosys had merged the four zone reset pipes into one flop, against the plan's one stage per zone, and other flops with equal inputs, which the check could not pair.
 - The synthesized size is 124,985 cells, 113,540 without buffers and ties, more than twice the requirements' estimate of 50,000 cells at the smallest window count. Most of it is 28,158 flops: boundaries registered on both sides of each unit, 256-bit staging registers on the PCIe and MAC paths (pkt_data, rxf_data, pcie_tx_tdata and the completion builder's beat store), the replay free walker's shadow (1,664 flops), the per-QP read counts and the 1,024 start-of-packet bits. The synthesis of commit 0c859ee has 137,312 cells in all against 126,711 for commit 80ee96a (r21); the only RTL change between them is the replay buffer's down marks (128 x 13 flops, their write enables and three 128-way reads). Recovering that area would take registering each boundary once, moving the start-of-packet bits and the free walker's shadow into a register file macro, and sharing one beat store between the completion builder and the RX path. The down marks could move into a register file macro in the same way.
-- The post-route ECO (`make eco`, `flow/eco.tcl`, one round for both modes) is a stage between route and finish since commit 34e7edb, and it routes the whole block again from its guides, which doubles the detailed routing time (r18: 92 min for the route, 84 min for the ECO's route, twelve threads). Its earlier form rerouted only the changed nets and kept every other net's wires; on r13 and r15 its detailed route then read about two million violations in the first iteration (run record r16). On ORFS's gcd example the same round showed why: a detailed route in a fresh session plans every net that has a guide on top of the kept wires and leaves a net without a guide open, and it routed clean only once every signal wire was destroyed (run record r18). The new route moves slack by a few ps either way (r22: the ECO's +10.0 ps of hold became +6.9 ps at FF; r25: its +5.2 ps of setup at SS became +1.0 ps; r27: +11.0 ps became -6.1 ps), so the ECO repairs both setup and hold to a 10 ps margin ahead of it, and the next stage (`make swap`, `flow/eco_swap.tcl`), in a session of its own, gives every cell that drives a pin on the worst path to an endpoint still under 3 ps of setup at SS on the new wires its SLVT twin by `replace_cell`, which keeps the routes (same outline and pins); a swap that leaves hold at its output under 5 ps is taken back, and the stage stops if a cell changes other than to its SLVT twin, if any net's pins or wire change, or if a net is left without a complete route (FLW-980 to 986). The swaps are not repair_timing's: in r27 its Vt swaps, run in the ECO's own session after the detailed route, left 26 nets without wires, which the ECO's route check, made before them, did not see, and in r28 they crashed the swap stage's fresh session in the global router's callback on the block (run records r27 and r28). The cause inside OpenROAD has not been found. The stage extracts its input to time the swaps, and OpenROAD's extraction writes every net's wire again without the detailed router's patches (RECT), so the swaps go to a list (5_5_swap_list.tcl) that `flow/eco_swap_apply.tcl` applies to the ECO's database as read, in a session without an extraction; r28's stage wrote its extracted database and failed signoff's drc on the lost patches. The Vt swaps can only speed up cells that are not SLVT already; a path that needs more than that after the new route would need another round of the ECO. The scan ports get their shift hold budget in the ECO only (`flow/scan_hold.tcl`); the tree stage does not time them, so a path from scan_in is first repaired after routing.
+- The post-route ECO (`make eco`, `flow/eco.tcl`, one round for both modes) routes the whole block again from its guides, which doubles the detailed routing time (r26: 97 min for the route; r27: 97 min in the ECO's router, twelve threads). A route of the changed nets alone, keeping every other net's wires, read about two million violations in its first iteration, since a detailed route in a fresh session plans every net that has a guide on top of the kept wires (run records r16 and r18). The new route moves slack by a few ps either way (setup at SS by 17 ps in r27), so the ECO repairs setup and hold to a 10 ps margin ahead of it, and the swap stage (`make swap`) then gives every cell that drives a pin on the worst path to an endpoint still under 3 ps of setup at SS on the new wires its SLVT twin, which keeps every route (same outline and pins). `flow/eco_swap.tcl` chooses the swaps on an extraction of the ECO's database and lists them, taking back any that leaves hold at its output under 5 ps; `flow/eco_swap_apply.tcl` applies the list to the database as read, in a session without an extraction, since OpenROAD's extraction writes every wire again without the detailed router's patches (r28's drc markers). The stage stops if a cell changes other than to its SLVT twin, if any net's pins or wires change, or if a net is left without a complete route (FLW-980 to 986). repair_timing's own Vt swaps are not used on the routed block: in r27 they left nets without wires, and in r28 they crashed a fresh session in the global router's callback, for a cause inside OpenROAD that has not been found. Vt swaps can only speed up cells that are not SLVT already; a path that needs more after the new route would need another round of the ECO. The scan ports get their shift hold budget in the ECO only (`flow/scan_hold.tcl`); the tree stage does not time them, so a path from scan_in is first repaired after routing.
 - Mutant 100 (a term of tx_merge redundant with replay_busy) survives; `make proof` proves with SymbiYosys that the term never decides the grant, while signoff's mutant analysis cuts the link between the two modules.
 - The exact figures that the bench checks at the ports (TX intake under back-pressure, the RX FIFO capacity at mac_rx_tready, the edges after a TX FIFO clear, the window of the QP-error race) follow the present pipeline depths; a change of depth must update the interface note and the bench together.
 - The LEF abstract obstructs the whole of M1 to M9 over the block, M9 included, so the adapter's grid must connect at the shapes of the VDD and VSS pins.
-- r09's detailed route ran about twice as slowly as r06's and needed more than twice the memory. Probes in r10 put this on the clock tree's non-default rule of double width and spacing: defined in r06's block on no net it raised the router's memory at 20% of the first iteration from 14.4 to 27.5 GB, and r09 written without it routed at 18.6 GB. A rule of double width only costs nothing, but the kit's width tables forbid 0.048 um on M4 and M5. The tree is on default wires now, and the detailed route of a tree with wide wires stays out of reach on this machine's 47 GB.
-- The core tree's insertion at SS has little margin: r28 reads 334.8 ps in func and 338.8 ps in shift against 350 ps, with 71.0 ps of skew (own clock tree check, flow's SPEF). The trees of commit f39f7b5 removed two causes found in r25 (365.1 and 368.4 ps): the BUFx24 at core_clk's pin, 12 um from the mux, added a stage (19 ps), and zone 2's upper zone buffer drove 17 second-level buffers, whose far loads set the latest sink. The trunk still runs along the south edge, so sinks under the north edge are reached through a vertical run of about 106 um; a trunk at mid-height has not been tried. Earlier attempts: the spine under the columns (r12), the second level's 100 um bound (r14), a scan_clk driver of the core mux's own (r17), zone halves split at the replay columns (a2c11de), levels ending at 20 inputs per zone (5b8a42d), zone buffers of at most six loads, zone buffers at the centre of their loads (0f9dea4), zone buffers of at most eight loads (r26's trial: the zone's trunk buffer then drove five zone buffers across the zone, and the latest sink came later). The tree has default wires (the wide rule doubled the router's memory).
-- The ring tree's skew at SS is 66.4 ps in r28 against 80 ps. The ring registers lie along y = 52 um from the west strip through the channels of the replay columns to the TX zone. r25's ring tree sat among them, so its split and first-level nets crossed the columns at mid-height, where the columns' buses fill M6, and its skew read 47 ps at the tree stage and 84.6 ps routed; neither the tree stage nor a global route of the same tree (48 ps) showed the detour. Commit f39f7b5 puts the ring's root and split repeaters on the spine and keeps its leaves and first level to one side of each column (52.3 ps at the tree stage, 66.4 ps routed in r28).
-- In r17 the mac and ring muxes got scan_clk through a BUFx4, 57 ps after the core mux at FF, and the ring tree's single top net, 343 um of wire between two groups of ring registers 170 um apart, broke the slew limit at two first-level buffers (0.331 ns). With a BUFx12 and the top net split (commit 0529bc0), r18 meets slew everywhere and the ring tree's insertion at SS fell from 327.8 to 311.2 ps. The ring crossings in shift still came out of the route 3.5 ps short of hold at FF (own timing before the ECO), which the ECO closed. The ring tree's top net is still routed on M2 to M4 under the replay columns, where M6 is full.
+- The clock trees are on default wires. A non-default rule of double width and spacing, even defined on no net, doubled the detailed router's memory (run record r10: 14.4 to 27.5 GB at 20% of the first iteration), and a rule of double width alone is barred by the kit's width tables on M4 and M5 (0.048 um); the detailed route of a tree with wide wires stays out of reach on this machine's 47 GB.
+- The core tree's insertion at SS has little margin: r28 reads 334.8 ps in func and 338.8 ps in shift against 350 ps, with 71.0 ps of skew (own clock tree check, flow's SPEF). The trunk runs along the south edge, so sinks under the north edge are reached through a vertical run of about 106 um; a trunk at mid-height has not been tried. The run records r12 to r26 give the tree variants tried and their figures.
+- The ring tree's skew at SS is 66.4 ps in r28 against 80 ps. The ring registers lie along y = 52 um from the west strip through the channels of the replay columns, where the columns' buses fill M6, to the TX zone; the ring's root and split repeaters sit on the spine and its leaves and first level keep to one side of each column, since nets that crossed the columns at mid-height took detours that neither the tree stage nor global routing showed (r25: 47 ps at the tree stage, 84.6 ps routed). The ring tree's top net is routed on M2 to M4 under the replay columns.
 - The signal pins are frozen at the places that the io placement of r13 gave them (`flow/pins.tsv`, generated by `scripts/freeze_pins.py`; `BAGO_PIN_REGIONS=1` draws a new table within the edge ranges after a port change). The M9 supply straps are groups of three 2 um straps (r13), and the feed points follow the nearest strap of each bump.
-- Setup margin is thin: r25 meets setup at SS in func by 1.0 ps, on u_replay_buffer.u_resend.slot_qp to old_end[10], and `make signoff` of commit b13ad8e from a clean checkout misses it by 5.9 ps on the same path (20 endpoints, 60.4 ps in all). In the cycle of PENDING the resend reads its QP's down mark through a 128-way AND-OR, forms the 12-bit distance to the free position and loads old_end; it was the worst endpoint of r24 and r25 before the ECO (-9.6 and -6.2 ps after a pin swap), which Vt swaps closed. The ECO keeps a 10 ps setup margin ahead of its new route, and the swap stage gives the cells on the paths still under 3 ps on the new wires their SLVT twins: in r28 the new route left -6.1 ps (own extraction) and 120 swaps brought it to +16.5 ps at signoff, the worst path then in the replay free walker (start_write_address[0] to window[17]). A register stage on that read (PENDING can last one cycle, so the mark would be read from the incoming request's QP) would give the path margin of its own; it has not been written. r22 met setup at SS by 11.6 ps (r18 12.3 ps, r15 0.04 ps). Counters built as ripple carries set other near-critical paths (u_window_table byte_count at +5.0 ps after repair in r09), since synthesis maps adders without a lookahead structure.
-- The detailed router keeps the technology LEF's 18 nm from the cuts that a clock gate cell draws itself, where the deck's V1.S.2 asks 23 nm at a corner; r23 had two such markers at ICGx8DC copies. `flow/via_keepout.tcl` puts a V1 keep-out 5 nm larger than each cut of an ICG*DC cell during both detailed routes, and r25's drc passes. The smaller ICGs are left out, since their ENA, SE and GCLK pins are M1 only and need a VIA12 beside the cell's cuts; no marker has been seen at them, and signoff's drc reads a fifth of the block's 10 um windows.
-- A wire written in path order can end in a stub of a few nm whose last point has an extension of 0. OpenDB keeps the half-width extension of the segment before it, while KLayout's DEF reader joins the path and ends the metal at the stub, so r27's GDS lacked 35 pieces of 6 nm that its database has and signoff's lvs failed on them. Those DEFs were written from databases whose wires an extraction had written again in path order (r27, r28); the DEF of r29, in the detailed router's own encoding, held no such stub and KLayout joined no path. `flow/def_wires.py` stays in the finish stage as a guard: it drops the last point of each path whose end stub lies inside the segment before it from 6_final.def before the GDS is streamed, which leaves OpenDB's shapes as they are (56 stubs on r27's DEF, after which lvs's gds/wires passed; 0 on r29's). A stub that ends at a via inside a path is left as it is (KLayout still joined 3 such paths on r27's DEF, where the via's metal covered the piece).
-- `make views` builds the hand-off views from the release database. On r25's database every view was built and read back (GDS, LEF abstract, netlist, SPEF per corner from the signoff run, SDC per mode, timing models for func and shift at SS, TT and FF). The integration notes give r25's figures (port figures from `make port-report` on r25's database).
-- CI takes about 11 to 33 minutes: a clean clone of commit dfd18cc ran `.ci/run` with an empty HOME, four flow threads and four signoff jobs (FLOW_THREADS=4 CI_JOBS=4) on an idle machine in 10 min 53 s and passed (coverage 99.04% lines, 98.66% branches; mutants 30 of 30 and 19 of 20); a clean clone of 7649248 with two threads and two jobs, beside r22's ECO route on twelve threads, took 16 min 34 s and passed. A clean clone of commit 2cb9988 (the RTL with the down marks, the floorplan check with its pending list) with two threads and two jobs, beside r23's fourteen-thread route, took 33 min 3 s and passed (mutants 1,982 s of it); A clean clone of commit 3b62fcd (the flow with the V1 keep-outs, which CI's short flow does not route) with two threads and two jobs, beside r25's ECO route and finish on twelve threads, took 18 min 8 s and passed (mutants 1,087 s of it); a clean clone of commit 6cfbe51 (the ECO with setup margins, which CI's short flow does not run) with two threads and two jobs, beside r27's detailed route on twelve threads, took 27 min 59 s and passed. A clean clone of commit e003a52 (the ECO in two stages and the stub filter, neither of which CI's short flow runs) with two threads and two jobs, beside r28's ECO route on twelve threads, took 30 min 51 s and passed. A clean clone of commit 7282e23 (the swap stage in two sessions) with two threads and two jobs, beside r28's signoff run and r29's swap stage, took 24 min 35 s and passed.
+- Setup margin at SS rests on the ECO and the swap stage: before the ECO, r26 to r28 miss setup at SS by 16.5 ps (own extraction), and after the ECO's new route by 6.1 ps, which 120 SLVT swaps bring to +16.5 ps at signoff (r28, r29). The worst path before the swaps is the resend's u_replay_buffer.u_resend.slot_qp to old_end[10]: in the cycle of PENDING the resend reads its QP's down mark through a 128-way AND-OR, forms the 12-bit distance to the free position and loads old_end. A register stage on that read (PENDING can last one cycle, so the mark would be read from the incoming request's QP) would give the path margin of its own; it has not been written. Counters built as ripple carries set other near-critical paths, since synthesis maps adders without a lookahead structure.
+- The detailed router keeps the technology LEF's 18 nm from the cuts that a clock gate cell draws itself, where the deck's V1.S.2 asks 23 nm at a corner (two markers in r23). `flow/via_keepout.tcl` puts a V1 keep-out 5 nm larger than each cut of an ICG*DC cell during both detailed routes. The smaller ICGs are left out, since their ENA, SE and GCLK pins are M1 only and need a VIA12 beside the cell's cuts; no marker has been seen at them, and signoff's drc reads a fifth of the block's 10 um windows.
+- A wire written in path order can end in a stub of a few nm whose last point has an extension of 0. OpenDB keeps the half-width extension of the segment before it, while KLayout's DEF reader joins the path and ends the metal at the stub, and signoff's lvs then misses the piece (r27: 35 pieces of 6 nm). Such DEFs come from databases whose wires an extraction wrote again; the finish stage's DEF is in the detailed router's own encoding and held none in r29. `flow/def_wires.py` stays in the finish stage as a guard: it drops the last point of each path whose end stub lies inside the segment before it from 6_final.def before the GDS is streamed, which leaves OpenDB's shapes as they are. A stub that ends at a via inside a path is left as it is (on r27's DEF KLayout joined 3 such paths, where the via's metal covered the piece).
+- `make views` builds the hand-off views from the release database and reads each back (GDS, LEF abstract, netlist, SPEF per corner from the signoff run, SDC per mode, timing models for func and shift at SS, TT and FF). They were last built on r25's database; the integration notes give the figures of the run each names.
+- CI (`make ci`) takes about 11 to 33 minutes, as the machine is loaded: a clean clone of commit dfd18cc with an empty HOME, four flow threads and four signoff jobs (FLOW_THREADS=4 CI_JOBS=4) on an idle machine took 10 min 53 s; clean clones with two threads and two jobs beside twelve-thread release runs took 18 to 33 min (mutants 1,087 to 1,982 s of it), the last of them commit 7282e23, the swap stage in two sessions, in 24 min 35 s. Each passed, as did CI's own run of commit 0850b5d (19 min 50 s).
 
 ## Build and test
 

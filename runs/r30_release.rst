@@ -35,5 +35,17 @@ Stages
      - 59 min
      - no overflow; setup +5.10 ps; 1,134 hold buffers (r26's figures)
    * - detailed route
+     - 95 min
+     - 65,997 violations after the first iteration, 11,191 after the
+       second, 8,415 after the third, 0 at the end (r26's figures);
+       31.6 GB at the most
+   * - post-route ECO, repair
+     - about 12 min
+     - before: setup at SS -16.5 ps (134 endpoints under 10 ps), hold at
+       FF -1.3 ps (own extraction); 10 resized gates (8 of them Vt swaps)
+       and 5 pin swaps for setup, 730 hold buffers, 1,487 nets changed;
+       on its estimates setup at SS +11.0 ps, hold at FF +10.0 ps (r27's
+       figures)
+   * - post-route ECO, new route
      - (running)
-     - 65,997 violations after the first iteration (r26's figure)
+     -

@@ -47,5 +47,11 @@ Stages
        on its estimates setup at SS +11.0 ps, hold at FF +10.0 ps (r27's
        figures)
    * - post-route ECO, new route
+     - 81 min in the router
+     - 66,824 violations after the first iteration, 0 at the end, 35.5 GB
+       at the most; setup at SS -6.1 ps, hold at SS +25.6 ps and at FF
+       +6.0 ps (own extraction; r28's figures)
+   * - swap stage
      - (running)
-     -
+     - one round of 120 SLVT swaps, all kept: setup at SS +16.5 ps on the
+       stage's extraction (r28's figures)

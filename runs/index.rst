@@ -312,10 +312,13 @@ Runs
      - as r28
    * - r30 release run: ``make signoff`` of commit 0850b5d from a clean
        checkout with an empty build folder
-     - running
-     - (running)
-     - (running)
-     - (running)
-     - 0 at global route
-     - (running)
-     - (running)
+     - signoff run under way: drc fails on the five pending rows of
+       r28, under which nothing fails (its three items pass); every other
+       group so far passes; own scripts pass but the listed utilization
+     - -6.1 after the ECO's route, +16.5 after the swaps (func, SS, own
+       extraction)
+     - 0 (own extraction)
+     - FF +6.0, SS +25.6 (own extraction); 730 ECO hold buffers
+     - 0
+     - 0 (router and signoff drc, 146 of 728 windows)
+     - as r28

@@ -52,6 +52,28 @@ Stages
        at the most; setup at SS -6.1 ps, hold at SS +25.6 ps and at FF
        +6.0 ps (own extraction; r28's figures)
    * - swap stage
-     - (running)
+     - about 20 min
      - one round of 120 SLVT swaps, all kept: setup at SS +16.5 ps on the
-       stage's extraction (r28's figures)
+       stage's extraction (r28's figures); listed and applied to
+       5_4_eco.odb without an extraction
+   * - finish
+     - about 25 min
+     - ``flow/def_wires.py`` found no end stub in 6_final.def; the layout
+       picture (``make picture``) is byte for byte r29's
+   * - signoff run (twelve jobs)
+     - still running when this record was written. Until then: lock,
+       size, structure, design, bench (18 of 18), placement, equiv,
+       coverage, grid, crossings, mutants (survivor 100 as before), lvs
+       (7 of 7, 1,411 s), rtl (7 of 7; 87 of 95,444 compare points rest
+       on 20,000 random cycles) and gatesim (24 of 24) pass. drc passes
+       its three items on 146 of the 728 windows and **fails** on the
+       five pending rows of r28's markers (V1.M2.EN.2, M3.S.6, M2.S.6,
+       V1.S.3, M4.S.2): nothing fails under them, and signoff asks for
+       their removal (2,734 s). Commit 7c9f595 removes the rows
+   * - own scripts (beside the signoff run, on 6_final.odb)
+     - clock tree check: every item passes, with r28's figures (core_clk
+       334.8 ps in func and 338.8 ps in shift at SS, 71.0 ps of skew;
+       mac_clk 33.0 ps; ring_clk 66.4 ps); skew schedule 12 of 12; scan
+       flush 16 of 16 chains (30,543 flops); four-state reset check 10 of
+       10 outputs in each run; SLVT 2.88%, hold buffers 4.70%;
+       utilization at floorplan 55.1% (listed)

@@ -662,8 +662,11 @@ Open items
 - No layout of the present RTL is signed off. r28, the last finished one,
   fails signoff's drc (38,197 markers in five rules on the windows read),
   since its swap stage wrote a database whose wires an extraction had
-  written again without the detailed router's patches; the flow now applies
-  the swaps without an extraction, and that layout has not finished.
+  written again without the detailed router's patches. The flow now applies
+  the swaps without an extraction: r30, laid out with it from a clean
+  checkout, repeats r28's trees and timing, passes drc's items, lvs and
+  every other group that has reported, and its signoff run had not ended
+  when these notes were written.
 - Static drop in r25 is within 3%, as an estimate. The split of the 3%
   between the adapter and the block is not agreed.
 - The feed point pitch and offsets are assumed and must be confirmed.

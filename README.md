@@ -4,7 +4,7 @@ Bago-RTE is the PCIe-to-RDMA tunnel engine of a composable storage-fabric adapte
 
 ![routed layout](runs/route_r29.png)
 
-The picture is the routed block of run r29 (signal wires on M3 to M7 and the macros' outlines with their names, drawn by `make picture`): the eight replay columns (bank0 lo to bank3 hi) at the west end under a dense layer of M6, the send context register files (ctx0, ctx2, ctx3) at the south middle, the ORT halves and ctx1 in the shared zone, and the TX and RX FIFO register files (tx 0 to 3, rx 0 to 3) under the north edge.
+The picture is the routed block of run r29, and byte for byte that of r30 (signal wires on M3 to M7 and the macros' outlines with their names, drawn by `make picture`): the eight replay columns (bank0 lo to bank3 hi) at the west end under a dense layer of M6, the send context register files (ctx0, ctx2, ctx3) at the south middle, the ORT halves and ctx1 in the shared zone, and the TX and RX FIFO register files (tx 0 to 3, rx 0 to 3) under the north edge.
 
 The specification is `doc/plan.rst` (structure, clocks, resets, floorplan, budgets) and `doc/interface.rst` (ports, formats, registers, and the outcome wherever requests meet). `doc/integration.rst` is for the adapter's top-level owner, `doc/design_review.rst` keeps the review table and `doc/checks.rst` describes the project's own checks.
 

@@ -65,7 +65,11 @@ Stages
        size, structure, design, bench (18 of 18), placement, equiv,
        coverage, grid, crossings, mutants (survivor 100 as before), lvs
        (7 of 7, 1,411 s), rtl (7 of 7; 87 of 95,444 compare points rest
-       on 20,000 random cycles) and gatesim (24 of 24) pass. drc passes
+       on 20,000 random cycles), gatesim (24 of 24), macros, electrical,
+       parasitics, corners and slack (42 of 42, 4,367 s: setup at SS
+       +16.5 ps in func and +248.1 ps in shift, hold at FF +6.0 ps, at TT
+       +14.8 ps and at SS +27.0 ps in func and +26.6 ps in shift, r29's
+       figures) pass. drc passes
        its three items on 146 of the 728 windows and **fails** on the
        five pending rows of r28's markers (V1.M2.EN.2, M3.S.6, M2.S.6,
        V1.S.3, M4.S.2): nothing fails under them, and signoff asks for

@@ -46,8 +46,8 @@ Bench, coverage and mutant figures in the table come from r25's signoff run (com
 | cells after synthesis, buffers and ties aside | 150,000 (1.5 x the planned 100,000) | 113,540 (124,985 in all) in r09; the synthesis of r11, which keeps every flop, has 125,782 in all and 28,574 flops (not counted without buffers) | synthesis of r09 and r11 |
 | die area | <= 67,938 um2 | 67,938 um2 (514.56 x 132.03 um, fixed in the flow settings) | r25 |
 | utilization at floorplan | 52% within 2 points | 55.1% on the frozen outline (over, pending; the down marks' 1,664 flops added in commit 0c859ee); 58.7% in the final database | own cell check on r28 |
-| setup at SS with OCV, func and shift | WNS >= 0 | met at every corner in both modes; func SS +16.5 ps (u_replay_buffer.u_free_walker.start_write_address[0] to window[17]), shift SS +248.1 ps | signoff run on r29 (slack 42 of 42; the run had not ended) |
-| hold at SS and FF | >= 0 | func: SS +27.0 ps, TT +14.8 ps, FF +6.0 ps; shift: SS +26.6 ps, TT +14.8 ps, FF +6.0 ps | signoff run on r29 (slack 42 of 42) |
+| setup at SS with OCV, func and shift | WNS >= 0 | met at every corner in both modes; func SS +16.5 ps (u_replay_buffer.u_free_walker.start_write_address[0] to window[17]), shift SS +248.1 ps | signoff runs on r29 and r30 (slack 42 of 42 in each; neither run has ended in a verdict) |
+| hold at SS and FF | >= 0 | func: SS +27.0 ps, TT +14.8 ps, FF +6.0 ps; shift: SS +26.6 ps, TT +14.8 ps, FF +6.0 ps | signoff runs on r29 and r30 (slack 42 of 42 in each) |
 | SLVT share of cells | <= 32% | 2.88% (4,283 of 148,825 cells) | own cell check on r28 |
 | insertion delay per domain | <= 350 ps | at SS: core_clk 334.8 ps func and 338.8 ps shift, mac_clk 193.0 and 311.2 ps, ring_clk 259.7 and 300.1 ps; at FF core_clk 243.3 and 245.0 ps | own clock tree check on r28 (flow's SPEF) |
 | skew per domain | <= 80 ps | at SS: core_clk 71.0 ps, mac_clk 33.0 ps, ring_clk 66.4 ps, in both modes; at FF 59.3, 24.6 and 54.2 ps | own clock tree check on r28 (flow's SPEF) |

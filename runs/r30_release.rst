@@ -66,7 +66,7 @@ Stages
        coverage, grid, crossings, mutants (survivor 100 as before), lvs
        (7 of 7, 1,411 s), rtl (7 of 7; 87 of 95,444 compare points rest
        on 20,000 random cycles), gatesim (24 of 24), macros, electrical,
-       parasitics, corners and slack (42 of 42, 4,367 s: setup at SS
+       parasitics, corners, power and slack (42 of 42, 4,367 s: setup at SS
        +16.5 ps in func and +248.1 ps in shift, hold at FF +6.0 ps, at TT
        +14.8 ps and at SS +27.0 ps in func and +26.6 ps in shift, r29's
        figures) pass. drc passes

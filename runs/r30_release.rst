@@ -81,3 +81,12 @@ Stages
        flush 16 of 16 chains (30,543 flops); four-state reset check 10 of
        10 outputs in each run; SLVT 2.88%, hold buffers 4.70%;
        utilization at floorplan 55.1% (listed)
+
+drc without r28's rows
+======================
+
+``signoff run signoff/bago_rte.toml --only drc -j 3`` in a clean clone of
+commit 7c9f595 (the pending list without r28's five drc rows), on r30's
+build folder with an output folder of its own, ran beside r30's signoff
+run. It had read 76 of the 146 windows when this record was written, and
+has no result yet.

@@ -88,5 +88,5 @@ drc without r28's rows
 ``signoff run signoff/bago_rte.toml --only drc -j 3`` in a clean clone of
 commit 7c9f595 (the pending list without r28's five drc rows), on r30's
 build folder with an output folder of its own, ran beside r30's signoff
-run. It had read 76 of the 146 windows when this record was written, and
-has no result yet.
+run: **PASS drc, 3 of 3 items** on the same 146 of 728 windows (3,293 s),
+with no row for it in the pending list.

@@ -22,7 +22,7 @@ The RTL carries seven repairs over release 1.1, each with a directed test in the
 
 A layout is signed off only when SIGNOFF PASS and every own script pass on it. No layout of this RTL is signed off yet:
 
-- **r30** (run record r30): `make signoff FLOW_THREADS=12` of commit 0850b5d in a clean clone with an empty build folder, every stage from synthesis onward in that one run. Its stages repeat the figures of r26 to r28 (same RTL, flow and thread count): no overflow at global route, 0 violations after the detailed route and after the ECO's new route (setup at SS -6.1 ps on it, own extraction), and 120 SLVT swaps to +16.5 ps; its layout picture is byte for byte r29's. Its signoff run was still running when this status was written. Until then lock, size, structure, design, bench (18 of 18), placement, equiv, coverage, grid, crossings, mutants, lvs (7 of 7), rtl (7 of 7), gatesim (24 of 24), macros, electrical, parasitics, corners, power and slack (42 of 42: setup at SS +16.5 ps in func, hold at FF +6.0 ps in both modes, r29's figures) pass, and drc's three items pass on 146 of 728 windows, but **drc fails** on the five pending rows of r28's markers, under which nothing fails any more (signoff asks for their removal); commit 7c9f595 removes them, so `make signoff` of that commit or later judges drc without them. Every own script on its final database passes but utilization at floorplan (55.1%, listed): the clock tree check with r28's figures, the skew schedule check 12 of 12, scan flush 16 of 16 chains (30,543 flops), the four-state reset check 10 of 10 outputs, SLVT 2.88%, hold buffers 4.70%.
+- **r30** (run record r30): `make signoff FLOW_THREADS=12` of commit 0850b5d in a clean clone with an empty build folder, every stage from synthesis onward in that one run. Its stages repeat the figures of r26 to r28 (same RTL, flow and thread count): no overflow at global route, 0 violations after the detailed route and after the ECO's new route (setup at SS -6.1 ps on it, own extraction), and 120 SLVT swaps to +16.5 ps; its layout picture is byte for byte r29's. Its signoff run was still running when this status was written. Until then lock, size, structure, design, bench (18 of 18), placement, equiv, coverage, grid, crossings, mutants, lvs (7 of 7), rtl (7 of 7), gatesim (24 of 24), macros, electrical, parasitics, corners, power and slack (42 of 42: setup at SS +16.5 ps in func, hold at FF +6.0 ps in both modes, r29's figures) pass, and drc's three items pass on 146 of 728 windows, but **drc fails** on the five pending rows of r28's markers, under which nothing fails any more (signoff asks for their removal); commit 7c9f595 removes them, and `signoff run --only drc` of that commit on r30's layout passes 3 of 3 items on the same windows. Every own script on its final database passes but utilization at floorplan (55.1%, listed): the clock tree check with r28's figures, the skew schedule check 12 of 12, scan flush 16 of 16 chains (30,543 flops), the four-state reset check 10 of 10 outputs, SLVT 2.88%, hold buffers 4.70%.
 - **r29** (run record r29) has no verdict. It laid r28's ECO route out again with the swap stage of commit fb00968, which lists the SLVT swaps and applies them without an extraction, on a copy of r28's build folder. Its signoff run passed every group that reported: drc (3 of 3 items on 146 of 728 windows), lvs (7 of 7), slack (42 of 42: setup at SS +16.5 ps in func, hold at FF +6.0 ps in both modes), gatesim (24 of 24), rtl (7 of 7), equiv, bench, coverage, mutants and the rest named in its run record; routing, IR, power, clocks, sdc, constrained and exceptions had not reported when the session ended it, and its build folder is lost. Its own scripts passed every item but utilization at floorplan (55.1%, listed).
 - **r28** (run record r28) is the last finished layout: **SIGNOFF FAIL on drc**, 38,197 markers in five rules on 146 of 728 windows, since its swap stage wrote its database after an extraction, which writes every wire again without the detailed router's patches. Each rule stands in `signoff/pending` with its figure and cause; commit fb00968 mends the stage, and r29's drc passes. Every other group that reported passed; its routing check had not ended when the run was stopped.
 
